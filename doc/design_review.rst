@@ -1,0 +1,237 @@
+Brocket-MCE design review
+=========================
+
+Each row below is a case that the plan failed as first written, worked through
+step by step, with its severity, the change that the design now carries or the
+reason for none, and the test or run that holds it. Rows O1 to B5 were found
+on the plan before design work began. Rows R1 to R4 came later, when the
+architecture changed, and were checked in the same way. The result column is
+filled in from the run records as each test or run is made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 22 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - O1
+     - With one head per bank, refilled only once empty, a bank issues a
+       column command every 6 core cycles (select, SRAM address register, SRAM
+       read, head write, ready vector, next column edge). A channel streaming
+       one open row gets 1/6 request per cycle against its share of 1/4, and
+       the block settles near 1.33 requests per cycle.
+     - serious
+     - Each bank holds a head and a next entry, and the next is refilled as
+       soon as it is promoted. A bank can then issue every 4 core cycles or
+       better.
+     - Workload variant with every channel in one open row of one bank and
+       both streams busy on every edge. Rate at least 2.0, and column spacing
+       within the bank checked.
+     - not run yet
+   * - O2
+     - A refresh stops a channel for about 300 cycles. Under uniform random
+       traffic about 75 requests arrive meanwhile, and a bank that draws more
+       than its places fills the staging FIFO and stalls both streams. Over a
+       window that contains refreshes the rate falls near 1.87.
+     - serious
+     - Partly adopted. The four entries per bank at 32 banks are required and
+       stay. Refresh is staggered over the channels. The specification
+       defines the sustained workload, spread over channels and banks with
+       its row-hit share, tREFI and tRFC stated, and a window of three tREFI.
+       Random traffic is measured and reported beside it.
+     - Workload run over three tREFI with a rate of at least 2.0. A
+       random-traffic run reports its own rate.
+     - not run yet
+   * - O3
+     - Bank 0 holds A (stamp 40) and then B (41), and bank 1 holds C (42), all
+       row hits. A issues while B is still being read from the SRAM, and C
+       issues before B although B arrived first.
+     - serious
+     - FCFS is defined over eligible heads, and the interface states when a
+       promoted entry becomes eligible. With the head and next entry of O1,
+       B is promoted on A's edge and issues next. The model, the testbench and
+       the RTL use the same rule.
+     - Directed case ``fcfs_next_entry``, checked by the testbench's order
+       check.
+     - not run yet
+   * - O4
+     - The refill picks bank 0 on three edges in a row while its first read is
+       in flight. Later reads overwrite earlier ones, and requests are lost
+       although their credits come back.
+     - minor
+     - A refill-in-flight bit per bank blocks a second pick until the data has
+       landed.
+     - Four requests to one bank, with all four column commands seen with
+       their tags.
+     - not run yet
+   * - O5
+     - The grant for row slot ``r`` lands at ``r - 1``, the edge on which the
+       ready vector for the request aimed at ``r + 4`` is registered. That
+       request does not see the ACT at ``r``, so a second ACT can leave inside
+       tRRD or a fifth inside tFAW.
+     - minor
+     - A raised ``act_req`` counts as an ACT in the bank and channel timers
+       from ``r - 4`` and is taken out on denial.
+     - Back-to-back ACT demand with tRRD of 5 cycles and bursts of four ACTs,
+       checked at ``row_cmd``.
+     - not run yet
+   * - E1
+     - The dividers are held at phase zero in reset. Registers on
+       ``clk_col`` and ``clk_row`` then get no edge and cannot take a
+       synchronous reset. The command ports are unknown after reset, and a command loaded
+       before the reset is sent again after it.
+     - serious
+     - The dividers run through reset, and the reset lasts at least 8 core
+       cycles (two row periods), so every divided register loads NOP. Clock
+       gate enables are forced on in reset. The realignment at release that
+       was first added here was removed again by R1.
+     - Four-state Icarus run from X at both levels, with no control output
+       unknown after reset. Testbench reset with an ACT and a RD in the output
+       registers, after which the bond-side model sees nothing until a new
+       request.
+     - not run yet
+   * - E2
+     - A ``div_sync`` pulse moves the next row edge from 104 to 106 while an
+       ACT is loaded for 104. The ACT leaves late or is lost, tRCD counted
+       from 104 is broken, and a column command loaded for a moved
+       ``clk_col`` edge fares the same.
+     - serious
+     - The sync pipeline gives every partition a notice at ``t + 3``, seven
+       cycles before the realigned edge. From the notice to that edge no ACT
+       is requested, no grant is made or charged, and no command register
+       loads. Timers count from the edges on which commands really left.
+     - Testbench run that pulses ``div_sync`` at each of the four row phases
+       and both column phases, with every loop stage and a column command in
+       flight.
+     - not run yet
+   * - E3
+     - Our reset does not reach the DRAM die. An ACT to bank 3 leaves, a
+       one-cycle reset follows, and an access to bank 3 in the first cycle
+       after release sends a second ACT to the open bank inside tRC. The
+       arbiter, with its window cleared, grants a second full budget inside
+       one window.
+     - serious
+     - After release each partition waits and then sends PREA before its
+       first ACT (the wait was lengthened by R2). The arbiter takes its window
+       as full and grants nothing for 16 row slots.
+     - One-cycle reset right after an ACT and an access to the same bank in
+       the first cycle after release, with the testbench's DRAM and budget
+       checkers not reset.
+     - not run yet
+   * - E4
+     - Stamps sized only for the in-flight count wrap around. With the budget
+       used up, a row-miss head waits while 128 younger requests are stamped,
+       and a younger head read later compares as older. FCFS inverts.
+     - serious
+     - Stamps have 9 bits, one more than the 196 requests in flight need, and
+       stamping for a channel stalls while its oldest head trails the count
+       by 224 or more (signal added by R3).
+     - Budget lowered by configuration packet, one row-miss head, 600 row hits
+       to other banks, then the budget restored. Issue order checked.
+     - not run yet
+   * - E5 / B1
+     - At the top each partition is a ``write_timing_model`` view, whose
+       clocked arcs start only at clock definition pins that are ports.
+       ``row_cmd``, ``col_cmd`` and ``col_tag`` are launched by clocks
+       generated inside the partition and get no arcs. Related to
+       ``clk_core`` instead, timing would pair a 3.75 ns launch with the
+       5.0 ns row edge and fail by about 0.9 ns.
+     - serious
+     - The command budgets are timed with real clocks in the partition's own
+       run, whose configuration carries the block's budgets less the top's
+       feedthrough delay, and at the top by the flat timing script against
+       1.0 and 2.0 ns. The top defines ``clk_col_N`` and ``clk_row_N`` on the
+       forwarded clock pins. What the top run cannot time through the views
+       is listed as a 'tool:' row only where that is true, with flat timing
+       standing in.
+     - The partition view searched for arcs on ``row_cmd``. ``report_checks``
+       to ``row_cmd_0[0]`` in the flat run shows a 5.0 ns relation with
+       positive slack.
+     - not run yet
+   * - B2
+     - Cell limits of 50,000 and 30,000 let synthesis pass at up to 75,000 and
+       45,000 cells, three times the plan.
+     - serious as raised
+     - Not adopted. The counts are estimates, and the limit is set at twice
+       the plan because synthesis settings alone move them by half. The plan is
+       held by ``BANKS`` at first synthesis and by the project's report of the
+       count against 25,000 and 15,000, as the comment in the limits says.
+     - First-synthesis cell count of both levels against the plan, in the
+       README.
+     - not run yet
+   * - B3
+     - Without a setting, sign-off takes SRAM power from the Liberty, about
+       1.2 mW each on the workload, instead of the required 1.5 mW.
+     - minor
+     - The top's limits add 1.5 mW to each ``fakeregfile_128x64``.
+     - Top run with power and IR, where ``power/instances.tsv`` shows at
+       least 1.5 mW per SRAM.
+     - not run yet
+   * - B4
+     - ``clk_core`` lands near 550 ps, and a divided tree built up to its
+       715 ps limit leaves 165 ps against the 80 ps skew in a partition. The
+       divider flops would have to lead the core leaves by about 230 ps, and
+       any path from divider state into core logic would need about 240 ps of
+       hold padding at FF.
+     - minor
+     - Divided insertion is budgeted as ``clk_core`` insertion within 80 ps.
+       The divider flops are clock-generation cells for the skew script, and
+       core logic takes the phase from a core-domain counter, never from the
+       dividers.
+     - Skew script at SS and FF, ``clk_core`` against the divided clocks at
+       every command register in all eight partitions.
+     - not run yet
+   * - B5
+     - The partition has no ``clk_shift`` port, so shift constraints that name
+       the clock after port ``clk_core`` leave the limits' ``clk_shift`` entry
+       matching nothing.
+     - minor
+     - The partition's shift clock is created on port ``clk_core`` under the
+       name ``clk_shift``.
+     - Partition run with ``--only timing`` in shift mode.
+     - not run yet
+   * - R1
+     - The DRAM die is not reset and its dividers run on. A reset that
+       realigns our dividers to phase zero moves our divided edges against
+       the die's, and commands are then sampled on the wrong edge or lost.
+     - serious
+     - Reset no longer touches the dividers, the phase counter or the sync
+       pipeline. ``div_sync`` must be pulsed during the power-up reset, at
+       least ``SYNC_LAT + 2`` cycles before release.
+     - Testbench reset run with the bond-side divider model not restarted,
+       every divided edge checked against it.
+     - not run yet
+   * - R2
+     - A reset falls just after a REF. The post-reset wait of tRAS and tRC
+       ends long before tRFC has run out, and the PREA reaches the die while
+       it is still refreshing.
+     - serious
+     - The post-reset wait is ``RESET_WAIT``, 480 cycles, the slowest legal
+       tRFC. It also covers the slowest tRAS, tRC, tWR and tRTP.
+     - Reset run with the reset right after a REF and the DRAM checker not
+       reset.
+     - not run yet
+   * - R3
+     - The stamp-wrap stall of E4 depends on a condition known only in the
+       partition, and no signal carried it to the mapper.
+     - serious
+     - ``seq_hold``, a registered partition output, stops the mapper writing
+       the channel's SRAM and reaches it within 8 cycles.
+     - Directed stamp-wrap case (the E4 sequence) with the issue order
+       checked.
+     - not run yet
+   * - R4
+     - A promotion in one bank and a refill in another write two heads on the
+       same edge. Each new age-matrix row is computed against the heads as
+       they stood, so the order between the two new heads comes from the
+       entries they replace and can be wrong.
+     - serious
+     - The order between two heads written on one edge is taken from their
+       own two stamps.
+     - Directed case with a promotion and a refill on the same edge, and the
+       Murphi pipeline model.
+     - not run yet
