@@ -181,11 +181,12 @@ After power-up ``div_sync`` must be pulsed once while ``rst_n`` is held, at
 least ``SYNC_LAT + 2`` cycles before the release. Until then the divided
 clocks are undefined.
 
-A partition learns of a pulse at ``t + 3``. From then until the realigned edge
-it raises no activate request, the arbiter makes and charges no grant, and no
-command register loads, so the command ports carry NOP on every divided edge
-in that window. A command that was loaded before ``t + 3`` leaves on its own
-edge before the realignment. The realigned edge ``t + 10`` itself carries NOP.
+A partition's sync notice register loads at ``t + 3``, and the partition acts
+on it from the next edge. From then until the realigned edge it raises no
+activate request, the arbiter makes and charges no grant, and no command
+register loads, so the command ports carry NOP on every divided edge from
+``t + 5`` to ``t + 10``. A command staged before the notice leaves at
+``t + 4`` at the latest, on the old phase. The realigned edge ``t + 10`` itself carries NOP.
 The first row decision is made on that edge, for the row slot ``t + 14``, and
 the first column command can leave at ``t + 12``. An ACT whose grant would have been used inside
 the window is dropped as if denied, and raised again after it. The DRAM
