@@ -280,7 +280,10 @@ tRFC from a command that left just before the reset, then sends PREA on the
 next row slot, and sends nothing else before it. Its first ACT follows tRP
 (reset value) after the PREA. Requests accepted meanwhile wait in the queues.
 A request accepted before the reset and not yet issued is lost, and none of
-its commands leaves after the reset.
+its commands leaves after the reset. Because ``rst_n`` passes a synchronizer,
+the reset takes hold three edges after ``rst_n`` is first sampled low at edge
+``X``. Transfers at ``X + 1`` and ``X + 2`` therefore count as accepted before
+the reset, and ``reqK_ready`` is 0 from ``X + 3`` on.
 
 Partition ports
 ---------------

@@ -1,0 +1,194 @@
+// One channel of the address mapper: staging FIFO, bank credits and SRAM write.
+// Up to two requests a cycle enter the four-entry staging FIFO, the older
+// first. The head is picked when its bank has a credit and the partition
+// does not hold stamping. On the following edge it takes its credit, ring
+// slot and arrival stamp and is set up on the SRAM write port together with
+// the push notice.
+module mapper_lane
+  import mce_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               push_0,
+  input  logic [$clog2(BANKS)-1:0] bank_0,
+  input  logic [ENT_SEQ_LSB-1:ENT_COL_LSB] payload_0,
+  input  logic               push_1,
+  input  logic [$clog2(BANKS)-1:0] bank_1,
+  input  logic [ENT_SEQ_LSB-1:ENT_COL_LSB] payload_1,
+  output logic [2:0]         fill,
+
+  input  logic               seq_hold,
+  input  logic               pop_valid,
+  input  logic [BANK_W-1:0]  pop_bank,
+  output logic               push_valid,
+  output logic [BANK_W-1:0]  push_bank,
+
+  output logic               sram_wen,
+  output logic [QADDR_W-1:0] sram_waddr,
+  output logic [63:0]        sram_wdata
+);
+
+  localparam int DEPTH = 4;
+  localparam int INDEX_W = $clog2(BANKS);
+  localparam int POINTER_W = EPB > 2 ? $clog2(EPB) : 1;
+  localparam int DATA_W = ENT_SEQ_LSB + SEQ_W;
+
+  // Partition inputs
+  logic hold_q;
+  logic pop_valid_q;
+  logic [INDEX_W-1:0] pop_index_q;
+
+  always_ff @(posedge clk) begin
+    hold_q <= seq_hold;
+    pop_valid_q <= pop_valid;
+    pop_index_q <= pop_bank[INDEX_W-1:0];
+  end
+
+  // Staging FIFO
+  logic [ENT_SEQ_LSB-1:ENT_COL_LSB] payload_q [DEPTH];
+  logic [INDEX_W-1:0] index_q [DEPTH];
+  logic [1:0] head_q;
+  logic [1:0] tail_q;
+  logic [1:0] tail_1;
+  logic [1:0] pushes;
+
+  assign tail_1 = tail_q + 2'(push_0);
+  assign pushes = 2'(push_0) + 2'(push_1);
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (push_0 && tail_q == 2'(slot)) begin
+        payload_q[slot] <= payload_0;
+        index_q[slot] <= bank_0;
+      end else if (push_1 && tail_1 == 2'(slot)) begin
+        payload_q[slot] <= payload_1;
+        index_q[slot] <= bank_1;
+      end
+    end
+  end
+
+  // Head pick
+  // A pick is only charged on the next edge, so a bank picked on the last
+  // edge is usable again only while it holds a second credit.
+  logic [EPB-1:0] credit_q [BANKS];
+  logic [BANKS-1:0] taken;
+  logic [BANKS-1:0] usable;
+  logic [BANKS-1:0] has_credit;
+  logic [INDEX_W-1:0] head_index;
+  logic [2:0] waiting_q;
+  logic [2:0] fill_q;
+  logic pick;
+  logic pick_q;
+  logic [INDEX_W-1:0] pick_index_q;
+  logic [1:0] pick_slot_q;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      taken[bank] = pick_q && pick_index_q == INDEX_W'(bank);
+      has_credit[bank] = credit_q[bank][0];
+      usable[bank] = credit_q[bank][0] && (credit_q[bank][1] || !taken[bank]);
+    end
+  end
+
+  assign head_index = index_q[head_q];
+  assign pick = waiting_q != 3'd0 && usable[head_index] && !hold_q;
+  assign fill = fill_q + 3'(pushes);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_q <= 2'd0;
+      tail_q <= 2'd0;
+      waiting_q <= 3'd0;
+      fill_q <= 3'd0;
+      pick_q <= 1'b0;
+    end else begin
+      head_q <= head_q + 2'(pick);
+      tail_q <= tail_q + pushes;
+      waiting_q <= waiting_q + 3'(pushes) - 3'(pick);
+      fill_q <= fill_q + 3'(pushes) - 3'(pick_q);
+      pick_q <= pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick) begin
+      pick_index_q <= head_index;
+      pick_slot_q <= head_q;
+    end
+  end
+
+  // Bank credits and ring pointers
+  // Credits are a thermometer code per bank, bit k set while more than k
+  // entries of the bank are free.
+  logic [POINTER_W-1:0] write_pointer_q [BANKS];
+  logic [BANKS-1:0] returned;
+  logic [BANKS-1:0] all_free;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      returned[bank] = pop_valid_q && pop_index_q == INDEX_W'(bank);
+      all_free[bank] = credit_q[bank][EPB-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (!rst_n) begin
+        credit_q[bank] <= '1;
+        write_pointer_q[bank] <= '0;
+      end else begin
+        if (returned[bank] && !taken[bank]) begin
+          credit_q[bank] <= {credit_q[bank][EPB-2:0], 1'b1};
+        end else if (taken[bank] && !returned[bank]) begin
+          credit_q[bank] <= {1'b0, credit_q[bank][EPB-1:1]};
+        end
+        if (taken[bank]) begin
+          write_pointer_q[bank] <= write_pointer_q[bank] == POINTER_W'(EPB - 1) ? '0 : write_pointer_q[bank] + 1'b1;
+        end
+      end
+    end
+  end
+
+  // SRAM write and push notice
+  // The SRAM takes its data straight from the picked FIFO slot, which is
+  // only released for new claims on the edge that sets up the write.
+  logic wen_q;
+  logic [QADDR_W-1:0] waddr_q;
+  logic [1:0] written_slot_q;
+  logic [SEQ_W-1:0] stamp_q;
+  logic [SEQ_W-1:0] written_stamp_q;
+  logic [INDEX_W-1:0] push_index_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wen_q <= 1'b0;
+      stamp_q <= '0;
+    end else begin
+      wen_q <= pick_q;
+      stamp_q <= stamp_q + SEQ_W'(pick_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_q) begin
+      waddr_q <= QADDR_W'(pick_index_q * EPB) + QADDR_W'(write_pointer_q[pick_index_q]);
+      written_slot_q <= pick_slot_q;
+      written_stamp_q <= stamp_q;
+      push_index_q <= pick_index_q;
+    end
+  end
+
+  assign sram_wen = wen_q;
+  assign sram_waddr = waddr_q;
+  assign sram_wdata = {{(64 - DATA_W){1'b0}}, written_stamp_q, payload_q[written_slot_q], 1'b1};
+  assign push_valid = wen_q;
+  assign push_bank = BANK_W'(push_index_q);
+
+  // Credit and FIFO checks
+  assert property (@(posedge clk) disable iff (!rst_n) !pick_q || has_credit[pick_index_q]);
+  assert property (@(posedge clk) disable iff (!rst_n) !(pick && hold_q));
+  assert property (@(posedge clk) disable iff (!rst_n) 4'(fill_q) + 4'(pushes) <= 4'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) (returned & all_free & ~taken) == '0);
+
+endmodule

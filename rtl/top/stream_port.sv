@@ -1,0 +1,151 @@
+// One request stream: input register, two-entry skid buffer and registered ready.
+// A packet lands in the input register on the transfer edge. A configuration
+// packet goes to the config unit on the next edge, and a request either
+// passes straight to the mapper or waits in the skid buffer. Ready is set
+// only while the buffer and the input register hold at most one request, so
+// a request accepted under a stale ready always finds a place.
+module stream_port
+  import mce_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        open_port,
+
+  input  logic        req_valid,
+  output logic        req_ready,
+  input  logic [63:0] req_data,
+
+  input  logic [3:0]  arrival,
+  output logic        arriving,
+  output logic        head_valid,
+  output logic [3:0]  head_arrival,
+  output logic [63:0] head_packet,
+  output logic        next_valid,
+  output logic [3:0]  next_arrival,
+  input  logic        head_take,
+
+  output logic        cfg_valid,
+  output logic [3:0]  cfg_index,
+  output logic [15:0] cfg_value
+);
+
+  // Packet bits 47:32 are ignored in both kinds, so we keep the rest
+  localparam int HIGH_W = 64 - PKT_CFG_INDEX_LSB;
+  localparam int LOW_W = 32;
+  localparam int KEPT_W = PKT_KIND - PKT_TAG_LSB + LOW_W;
+  localparam int SLOT_W = 4 + KEPT_W;
+
+  logic transfer;
+  logic ready_q;
+
+  assign transfer = req_valid && ready_q;
+  assign req_ready = ready_q;
+
+  // Input register
+  logic in_valid_q;
+  logic [HIGH_W-1:0] in_high_q;
+  logic [LOW_W-1:0] in_low_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid_q <= 1'b0;
+    end else begin
+      in_valid_q <= transfer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      in_high_q <= req_data[63:PKT_CFG_INDEX_LSB];
+      in_low_q <= req_data[LOW_W-1:0];
+    end
+  end
+
+  // Request and configuration split
+  logic in_config;
+  logic in_request;
+  logic [SLOT_W-1:0] in_slot;
+
+  assign in_config = in_high_q[HIGH_W-1];
+  assign in_request = in_valid_q && !in_config;
+  assign in_slot = {arrival, in_high_q[HIGH_W-2:PKT_TAG_LSB-PKT_CFG_INDEX_LSB], in_low_q};
+
+  assign arriving = in_request;
+  assign cfg_valid = in_valid_q && in_config;
+  assign cfg_index = in_high_q[3:0];
+  assign cfg_value = in_low_q[15:0];
+
+  // Skid buffer
+  logic [SLOT_W-1:0] slot_q [2];
+  logic read_pointer_q;
+  logic write_pointer_q;
+  logic [1:0] count_q;
+  logic [1:0] count_next;
+  logic store;
+  logic unload;
+  logic [SLOT_W-1:0] head_slot;
+
+  assign head_valid = count_q != 2'd0 || in_request;
+  assign head_slot = count_q != 2'd0 ? slot_q[read_pointer_q] : in_slot;
+  assign store = in_request && !(count_q == 2'd0 && head_take);
+  assign unload = head_take && count_q != 2'd0;
+  assign count_next = count_q + 2'(store) - 2'(unload);
+
+  // Every request is written into the free slot under the write pointer,
+  // and is only counted there when the mapper did not take it on the way
+  // past, so the slot enables do not wait for the mapper.
+  always_ff @(posedge clk) begin
+    if (in_request) begin
+      slot_q[write_pointer_q] <= in_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer_q <= 1'b0;
+      write_pointer_q <= 1'b0;
+      count_q <= 2'd0;
+    end else begin
+      read_pointer_q <= read_pointer_q ^ unload;
+      write_pointer_q <= write_pointer_q ^ store;
+      count_q <= count_next;
+    end
+  end
+
+  // Head packet in the request layout
+  always_comb begin
+    head_packet = '0;
+    head_packet[PKT_KIND-1:PKT_TAG_LSB] = head_slot[KEPT_W-1:LOW_W];
+    head_packet[LOW_W-1:0] = head_slot[LOW_W-1:0];
+  end
+
+  assign head_arrival = head_slot[SLOT_W-1:KEPT_W];
+
+  // Request behind the head
+  logic [3:0] second_arrival;
+
+  assign second_arrival = slot_q[!read_pointer_q][SLOT_W-1:KEPT_W];
+  assign next_valid = count_q == 2'd2 || (count_q == 2'd1 && in_request);
+  assign next_arrival = count_q == 2'd2 ? second_arrival : arrival;
+
+  // Ready
+  // A configuration packet costs its stream one idle cycle, so that the
+  // config unit, which broadcasts one packet a cycle, never falls behind.
+  logic incoming_request;
+  logic incoming_config;
+
+  assign incoming_request = transfer && !req_data[PKT_KIND];
+  assign incoming_config = transfer && req_data[PKT_KIND];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= open_port && 3'(count_next) + 3'(incoming_request) <= 3'd1 && !incoming_config;
+    end
+  end
+
+  // Skid buffer bounds
+  assert property (@(posedge clk) disable iff (!rst_n) !(store && count_q == 2'd2 && !unload));
+
+endmodule
