@@ -2,7 +2,7 @@ include = "signoff/mce_channel.limits.toml"
 design = "designs/mce_channel.json"
 
 [files]
-synth = "build/channel/results/asap7/mce_channel/base/1_synth.v"
+synth = "build/channel/results/asap7/mce_channel/base/1_2_yosys.v"
 odb = "build/channel/results/asap7/mce_channel/base/6_final.odb"
 gds = "build/channel/results/asap7/mce_channel/base/6_final.gds"
 
@@ -19,3 +19,31 @@ hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after placement, so the synthesized netlist has the scan ports unconnected"
+
+# Partition port budgets. The inner ports split the core cycle between the top
+# and the partition, half each; q_rd_data comes straight from the SRAM pins and
+# gets what the derated SRAM read and the wire leave. The command outputs carry
+# the block's budgets plus 40 ps for the top's wire from the partition pin to
+# the block port.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.625]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["col_cmd*", "col_tag*"]
+modes = ["func"]
+output_ns = [0.0, 1.04]
+
+[[timing.port]]
+name = ["row_cmd*"]
+modes = ["func"]
+output_ns = [0.0, 2.04]

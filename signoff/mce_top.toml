@@ -2,7 +2,7 @@ include = "signoff/mce_top.limits.toml"
 design = "designs/mce_top.json"
 
 [files]
-synth = "build/top/results/asap7/mce_top/base/1_synth.v"
+synth = "build/top/results/asap7/mce_top/base/1_2_yosys.v"
 odb = "build/top/results/asap7/mce_top/base/6_final.odb"
 gds = "build/top/results/asap7/mce_top/base/6_final.gds"
 

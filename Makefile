@@ -1,0 +1,102 @@
+# Brocket-MCE build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+PYTHON    ?= python3
+OPENROAD  ?= openroad
+
+# The platform sets DONT_USE_CELLS itself, so ours goes on make's command
+# line. DFFHQx4 is barred because it has no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+.PHONY: all model
+all: place-channel
+
+model:
+	@if [ -f model/run_models.sh ]; then bash model/run_models.sh; \
+	else echo "make model: model/run_models.sh is not there, no model was run"; fi
+
+# Channel partition
+CHANNEL_RTL     ?= rtl/mce_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/channel/*.sv))
+CHANNEL_CONFIG  := $(CURDIR)/flow/channel/config.mk
+CHANNEL_WORK    := $(CURDIR)/build/channel
+CHANNEL_RESULTS := $(CHANNEL_WORK)/results/asap7/mce_channel/base
+CHANNEL_REPORTS := $(CHANNEL_WORK)/reports/asap7/mce_channel/base
+CHANNEL_STAMPS  := $(CHANNEL_WORK)/stamps
+CHANNEL_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                   DESIGN_CONFIG=$(CHANNEL_CONFIG) WORK_HOME=$(CHANNEL_WORK) \
+                   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+                   VERILOG_FILES='$(abspath $(CHANNEL_RTL))'
+
+CHANNEL_SETTINGS = flow/channel/config.mk flow/common/asap7.mk
+CHANNEL_SYNTH_INPUTS = $(CHANNEL_RTL) flow/channel/mce_channel.func.sdc $(CHANNEL_SETTINGS)
+CHANNEL_FLOORPLAN_INPUTS = $(CHANNEL_RESULTS)/1_2_yosys.v $(CHANNEL_RESULTS)/1_synth.sdc \
+                           flow/floorplan.py flow/channel/pins.tcl flow/channel/tapcell.tcl \
+                           flow/channel/pdn.tcl flow/common/scan_swap.tcl $(CHANNEL_SETTINGS)
+CHANNEL_PLACE_INPUTS = $(CHANNEL_STAMPS)/floorplan flow/common/scan_stitch.tcl \
+                       flow/channel/pre_global_place.tcl flow/channel/post_global_place.tcl \
+                       flow/channel/post_detail_place.tcl \
+                       $(CHANNEL_SETTINGS)
+
+# A stage is redone when the content of its inputs changes. Each stamp holds
+# a hash of them and is rewritten only when that hash moves, so its date
+# changes only then.
+define write_stamp
+	@mkdir -p $(dir $@)
+	@(echo '$(DONT_USE_CELLS)'; cat $(filter-out FORCE,$^)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(CHANNEL_STAMPS)/synth: $(CHANNEL_SYNTH_INPUTS) FORCE
+	$(write_stamp)
+
+$(CHANNEL_STAMPS)/floorplan: $(CHANNEL_FLOORPLAN_INPUTS) FORCE
+	$(write_stamp)
+
+$(CHANNEL_STAMPS)/place: $(CHANNEL_PLACE_INPUTS) FORCE
+	$(write_stamp)
+
+.PHONY: synth-channel floorplan-channel place-channel abstract-channel check-floorplan-channel
+
+synth-channel: $(CHANNEL_RESULTS)/1_synth.odb
+
+$(CHANNEL_RESULTS)/1_synth.odb $(CHANNEL_RESULTS)/1_2_yosys.v $(CHANNEL_RESULTS)/1_synth.sdc &: $(CHANNEL_STAMPS)/synth
+	$(CHANNEL_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(PYTHON) flow/floorplan.py channel --report-only \
+	  --stat $(CHANNEL_REPORTS)/synth_stat.txt --netlist $(CHANNEL_RESULTS)/1_2_yosys.v
+
+floorplan-channel: $(CHANNEL_RESULTS)/2_floorplan.odb
+
+$(CHANNEL_RESULTS)/2_floorplan.odb: $(CHANNEL_STAMPS)/floorplan
+	$(PYTHON) flow/floorplan.py channel --stat $(CHANNEL_REPORTS)/synth_stat.txt \
+	  --netlist $(CHANNEL_RESULTS)/1_2_yosys.v --out $(CHANNEL_WORK)/floorplan
+	$(CHANNEL_ORFS) do-floorplan
+
+place-channel: $(CHANNEL_RESULTS)/3_place.odb
+
+$(CHANNEL_RESULTS)/3_place.odb: $(CHANNEL_STAMPS)/place $(CHANNEL_RESULTS)/2_floorplan.odb
+	$(CHANNEL_ORFS) do-place
+	$(foreach stage,3_4_place_resized 3_place,$(CHANNEL_ORFS) run REPORT_STAGE=$(stage) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=$(stage)_report &&) true
+
+# Each corner's view is written in a session of its own, because with two
+# corners loaded the fast view takes the slow clock-to-output.
+CHANNEL_ABSTRACT := $(CHANNEL_WORK)/abstract
+
+abstract-channel: $(CHANNEL_ABSTRACT)/mce_channel.lef
+
+$(CHANNEL_ABSTRACT)/mce_channel.lef: $(CHANNEL_RESULTS)/3_place.odb flow/channel/abstract.tcl \
+                                     flow/channel/mce_channel.func.sdc
+	@mkdir -p $(CHANNEL_ABSTRACT)
+	$(foreach corner,slow fast,$(CHANNEL_ORFS) run CORNERS=$(corner) \
+	  RUN_SCRIPT=$(CURDIR)/flow/channel/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(corner) \
+	  ABSTRACT_SDC=$(CURDIR)/flow/channel/mce_channel.func.sdc ABSTRACT_DIR=$(CHANNEL_ABSTRACT) &&) true
+
+check-floorplan-channel: $(CHANNEL_RESULTS)/3_place.odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py --level channel \
+	  --odb $(CHANNEL_RESULTS)/3_place.odb --config $(CHANNEL_CONFIG) --work $(CHANNEL_WORK)
+
+.PHONY: FORCE
+FORCE:
+
+include flow/top/top.mk
