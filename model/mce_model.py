@@ -1,0 +1,668 @@
+"""Cycle-level reference model of Brocket-MCE: mapper, queues, arbiter and the channel schedulers.
+
+The model follows the Brocket-MCE interface specification. Where it leaves a latency
+to the implementation, the value we assume is one of the constants below, so
+that a figure can be rerun with the RTL's own numbers.
+"""
+
+from collections import deque
+from dataclasses import dataclass, field
+
+CHANNELS = 8
+BANKS = 32
+EPB = 128 // BANKS
+SEQ_W = 9
+SEQ_MOD = 1 << SEQ_W
+SEQ_HOLD = 224
+SYNC_LAT = 10
+SYNC_NOTICE = 3
+RESET_WAIT = 480
+CONFIG_LATENCY = 6
+ARBITER_RESET_SLOTS = 16
+
+# Latencies the specification leaves open, as the model assumes them
+STREAM_BUFFER = 2
+STAGING_DEPTH = 4
+PUSH_TO_PICK = 3
+PICK_TO_HEAD = 3
+POP_TO_WRITE = 3
+HOLD_DELAY = 8
+
+PARAMETERS = ["tRCD", "tRP", "tRAS", "tRC", "tRRD", "tFAW", "tCCD", "tWTR",
+              "tWR", "tRTP", "tREFI", "tRFC", "act_budget", "act_window"]
+WIDTHS = [6, 6, 7, 7, 5, 7, 4, 5, 6, 5, 13, 9, 7, 5]
+RESET_VALUES = {"tRCD": 32, "tRP": 32, "tRAS": 64, "tRC": 96, "tRRD": 16, "tFAW": 64,
+                "tCCD": 8, "tWTR": 16, "tWR": 32, "tRTP": 16, "tREFI": 6240, "tRFC": 480,
+                "act_budget": 8, "act_window": 16}
+
+
+def stamp_older(a, b):
+    """True when stamp a is older than stamp b, as the partition compares them."""
+    return 1 <= (b - a) % SEQ_MOD < SEQ_MOD // 2
+
+
+def request_packet(write, tag, row, bank, channel, column):
+    return (int(write) << 62) | (tag << 52) | (row << 17) | (bank << 11) | (channel << 8) | column
+
+
+def config_packet(name, value):
+    index = PARAMETERS.index(name)
+    return (1 << 63) | (index << 48) | (value & 0xFFFF)
+
+
+def decode(packet):
+    if packet >> 63:
+        index = (packet >> 48) & 0xF
+        if index >= len(PARAMETERS):
+            return ("ignored",)
+        value = (packet & 0xFFFF) % (1 << WIDTHS[index])
+        return ("config", PARAMETERS[index], value)
+    return ("request", bool((packet >> 62) & 1), (packet >> 52) & 0x3FF, (packet >> 17) & 0x7FFF,
+            ((packet >> 11) & 0x3F) % BANKS, (packet >> 8) & 0x7, packet & 0xFF)
+
+
+@dataclass
+class Request:
+    write: bool
+    tag: int
+    row: int
+    bank: int
+    channel: int
+    column: int
+    accepted: int
+    order: int
+    stamp: int = -1
+    issued: int = -1
+
+
+@dataclass
+class Command:
+    edge: int
+    channel: int
+    op: str
+    bank: int = 0
+    row: int = 0
+    column: int = 0
+    tag: int = 0
+
+
+@dataclass
+class Stats:
+    max_trail: int = 0
+    max_head_spread: int = 0
+    stamp_errors: list = field(default_factory=list)
+    hold_cycles: int = 0
+
+
+class Clocks:
+    """Divided-clock phase as the core logic counts it, with sync realignment."""
+
+    def __init__(self):
+        self.base = 0
+        self.syncs = []
+
+    def sync(self, edge):
+        self.syncs.append(edge)
+
+    def realign(self, edge):
+        for t in self.syncs:
+            if edge == t + SYNC_LAT:
+                self.base = edge
+
+    def phase(self, edge):
+        for t in self.syncs:
+            if edge == t + SYNC_LAT - 1:
+                return None
+        return (edge - self.base) % 4
+
+    def frozen(self, edge):
+        return any(t + SYNC_NOTICE <= edge < t + SYNC_LAT for t in self.syncs)
+
+
+class Partition:
+    """One channel's queue refill, heads, timers and issue select."""
+
+    def __init__(self, block, channel):
+        self.block = block
+        self.channel = channel
+        self.reset(0)
+
+    def reset(self, release):
+        self.queue = [deque() for _ in range(BANKS)]
+        self.occupancy = [0] * BANKS
+        self.push_notices = deque()
+        self.mirror = 0
+        self.in_flight = [False] * BANKS
+        self.refills = []
+        self.pick_first = 0
+        self.head = [None] * BANKS
+        self.written = [0] * BANKS
+        self.next = [None] * BANKS
+        self.open_row = [None] * BANKS
+        self.col_after = [0] * BANKS
+        self.pre_after = [0] * BANKS
+        self.act_after = [0] * BANKS
+        self.ref_after = 0
+        self.col_free = 0
+        self.read_free = 0
+        self.act_slots = []
+        self.act = None
+        self.col_vector = []
+        self.row_vector = []
+        self.col_staged = None
+        self.row_pending = None
+        self.waiting_reset = True
+        self.release = release
+        timing = self.block.timing
+        self.refresh_due = release + (self.channel + 1) * (timing["tREFI"] // 8)
+        self.hold_line = deque([False] * HOLD_DELAY)
+
+    # Readiness
+
+    def refresh_pending(self, edge):
+        return self.refresh_due <= edge
+
+    def col_ready(self, bank, slot, now):
+        request = self.head[bank]
+        if request is None or self.open_row[bank] != request.row:
+            return False
+        if self.col_after[bank] > slot or self.col_free > slot:
+            return False
+        if not request.write and self.read_free > slot:
+            return False
+        return not self.refresh_pending(now) and not self.waiting_reset
+
+    def act_allowed(self, bank, slot):
+        timing = self.block.timing
+        if self.act_after[bank] > slot or self.ref_after > slot:
+            return False
+        recent = sorted(self.act_slots)
+        if recent and recent[-1] + timing["tRRD"] > slot:
+            return False
+        if len(recent) >= 4 and recent[-4] + timing["tFAW"] > slot:
+            return False
+        return True
+
+    def row_candidates(self, slot, now):
+        if self.waiting_reset or self.refresh_pending(now):
+            return []
+        found = []
+        for bank in range(BANKS):
+            request = self.head[bank]
+            if request is None or (self.act and self.act["bank"] == bank):
+                continue
+            if self.open_row[bank] is None:
+                if (self.act is None or self.act["slot"] < slot) and self.act_allowed(bank, slot):
+                    found.append((request.order, bank, "ACT"))
+            elif self.open_row[bank] != request.row and self.pre_after[bank] <= slot:
+                found.append((request.order, bank, "PRE"))
+        return sorted(found)
+
+    # Stamps and seq_hold
+
+    def oldest_head(self):
+        heads = [r for r in self.head if r is not None]
+        return min(heads, key=lambda r: r.order) if heads else None
+
+    def hold_level(self):
+        oldest = self.oldest_head()
+        if oldest is None:
+            return False
+        trail = (self.mirror - oldest.stamp) % SEQ_MOD
+        stats = self.block.stats
+        stats.max_trail = max(stats.max_trail, trail)
+        return trail >= SEQ_HOLD
+
+    def check_stamps(self, bank):
+        written = self.head[bank]
+        stats = self.block.stats
+        for other in self.head:
+            if other is None or other is written:
+                continue
+            true_older = written.order < other.order
+            spread = abs(written.order - other.order)
+            stats.max_head_spread = max(stats.max_head_spread, spread)
+            if stamp_older(written.stamp, other.stamp) != true_older:
+                stats.stamp_errors.append((self.channel, written.tag, other.tag, spread))
+
+    # One core edge
+
+    def edge(self, n, phase, frozen):
+        block = self.block
+        timing = block.timing
+        leaving = []
+
+        # Vectors loaded on this edge, from the state before it
+        next_col = []
+        next_row = []
+        if phase is not None and not frozen:
+            if phase in (0, 2):
+                slot = n + 2
+                next_col = [b for b in range(BANKS) if self.col_ready(b, slot, n - 1)]
+            if phase == 3:
+                next_row = self.row_candidates(n + 5, n - 1)
+        pickable = [b for b in range(BANKS)
+                    if self.occupancy[b] > 0 and not self.in_flight[b]
+                    and (self.head[b] is None or self.next[b] is None)]
+        hold = self.hold_level()
+
+        # Commands leaving on this edge
+        if self.col_staged and self.col_staged[0] == n:
+            request = self.col_staged[1]
+            op = "WR" if request.write else "RD"
+            leaving.append(Command(n, self.channel, op, request.bank, request.row,
+                                   request.column, request.tag))
+            request.issued = n
+            self.col_staged = None
+        if self.row_pending and self.row_pending[0] == n:
+            _, op, bank = self.row_pending
+            leaving.append(Command(n, self.channel, op, bank if op == "PRE" else 0))
+            self.row_pending = None
+        if self.act and self.act["slot"] == n and self.act["granted"]:
+            leaving.append(Command(n, self.channel, "ACT", self.act["bank"], self.act["row"]))
+
+        # Column select for the slot on the next edge
+        promoted = None
+        if phase in (1, 3) and not frozen:
+            ready = [b for b in self.col_vector if self.head[b] is not None]
+            if ready:
+                bank = min(ready, key=lambda b: self.head[b].order)
+                request = self.head[bank]
+                slot = n + 1
+                self.col_staged = (slot, request)
+                self.col_free = slot + timing["tCCD"]
+                if request.write:
+                    self.read_free = max(self.read_free, slot + timing["tWTR"])
+                    self.pre_after[bank] = max(self.pre_after[bank], slot + timing["tWR"])
+                else:
+                    self.pre_after[bank] = max(self.pre_after[bank], slot + timing["tRTP"])
+                promoted = bank
+
+        # act_grant loads one edge before the row slot
+        if phase == 3 and self.act and self.act["slot"] == n + 1 and self.act["granted"]:
+            self.open_row[self.act["bank"]] = self.act["row"]
+
+        # Row decision for the slot four edges on
+        if phase == 0 and not frozen:
+            self.row_decision(n)
+
+        # Refill lands, next entry promoted
+        landed = {}
+        keep = []
+        for land, bank, request in self.refills:
+            if land == n:
+                landed[bank] = request
+            else:
+                keep.append((land, bank, request))
+        self.refills = keep
+        for bank in set(landed) | ({promoted} if promoted is not None else set()):
+            arrived = landed.get(bank)
+            if bank == promoted:
+                self.head[bank] = self.next[bank]
+                self.next[bank] = None
+                if self.head[bank] is None:
+                    self.head[bank] = arrived
+                elif arrived is not None:
+                    self.next[bank] = arrived
+                if self.head[bank] is not None:
+                    self.written[bank] = n
+            elif self.head[bank] is None:
+                self.head[bank] = arrived
+                self.written[bank] = n
+            elif self.next[bank] is None:
+                self.next[bank] = arrived
+            else:
+                raise AssertionError(f"channel {self.channel} bank {bank}: refill with head and next full")
+            if arrived is not None:
+                self.in_flight[bank] = False
+        for bank in set(landed) | ({promoted} if promoted is not None else set()):
+            if self.head[bank] is not None and self.written[bank] == n:
+                self.check_stamps(bank)
+
+        # One bank picked for refill, rotating
+        for step in range(BANKS):
+            bank = (self.pick_first + step) % BANKS
+            if bank in pickable:
+                request = self.queue[bank].popleft()
+                self.occupancy[bank] -= 1
+                self.in_flight[bank] = True
+                self.refills.append((n + PICK_TO_HEAD, bank, request))
+                block.credit_return(self.channel, bank, n + POP_TO_WRITE)
+                self.pick_first = (bank + 1) % BANKS
+                break
+
+        # Push notices counted
+        while self.push_notices and self.push_notices[0][0] <= n:
+            _, bank = self.push_notices.popleft()
+            self.occupancy[bank] += 1
+            self.mirror = (self.mirror + 1) % SEQ_MOD
+
+        # seq_hold towards the mapper
+        self.hold_line.append(hold)
+        self.hold_line.popleft()
+
+        if phase in (0, 2):
+            self.col_vector = next_col
+        if phase == 3:
+            self.row_vector = next_row
+        return leaving
+
+    def row_decision(self, n):
+        timing = self.block.timing
+        slot = n + 4
+
+        if self.act and self.act["slot"] == n:
+            if self.act["granted"]:
+                self.act = None
+            elif self.refresh_pending(n - 1) or self.block.clocks.frozen(n + 1):
+                self.undo_act()
+                self.act = None
+            else:
+                # A denied ACT goes again ahead of anything else. No other ACT
+                # can have left in between, so its timing still holds.
+                self.undo_act()
+                self.raise_act(self.act["bank"], self.act["row"], slot)
+                return
+
+        if self.waiting_reset:
+            if slot >= self.release + RESET_WAIT:
+                self.row_pending = (slot, "PREA", 0)
+                self.waiting_reset = False
+                for bank in range(BANKS):
+                    self.open_row[bank] = None
+                    self.act_after[bank] = max(self.act_after[bank], slot + RESET_VALUES["tRP"])
+                self.ref_after = max(self.ref_after, slot + RESET_VALUES["tRP"])
+            return
+
+        if self.refresh_pending(n - 1):
+            if self.act:
+                return
+            open_banks = [b for b in range(BANKS) if self.open_row[b] is not None]
+            if open_banks:
+                if all(self.pre_after[b] <= slot for b in open_banks):
+                    self.row_pending = (slot, "PREA", 0)
+                    for bank in range(BANKS):
+                        self.open_row[bank] = None
+                        self.act_after[bank] = max(self.act_after[bank], slot + timing["tRP"])
+                    self.ref_after = max(self.ref_after, slot + timing["tRP"])
+            elif self.ref_after <= slot:
+                self.row_pending = (slot, "REF", 0)
+                self.refresh_due = n + timing["tREFI"]
+                self.ref_after = slot + timing["tRFC"]
+                for bank in range(BANKS):
+                    self.act_after[bank] = max(self.act_after[bank], slot + timing["tRFC"])
+            return
+
+        for _, bank, op in self.row_vector:
+            request = self.head[bank]
+            if request is None:
+                continue
+            if op == "ACT" and self.act is None and self.open_row[bank] is None:
+                self.raise_act(bank, request.row, slot)
+                return
+            if (op == "PRE" and self.open_row[bank] not in (None, request.row)
+                    and self.pre_after[bank] <= slot):
+                self.row_pending = (slot, "PRE", bank)
+                self.open_row[bank] = None
+                self.act_after[bank] = max(self.act_after[bank], slot + timing["tRP"])
+                return
+
+    def raise_act(self, bank, row, slot):
+        timing = self.block.timing
+        self.act = {"bank": bank, "row": row, "slot": slot, "granted": None,
+                    "saved": (self.col_after[bank], self.pre_after[bank], self.act_after[bank])}
+        self.col_after[bank] = slot + timing["tRCD"]
+        self.pre_after[bank] = max(self.pre_after[bank], slot + timing["tRAS"])
+        self.act_after[bank] = max(self.act_after[bank], slot + timing["tRC"])
+        self.act_slots.append(slot)
+        self.act_slots = self.act_slots[-4:]
+
+    def undo_act(self):
+        bank = self.act["bank"]
+        self.col_after[bank], self.pre_after[bank], self.act_after[bank] = self.act["saved"]
+        self.act_slots.remove(self.act["slot"])
+
+
+class Block:
+    """The top: two stream ports, mapper, queue SRAMs, arbiter, and eight partitions."""
+
+    def __init__(self, timing=None):
+        self.timing = dict(RESET_VALUES)
+        self.config_events = []
+        self.clocks = Clocks()
+        self.stats = Stats()
+        self.commands = [[] for _ in range(CHANNELS)]
+        self.accepted = []
+        self.order = [0] * CHANNELS
+        self.stamp = [0] * CHANNELS
+        self.streams = [deque(), deque()]
+        self.staging = [deque() for _ in range(CHANNELS)]
+        self.credits = [[EPB] * BANKS for _ in range(CHANNELS)]
+        self.credit_events = []
+        self.grants = {}
+        self.last_granted = CHANNELS - 1
+        self.release = 0
+        self.partitions = [Partition(self, c) for c in range(CHANNELS)]
+        if timing:
+            self.timing.update(timing)
+            for partition in self.partitions:
+                partition.reset(0)
+
+    def credit_return(self, channel, bank, edge):
+        self.credit_events.append((edge, channel, bank))
+
+    def ready(self, stream, n):
+        return n > self.release and len(self.streams[stream]) < STREAM_BUFFER
+
+    def offer(self, n, stream, packet):
+        """Offer a packet on a stream at edge n. True when it is transferred."""
+        if not self.ready(stream, n):
+            return False
+        self.streams[stream].append((n, stream, packet))
+        self.accepted.append((n, stream, packet))
+        return True
+
+    def sync(self, n):
+        self.clocks.sync(n)
+
+    def arbiter(self, n):
+        slot = n + 2
+        asking = [c for c in range(CHANNELS)
+                  if self.partitions[c].act and self.partitions[c].act["slot"] == slot]
+        if not asking:
+            return
+        window = self.timing["act_window"]
+        used = sum(self.grants.get(slot - 4 * k, 0) for k in range(1, window))
+        room = self.timing["act_budget"] - used
+        if (slot - self.release) // 4 < ARBITER_RESET_SLOTS or self.clocks.frozen(n):
+            room = 0
+        granted = 0
+        start = self.last_granted
+        for step in range(1, CHANNELS + 1):
+            channel = (start + step) % CHANNELS
+            if channel in asking:
+                ok = granted < room
+                self.partitions[channel].act["granted"] = ok
+                if ok:
+                    granted += 1
+                    self.last_granted = channel
+        self.grants[slot] = granted
+
+    def mapper(self, n):
+        for event in [e for e in self.credit_events if e[0] <= n]:
+            self.credit_events.remove(event)
+            self.credits[event[1]][event[2]] += 1
+
+        for channel in range(CHANNELS):
+            partition = self.partitions[channel]
+            if partition.hold_line[0]:
+                self.stats.hold_cycles += 1
+                continue
+            fifo = self.staging[channel]
+            if fifo and self.credits[channel][fifo[0].bank] > 0:
+                request = fifo.popleft()
+                self.credits[channel][request.bank] -= 1
+                request.stamp = self.stamp[channel]
+                self.stamp[channel] = (self.stamp[channel] + 1) % SEQ_MOD
+                partition.queue[request.bank].append(request)
+                partition.push_notices.append((n + PUSH_TO_PICK - 1, request.bank))
+
+        # Streams drain in arrival order. A request blocked on a full staging
+        # FIFO holds everything behind it, so a channel never sees its own
+        # requests out of order.
+        moved = 0
+        while moved < 2:
+            heads = [s for s in self.streams if s]
+            if not heads:
+                break
+            stream = min(heads, key=lambda s: (s[0][0], s[0][1]))
+            edge, _, packet = stream[0]
+            if edge >= n:
+                break
+            kind = decode(packet)
+            if kind[0] == "request":
+                _, write, tag, row, bank, channel, column = kind
+                if len(self.staging[channel]) >= STAGING_DEPTH:
+                    break
+                request = Request(write, tag, row, bank, channel, column, edge, self.order[channel])
+                self.order[channel] += 1
+                self.staging[channel].append(request)
+            elif kind[0] == "config":
+                later = sum(1 for e in self.config_events if e[1] == edge + CONFIG_LATENCY)
+                self.config_events.append((edge + CONFIG_LATENCY + later, edge + CONFIG_LATENCY,
+                                           kind[1], kind[2]))
+            stream.popleft()
+            moved += 1
+
+    def step(self, n):
+        for event in sorted(e for e in self.config_events if e[0] <= n):
+            self.timing[event[2]] = event[3]
+        self.config_events = [e for e in self.config_events if e[0] > n]
+
+        self.clocks.realign(n)
+        phase = self.clocks.phase(n)
+        frozen = self.clocks.frozen(n)
+        self.arbiter(n)
+        for partition in self.partitions:
+            for command in partition.edge(n, phase, frozen):
+                self.commands[command.channel].append(command)
+        self.mapper(n)
+
+    def reset(self, release):
+        """Reset released at edge release. The DRAM die keeps its state."""
+        self.release = release
+        self.streams = [deque(), deque()]
+        self.staging = [deque() for _ in range(CHANNELS)]
+        self.credits = [[EPB] * BANKS for _ in range(CHANNELS)]
+        self.credit_events = []
+        self.config_events = []
+        self.timing = dict(RESET_VALUES)
+        self.grants = {}
+        self.stamp = [0] * CHANNELS
+        for partition in self.partitions:
+            partition.reset(release)
+
+    def column_order(self, channel):
+        return [c.tag for c in self.commands[channel] if c.op in ("RD", "WR")]
+
+
+def run_trace(trace, cycles, timing=None, syncs=()):
+    """Drive a trace of (earliest edge, stream, packet) in order per stream.
+
+    Returns the block after `cycles` edges. Each stream offers its next packet
+    from its earliest edge on and holds it until it is taken.
+    """
+    block = Block(timing)
+    pending = [deque(sorted((t, p) for t, s, p in trace if s == k)) for k in (0, 1)]
+    syncs = set(syncs)
+    for n in range(cycles):
+        if n in syncs:
+            block.sync(n)
+        for stream in (0, 1):
+            if pending[stream] and pending[stream][0][0] <= n:
+                if block.offer(n, stream, pending[stream][0][1]):
+                    pending[stream].popleft()
+        block.step(n)
+    return block
+
+
+def check_dram(block, timing=None):
+    """DRAM rules at the command ports of every channel, with one timing set."""
+    t = dict(RESET_VALUES)
+    t.update(timing or {})
+    problems = []
+    never = -10 ** 9
+    for channel, commands in enumerate(block.commands):
+        open_row = [None] * BANKS
+        last_act = [never] * BANKS
+        last_pre = [never] * BANKS
+        last_read = [never] * BANKS
+        last_write = [never] * BANKS
+        acts = [never] * 4
+        last_col = never
+        last_wr_any = never
+        last_ref = never
+
+        def fail(command, rule):
+            problems.append(f"channel {channel} edge {command.edge} {command.op} bank "
+                            f"{command.bank}: {rule}")
+
+        def precharge(command, bank):
+            if command.edge - last_act[bank] < t["tRAS"]:
+                fail(command, "tRAS")
+            if command.edge - last_read[bank] < t["tRTP"]:
+                fail(command, "tRTP")
+            if command.edge - last_write[bank] < t["tWR"]:
+                fail(command, "tWR")
+            open_row[bank] = None
+            last_pre[bank] = command.edge
+
+        for command in sorted(commands, key=lambda c: (c.edge, c.op not in ("RD", "WR"))):
+            bank = command.bank
+            if command.op in ("RD", "WR"):
+                if open_row[bank] != command.row:
+                    fail(command, "bank not open on the row")
+                if command.edge - last_act[bank] < t["tRCD"]:
+                    fail(command, "tRCD")
+                if command.edge - last_col < t["tCCD"]:
+                    fail(command, "tCCD")
+                if command.op == "RD" and command.edge - last_wr_any < t["tWTR"]:
+                    fail(command, "tWTR")
+                last_col = command.edge
+                if command.op == "RD":
+                    last_read[bank] = command.edge
+                else:
+                    last_write[bank] = command.edge
+                    last_wr_any = command.edge
+            elif command.op == "ACT":
+                if open_row[bank] is not None:
+                    fail(command, "ACT to an open bank")
+                if command.edge - last_pre[bank] < t["tRP"]:
+                    fail(command, "tRP")
+                if command.edge - last_act[bank] < t["tRC"]:
+                    fail(command, "tRC")
+                if command.edge - acts[-1] < t["tRRD"]:
+                    fail(command, "tRRD")
+                if command.edge - acts[0] < t["tFAW"]:
+                    fail(command, "tFAW")
+                if command.edge - last_ref < t["tRFC"]:
+                    fail(command, "tRFC")
+                open_row[bank] = command.row
+                last_act[bank] = command.edge
+                acts = acts[1:] + [command.edge]
+            elif command.op == "PRE":
+                precharge(command, bank)
+            elif command.op == "PREA":
+                for b in range(BANKS):
+                    if open_row[b] is not None:
+                        precharge(command, b)
+                    last_pre[b] = command.edge
+            elif command.op == "REF":
+                if any(row is not None for row in open_row):
+                    fail(command, "REF with a bank open")
+                if command.edge - max(last_pre) < t["tRP"]:
+                    fail(command, "tRP before REF")
+                if command.edge - last_ref < t["tRFC"]:
+                    fail(command, "tRFC")
+                last_ref = command.edge
+    return problems
