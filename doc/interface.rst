@@ -15,8 +15,8 @@ Parameters
 Name               Value    Meaning
 =================  =======  ===============================================
 ``CHANNELS``       8        channel partitions in the block
-``BANKS``          32       banks per channel (16 to 48 allowed)
-``EPB``            4        queue entries per bank, ``floor(128 / BANKS)``
+``BANKS``          24       banks per channel (16 to 48 allowed)
+``EPB``            5        queue entries per bank, ``floor(128 / BANKS)``
 ``SEQ_W``          9        width of the per-channel arrival stamp
 ``SEQ_HOLD``       224      stamp distance that stalls stamping
 ``SYNC_LAT``       10       core cycles from ``div_sync`` to the realigned edge
@@ -116,8 +116,9 @@ commands at the channel's command ports. It is checked at every channel,
 across resets and sync pulses, because the DRAM die keeps its state through
 both. PREA counts as a PRE to every bank.
 
-A configuration packet accepted at edge ``a`` is in force in every partition
-and in the arbiter from edge ``a + 6``. A timer that was started before then
+A configuration packet accepted at edge ``a`` is in force in the arbiter from
+edge ``a + 6``, and in every partition for each command launched from edge
+``a + 8`` on. A command launched in between may follow either value. A timer that was started before then
 runs out with the old value, and later ones use the new value. Checking a pair
 of commands across a change, the smaller of the old and the new value applies.
 When both streams carry a configuration packet on one edge, stream 0's is
@@ -145,15 +146,16 @@ in that order. The orders that the block keeps are these.
   column and direction, and no other command carries its tag.
 
 Each bank keeps two entries in its partition, the head and the next. Only the
-head can issue. A head is eligible from the first core edge after it was
-written. When a head's column command is chosen, the next entry becomes the
+head can issue. A head written at edge ``e`` is eligible for the column slot
+``c`` when ``e <= c - 3``, and for the row slot ``r`` when ``e <= r - 6``. When a head's column command is chosen, the next entry becomes the
 head on the same edge, and is eligible for the following column slot. A
 head is ready for a column command when its bank is open on its row, tRCD
 has run out since the bank's ACT, and the channel's tCCD and tWTR allow the
 slot.
 
-The oldest head that needs a row command (ACT to a closed bank, PRE to a bank
-open on another row) gets the row slot, if its timing allows. A bank open on
+Of the heads that need a row command (ACT to a closed bank, PRE to a bank
+open on another row) and whose timing allows it, the oldest gets the row
+slot. A bank open on
 the head's row is never precharged for a younger request.
 
 Example (directed case ``fcfs_next_entry``). Bank 0 holds A (stamp 40) then
@@ -244,10 +246,13 @@ window could have been full before the reset.
 Refresh
 -------
 
-Refresh is all-bank. Channel ``N`` first becomes due
-``(N + 1) * floor(tREFI / 8)`` cycles after reset release, and then
-``tREFI`` cycles after its previous REF was decided, so the eight channels
-refresh at staggered times. Once due, the channel raises no new ACT and
+Refresh is all-bank. Every partition counts core cycles from reset release in
+a refresh counter that returns to 0 after ``tREFI - 1`` (or on any edge where
+it is at or above the ``tREFI`` in force, after a change). Channel ``N``
+becomes due each time its counter equals ``N * floor(tREFI / 8)``. The
+counters of all eight partitions run in step and see every change of tREFI on
+the same edge, so the eight channels stay an eighth of tREFI apart whatever
+tREFI is set to. Once due, the channel raises no new ACT and
 chooses no further column command. An ACT already in the loop finishes or is
 denied. When its bank timings allow, the channel sends PREA if any bank is
 open, then REF after tRP, and resumes tRFC after the REF. Heads waiting for
@@ -332,7 +337,9 @@ ring. The mapper writes at its write pointer and holds one credit per free
 entry. The partition counts pushes, reads at its read pointer, and returns a
 pop credit when it reads. An entry written at edge ``t`` can be read from
 edge ``t + 1``. The push notice is registered, so a read of a new entry comes
-at least two edges after its write. The SRAM entry holds:
+at least two edges after its write. A pop credit loaded at edge ``e`` belongs
+to a read at ``e + 1``, so the mapper writes that entry again at ``e + 2`` at
+the earliest. The SRAM entry holds:
 
 ========  ========  =====================================================
 Bits      Field     Meaning
@@ -350,10 +357,13 @@ Stamps compare modulo ``2 ** SEQ_W``: ``a`` is older than ``b`` when
 ``(b - a) mod 512`` lies in 1 to 255. The partition counts push notices, so
 it knows the next stamp, and raises ``seq_hold`` while the oldest head trails
 that count by ``SEQ_HOLD`` or more. The mapper then stops writing that
-channel's SRAM. Up to 196 requests can be in flight in a channel (128 queue
-entries, 64 heads and 4 staging places), and ``seq_hold`` reaches the mapper
-within 8 cycles, so two heads never lie more than 232 apart and always
-compare correctly.
+channel's SRAM. Up to ``EPB * BANKS + 2 * BANKS + 4`` requests can be in flight in a
+channel (queue entries, heads and staging places, 172 at 24 banks), and
+``seq_hold`` reaches the mapper within 8 cycles of the push that raised it,
+so two heads never lie more than 233 apart and always compare correctly.
+While a channel is held its staging FIFO fills, and a stream whose next
+request is for that channel then stalls, which can stall both streams. A
+configuration packet behind such a request waits too.
 
 When two heads of a partition are written on one edge (a promotion and a
 refill), their mutual order comes from their own two stamps, not from the

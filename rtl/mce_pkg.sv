@@ -3,7 +3,7 @@ package mce_pkg;
 
   // Block sizes
   localparam int CHANNELS = 8;
-  localparam int BANKS = 32;
+  localparam int BANKS = 24;
   localparam int BANK_W = 6;
   localparam int EPB = 128 / BANKS;
   localparam int QADDR_W = 7;

@@ -8,7 +8,7 @@ module bank_head
 (
   input  logic                        clk_core,
   input  logic                        scan_enable,
-  input  logic                        in_reset,
+  input  logic [BANKS-1:0]            in_reset,
   input  logic                        refill_valid,
   input  logic [BANKS-1:0]            refill_bank,
   input  logic [SEQ_W-1:0]            refill_seq,
@@ -71,21 +71,21 @@ module bank_head
     // else from a landing refill, so the data muxes select on flops.
     clock_gate u_head_gate (
       .clk(clk_core),
-      .enable(in_reset | consume[b] | to_head),
+      .enable(in_reset[b] | consume[b] | to_head),
       .scan_enable(scan_enable),
       .gated_clk(head_clk)
     );
 
     clock_gate u_next_gate (
       .clk(clk_core),
-      .enable(in_reset | to_next | promote[b]),
+      .enable(in_reset[b] | to_next | promote[b]),
       .scan_enable(scan_enable),
       .gated_clk(next_clk)
     );
 
     // Head entry. A head that leaves with no entry behind it keeps its row.
     always_ff @(posedge head_clk) begin
-      head_valid_q <= ~in_reset & (next_valid_q | refill_here);
+      head_valid_q <= ~in_reset[b] & (next_valid_q | refill_here);
       if (next_valid_q) begin
         head_write_q <= next_write_q;
         head_seq_q <= next_seq_q;
@@ -113,7 +113,7 @@ module bank_head
 
     // Next entry
     always_ff @(posedge next_clk) begin
-      next_valid_q <= ~in_reset & ~consume[b];
+      next_valid_q <= ~in_reset[b] & ~consume[b];
       next_same_q <= row_match;
       next_write_q <= refill_write;
       next_seq_q <= refill_seq;
@@ -133,10 +133,10 @@ module bank_head
     assign next_seq[b] = next_seq_q;
 
     // Entry invariants
-    assert property (@(posedge clk_core) disable iff (in_reset) !(refill_here && head_valid_q && next_valid_q));
-    assert property (@(posedge clk_core) disable iff (in_reset) !(next_valid_q && !head_valid_q));
-    assert property (@(posedge clk_core) disable iff (in_reset) !(consume[b] && !head_valid_q));
-    assert property (@(posedge clk_core) disable iff (in_reset) !(activate[b] && (consume[b] || to_head)));
+    assert property (@(posedge clk_core) disable iff (in_reset[b]) !(refill_here && head_valid_q && next_valid_q));
+    assert property (@(posedge clk_core) disable iff (in_reset[b]) !(next_valid_q && !head_valid_q));
+    assert property (@(posedge clk_core) disable iff (in_reset[b]) !(consume[b] && !head_valid_q));
+    assert property (@(posedge clk_core) disable iff (in_reset[b]) !(activate[b] && (consume[b] || to_head)));
   end
 
 endmodule

@@ -31,26 +31,47 @@ module channel_timer
 
   localparam int ROW_LEAD = 6;
   localparam int COL_LEAD = 3;
-  localparam int REFRESH_STAGGER = RST_TREFI / 8;
 
   logic [3:0]       ccd_wait_q;
   logic [4:0]       wtr_wait_q;
   logic [5:0]       rrd_wait_q;
   logic [3:0][7:0]  faw_wait_q;
   logic [9:0]       rfc_wait_q;
-  logic [12:0]      refi_q;
+  logic [12:0]      refi_stage_q;
+  logic [12:0]      refresh_interval_q;
+  logic [12:0]      refresh_point_q;
+  logic [12:0]      refresh_count_q;
+  logic             refresh_wrap;
   logic             refresh_due_q;
   logic [8:0]       reset_wait_q;
   logic             init_pending_q;
-  logic [12:0]      refresh_first;
   logic [3:0]       window_open;
   logic [3:0]       window_free;
   logic             ccd_long;
   logic             wtr_long;
 
-  // Channel N first refreshes (N + 1) * tREFI / 8 after reset, with tREFI at
-  // its reset value, so the eight channels never refresh together.
-  assign refresh_first = 13'((32'(channel_id) + 1) * REFRESH_STAGGER);
+  // Refresh interval and due point. tREFI passes two more registers here, so a
+  // change is in force from the same edge as in the arbiter, and the due point
+  // N * floor(tREFI / 8) is computed on the way. These registers are flushed with
+  // the reset value of tREFI while reset is held.
+  always_ff @(posedge clk_core) begin
+    refi_stage_q <= refi_load;
+    refresh_interval_q <= refi_stage_q;
+    refresh_point_q <= 13'(channel_id) * 13'(refi_stage_q[12:3]);
+  end
+
+  // Refresh counter. Every partition leaves reset on the same edge and sees a
+  // change of tREFI on the same edge, so the counters of all eight channels run
+  // in step and the stagger holds for any tREFI. A counter left above a lowered
+  // tREFI returns to 0 at once.
+  assign refresh_wrap = 14'(refresh_count_q) + 14'd1 >= 14'(refresh_interval_q);
+
+  always_ff @(posedge clk_core) begin
+    if (in_reset || refresh_wrap)
+      refresh_count_q <= '0;
+    else
+      refresh_count_q <= refresh_count_q + 13'd1;
+  end
 
   // Counters
   always_ff @(posedge clk_core) begin
@@ -60,7 +81,6 @@ module channel_timer
       rrd_wait_q <= '0;
       faw_wait_q <= '0;
       rfc_wait_q <= '0;
-      refi_q <= refresh_first;
       refresh_due_q <= 1'b0;
       reset_wait_q <= 9'(RESET_WAIT);
       init_pending_q <= 1'b1;
@@ -71,7 +91,6 @@ module channel_timer
       for (int slot = 0; slot < 4; slot++)
         faw_wait_q[slot] <= faw_wait_q[slot] - 8'(faw_wait_q[slot] != '0);
       rfc_wait_q <= rfc_wait_q - 10'(rfc_wait_q != '0);
-      refi_q <= refi_q - 13'(refi_q != '0);
       reset_wait_q <= reset_wait_q - 9'(reset_wait_q != '0);
 
       if (column_leaving)
@@ -88,13 +107,14 @@ module channel_timer
       if (cancel)
         faw_wait_q[window_slot] <= '0;
 
-      if (refresh) begin
+      if (refresh)
         rfc_wait_q <= rfc_load;
-        refi_q <= refi_load;
-        refresh_due_q <= 1'b0;
-      end else if (refi_q <= 13'd1) begin
+
+      // A due point on the edge a REF is applied starts the next refresh
+      if (refresh_count_q == refresh_point_q)
         refresh_due_q <= 1'b1;
-      end
+      else if (refresh)
+        refresh_due_q <= 1'b0;
 
       if (precharge_initial)
         init_pending_q <= 1'b0;

@@ -36,7 +36,14 @@ module mce_channel
 );
 
   logic                        rst_n_in_q;
-  logic                        in_reset;
+  logic                        config_reset_q;
+  logic                        refill_reset_q;
+  logic                        hold_reset_q;
+  logic                        choice_reset_q;
+  logic                        row_reset_q;
+  logic                        timer_reset_q;
+  logic                        command_reset_q;
+  logic [BANKS-1:0]            bank_reset_q;
   logic                        clk_col;
   logic                        clk_row;
   logic [1:0]                  phase;
@@ -124,7 +131,20 @@ module mce_channel
     rst_n_in_q <= rst_n;
   end
 
-  assign in_reset = ~rst_n_in_q;
+  // Reset copies. Each unit, and each bank with its head entries, takes its
+  // reset from its own copy of the input register so that no net spans the
+  // partition. Synthesis would merge the copies, so they are kept.
+  (* keep *) always_ff @(posedge clk_core) config_reset_q <= ~rst_n_in_q;
+  (* keep *) always_ff @(posedge clk_core) refill_reset_q <= ~rst_n_in_q;
+  (* keep *) always_ff @(posedge clk_core) hold_reset_q <= ~rst_n_in_q;
+  (* keep *) always_ff @(posedge clk_core) choice_reset_q <= ~rst_n_in_q;
+  (* keep *) always_ff @(posedge clk_core) row_reset_q <= ~rst_n_in_q;
+  (* keep *) always_ff @(posedge clk_core) timer_reset_q <= ~rst_n_in_q;
+  (* keep *) always_ff @(posedge clk_core) command_reset_q <= ~rst_n_in_q;
+
+  for (genvar b = 0; b < BANKS; b++) begin : gen_bank_reset
+    (* keep *) always_ff @(posedge clk_core) bank_reset_q[b] <= ~rst_n_in_q;
+  end
 
   // Scan chains are stitched in the flow
   assign scan_out = '0;
@@ -146,7 +166,7 @@ module mce_channel
   // Configuration
   config_regs u_config_regs (
     .clk_core(clk_core),
-    .in_reset(in_reset),
+    .in_reset(config_reset_q),
     .cfg_valid(cfg_valid),
     .cfg_addr(cfg_addr),
     .cfg_data(cfg_data),
@@ -167,7 +187,7 @@ module mce_channel
   // Queue refill
   queue_refill u_queue_refill (
     .clk_core(clk_core),
-    .in_reset(in_reset),
+    .in_reset(refill_reset_q),
     .q_push_valid(q_push_valid),
     .q_push_bank(q_push_bank),
     .q_rd_en(q_rd_en),
@@ -191,7 +211,7 @@ module mce_channel
   bank_head u_bank_head (
     .clk_core(clk_core),
     .scan_enable(scan_enable),
-    .in_reset(in_reset),
+    .in_reset(bank_reset_q),
     .refill_valid(refill_valid),
     .refill_bank(refill_bank),
     .refill_seq(refill_seq),
@@ -217,7 +237,7 @@ module mce_channel
 
   age_matrix u_age_matrix (
     .clk_core(clk_core),
-    .in_reset(in_reset),
+    .in_reset(choice_reset_q),
     .head_seq(head_seq),
     .next_seq(next_seq),
     .refill_seq(refill_seq),
@@ -229,7 +249,7 @@ module mce_channel
 
   sequence_hold u_sequence_hold (
     .clk_core(clk_core),
-    .in_reset(in_reset),
+    .in_reset(hold_reset_q),
     .push(push_seen),
     .head_valid(head_valid),
     .head_seq(head_seq),
@@ -241,7 +261,7 @@ module mce_channel
     bank_fsm u_bank_fsm (
       .clk_core(clk_core),
       .scan_enable(scan_enable),
-      .in_reset(in_reset),
+      .in_reset(bank_reset_q[b]),
       .rcd_load(rcd_load),
       .rp_load(rp_load),
       .ras_load(ras_load),
@@ -264,7 +284,7 @@ module mce_channel
   // Channel timers
   channel_timer u_channel_timer (
     .clk_core(clk_core),
-    .in_reset(in_reset),
+    .in_reset(timer_reset_q),
     .channel_id(channel_id),
     .ccd_load(ccd_load),
     .wtr_load(wtr_load),
@@ -292,7 +312,7 @@ module mce_channel
   // Choice
   issue_select u_issue_select (
     .clk_core(clk_core),
-    .in_reset(in_reset),
+    .in_reset(choice_reset_q),
     .odd_edge(phase[0]),
     .frozen(frozen),
     .head_valid(head_valid),
@@ -329,7 +349,7 @@ module mce_channel
   // Row decision and activate loop
   act_request u_act_request (
     .clk_core(clk_core),
-    .in_reset(in_reset),
+    .in_reset(row_reset_q),
     .phase(phase),
     .frozen(frozen),
     .act_grant(act_grant),
@@ -363,7 +383,7 @@ module mce_channel
     .clk_core(clk_core),
     .clk_col(clk_col),
     .clk_row(clk_row),
-    .in_reset(in_reset),
+    .in_reset(command_reset_q),
     .phase(phase),
     .column_valid(column_valid),
     .column_write(column_write),

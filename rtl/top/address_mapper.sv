@@ -10,6 +10,7 @@ module address_mapper
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic [CHANNELS-1:0]        lane_rst_n,
 
   input  logic                       arriving_0,
   input  logic                       arriving_1,
@@ -172,7 +173,7 @@ module address_mapper
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_lane
     mapper_lane u_lane (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(lane_rst_n[channel]),
       .push_0(staged_first_q && first_channel_q == CHAN_W'(channel)),
       .bank_0(first_bank_q),
       .payload_0(first_payload_q),

@@ -6,6 +6,9 @@
 // together at t+3, and it also gives the arbiter its notice and freeze.
 module clock_reset
   import mce_pkg::*;
+#(
+  parameter int TOP_RESETS = 1
+)
 (
   input  logic clk_core,
   input  logic clk_shift,
@@ -13,7 +16,7 @@ module clock_reset
   input  logic rst_n,
   input  logic div_sync,
   output logic core_clk,
-  output logic top_rst_n,
+  output logic [TOP_RESETS-1:0] top_rst_n,
   output logic ports_open,
   output logic channel_rst_n,
   output logic sync_pulse,
@@ -63,22 +66,27 @@ module clock_reset
   end
 
   // Reset pipeline
-  // The partitions register rst_n at their edge, so the top's own reset
-  // takes one more register to come free on the same edge. It also follows
-  // the synchronizer and the stretch on the way in, which puts the top into
-  // reset three edges after rst_n is sampled low. The stream ports close one
-  // edge before that, so no transfer is taken on an edge where the logic
-  // behind it is in reset.
-  logic channel_rst_q;
-  logic top_rst_q;
+  // A partition registers rst_n at its edge and gives each of its units a
+  // copy one register later, so the partitions take release_q as it is. The
+  // top's units get their own copies at the same depth, through top_release_q.
+  // The copies also follow the synchronizer and the stretch on the way in,
+  // which puts the top into reset three edges after rst_n is sampled low. The
+  // stream ports close one edge before that, so no transfer is taken on an
+  // edge where the logic behind it is in reset.
+  logic top_release_q;
+  logic [TOP_RESETS-1:0] top_rst_q;
 
   always_ff @(posedge core_clk) begin
-    channel_rst_q <= release_q;
-    top_rst_q <= reset_sync_n && release_q && channel_rst_q;
+    top_release_q <= release_q;
+  end
+
+  // Synthesis would merge the copies, so they are kept
+  for (genvar copy = 0; copy < TOP_RESETS; copy++) begin : gen_top_reset
+    (* keep *) always_ff @(posedge core_clk) top_rst_q[copy] <= reset_sync_n && release_q && top_release_q;
   end
 
   assign ports_open = reset_sync_n;
-  assign channel_rst_n = channel_rst_q;
+  assign channel_rst_n = release_q;
   assign top_rst_n = top_rst_q;
 
   // div_sync pipeline

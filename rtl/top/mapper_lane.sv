@@ -20,7 +20,9 @@ module mapper_lane
 
   input  logic               seq_hold,
   input  logic               pop_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [BANK_W-1:0]  pop_bank,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic               push_valid,
   output logic [BANK_W-1:0]  push_bank,
 

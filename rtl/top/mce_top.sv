@@ -8,7 +8,9 @@ module mce_top
   input  logic        div_sync,
   input  logic        test_mode,
   input  logic        scan_enable,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [33:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [33:0] scan_out,
 
   input  logic        req0_valid,
@@ -67,16 +69,27 @@ module mce_top
   output logic        col_clk_7
 );
 
-  // Clocks, reset and sync
+  // Clocks, reset and sync. Each top unit has its own reset copy, and each
+  // channel's mapper lane and queue SRAM share one.
+  localparam int RESET_STREAM_0 = 0;
+  localparam int RESET_STREAM_1 = 1;
+  localparam int RESET_CONFIG = 2;
+  localparam int RESET_MAPPER = 3;
+  localparam int RESET_ARBITER = 4;
+  localparam int RESET_CHANNEL = 5;
+  localparam int TOP_RESETS = RESET_CHANNEL + CHANNELS;
+
   logic core_clk;
-  logic top_rst_n;
+  logic [TOP_RESETS-1:0] top_rst_n;
   logic ports_open;
   logic channel_rst_n;
   logic sync_pulse;
   logic arbiter_sync;
   logic arbiter_freeze;
 
-  clock_reset u_clock_reset (
+  clock_reset #(
+    .TOP_RESETS(TOP_RESETS)
+  ) u_clock_reset (
     .clk_core(clk_core),
     .clk_shift(clk_shift),
     .test_mode(test_mode),
@@ -119,7 +132,7 @@ module mce_top
 
   stream_port u_stream_port_0 (
     .clk(core_clk),
-    .rst_n(top_rst_n),
+    .rst_n(top_rst_n[RESET_STREAM_0]),
     .open_port(ports_open),
     .req_valid(req0_valid),
     .req_ready(req0_ready),
@@ -139,7 +152,7 @@ module mce_top
 
   stream_port u_stream_port_1 (
     .clk(core_clk),
-    .rst_n(top_rst_n),
+    .rst_n(top_rst_n[RESET_STREAM_1]),
     .open_port(ports_open),
     .req_valid(req1_valid),
     .req_ready(req1_ready),
@@ -164,7 +177,7 @@ module mce_top
 
   config_unit u_config_unit (
     .clk(core_clk),
-    .rst_n(top_rst_n),
+    .rst_n(top_rst_n[RESET_CONFIG]),
     .cfg_valid_0(stream_cfg_valid_0),
     .cfg_index_0(stream_cfg_index_0),
     .cfg_value_0(stream_cfg_value_0),
@@ -191,7 +204,8 @@ module mce_top
 
   address_mapper u_address_mapper (
     .clk(core_clk),
-    .rst_n(top_rst_n),
+    .rst_n(top_rst_n[RESET_MAPPER]),
+    .lane_rst_n(top_rst_n[RESET_CHANNEL +: CHANNELS]),
     .arriving_0(arriving_0),
     .arriving_1(arriving_1),
     .arrival(arrival),
@@ -223,7 +237,7 @@ module mce_top
 
   power_arbiter u_power_arbiter (
     .clk(core_clk),
-    .rst_n(top_rst_n),
+    .rst_n(top_rst_n[RESET_ARBITER]),
     .sync_notice(arbiter_sync),
     .freeze(arbiter_freeze),
     .cfg_valid(cfg_valid),
@@ -236,7 +250,7 @@ module mce_top
   // Queue SRAMs
   queue_sram u_queue_sram_0 (
     .clk(core_clk),
-    .rst_n(top_rst_n),
+    .rst_n(top_rst_n[RESET_CHANNEL + 0]),
     .scan_enable(scan_enable),
     .write_enable(sram_wen[0]),
     .write_address(sram_waddr[0]),
@@ -248,7 +262,7 @@ module mce_top
 
   queue_sram u_queue_sram_1 (
     .clk(core_clk),
-    .rst_n(top_rst_n),
+    .rst_n(top_rst_n[RESET_CHANNEL + 1]),
     .scan_enable(scan_enable),
     .write_enable(sram_wen[1]),
     .write_address(sram_waddr[1]),
@@ -260,7 +274,7 @@ module mce_top
 
   queue_sram u_queue_sram_2 (
     .clk(core_clk),
-    .rst_n(top_rst_n),
+    .rst_n(top_rst_n[RESET_CHANNEL + 2]),
     .scan_enable(scan_enable),
     .write_enable(sram_wen[2]),
     .write_address(sram_waddr[2]),
@@ -272,7 +286,7 @@ module mce_top
 
   queue_sram u_queue_sram_3 (
     .clk(core_clk),
-    .rst_n(top_rst_n),
+    .rst_n(top_rst_n[RESET_CHANNEL + 3]),
     .scan_enable(scan_enable),
     .write_enable(sram_wen[3]),
     .write_address(sram_waddr[3]),
@@ -284,7 +298,7 @@ module mce_top
 
   queue_sram u_queue_sram_4 (
     .clk(core_clk),
-    .rst_n(top_rst_n),
+    .rst_n(top_rst_n[RESET_CHANNEL + 4]),
     .scan_enable(scan_enable),
     .write_enable(sram_wen[4]),
     .write_address(sram_waddr[4]),
@@ -296,7 +310,7 @@ module mce_top
 
   queue_sram u_queue_sram_5 (
     .clk(core_clk),
-    .rst_n(top_rst_n),
+    .rst_n(top_rst_n[RESET_CHANNEL + 5]),
     .scan_enable(scan_enable),
     .write_enable(sram_wen[5]),
     .write_address(sram_waddr[5]),
@@ -308,7 +322,7 @@ module mce_top
 
   queue_sram u_queue_sram_6 (
     .clk(core_clk),
-    .rst_n(top_rst_n),
+    .rst_n(top_rst_n[RESET_CHANNEL + 6]),
     .scan_enable(scan_enable),
     .write_enable(sram_wen[6]),
     .write_address(sram_waddr[6]),
@@ -320,7 +334,7 @@ module mce_top
 
   queue_sram u_queue_sram_7 (
     .clk(core_clk),
-    .rst_n(top_rst_n),
+    .rst_n(top_rst_n[RESET_CHANNEL + 7]),
     .scan_enable(scan_enable),
     .write_enable(sram_wen[7]),
     .write_address(sram_waddr[7]),

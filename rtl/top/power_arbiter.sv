@@ -14,7 +14,9 @@ module power_arbiter
   input  logic                freeze,
   input  logic                cfg_valid,
   input  logic [3:0]          cfg_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]         cfg_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [CHANNELS-1:0] act_req,
   output logic [CHANNELS-1:0] act_grant
 );
