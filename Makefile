@@ -12,9 +12,9 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 .PHONY: all model
 all: place-channel
 
+# The Murphi models and the reference model's self-test, outside CI (needs rumur)
 model:
-	@if [ -f model/run_models.sh ]; then bash model/run_models.sh; \
-	else echo "make model: model/run_models.sh is not there, no model was run"; fi
+	sh model/run_models.sh
 
 # Channel partition
 CHANNEL_RTL     ?= rtl/mce_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/channel/*.sv))
@@ -88,7 +88,7 @@ abstract-channel: $(CHANNEL_ABSTRACT)/mce_channel.lef
 $(CHANNEL_ABSTRACT)/mce_channel.lef: $(CHANNEL_RESULTS)/3_place.odb flow/channel/abstract.tcl \
                                      flow/channel/mce_channel.func.sdc
 	@mkdir -p $(CHANNEL_ABSTRACT)
-	$(foreach corner,slow fast,$(CHANNEL_ORFS) run CORNERS=$(corner) \
+	$(foreach corner,slow typical fast,$(CHANNEL_ORFS) run CORNERS=$(corner) \
 	  RUN_SCRIPT=$(CURDIR)/flow/channel/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(corner) \
 	  ABSTRACT_SDC=$(CURDIR)/flow/channel/mce_channel.func.sdc ABSTRACT_DIR=$(CHANNEL_ABSTRACT) &&) true
 
@@ -100,3 +100,8 @@ check-floorplan-channel: $(CHANNEL_RESULTS)/3_place.odb
 FORCE:
 
 include flow/top/top.mk
+
+# Landing checks, as CI runs them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

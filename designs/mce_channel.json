@@ -5,7 +5,7 @@
  "reset": {"port": "rst_n", "active": "low", "sync": true},
  "bench": {"top": "mce_top_tb", "files": ["rtl/lib/sync_2ff.sv", "rtl/models/fakeregfile_128x64.sv", "rtl/top/*.sv", "tb/mce_top_tb.sv"], "inc": [], "data": [], "seconds": 20, "timescale": "1ns/1ps",
            "instance": "dut.u_channel_0",
-           "plusargs": ["+test=workload +seed=1", "+test=random +seed=2", "+test=one_bank +seed=3", "+test=directed +seed=4", "+test=reset +seed=5", "+test=sync +seed=6", "+test=budget +seed=7", "+test=config +seed=8", "+test=stamp +seed=9"]},
+           "plusargs": ["+test=workload +seed=1", "+test=random +seed=2", "+test=one_bank +seed=3", "+test=directed +seed=4", "+test=reset +seed=5", "+test=sync +seed=6", "+test=budget +seed=7", "+test=config +seed=8", "+test=stamp +seed=9", "+test=timing +seed=10", "+test=shift +seed=11"]},
  "spec": "doc/spec.rst", "model": "model/mce_model.py", "macros": [], "platform": "asap7",
  "flow": {"config": "flow/channel/config.mk", "sdc": ["flow/channel/mce_channel.func.sdc"]},
  "goal": null, "lineage": {"kind": "own", "documents": []}}

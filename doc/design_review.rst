@@ -5,12 +5,14 @@ Each row below is a case that the plan failed as first written, worked through
 step by step, with its severity, the change that the design now carries or the
 reason for none, and the test or run that holds it. Rows O1 to B5 were found
 on the plan before design work began. Rows R1 to R4 came later, when the
-architecture changed, and were checked in the same way. The result column is
-filled in from the run records as each test or run is made.
+architecture changed, and were checked in the same way. Row R5 was found by
+the reference model. The result column gives what the named logs show.
+Testbench logs are ``build/bench/run.NAME.log`` for ``+test=NAME``, all from
+one build of the 24-bank RTL. A row whose test has not been run says so.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 7 28 22 8
+   :widths: 5 26 7 24 20 18
 
    * - Row
      - Failing case
@@ -31,21 +33,27 @@ filled in from the run records as each test or run is made.
      - Workload variant with every channel in one open row of one bank and
        both streams busy on every edge. Rate at least 2.0, and column spacing
        within the bank checked.
-     - not run yet
+     - passes in the testbench run test=one_bank (``run.one_bank.log``):
+       2.0000 requests per cycle in three windows clear of refresh, and every
+       column gap in the bank 4 cycles
    * - O2
      - A refresh stops a channel for about 300 cycles. Under uniform random
        traffic about 75 requests arrive meanwhile, and a bank that draws more
        than its places fills the staging FIFO and stalls both streams. Over a
        window that contains refreshes the rate falls near 1.87.
      - serious
-     - Partly adopted. The four entries per bank at 32 banks are required and
-       stay. Refresh is staggered over the channels. The specification
+     - Partly adopted. The queue depth per bank follows from the SRAM and
+       stays (five entries at the 24 banks built). Refresh is staggered over
+       the channels. The specification
        defines the sustained workload, spread over channels and banks with
        its row-hit share, tREFI and tRFC stated, and a window of three tREFI.
        Random traffic is measured and reported beside it.
-     - Workload run over three tREFI with a rate of at least 2.0. A
-       random-traffic run reports its own rate.
-     - not run yet
+     - Testbench run test=workload over three tREFI with a rate of at least
+       2.0. The run test=random reports its own rate.
+     - passes in the testbench run test=workload (``run.workload.log``):
+       2.0000 requests per cycle over edges 2438 to 7118, 24 REFs in the
+       window, no stream stalled. The run test=random reports 1.1943
+       (``run.random.log``).
    * - O3
      - Bank 0 holds A (stamp 40) and then B (41), and bank 1 holds C (42), all
        row hits. A issues while B is still being read from the SRAM, and C
@@ -55,9 +63,10 @@ filled in from the run records as each test or run is made.
        promoted entry becomes eligible. With the head and next entry of O1,
        B is promoted on A's edge and issues next. The model, the testbench and
        the RTL use the same rule.
-     - Directed case ``fcfs_next_entry``, checked by the testbench's order
-       check.
-     - not run yet
+     - Directed case ``fcfs_next_entry`` in the testbench run test=directed,
+       held by the order check.
+     - passes in the testbench run test=directed (``run.directed.log``):
+       W, A, B and C at edges 723, 739, 741 and 743
    * - O4
      - The refill picks bank 0 on three edges in a row while its first read is
        in flight. Later reads overwrite earlier ones, and requests are lost
@@ -65,9 +74,10 @@ filled in from the run records as each test or run is made.
      - minor
      - A refill-in-flight bit per bank blocks a second pick until the data has
        landed.
-     - Four requests to one bank, with all four column commands seen with
-       their tags.
-     - not run yet
+     - Requests to one bank (directed case ``four_same_bank``), with every
+       column command seen with its tag.
+     - passes in the testbench run test=directed (``run.directed.log``),
+       case ``four_same_bank``
    * - O5
      - The grant for row slot ``r`` lands at ``r - 1``, the edge on which the
        ready vector for the request aimed at ``r + 4`` is registered. That
@@ -77,8 +87,8 @@ filled in from the run records as each test or run is made.
      - A raised ``act_req`` counts as an ACT in the bank and channel timers
        from ``r - 4`` and is taken out on denial.
      - Back-to-back ACT demand with tRRD of 5 cycles and bursts of four ACTs,
-       checked at ``row_cmd``.
-     - not run yet
+       checked at ``row_cmd`` (testbench run test=budget).
+     - passes in the testbench run test=budget (``run.budget.log``)
    * - E1
      - The dividers are held at phase zero in reset. Registers on
        ``clk_col`` and ``clk_row`` then get no edge and cannot take a
@@ -93,7 +103,11 @@ filled in from the run records as each test or run is made.
        unknown after reset. Testbench reset with an ACT and a RD in the output
        registers, after which the bond-side model sees nothing until a new
        request.
-     - not run yet
+     - ``scripts/xcheck.sh`` on the RTL passes (``build/bench/xcheck_good.log``,
+       662 samples, none unknown) and fails with ``+no_sync`` as it must
+       (``xcheck_bad.log``). Not run on the netlists. The reset with an ACT
+       and a RD in the output registers passes in the testbench run
+       test=reset (``run.reset.log``).
    * - E2
      - A ``div_sync`` pulse moves the next row edge from 104 to 106 while an
        ACT is loaded for 104. The ACT leaves late or is lost, tRCD counted
@@ -101,13 +115,15 @@ filled in from the run records as each test or run is made.
        ``clk_col`` edge fares the same.
      - serious
      - The sync pipeline gives every partition a notice at ``t + 3``, seven
-       cycles before the realigned edge. From the notice to that edge no ACT
-       is requested, no grant is made or charged, and no command register
-       loads. Timers count from the edges on which commands really left.
+       cycles before the realigned edge, and the partition acts on it from
+       ``t + 4``. From then to that edge no ACT is requested, no grant is
+       made or charged, and no command register loads. Timers count from the
+       edges on which commands really left.
      - Testbench run that pulses ``div_sync`` at each of the four row phases
        and both column phases, with every loop stage and a column command in
        flight.
-     - not run yet
+     - passes in the testbench run test=sync (``run.sync.log``): 18
+       realignments, no divider mismatch
    * - E3
      - Our reset does not reach the DRAM die. An ACT to bank 3 leaves, a
        one-cycle reset follows, and an access to bank 3 in the first cycle
@@ -121,18 +137,21 @@ filled in from the run records as each test or run is made.
      - One-cycle reset right after an ACT and an access to the same bank in
        the first cycle after release, with the testbench's DRAM and budget
        checkers not reset.
-     - not run yet
+     - passes in the testbench run test=reset (``run.reset.log``)
    * - E4
      - Stamps sized only for the in-flight count wrap around. With the budget
        used up, a row-miss head waits while 128 younger requests are stamped,
        and a younger head read later compares as older. FCFS inverts.
      - serious
-     - Stamps have 9 bits, one more than the 196 requests in flight need, and
-       stamping for a channel stalls while its oldest head trails the count
-       by 224 or more (signal added by R3).
-     - Budget lowered by configuration packet, one row-miss head, 600 row hits
-       to other banks, then the budget restored. Issue order checked.
-     - not run yet
+     - Stamps have 9 bits, one more than the 172 requests in flight at 24
+       banks need, and stamping for a channel stalls while its oldest head
+       trails the count by 224 or more (signal added by R3). Two heads then
+       lie at most 233 apart, within the 255 that compare correctly.
+     - Budget lowered to 0 by configuration packet, one row-miss head, row
+       hits to the other banks until stamping stalls, then the budget
+       restored on the other stream. Issue order checked (testbench run
+       test=stamp).
+     - passes in the testbench run test=stamp (``run.stamp.log``), see R3
    * - E5 / B1
      - At the top each partition is a ``write_timing_model`` view, whose
        clocked arcs start only at clock definition pins that are ports.
@@ -162,7 +181,8 @@ filled in from the run records as each test or run is made.
        count against 25,000 and 15,000, as the comment in the limits says.
      - First-synthesis cell count of both levels against the plan, in the
        README.
-     - not run yet
+     - partition 24,574 cells at 24 banks in the flow's synthesis (98% of
+       plan). Top 23,263 cells, synthesized at 32 banks (155% of plan).
    * - B3
      - Without a setting, sign-off takes SRAM power from the Liberty, about
        1.2 mW each on the workload, instead of the required 1.5 mW.
@@ -184,7 +204,7 @@ filled in from the run records as each test or run is made.
        dividers.
      - Skew script at SS and FF, ``clk_core`` against the divided clocks at
        every command register in all eight partitions.
-     - not run yet
+     - not run yet, no clock tree built
    * - B5
      - The partition has no ``clk_shift`` port, so shift constraints that name
        the clock after port ``clk_core`` leave the limits' ``clk_shift`` entry
@@ -193,7 +213,9 @@ filled in from the run records as each test or run is made.
      - The partition's shift clock is created on port ``clk_core`` under the
        name ``clk_shift``.
      - Partition run with ``--only timing`` in shift mode.
-     - not run yet
+     - not run as named. The early sign-off run of the 32-bank partition
+       (``build/so_channel_early/report.json``) passed its checks of the
+       shift-mode constraints.
    * - R1
      - The DRAM die is not reset and its dividers run on. A reset that
        realigns our dividers to phase zero moves our divided edges against
@@ -204,7 +226,8 @@ filled in from the run records as each test or run is made.
        least ``SYNC_LAT + 2`` cycles before release.
      - Testbench reset run with the bond-side divider model not restarted,
        every divided edge checked against it.
-     - not run yet
+     - passes in the testbench run test=reset (``run.reset.log``): six
+       resets, no divider mismatch
    * - R2
      - A reset falls just after a REF. The post-reset wait of tRAS and tRC
        ends long before tRFC has run out, and the PREA reaches the die while
@@ -214,16 +237,18 @@ filled in from the run records as each test or run is made.
        tRFC. It also covers the slowest tRAS, tRC, tWR and tRTP.
      - Reset run with the reset right after a REF and the DRAM checker not
        reset.
-     - not run yet
+     - passes in the testbench run test=reset (``run.reset.log``)
    * - R3
      - The stamp-wrap stall of E4 depends on a condition known only in the
        partition, and no signal carried it to the mapper.
      - serious
      - ``seq_hold``, a registered partition output, stops the mapper writing
        the channel's SRAM and reaches it within 8 cycles.
-     - Directed stamp-wrap case (the E4 sequence) with the issue order
-       checked.
-     - not run yet
+     - The testbench run test=stamp (the E4 sequence in every channel), with
+       the issue order checked.
+     - passes in the testbench run test=stamp (``run.stamp.log``): every
+       channel stalled after 234 requests and the miss issued once its ACT
+       was granted
    * - R4
      - A promotion in one bank and a refill in another write two heads on the
        same edge. Each new age-matrix row is computed against the heads as
@@ -232,6 +257,27 @@ filled in from the run records as each test or run is made.
      - serious
      - The order between two heads written on one edge is taken from their
        own two stamps.
-     - Directed case with a promotion and a refill on the same edge, and the
-       Murphi pipeline model.
-     - not run yet
+     - Directed case ``crossed_stamps`` in the testbench run test=directed,
+       which sweeps a refill across a promotion, and the Murphi issue model
+       ``mce_issue``.
+     - passes in the testbench run test=directed (``run.directed.log``),
+       case ``crossed_stamps`` with 24 offsets, none out of order. The Murphi
+       run ``mce_issue`` passes and its variant ``two_heads_stale_order``
+       fails as it must (``build/models/summary.txt``).
+   * - R5
+     - The first refresh of each channel was placed at a fixed offset from
+       reset, using the tREFI of that moment, and every later REF followed
+       the channel's own previous REF by tREFI. The reset tREFI of 6240 set
+       the channels 780 cycles apart. Once tREFI was set to 1560 by
+       configuration, the offsets folded into two groups of four channels
+       that refreshed within about 80 cycles of each other. The reference
+       model showed this in the sustained workload.
+     - serious
+     - Every partition runs a refresh counter from reset release that wraps
+       at the tREFI in force, and each channel is due at its own eighth of
+       that count (*Brocket-MCE interface*, section "Refresh"). The counters
+       run in step and see a change of tREFI on the same edge, so the stagger
+       follows any tREFI.
+     - The testbench's refresh checks (REF spacing per channel and an eighth
+       of tREFI between neighbouring channels) in the run test=workload.
+     - passes in the testbench run test=workload (``run.workload.log``)

@@ -2,12 +2,16 @@ Brocket-MCE integration notes
 =============================
 
 Brocket-MCE is delivered as one hard block, placed once under each bonded DRAM
-region, eight times on the chip. A copy is about 205 by 295 um by the first
-estimate in *Brocket-MCE specification*, section "Area and outline". The LEF
-written by the flow gives the real outline. The block routes on M1 to M7 and
-contains eight channel partitions and eight ``fakeregfile_128x64`` SRAMs.
-Ports, packet formats and the behaviour at the ports are defined in
-*Brocket-MCE interface*.
+region, eight times on the chip. It routes on M1 to M7 and contains eight
+channel partitions and eight ``fakeregfile_128x64`` SRAMs. Ports, packet
+formats and the behaviour at the ports are defined in *Brocket-MCE
+interface*.
+
+The top has so far been placed only with partitions of 32 banks, which gave a
+die of 219.08 by 359.64 um. The block is built with 24 banks, whose smaller
+partitions bring it to about 193 by 321 um by the arithmetic of *Brocket-MCE
+specification*, section "Die". That figure is an estimate until the top is
+placed again, and the LEF written by the flow then gives the outline.
 
 Placement
 ---------
@@ -15,9 +19,9 @@ Placement
 The block is placed with its west edge towards the memory NoC and its north
 and south edges towards the bond interface blocks. Channels 0 to 3 leave on
 the north edge and channels 4 to 7 on the south edge, each over its own
-partition, about 52 um apart. The bond interface block of channel ``N``
-should sit across the edge from partition ``N``, to keep the command wires
-short.
+partition, one partition pitch apart (about 47.5 um at 24 banks). The bond
+interface block of channel ``N`` should sit across the edge from partition
+``N``, to keep the command wires short.
 
 Chip routing over the block must stay on M8 and above. The block's power grid
 ends in M7 straps, to which the chip grid connects from above. The block keeps
@@ -91,16 +95,20 @@ our divided clocks rise at edge ``t + 10`` (``SYNC_LAT``). The bond-side
 dividers must follow the same rule. The chip therefore has to deliver the
 pulse to both on the same core edge, or make up any difference in latency on
 the bond side. ``div_sync`` is sampled by a register at the west edge and must
-be timed as a ``clk_core`` input. Every command port carries NOP on the
-divided edges after ``t + 3`` and before the realigned edge. The interface
-defines the effect of a single pulse, and pulses must be at least
-``SYNC_LAT + 2`` cycles apart.
+be timed as a ``clk_core`` input. A command staged before the partitions take
+the pulse can still leave at ``t + 4``, and every command port then carries NOP on the divided
+edges from ``t + 5`` up to and including the realigned edge at ``t + 10``.
+The interface defines the effect of a single pulse, and pulses must be at
+least ``SYNC_LAT + 2`` cycles apart.
 
 ``rst_n`` is active low and may fall at any time, but it is sampled by a
 two-flop synchronizer on ``clk_core``. ``clk_core`` must therefore run while
 ``rst_n`` is low, and ``rst_n`` must stay low across at least two rising
 edges of ``clk_core``. The block stretches its internal reset to at least
-8 core cycles. There is one reset for the whole block.
+8 core cycles. There is one reset for the whole block. It takes hold three
+core edges after ``rst_n`` is first sampled low. Transfers on the two edges
+after that sample still count as accepted before the reset, and the ready
+outputs are 0 from the third.
 
 At power-up the divided clocks are undefined until the first ``div_sync``.
 The sequence is:
@@ -130,9 +138,10 @@ Scan and test modes
 -------------------
 
 Every flop is on one of 34 scan chains. Chains ``4N`` to ``4N+3`` run inside
-partition ``N``, and chains 32 and 33 inside the top. By the storage estimate
-of the specification a chain holds about 1,500 to 1,700 flops. The real
-lengths come with the scan-inserted netlist.
+partition ``N``, and chains 32 and 33 inside the top. A partition chain holds
+about 965 flops, from the 3,860 flops of the synthesized partition. A top
+chain held about 1,925 in the 32-bank top run and will be somewhat shorter at
+24 banks. The scan-inserted netlists give the exact lengths.
 
 =========  =============  ===============  =============================================
 Mode       ``test_mode``  ``scan_enable``  Clocks
@@ -154,19 +163,20 @@ Hand-off views
 one folder per module (``build/handoff/mce_top/`` and
 ``build/handoff/mce_channel/``).
 
-==========  ======================================  =======================================
-View        Files                                   Notes
-==========  ======================================  =======================================
-GDS         ``mce_top.gds``                         partitions merged in
-LEF         ``mce_top.lef``, ``mce_channel.lef``    abstracts with pins and blockages
-Liberty     ``<module>_slow.lib``,                  timing models of both levels
+==========  ==========================================  =======================================
+View        Files                                       Notes
+==========  ==========================================  =======================================
+GDS         ``mce_top.gds``                             partitions merged in
+LEF         ``mce_top.lef``, ``mce_channel.lef``        abstracts with pins and blockages
+Liberty     ``<module>_slow.lib``,                      timing models of both levels at the
+            ``<module>_typical.lib``,                   SS, TT and FF corners
             ``<module>_fast.lib``
-netlist     ``mce_top.v``, ``mce_channel.v``        scan-inserted, partitions as
-                                                    instances in ``mce_top.v``
-SPEF        ``mce_top.spef``, ``mce_channel.spef``  extracted parasitics of each level
-SDC         ``<module>.func.sdc``,                  constraints by mode
-            ``<module>.shift.sdc``
-==========  ======================================  =======================================
+netlist     ``mce_top.v``, ``mce_channel.v``            scan-inserted, partitions as
+                                                        instances in ``mce_top.v``
+SPEF        ``mce_top.spef``, ``mce_channel.spef``      extracted parasitics of each level
+SDC         ``<module>.func.sdc``,                      constraints of each level, one file
+            ``<module>.shift.sdc``                      per mode
+==========  ==========================================  =======================================
 
 The kit has no layout for ``fakeregfile_128x64``, only a LEF and a typical
 Liberty. The GDS therefore holds each SRAM as an empty cell of that name, to
@@ -176,13 +186,19 @@ estimates.
 What to time flat
 -----------------
 
-The Liberty view of the block, like that of a partition, has clocked arcs only
-from clocks defined on ports. The command outputs are launched by clocks
-generated inside the partitions, so ``row_cmd_N``, ``col_cmd_N`` and
-``col_tag_N`` have no arcs in it. The chip must time them flat, from the
-netlists and SPEF of both levels, with ``clk_col_N`` and ``clk_row_N``
-defined as generated clocks on each partition's forwarded clock pins, as the
-block's own SDC does. The same flat run should hold:
+The command outputs are launched by clocks generated inside the partitions.
+A Liberty view has clocked arcs only from clocks defined on its ports, so
+``row_cmd_N``, ``col_cmd_N`` and ``col_tag_N`` have no arcs in the block's
+view, nor in the partition views that the top is built from. The partition
+views are also written without the forwarded-clock definitions. With them,
+each view had an arc from ``col_clk`` to itself and from ``row_clk`` to
+itself, and OpenSTA's search for the top's generated clocks on those pins
+looped. Inside the block the command ports are therefore timed by a flat run
+of the top from the netlists and SPEF of both levels.
+
+The chip must time them flat in the same way, with ``clk_col_N`` and
+``clk_row_N`` defined as generated clocks on each partition's forwarded clock
+pins, as the block's own SDC does. The same flat run should hold:
 
 * every command port of all eight channels against the die's sampling clocks,
   with the budgets above,

@@ -14,16 +14,17 @@ ports from real divided clocks (``clk_col`` at 400 MHz and ``clk_row`` at
 200 MHz), which a common sync pulse aligns with the die's own dividers. Clock
 enables would not do, because the die has no way to see them.
 
-The block is built in ASAP7 for 800 MHz. It has about 215,000 placed cells and
-eight ``fakeregfile_128x64`` SRAMs (128 words of 64 bits, separate read and
-write clocks, one read and one write port). It sustains two requests per core
-cycle over its eight channels. A channel issues at most one column command
-every two core cycles and one row command every four.
+The block is built in ASAP7 for 800 MHz. It holds eight channel partitions,
+the shared top logic and eight ``fakeregfile_128x64`` SRAMs (128 words of 64
+bits, separate read and write clocks, one read and one write port). It
+sustains two requests per core cycle over its eight channels. A channel
+issues at most one column command every two core cycles and one row command
+every four.
 
 Ports, packet formats, the orders that the block keeps and the DRAM timing
 rules are defined in *Brocket-MCE interface* and are not repeated here. A
 section named in quotes below is a section of that document unless another
-title is given.
+title is given. Run records are the files in ``runs/``.
 
 Levels and partitions
 ---------------------
@@ -31,23 +32,29 @@ Levels and partitions
 We build the block in two levels. The channel partition is hardened once and
 placed eight times. The top holds everything that the channels share.
 
-=========  ===============  =============================  ==============  ========  ==========================
-Level      Module           Instances                      Planned cells   Layers    Sign-off configuration
-=========  ===============  =============================  ==============  ========  ==========================
-partition  ``mce_channel``  ``u_channel_0`` to ``_7``      25,000 each     M1 to M6  ``signoff/mce_channel.toml``
-top        ``mce_top``      one                            15,000 own      M1 to M7  ``signoff/mce_top.toml``
-=========  ===============  =============================  ==============  ========  ==========================
+=========  ===============  ==========================  =======  ===================  ========  ==========================
+Level      Module           Instances                   Planned  Synthesized          Layers    Sign-off configuration
+=========  ===============  ==========================  =======  ===================  ========  ==========================
+partition  ``mce_channel``  ``u_channel_0`` to ``_7``   25,000   24,574 (24 banks)    M1 to M6  ``signoff/mce_channel.toml``
+top        ``mce_top``      one                         15,000   23,263 (32 banks)    M1 to M7  ``signoff/mce_top.toml``
+=========  ===============  ==========================  =======  ===================  ========  ==========================
 
-The limits of each level are in ``signoff/mce_channel.limits.toml`` and
-``signoff/mce_top.limits.toml``. Their cell settings are twice the planned
-counts because synthesis settings alone move a count by half. The planned
-counts are held by ``BANKS`` and by the project's own report of the
-first-synthesis count.
+The synthesized counts are the flow's own (``make synth-channel`` and
+``make synth-top``). The top's figure was taken before the change to 24 banks
+and is above its plan. The limits of each level are in
+``signoff/mce_channel.limits.toml`` and ``signoff/mce_top.limits.toml``.
+Their cell settings are twice the planned counts because synthesis settings
+alone move a count by half. The planned counts are held by ``BANKS`` and by
+the project's own report of the synthesized count.
 
-``BANKS`` is the sizing parameter. It is 32 by default and may be set anywhere
-from 16 to 48 after trial synthesis, without any change to the command rate.
-Each bank owns ``floor(128 / BANKS)`` queue entries, four at 32 banks, and
-never fewer than two.
+``BANKS`` is the sizing parameter, and it is 24. A partition grows by about
+1,000 cells a bank. Its first synthesis gave 15,728 cells at 16 banks, 24,144
+at 24 and 32,279 at 32 (run record r01), so 24 banks come nearest the planned
+25,000 and lie within the 16 to 48 that the architecture allows. The command
+rate does not depend on ``BANKS``. Each bank owns ``floor(128 / 24)``, that is
+five, queue entries, so 120 of the 128 SRAM entries are in use. The mapper
+takes the packet's 6-bit bank field modulo 24, so a field of 30 selects
+bank 6.
 
 Top units, all on ``clk_core``:
 
@@ -57,40 +64,44 @@ Unit                      Function
 ``stream_port`` (two)     input register and skid buffer, ``reqK_ready`` from a
                           register, requests told apart from configuration
                           packets by bit 63
-``address_mapper``        channel and bank decode, arrival stamps, per-bank
-                          credit counters (8 x ``BANKS``), a four-entry staging
-                          FIFO per channel, SRAM writes and push notices
+``address_mapper``        channel and bank decode, and one ``mapper_lane`` per
+                          channel with a four-entry staging FIFO, per-bank
+                          credits, arrival stamps, SRAM writes and push notices
 ``queue_sram`` (eight)    wrapper around ``fakeregfile_128x64``, with the read
                           and write clocks behind their own clock gates
 ``power_arbiter``         activate requests of all eight channels, rotating
                           priority, rolling-window count against the activate
                           budget, registered grants
 ``config_unit``           timing parameters and the activate budget, sent to the
-                          partitions on a registered broadcast bus
+                          partitions and the arbiter on a registered bus
 ``clock_reset``           test clock mux at the ``clk_core`` root, reset
-                          synchronizer and release pipeline, ``div_sync``
-                          pipeline with equal latency to all partitions
+                          synchronizer, stretch and release pipeline,
+                          ``div_sync`` pipeline with equal latency to all
+                          partitions
 ========================  ====================================================
 
 Partition units, on ``clk_core`` unless noted:
 
-====================  =====================================================
-Unit                  Function
-====================  =====================================================
-``queue_refill``      per-bank occupancy from push notices, refill pick,
-                      SRAM read, pop credits back to the mapper
-``bank_head``         head and next entry of every bank, and the age matrix
-``bank_fsm`` (BANKS)  bank state, open row, tRCD, tRP, tRAS, tRC, tWR and
-                      tRTP counters, registered row-hit bit
-``channel_timer``     tCCD, tRRD, tWTR, the four-activate window, refresh
-``issue_select``      registered ready vectors and the oldest-ready select
-``act_request``       activate request and grant, aligned to row edges
-``clock_divider``     divide-by-2 and divide-by-4 registers, phase counter,
-                      test muxes, forwarded clocks
-``command_out``       column command and tag registers on ``clk_col``, row
-                      command register on ``clk_row``
-``config_regs``       copy of the timing parameters from the broadcast bus
-====================  =====================================================
+=====================  =====================================================
+Unit                   Function
+=====================  =====================================================
+``queue_refill``       per-bank occupancy from push notices, refill pick,
+                       SRAM read, pop credits back to the mapper
+``bank_head``          head and next entry of every bank
+``age_matrix``         one order bit for every pair of heads
+``sequence_hold``      stamp count from push notices, ``seq_hold`` from the
+                       oldest head's distance to it
+``bank_fsm`` (BANKS)   bank state, open row, tRCD, tRP, tRAS, tRC, tWR and
+                       tRTP counters, registered row-hit bit
+``channel_timer``      tCCD, tRRD, tWTR, the four-activate window, refresh
+``issue_select``       registered ready vectors and the oldest-ready select
+``act_request``        activate request and grant, aligned to row edges
+``clock_divider``      divide-by-2 and divide-by-4 registers, phase counter,
+                       test muxes, forwarded clocks
+``command_out``        column command and tag registers on ``clk_col``, row
+                       command register on ``clk_row``
+``config_regs``        copy of the timing parameters from the bus
+=====================  =====================================================
 
 Clocks and modes
 ----------------
@@ -113,8 +124,9 @@ Clock          Source                      Frequency    Relation                
 A generated clock is defined on a pin after the divider register, never on
 the register's own output. The test mux is built from kit cells in the
 ``clock_mux`` wrapper, which gives its output pin a fixed name for the
-constraints to find. Every clock carries 30 ps of setup and 10 ps of hold uncertainty.
-Setup is timed at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF.
+constraints to find. Every clock carries 30 ps of setup and 10 ps of hold
+uncertainty. Setup is timed at SS (0.63 V, 100 C) with 5% OCV, and hold at SS
+and FF.
 
 =========  =============  ===============  ==================================
 Mode       ``test_mode``  ``scan_enable``  Clocks
@@ -140,51 +152,59 @@ Request path at the top
 Each stream port registers the packet and holds a skid buffer behind
 ``reqK_ready``, which comes from a register. Configuration packets go to
 ``config_unit``, and requests go to the mapper. The mapper takes the channel
-and bank from the packet and checks the bank's credit. It stamps the request
-with the channel's 9-bit sequence number in arrival order (stream 0 before
-stream 1 on the same edge) and places it in the channel's staging FIFO. The
-FIFO has four places because both streams can hit one channel on one edge
-while an SRAM takes one write per cycle. From the FIFO the entry is written to
-the SRAM, in the layout of section "Queue entries", and a registered push
-notice (``q_push_valid``, ``q_push_bank``) goes to the partition.
+and bank from the packet and places the request in the channel's staging
+FIFO, in arrival order (stream 0 before stream 1 on the same edge). The FIFO
+has four places because both streams can hit one channel on one edge while an
+SRAM takes one write per cycle. The FIFO's oldest entry leaves when its bank
+has a credit and the partition does not hold stamping. It then takes the
+channel's 9-bit sequence number and is written to the SRAM in the layout of
+section "Queue entries", and a registered push notice (``q_push_valid``,
+``q_push_bank``) goes to the partition.
 
 A request whose bank has no credit left, or whose staging FIFO is full, waits
-in its stream port, and that stream stops until it moves. For example, five
-requests in a row on stream 0 to bank 7 of channel 3 take the bank's four
-credits, and the fifth holds stream 0 until the partition reads one of the
-four from the SRAM and returns a pop credit.
+in its stream port, and that stream stops until it moves. For example, six
+requests in a row on stream 0 to bank 7 of channel 3 take the bank's five
+credits, and the sixth holds stream 0 until the partition reads one of the
+five from the SRAM and returns a pop credit.
 
 ``config_unit`` keeps the parameters of section "Request streams" and sends
-every change on the registered bus (``cfg_valid``, ``cfg_addr``,
-``cfg_data``) to the eight partitions and the arbiter, in time for the edge
-from which section "Request streams" puts the change in force.
+every change on a registered bus (``cfg_valid``, ``cfg_addr``, ``cfg_data``)
+to the eight partitions and the arbiter. A packet accepted at edge ``a``
+reaches the arbiter in time to govern its grants from ``a + 6``, and the
+partitions in time for every command launched from ``a + 8``.
 
 Queue refill and bank heads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``queue_refill`` counts push notices per bank to know how many entries of each
-bank wait in the SRAM. On each edge it can pick one bank that has an
-entry waiting, a free place in its head or next entry, and no refill in
-flight. It registers ``q_rd_en`` and ``q_rd_addr``, the SRAM reads on the
-next edge, and ``q_rd_data`` comes straight from the SRAM pins and is written
-into the bank's entry one edge later. The same read returns a pop credit
-(``q_pop_valid``, ``q_pop_bank``). The refill-in-flight bit of a bank stays
-set until the data lands, to avoid a second read of the same bank overwriting
-the first.
+bank wait in the SRAM. On each edge it can pick one bank that has an entry
+waiting, a free place in its head or next entry, and no refill in flight. It
+registers ``q_rd_en`` and ``q_rd_addr``, the SRAM reads on the next edge, and
+``q_rd_data`` comes straight from the SRAM pins and is written into the bank's
+entry one edge later. The refill-in-flight bit of a bank stays set until the
+data lands, to avoid a second read of the same bank overwriting the first.
+
+The pop credit (``q_pop_valid``, ``q_pop_bank``) is loaded on the same edge
+``e`` as ``q_rd_en``, while the SRAM reads the entry only at ``e + 1``. The
+mapper must therefore not write that entry again before ``e + 2``. The
+Murphi models found this hazard, as described under model checking below.
 
 Each bank holds two entries, the head and the next. Only the head can issue.
 When the head's column command is chosen, the next entry becomes the head on
 the same edge and a refill of the next starts at once. A bank that streams one
 open row can therefore issue a column command every four core cycles or
-better. Eligibility of a head, and the example of a bank with two waiting
-requests, are given in section "Request order".
+better. The refill decides where its data goes from the entries as they stand
+after the promotion of the same edge. It fills the head when the promotion
+has left the head empty, and the next entry otherwise. Had it decided from the
+state before the edge, an empty head could sit behind a full next entry, and
+that bank would never issue again.
 
-The age matrix holds one order bit for every pair of heads. When a head is
-written, its bits are computed from its stamp against the stamps of the other
-heads, and the select stage only reads the matrix. A promotion and a refill
-can write two heads on the same edge. Their order against each other is then
-taken from their own two stamps, not from the heads they replace (design
-review row R4).
+The age matrix holds one order bit for every pair of heads, 276 bits at 24
+banks. When a head is written, its bits are computed from its stamp against
+the stamps of the other heads, and the select stage only reads the matrix. A
+promotion and a refill can write two heads on the same edge. Their order
+against each other is then taken from their own two stamps, not from the
+heads they replace (design review row R4).
 
 Bank state and issue
 ~~~~~~~~~~~~~~~~~~~~
@@ -195,20 +215,28 @@ opens, so the column select carries no 15-bit row compare. ``channel_timer``
 enforces the rules that span banks (tCCD, tRRD, tWTR, tFAW) and runs the
 channel's refresh.
 
-``issue_select`` works only from registers. A head is ready for a column
-command when its bank is open on its row, tRCD has run out, and the channel's
-tCCD and tWTR allow the slot. At each column slot the oldest eligible head
-that is ready is chosen through the age matrix. Row commands come second. At
-each row slot the oldest head that needs an ACT or a PRE gets it, if its
-timing allows. This is first-come first-served for requests with reads and
-writes ahead of activates, as in *Mode-Controlled Dataflow Modeling of
-Real-Time Memory Controllers*, section "Dynamically scheduled memory
-controller". The orders that follow from it are listed in section "Request
-order".
+``issue_select`` works only from registers. On every edge it registers a
+column-ready and a row-ready bit per bank, and the select in the next cycle
+reads those bits and the age matrix. A head is ready for a column command when
+its bank is open on its row, tRCD has run out, and the channel's tCCD and tWTR
+allow the slot. At each column slot the oldest eligible head that is ready is
+chosen. Row commands come second. At each row slot the oldest head that needs
+an ACT or a PRE gets it, if its timing allows. This is first-come first-served
+for requests with reads and writes ahead of activates, as in
+*Mode-Controlled Dataflow Modeling of Real-Time Memory Controllers*, section
+"Dynamically scheduled memory controller".
+
+FCFS is defined over eligible heads, and eligibility is stated in slot terms
+in section "Request order". A head must have been written a fixed number of
+edges before the slot, because the choice reads a ready vector that was
+registered on the edge before it, from heads and row-hit bits of the edge
+before that. A rule in slot terms lets the model and the testbench predict the
+order without copying our pipeline. The example there (bank 0 holding A and
+B, bank 1 holding C) is the directed case ``fcfs_next_entry``.
 
 The column select is the path we watch most closely in the partition. It is
-an AND-OR reduction of the 32 ready bits against the age matrix, followed by a
-32-way one-hot multiplexer of the 26 command and tag bits into the core-side
+an AND-OR reduction of the 24 ready bits against the age matrix, followed by a
+24-way one-hot multiplexer of the 26 command and tag bits into the core-side
 command register, all within one core cycle.
 
 Activate grant loop
@@ -233,9 +261,16 @@ ACT at ``r`` in the bank and channel timers from edge ``r - 4``, and is taken
 out again on denial. The ready vector for the request aimed at ``r + 4`` is
 registered on the same edge as the grant for ``r``, and without this rule it
 would miss the ACT at ``r`` and could break tRRD or tFAW. A denied ACT is
-raised again for the next row slot. Each leg of the loop is a
-register-to-register path across the spine, about 100 um from the outermost
-partition to the arbiter, in one core cycle.
+raised again for the next row slot and restarts its timers from that slot, so
+tRCD counts from the edge on which the ACT really leaves. It needs no other new
+check, because no other ACT of the channel can leave in between. Each leg of
+the loop is a register-to-register path across the spine in one core cycle.
+
+A PREA for refresh is decided at ``r - 4`` like any row command. It must count
+a column command that was staged at ``r - 5``, which the registered ready
+vector does not yet show, or it could close a bank inside tRTP or tWR of that
+command. A single-bank PRE cannot race a column command in this way, because
+its head is a row miss and no column command is chosen for that bank.
 
 Command outputs
 ~~~~~~~~~~~~~~~
@@ -251,68 +286,104 @@ Throughput
 ~~~~~~~~~~
 
 Two requests per core cycle over eight channels is a quarter of a request per
-cycle in each channel. A channel has a column slot every two core cycles,
-which is twice its share. The worst ordinary case is a channel whose requests
-all hit one open row of one bank. That bank must then issue every four core
-cycles. With a single head it could issue only every six (select, SRAM address
-register, SRAM read, head write, ready vector, select on the next column
-edge), and the block would settle near 1.33 requests per cycle. The next entry
-removes the read from that loop.
+cycle in each channel, one every four core cycles. A channel has a column slot
+every two core cycles, but tCCD spaces its column commands. With tCCD at 4 a
+channel carries exactly its share and has nothing left to catch up after a
+refresh, so the block cannot reach 2.0 with that value. The workload below
+therefore uses a tCCD of 2.
 
-Refresh blacks out one channel at a time, because channel ``N`` first becomes
-due ``(N + 1) * floor(tREFI / 8)`` cycles after reset (section "Refresh").
-While a channel refreshes, its requests keep arriving and wait in the SRAM and
-the heads, and the spare column slots clear the backlog afterwards.
+Within one bank the limit is the refill. A channel whose requests all hit one
+open row of one bank needs that bank to issue every four core cycles. With a
+single head it could issue only every six (select, SRAM address register, SRAM
+read, head write, ready vector, select on the next column edge), and the block
+would settle near 1.33 requests per cycle. The next entry takes the read out
+of that loop.
 
-The rate of two requests per cycle is defined on the sustained workload below.
-Both streams offer a request on every edge. Request ``n`` counts over both
-streams in arrival order (``n = 2i`` on stream 0 and ``2i + 1`` on stream 1
-at the ``i``-th edge).
+Refresh takes one channel out at a time. Every partition runs a refresh
+counter from reset release, all eight in step, and channel ``N`` becomes due
+when its counter reaches ``N`` eighths of tREFI (section "Refresh"). At a
+tREFI of 1560 cycles the channels refresh 195 cycles apart, channel 0 at a
+count of 0 and channel 7 at 1365. Because the counters wrap at the tREFI in force, the spacing follows any
+change of tREFI (design review row R5). While a channel refreshes, its
+requests keep arriving and wait in the SRAM and the heads, and the spare
+column slots clear the backlog afterwards.
 
-==========  ==================================
-Field       Value for request ``n``
-==========  ==================================
-channel     ``n mod 8``
-bank        ``floor(n / 8) mod 32``
-row         ``floor(n / 1024) mod 32768``
-column      ``2 * (floor(n / 256) mod 128)``
-write       1 when ``n mod 3`` is 2
-tag         ``n mod 1024``
-==========  ==================================
+The rate of two requests per cycle is defined on the sustained workload that
+the testbench runs as ``+test=workload``. Both streams offer a request on every
+edge. Request ``i`` counts over both streams, with ``i = 2m + k`` for the
+``m``-th request offered on stream ``k``. For channel ``c`` and bank ``b``,
+``v`` is the number of earlier requests to that channel and bank.
 
-The two streams never meet in one channel on one edge, and every channel sees
-one request every four cycles. A bank is visited every 256 requests and its row
-changes on every fourth visit, which gives a row-hit share of 75%. One request
-in three is a write. Before the first request, stream 0 carries configuration
-packets with these values (in core cycles):
+==========  ================================================
+Field       Value for request ``i``
+==========  ================================================
+channel     ``c = i mod 8``
+bank        ``b = floor(i / 8) mod 24``
+row         ``(4096 c + 128 b + floor(v / 4)) mod 32768``
+column      ``v mod 256``
+write       1 when ``v mod 4`` is 1
+tag         the next tag that is free in the channel
+==========  ================================================
+
+Stream 0 carries the even channels and stream 1 the odd ones, so the streams
+never meet in one channel, and every channel sees one request every four
+cycles. A bank is visited every 192 requests and its row changes on every
+fourth visit, which gives a row-hit share of 75%. One request in four is a
+write. Before the first request, stream 0 carries configuration packets with
+these values (in core cycles), and eight idle cycles follow them.
 
 =========  =====  ==========  =====  ================  =====
 Parameter  Value  Parameter   Value  Parameter         Value
 =========  =====  ==========  =====  ================  =====
-tRCD       12     tRRD        4      tWR               12
+tRCD       12     tRRD        5      tWR               12
 tRP        12     tFAW        24     tRTP              6
-tRAS       28     tCCD        2      tREFI             3120
-tRC        40     tWTR        6      tRFC              280
-                                     ``act_budget``    48
+tRAS       27     tCCD        2      tREFI             1560
+tRC        39     tWTR        6      tRFC              208
+                                     ``act_budget``    64
                                      ``act_window``    16
 =========  =====  ==========  =====  ================  =====
 
-tREFI and tRFC stand for 3.9 us and 350 ns. The rate is the number of accepted
-requests per core cycle over 3 x tREFI (9,360 cycles), starting 2 x tREFI
-after reset release. Three refreshes of each channel fall inside that
-window. It must be at least 2.0, which means that neither stream is stalled.
+tREFI and tRFC stand for 1.95 us and 260 ns. The rate is the number of
+accepted requests on both streams per core cycle over 3 x tREFI (4,680
+cycles), starting 2,400 cycles after reset release, by which time every
+channel is past its first refresh. Three refreshes of each channel fall inside
+the window. The testbench prints it as ``FIGURE requests_per_cycle``, and it
+must be at least 2.0, which means that neither stream is stalled.
 
-The figures work out as follows. A refresh keeps a channel idle for about
-330 cycles (tRFC and the PREA before it), in which about 83 requests arrive,
-under three per bank against six places (four SRAM entries, head and next).
-A miss needs a PRE and an ACT. At one miss every 16 cycles that is one row
-command every 8 cycles, half of a channel's row slots. Over the block the ACT
-demand is two per row slot, or 32 per window. The budget of 48 leaves room for
-a channel that catches up after its refresh, when all 32 of its banks need an
-ACT. Random traffic, with channel, bank and
-row drawn uniformly, is run beside this workload and its rate is reported but
-not held to 2.0, because a bank that draws more than its places stops a
-stream.
+The figures work out as follows. A refresh keeps a channel from column
+commands for about 230 cycles (the PREA, tRP and tRFC), in which about 58
+requests arrive, between two and three per bank against seven places (five
+SRAM entries, head and next). With tCCD at 2 the channel then issues at up to
+twice its share until the backlog is gone. A miss needs a PRE and an ACT, and
+at one miss every 16 cycles that is one row command every 8 cycles, half of a
+channel's row slots. Over the block the ACT demand is two per row slot, or 32
+per window of 16 slots. The budget of 64 leaves room for a channel that
+catches up after its refresh, when all 24 of its banks need an ACT.
+
+The reference model predicts the following for this workload and for the
+testbench's one-bank and random runs (``python3 model/predict.py``, at 24
+banks, with the testbench's timing sets and windows).
+
+==========================  ====================  ======================
+Workload                    Condition             Predicted requests
+                                                  per cycle
+==========================  ====================  ======================
+sustained                   tCCD 2                2.000
+sustained                   tCCD 4                1.616
+one bank per channel        tCCD 2                2.000
+random, three seeds         3,000 cycles          1.20 to 1.23
+==========================  ====================  ======================
+
+Random traffic is run beside the workload (``+test=random``) and its rate is
+reported but not held to 2.0. A stream repeats its last channel with a
+probability of 20% and its last bank with 30%, 65% of requests hit the bank's
+current row, 30% are writes, and a quarter of the requests wait 1 to 4 cycles
+before they are offered. A tenth of the testbench's requests carry a bank
+field above 23, to exercise the modulo. The offered load is only about 1.23
+requests per cycle, and a bank that draws more than its places stops a stream.
+The timing set is tRCD 10, tRP 10, tRAS 24, tRC 34, tRRD 4, tFAW 20, tCCD 2,
+tWTR 5, tWR 10, tRTP 5, tREFI 1200, tRFC 160, a budget of 48 and a window of
+16, measured over 3,000 cycles from 1,500 cycles after release.
 
 Divided clocks and div_sync
 ---------------------------
@@ -325,21 +396,25 @@ from a two-bit phase counter on ``clk_core`` that steps with the dividers.
 
 The dividers, the phase counter and the sync pipeline are set by ``div_sync``
 alone. The top registers ``div_sync`` and carries it to the eight partitions
-with equal latency, where it is registered as ``sync_pulse``. The timing is in
-section "Divided clocks and div_sync". From the notice at ``t + 3`` to the
-realigned edge at ``t + 10`` no ACT is requested, the arbiter makes and
-charges no grant, and no command register loads. The DRAM rules hold across the
-realignment because bank and channel timers count from the edges on which
-commands really left.
+with equal latency, where it is registered as ``sync_pulse`` at ``t + 3``. The
+partition acts on it from ``t + 4``. From then until the realigned edge at
+``t + 10`` no ACT is requested, the arbiter makes and charges no grant, and no
+command register loads, so every divided edge from ``t + 5`` to ``t + 10``
+carries NOP. The first row decision is made on the realigned edge, for the row
+slot at ``t + 14``, and the first column command can leave at ``t + 12``. The
+DRAM rules hold across the realignment because bank and channel timers count
+from the edges on which commands really left.
 
 Example. ``div_sync`` is 1 at edge 200, and ``clk_row`` has been rising on
-edges 196, 200, 204 and so on. The partitions see the notice at 203. The row
-command loaded at 199 leaves at 200, and the row edges at 204 and 208 carry
-NOP, as do the column edges from 204 to 208. ``clk_row`` would next rise at
-212, but it is low through cycle 209 and rises at 210, so its high phase after
-208 lasts one core cycle only. From then on it rises at 210, 214 and so on.
-``clk_col`` keeps its edges at 208 and 210 in this case. The bond-side dividers follow the same rule and see the
-same edges.
+edges 196, 200, 204 and so on. The partitions register the notice at 203 and
+act on it from 204. A row command loaded at 203 still leaves at 204 on the old
+phase, but the row edge at 208 and the column edges at 206 and 208 carry NOP.
+``clk_row`` would next rise at 212, but it is low through cycle 209 and rises
+at 210, so its high phase after 208 lasts one core cycle only. From then on it
+rises at 210, 214 and so on. ``clk_col`` keeps its edges at 208 and 210 in
+this case. The edge at 210 carries NOP, the row decision made at 210 is for
+the slot at 214, and the first column command can leave at 212. The bond-side
+dividers follow the same rule and see the same edges.
 
 Reset does not touch the dividers, the phase counter or the sync pipeline.
 The DRAM die is not reset, and its dividers run on through our reset. Had our
@@ -360,12 +435,26 @@ Reset
 
 ``rst_n`` is asserted asynchronously at the port. The top synchronizes it on
 ``clk_core`` with ``sync_2ff``, stretches it to at least 8 core cycles (two
-row periods) and releases the top and all eight partitions on the same core
-edge through a register pipeline. Inside the block the reset is synchronous.
-No flop uses an asynchronous reset, because ASAP7 scan flops have none. Clock
-gate enables are forced on while reset is held, to let each gated register
-load its reset value. There is a single reset, and the
-divided domains cannot be reset apart from the core domain.
+row periods) and passes it down a register pipeline. Each unit of the top and
+each unit of a partition takes its own registered copy from the end of that
+pipeline, all at the same depth, so every unit enters and leaves reset on the
+same core edge. The local copies keep the reset nets short. In the first
+placement one reset register drove every synchronous reset of a partition
+through about 14 buffers, and the 30 worst paths started there (run record
+r02).
+
+Because of the synchronizer the reset takes hold three edges after ``rst_n``
+is first sampled low. The stream ports close one edge ahead of the logic
+behind them, so no transfer is taken on an edge where that logic is in reset.
+For example, with ``rst_n`` first sampled low at edge 1000, transfers at 1001
+and 1002 count as accepted before the reset (and are lost if they have not
+issued), and ``reqK_ready`` is 0 from 1003.
+
+Inside the block the reset is synchronous. No flop uses an asynchronous reset,
+because ASAP7 scan flops have none. Clock gate enables are forced on while
+reset is held, to let each gated register load its reset value. There is a
+single reset, and the divided domains cannot be reset apart from the core
+domain.
 
 =================================  =========================================
 Logic                              State at release
@@ -381,8 +470,7 @@ configuration                      reset values of section "Request streams"
 power arbiter                      window taken as full, no grant for the
                                    first 16 row slots
 command registers (divided)        NOP and tag 0, loaded while reset is held
-refresh                            channel ``N`` due after
-                                   ``(N + 1) * floor(tREFI / 8)`` cycles
+refresh counter                    0, counting from the release edge
 dividers, phase counter, sync      not touched
 =================================  =========================================
 
@@ -410,15 +498,15 @@ the ``clk_core`` root selects ``clk_shift``, and each partition's two
 divided-clock muxes select the partition's ``clk_core`` pin, which then
 carries ``clk_shift``. The partition's shift constraints create the clock on
 port ``clk_core`` under the name ``clk_shift``, to match the clock named in
-the limits. From the storage estimate below a partition chain holds about
-1,500 flops, and a top chain about 1,700.
+the limits. With 3,860 flops a partition chain holds about 965 flops. The top
+counted 3,849 scan flops in its 32-bank run, about 1,925 a chain.
 
 Clock gating
 ------------
 
 Clock gates are ``ICGx1`` cells behind the ``clock_gate`` wrapper. Explicit
 gates are placed per bank (the ``bank_fsm`` state and counters), per head and
-next entry (64 in a partition) and per SRAM port (16 at the top). Synthesis
+next entry (48 in a partition) and per SRAM port (16 at the top). Synthesis
 adds gates on the remaining register enables. Every gate's SE pin follows
 ``scan_enable``, and its enable is forced on during reset. The command
 registers on the divided clocks load on each divided edge, and the divided
@@ -429,13 +517,13 @@ Power
 -----
 
 The static IR drop limit is 3% per rail for the block. Because the drops of the
-two levels add, we give 1% to a partition and 2% to the top (about 7 mV and 14 mV of a
-0.7 V rail). The partition grid has M1 rails and M5 and M6 straps, and its
-supply pins are on M6. The top adds M7 straps, which join the partitions'
-pins through a macro grid and cross the SRAMs. The SRAMs block M1 to M4 only
-and have their supply pins on M4. The top's limits add 1.5 mW to each queue
-SRAM (12 mW for the eight) in place of the figure from the SRAM Liberty.
-Logic power is taken from the activity of the workload run.
+two levels add, we give 1% to a partition and 2% to the top (about 7 mV and
+14 mV of a 0.7 V rail). The partition grid has M1 rails and M5 and M6 straps,
+and its supply pins are on M6. The top adds M7 straps, which join the
+partitions' pins through a macro grid and cross the SRAMs. The SRAMs block M1
+to M4 only and have their supply pins on M4. The top's limits add 1.5 mW to
+each queue SRAM (12 mW for the eight) in place of the figure from the SRAM
+Liberty. Logic power is taken from the activity of the workload run.
 
 Floorplan
 ---------
@@ -445,7 +533,7 @@ Floorplan
                 ch0          ch1          ch2          ch3      north: command pins
            +----------+ +----------+ +----------+ +----------+
            |          | |          | |          | |          |
-           |    R0    | |    R0    | |    R0    | |    R0    |  42 x 126 um
+           |    R0    | |    R0    | |    R0    | |    R0    |  45.36 x 136.08 um
            |          | |          | |          | |          |
            +----------+ +----------+ +----------+ +----------+
     W       [ SRAM 0 ]   [ SRAM 1 ]   [ SRAM 2 ]   [ SRAM 3 ]   pins face the band
@@ -459,81 +547,105 @@ Floorplan
                 ch4          ch5          ch6          ch7      south: command pins
 
 The partitions are portrait rectangles three times as tall as they are wide.
-Four sit above and four below a central spine of SRAMs and top logic, with
-channels of at most 10 um between neighbours. Data flows along the long axis
-from the queue read at the inner edge to the command pins at the outer edge.
-The upper row is placed R0 and the lower row MX. One LEF then serves both,
-and the command pins of each partition face outward, towards its bond
-interface block. Request, clock, reset and test ports are on the west edge.
+Four sit above and four below a central spine of SRAMs and top logic. Data
+flows along the long axis from the queue read at the inner edge to the command
+pins at the outer edge. The upper row is placed R0 and the lower row MX. One
+LEF then serves both, and the command pins of each partition face outward,
+towards its bond interface block. Request, clock, reset and test ports are on
+the west edge.
+
+Nothing of the top has to pass between two partitions, so a channel between
+neighbours holds no rows and is only the two 1.08 um keep-outs, 2.16 um in
+all. A strip of four rows along the north and south edges holds the command
+port buffers.
 
 Each SRAM is 8.36 by 33.6 um with all its pins on one long edge. It is turned
 by 90 degrees to 33.6 by 8.36 um, with its pin edge towards the spine's logic
-band, and sits under its own partition's inner edge, which is 42 um wide.
+band, and sits under its own partition's inner edge. It is slid along that
+edge so that its read-data pins lie under the partition's ``q_rd_data`` pins.
 Because the SRAM blocks only M1 to M4, the 64 read-data wires cross it on M5
 to the partition's pins. The mapper sits at the west end near the request
-ports, the arbiter at the centre, and each channel's staging FIFO, credits and
-SRAM wrapper beside its SRAM. A strip of top rows along the north and south
-edges holds the command port buffers.
+ports, the arbiter at the centre, and each channel's mapper lane and SRAM
+wrapper beside its SRAM.
 
-=========================  =====  ===========  ==========
-Edge                       Pins   Length (um)  Pitch (um)
-=========================  =====  ===========  ==========
-partition inner edge       126    42           0.33
-partition outer edge       52     42           0.81
-top west edge              206    295          1.4
-top north or south edge    208    205          0.99
-=========================  =====  ===========  ==========
+=========================  =====  ===================================  ===========
+Edge                       Pins   Placement                            Pitch (um)
+=========================  =====  ===================================  ===========
+partition inner edge       126    ``q_rd_data`` under the SRAM pins,   0.144 and
+                                  the rest in groups by interface      0.288
+partition outer edge       52     row and column groups                0.576
+top west edge              206    spread over the spine, on M4         0.192
+top north or south edge    208    each pin straight out from its       as the
+                                  partition's pin, on M5               partition
+=========================  =====  ===================================  ===========
 
 The inner edge carries all ports of section "Partition ports" but the five
 command ports, and 64 of its 126 pins are ``q_rd_data``. The top's west edge
 carries the two streams (132 pins), the 68 scan pins and six clock, reset and
-test pins. The tightest edge, the partition's inner edge, still has seven M5
-tracks (48 nm pitch) per pin.
+test pins. The tightest spacing is that of ``q_rd_data``, three M5 tracks
+(48 nm pitch) per pin, set by the SRAM's own pin pitch.
 
 Budgets
 -------
 
-These are planning figures. The first synthesis and the first placed run
-replace them, and the run records in ``runs/`` give the measured values.
+The area figures below come from the flow's synthesis and placement. Timing
+figures from placement rest on ideal clocks and placement parasitics, and
+every figure through the SRAM rests on its typical-only view, so all of them
+are estimates until the routed sign-off runs replace them.
 
-Area and outline
-~~~~~~~~~~~~~~~~
+Partition outline
+~~~~~~~~~~~~~~~~~
 
-A partition of 25,000 cells at about 0.13 um2 each after scan holds about
-3,300 um2 of cells. At 62% utilization that needs 5,300 um2 of core. A 3:1
-outline of that area is ``w x 3w`` with ``w`` the square root of
-5,300 / 3, or about 42 by 126 um.
+``flow/floorplan.py`` derives the partition's outline from the synthesized
+netlist. At 24 banks synthesis gives 24,574 cells of 3,143 um2 (0.128 um2 a
+cell on average) with 3,860 flops. From that we take out the 167 um2 of
+synthesis buffers, which are removed before placement, and add 0.073 um2 for
+each flop (281 um2), because a scan flop is five sites wider than the flop it
+replaces. Port buffers and repair then add 9.5%, the growth measured in the
+first placement at 32 banks. That gives 3,567 um2 of placed cells. With 1,488
+tap cells (43 um2) at 62% utilization, a 3:1 outline whose width is a whole
+number of sites and M5 tracks (steps of 0.432 um) comes to 45.36 by
+136.08 um. The core is 43.2 by 133.92 um inside a 1.08 um margin, at 62.4%.
+The first plan of 42 by 126 um took 0.13 um2 a cell after scan and left out
+the growth in placement. The outline at 32 banks was 51.84 by 155.52 um.
 
-The die follows from the partitions. Across, four partitions and three
-channels take 4 x 42 + 3 x 10 = 198 um, and the west and east edge strips
-bring it to about 205 um. Up and down, two partitions take 2 x 126 = 252 um,
-the spine about 41 um (two SRAM rows of 8.4 um and a logic band of about
-24 um) and the north and south port strips about 1 um each, for a height of
-about 295 um. The band and the room beside the SRAMs give about 5,300 um2 for the top's
-15,000 cells (about 1,950 um2), which leaves space for the spine's long wires
-and the clock trunk. First synthesis will tell whether the spine can shrink.
+Placement of this outline gives the following (``make place-channel``, reports
+in ``build/channel/reports/asap7/mce_channel/base/``).
 
-The 0.13 um2 average is the weakest figure here. Counting storage from the
-field widths gives about 6,100 flops in a partition.
+=================================  ===================
+Item                               After detailed
+                                   placement
+=================================  ===================
+cells without taps                 23,785
+utilization (cells and taps)       61.5%
+SLVT cells                         3,023 (12.7%)
+setup WNS at SS (estimate)         +98.8 ps
+hold WNS at FF (estimate)          -2.3 ps, before
+                                   hold repair
+=================================  ===================
 
-==================  =================================================  ======
-Unit                Storage                                            Flops
-==================  =================================================  ======
-``bank_head``       64 entries of 44 bits (stamp, write, tag, row,     2,816
-                    column, valid)
-age matrix          32 x 31 order bits                                 992
-``bank_fsm``        32 x 55 bits (state, open row, row hit, six        1,760
-                    counters)
-``queue_refill``    32 x 6 bits (count, read pointer, in flight)       192
-others              timers, configuration, commands, edge registers    350
-==================  =================================================  ======
+Die
+~~~
 
-As ``SDFHx1`` scan flops of 0.36 um2, these take about 2,200 um2, which
-leaves about 0.057 um2 for each of the other 19,000 cells, about the size of
-a ``NAND2xp33``. If the logic cells average 0.07 um2 instead, the partition
-holds about 3,500 um2 of cells and grows to about 44 by 131 um, and the die
-to about 212 by 305 um. The top counts about 3,400 flops, mostly the staging
-FIFOs (1,600) and the per-bank credits and tail pointers (1,280).
+The die follows from the partitions. The top has been placed only with the
+32-bank partitions so far, and that run gave 219.08 by 359.64 um (run record
+r03). Across, four partitions of 51.84 um, three channels of 2.16 um, and at
+each side a keep-out of 1.08 um and the 1.62 um ring margin come to about
+219.2 um, and 219.08 um once the partitions snap to the 0.192 um macro grid.
+Up and down, two partitions of 155.52 um, two port strips with their
+keep-outs (1.62 um each), the spine and the ring margins make about 359.6 um,
+and 359.64 um on the row grid. The
+spine holds two SRAM zones of 9.98 um (8.36 um of SRAM and three 0.54 um
+keep-outs) and a logic band of 22.14 um. The band is sized from the top's
+synthesized area (2,972 um2 for 23,263 cells), grown by 30% for scan, port
+buffers, repair and taps, at 60% density, less the rows beside the SRAMs and
+in the strips.
+
+By the same arithmetic the 24-bank partitions give a die about 193.3 um wide,
+and about 320.7 um tall if the band keeps its width. The band will be sized
+again from the top's own synthesis at 24 banks, so the die of the block as
+built comes from the next top run. Both figures exceed the first plan's 205
+by 295 um, mostly because the partition outline grew.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -556,15 +668,23 @@ ready outputs 720 ps from the ready register, both near the west edge. The
 command budgets are generous because the command registers sit at the outer
 edge, a port strip away from the pins.
 
-At the top each partition is a ``write_timing_model`` view. Its clocked arcs
-start only at clock definition pins that are ports, so the command outputs,
-launched by clocks generated inside the partition, have no arcs in it. We
-therefore time the command budgets in the partition's own run with its real
-clocks, where the configuration carries the block's budgets less the top's
-feedthrough delay, and at the top by the flat timing script against the
-full 1.0 and 2.0 ns. The top defines ``clk_col_N`` and ``clk_row_N`` as
-generated clocks on each partition's forwarded clock pins. Flat timing of the
-whole block is the reference for every path that crosses a partition edge.
+At the top each partition is a Liberty view written from its placed or routed
+database. The view carries no clocks of its own. With the forwarded-clock
+definitions in it, each view had an arc from ``col_clk`` to itself and from
+``row_clk`` to itself, and OpenSTA's search for the top's generated clocks on
+those pins looped (run record r03). The command outputs, launched by clocks
+generated inside the partition, therefore have no arcs in the view. We time
+the command budgets in the partition's own run with its real clocks, where
+the configuration carries the block's budgets less the top's feedthrough
+delay, and at the top by the flat timing script against the full 1.0 and
+2.0 ns. The partition's constraints allow 40 ps for the top's buffer and wire
+from the outer edge to the block's port, against at most 26 ps in the 32-bank
+top placement (an estimate). The top still defines ``clk_col_N`` and
+``clk_row_N`` as generated clocks on each partition's forwarded clock pins,
+with the partition's ``clk_core`` pin as their source, so that its own
+constraints and the flat run name the same clocks.
+Flat timing of the whole block is the reference for every path that crosses a
+partition edge.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -598,7 +718,7 @@ The kit has only a typical view of the SRAM (0.7 V, 25 C), with a
 clock-to-output of 218 ps. We derate it by 10% to 240 ps for the slow corner.
 From the 1250 ps period we take 30 ps of uncertainty, the 240 ps and the
 100 ps block skew, which leaves about 880 ps for the wires over the SRAM, the
-partition's input buffers, the fan-out to the 64 entries and the setup time.
+partition's input buffers, the fan-out to the 48 entries and the setup time.
 This figure rests on a typical-only model and remains an estimate after
 sign-off.
 
@@ -613,52 +733,158 @@ wider than that count.
 =====================================  =======  ===============================
 Item                                   Value    Basis
 =====================================  =======  ===============================
-requests in flight in a channel        196      128 SRAM entries, 64 heads and
-                                                4 staging places
+requests in flight in a channel        172      5 x 24 SRAM entries, 2 x 24
+                                                heads and next entries, 4
+                                                staging places
 stamp width (``SEQ_W``)                9 bits   8 bits give a window of 127
-stamping stalls at (``SEQ_HOLD``)      224      above 196
-stall latency                          8        partition to mapper, at most
-                                                one push per cycle
-widest spread of two heads             232      224 + 8, 23 under 255
+stamping stalls at (``SEQ_HOLD``)      224      above 172
+stall latency                          8        partition to mapper
+push-notice lag                        2        stamps not yet counted by the
+                                                partition
+widest spread of two heads             233      223 + 8 + 2, 22 under 255
 =====================================  =======  ===============================
 
-The spread between the oldest head and the newest push grows beyond the
+The spread between the oldest head and the newest stamp grows beyond the
 in-flight count only when younger requests issue past an old one, for example
 a row miss that waits while its bank's ACT is denied. With ``SEQ_HOLD`` at 224
-a channel that issues in order never stalls, and one that has let at least 28
+a channel that issues in order never stalls, and one that has let at least 52
 younger requests pass its oldest head stops taking pushes until that head
 issues. ``seq_hold`` is a registered partition output, and the mapper stops
 writing the channel's SRAM while it is 1 (design review row R3).
+
+While a channel is held, its staging FIFO fills, and a stream whose next
+request is for that channel stalls. Both streams can stall in this way,
+because letting one pass would break the channel's arrival order. A
+configuration packet behind such a request waits as well, so a test that
+starves a row miss by a zero budget must restore the budget before about 220
+requests follow the miss, or the block waits for a reset. The reference model
+showed this with 600 hits behind the miss, of which 366 were still unsent when
+both streams stalled.
 
 Cells, threshold voltages and layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 SLVT cells are used only where a path needs them, and may make up at most 25%
-of the cells at each level. Partitions route on M1 to M6 and the top on M1 to
+of the cells at each level. The placed partition has 12.7%, and the top had
+9.5% in its 32-bank run. Partitions route on M1 to M6 and the top on M1 to
 M7, with its M7 straps above the partitions.
 
 Timing exceptions
 -----------------
 
-None are planned. The paths from ``clk_core`` to the divided clocks are single
-core cycles by construction, as shown in the section on divided clocks
-above. An exception that later proves necessary will come with a written
-reason and a proof or a testbench assertion.
+There is no multicycle path. The paths from ``clk_core`` to the divided clocks
+are single core cycles by construction, as shown in the section on divided
+clocks above. The exceptions that the constraints carry are these.
+
+* ``rst_n`` at the top reaches only the two-flop synchronizer. It gets a
+  maximum delay of one core period, so that an assertion lands within a cycle,
+  and no hold check, because it is asynchronous.
+* In the partition's functional constraints for the flow only, setup from
+  ``scan_enable`` is not timed, because a change of ``scan_enable`` is timed
+  in shift mode at 10 ns. Its hold stays timed.
+
+An exception that later proves necessary will come with a written reason and
+a proof or a testbench assertion.
 
 Verification
 ------------
 
-The Python reference model and the self-checking testbench are written from
-this document and *Brocket-MCE interface*. The testbench checks each DRAM
-timing rule per channel at the command ports, one column command per request
-with its tag, the request order, the activate budget, the four-edge grant
-loop, and the divided clocks against a model of the bond-side dividers. It
-resets in mid-traffic with the bond-side model and the DRAM checker left
-running, and offers an access in the first cycle after each reset. Its
-sustained workload run prints ``FIGURE requests_per_cycle``, the rate defined
-in the throughput section above.
+The Python reference model (``model/mce_model.py``) and the self-checking
+testbench (``tb/mce_top_tb.sv``) are written from this document and
+*Brocket-MCE interface*. In every run the testbench checks each DRAM timing
+rule per channel at the command ports, one column command per request with its
+tag, the request order, the activate budget, the four-edge grant loop,
+refresh spacing and stagger, and the sixteen divided clocks against a model of
+the bond-side dividers. Its DRAM checker and divider model are never reset.
 
-The request order and the credit, push and grant messages are model-checked
-in Murphi before the scheduler RTL is written. One model covers the messages
-and one the partition's pipeline cycle by cycle, with its tables and only the
-stalls and bypasses stated here. ``make model`` runs them.
+================  ==========================================================
+Run (``+test=``)  What it drives
+================  ==========================================================
+``workload``      the sustained workload defined under throughput above,
+                  ``FIGURE requests_per_cycle``
+``random``        random traffic, ``FIGURE random_requests_per_cycle``,
+                  reported only
+``one_bank``      every channel reads one open row of one bank, at least 2.0
+                  requests per cycle in three 380-cycle windows clear of
+                  refresh, and the column spacing in the bank
+``directed``      the directed cases, among them ``fcfs_next_entry``,
+                  ``four_same_bank``, ``same_address``, ``crossed_stamps``
+                  (promotion and refill on one edge) and ``order_sweep``
+``reset``         resets of 1 to 20 cycles in mid-traffic, with an ACT and a
+                  RD in the output registers, right after an ACT with the
+                  same bank accessed first, and right after a REF. The access
+                  taken in the first cycle after each reset must issue.
+``sync``          ``div_sync`` at every row phase with traffic in flight, and
+                  a pulse while reset is held
+``budget``        budget and window changes, back-to-back ACT demand with
+                  tRRD of 5, one ACT per slot shared by all channels, the
+                  budget closed and reopened at each row phase
+``config``        configuration changes in mid-traffic, on both streams on
+                  one edge, and to the ignored indexes
+``stamp``         a row miss starved by a zero budget while row hits pass
+                  it, in every channel
+``timing``        exact command spacing in every bank for two timing sets
+``shift``         shift mode with reset held, then traffic after it
+================  ==========================================================
+
+Model checking
+~~~~~~~~~~~~~~
+
+The request order and the credit, push and grant messages are model-checked in
+Murphi (``model/murphi/``, run by ``make model`` outside CI with the Debian
+package ``rumur``). Both models run at the smallest size at which requests
+collide: two banks, two queue entries per bank and three requests in flight.
+
+``mce_queue.m`` holds the messages between the top and one partition: SRAM
+write and push notice, occupancy, the refill pick with its refill-in-flight
+bit, SRAM read and pop credit, head and next fill and promotion, the activate
+request with grant, denial and re-raise, and ``seq_hold`` as a level that
+reaches the mapper late. Every message is an action of its own, so every order
+of delivery is explored, and a message that the receiving state does not
+expect is an error. It leaves timing to the pipeline model.
+
+``mce_issue.m`` is the partition pipeline, one rule firing per core edge: the
+refill pipeline, heads, next entries, age matrix, registered ready vectors,
+column select on odd edges, row decisions on phase-0 edges, the grant loop,
+refresh with PREA and REF, stamps with ``seq_hold``, and a DRAM checker at the
+command ports. It uses 4-bit stamps with a hold threshold of 4 and a hold
+latency of 2, the scaled form of the 9-bit stamps, 224 and 8. It has reads
+only, so tWTR and tWR are out, and so are tRAS, tRC and tFAW. The arbiter
+grants or denies at will. Its liveness pass did not finish in 15 minutes at
+this size, so liveness is checked in a separate run with two requests in
+flight and no refresh.
+
+Neither model covers the sync freeze, configuration changes or reset. The
+testbench's ``sync``, ``config`` and ``reset`` runs stand in for them.
+
+=======================  ===========================================  ===========  ======
+Run                      Properties                                   States       Time
+=======================  ===========================================  ===========  ======
+``mce_queue``            invariants, message errors, per-bank order,  5,120,249    154 s
+                         liveness, deadlock
+``mce_issue``            FCFS, per-bank order, age matrix against     10,473,401   201 s
+                         arrival order, row-slot order, DRAM rules
+``mce_issue_liveness``   every request issues                         123,281      7 s
+=======================  ===========================================  ===========  ======
+
+The figures are from one ``make model`` run with two threads
+(``build/models/summary.txt``), where all three runs passed. The same run
+checks 33 broken variants of the models (``model/murphi/variants.txt``), and
+each failed with the property that it names.
+
+The models found these rules, which this document and the interface now state.
+
+* A pop credit may be used by the mapper only from ``e + 2``, since the SRAM
+  reads the entry at ``e + 1``.
+* A refill goes into the head when the promotion of the same edge has left it
+  empty, and into the next entry otherwise.
+* Two heads written on one edge are ordered by their own stamps.
+* A PREA decided at ``r - 4`` counts the column command staged at ``r - 5``.
+* A re-raised ACT restarts its timers from its new slot.
+
+Each of these has a directed case in ``tests/cases/model_*.txt`` that the
+reference model checks (``model/make_cases.py --check``). The reference model
+added three findings of its own: the refresh stagger that collapsed after a
+change of tREFI (design review row R5), the stall of both streams under
+``seq_hold``, and the spread of 233 between two heads, one more than the first
+sizing allowed.

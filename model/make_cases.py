@@ -62,19 +62,21 @@ def credit_reuse():
 
 
 def two_heads_one_edge():
-    # V and V2 in bank 1 go first. V2's promotion starts the refill of Q, which
-    # lands on the edge where X is chosen and Y promoted. Q is older than Y.
-    requests = opening((0, 1, 2)) + [
+    # V, V2 and Z go first. V's issue frees bank 1's next place, but bank 0
+    # wins that refill pick on the rotation, so Q lands in bank 1's empty head
+    # on the edge where X is chosen and Y promoted. Q is older than Y.
+    requests = opening((0, 1, 2, 3)) + [
         (1000, 0, True, CHANNEL, 2, 5, 8, 1),
         (1000, 1, False, CHANNEL, 1, 5, 1, 80),
         (1001, 0, False, CHANNEL, 1, 5, 2, 81),
-        (1001, 1, False, CHANNEL, 0, 5, 3, 82),
-        (1002, 0, False, CHANNEL, 1, 5, 4, 83),
-        (1002, 1, False, CHANNEL, 0, 5, 5, 84),
+        (1001, 1, False, CHANNEL, 3, 5, 3, 82),
+        (1002, 0, False, CHANNEL, 0, 5, 4, 83),
+        (1002, 1, False, CHANNEL, 1, 5, 5, 84),
+        (1023, 0, False, CHANNEL, 0, 5, 6, 85),
     ]
     return ("two heads written on one edge with crossed stamps, a promotion in bank 0 and a "
             "refill in bank 1 (interface, Queue entries, last paragraph)",
-            {"tCCD": 2}, requests, [80, 81, 82, 83, 84], 2)
+            {"tCCD": 2}, requests, [80, 81, 82, 83, 84, 85], 2)
 
 
 def refill_on_promotion():
@@ -84,7 +86,7 @@ def refill_on_promotion():
         (1000, 0, True, CHANNEL, 2, 5, 8, 1),
         (1000, 1, False, CHANNEL, 2, 5, 9, 2),
         (1001, 0, False, CHANNEL, 0, 5, 1, 90),
-        (1013, 0, False, CHANNEL, 0, 5, 2, 91),
+        (1020, 0, False, CHANNEL, 0, 5, 2, 91),
     ]
     return ("a refill that lands on the edge its bank's head is chosen (Murphi fault "
             "refill_target_from_before_edge)",
@@ -100,8 +102,8 @@ CASES = {
 }
 
 
-def simulate(timing, requests, cycles=2500):
-    block = m.Block()
+def simulate(timing, requests, cycles=2500, banks=m.BANKS):
+    block = m.Block(banks=banks)
     n = 1
     packets = deque(m.config_packet(name, value) for name, value in timing.items())
     while packets:
@@ -109,7 +111,7 @@ def simulate(timing, requests, cycles=2500):
             packets.popleft()
         block.step(n)
         n += 1
-    for _ in range(m.CONFIG_LATENCY + 2):
+    for _ in range(m.CONFIG_PARTITION + 2):
         block.step(n)
         n += 1
     start = n

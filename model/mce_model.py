@@ -1,32 +1,33 @@
 """Cycle-level reference model of Brocket-MCE: mapper, queues, arbiter and the channel schedulers.
 
 The model follows the Brocket-MCE interface specification. Where it leaves a latency
-to the implementation, the value we assume is one of the constants below, so
-that a figure can be rerun with the RTL's own numbers.
+to the implementation, we take the RTL's value and keep it in one of the constants
+below, so that a figure can be rerun with other numbers.
 """
 
 from collections import deque
 from dataclasses import dataclass, field
 
 CHANNELS = 8
-BANKS = 32
-EPB = 128 // BANKS
+BANKS = 24
 SEQ_W = 9
 SEQ_MOD = 1 << SEQ_W
 SEQ_HOLD = 224
 SYNC_LAT = 10
 SYNC_NOTICE = 3
 RESET_WAIT = 480
-CONFIG_LATENCY = 6
+CONFIG_ARBITER = 6
+CONFIG_PARTITION = 8
 ARBITER_RESET_SLOTS = 16
 
-# Latencies the specification leaves open, as the model assumes them
+# Latencies the specification leaves open, as the RTL has them
 STREAM_BUFFER = 2
 STAGING_DEPTH = 4
-PUSH_TO_PICK = 3
+ACCEPT_TO_PICK = 3
+PICK_TO_WRITE = 2
 PICK_TO_HEAD = 3
-POP_TO_WRITE = 3
-HOLD_DELAY = 8
+CREDIT_TO_PICK = 3
+HOLD_DELAY = 3
 
 PARAMETERS = ["tRCD", "tRP", "tRAS", "tRC", "tRRD", "tFAW", "tCCD", "tWTR",
               "tWR", "tRTP", "tREFI", "tRFC", "act_budget", "act_window"]
@@ -50,7 +51,7 @@ def config_packet(name, value):
     return (1 << 63) | (index << 48) | (value & 0xFFFF)
 
 
-def decode(packet):
+def decode(packet, banks=BANKS):
     if packet >> 63:
         index = (packet >> 48) & 0xF
         if index >= len(PARAMETERS):
@@ -58,7 +59,7 @@ def decode(packet):
         value = (packet & 0xFFFF) % (1 << WIDTHS[index])
         return ("config", PARAMETERS[index], value)
     return ("request", bool((packet >> 62) & 1), (packet >> 52) & 0x3FF, (packet >> 17) & 0x7FFF,
-            ((packet >> 11) & 0x3F) % BANKS, (packet >> 8) & 0x7, packet & 0xFF)
+            ((packet >> 11) & 0x3F) % banks, (packet >> 8) & 0x7, packet & 0xFF)
 
 
 @dataclass
@@ -71,6 +72,7 @@ class Request:
     column: int
     accepted: int
     order: int
+    ready_at: int = 0
     stamp: int = -1
     issued: int = -1
 
@@ -125,23 +127,26 @@ class Partition:
     def __init__(self, block, channel):
         self.block = block
         self.channel = channel
+        self.banks = block.banks
         self.reset(0)
 
     def reset(self, release):
-        self.queue = [deque() for _ in range(BANKS)]
-        self.occupancy = [0] * BANKS
+        banks = self.banks
+        self.queue = [deque() for _ in range(banks)]
+        self.occupancy = [0] * banks
         self.push_notices = deque()
         self.mirror = 0
-        self.in_flight = [False] * BANKS
+        self.in_flight = [False] * banks
         self.refills = []
+        self.candidate = []
         self.pick_first = 0
-        self.head = [None] * BANKS
-        self.written = [0] * BANKS
-        self.next = [None] * BANKS
-        self.open_row = [None] * BANKS
-        self.col_after = [0] * BANKS
-        self.pre_after = [0] * BANKS
-        self.act_after = [0] * BANKS
+        self.head = [None] * banks
+        self.written = [0] * banks
+        self.next = [None] * banks
+        self.open_row = [None] * banks
+        self.col_after = [0] * banks
+        self.pre_after = [0] * banks
+        self.act_after = [0] * banks
         self.ref_after = 0
         self.col_free = 0
         self.read_free = 0
@@ -153,14 +158,13 @@ class Partition:
         self.row_pending = None
         self.waiting_reset = True
         self.release = release
-        timing = self.block.timing
-        self.refresh_due = release + (self.channel + 1) * (timing["tREFI"] // 8)
-        self.hold_line = deque([False] * HOLD_DELAY)
+        self.refresh_due_at = None
+        self.hold_line = deque([False] * self.block.hold_delay)
 
     # Readiness
 
     def refresh_pending(self, edge):
-        return self.refresh_due <= edge
+        return self.refresh_due_at is not None and self.refresh_due_at <= edge
 
     def col_ready(self, bank, slot, now):
         request = self.head[bank]
@@ -173,13 +177,12 @@ class Partition:
         return not self.refresh_pending(now) and not self.waiting_reset
 
     def act_allowed(self, bank, slot):
-        timing = self.block.timing
         if self.act_after[bank] > slot or self.ref_after > slot:
             return False
         recent = sorted(self.act_slots)
-        if recent and recent[-1] + timing["tRRD"] > slot:
+        if any(start + rrd > slot for start, rrd, _ in recent):
             return False
-        if len(recent) >= 4 and recent[-4] + timing["tFAW"] > slot:
+        if len(recent) >= 4 and recent[-4][0] + recent[-4][2] > slot:
             return False
         return True
 
@@ -187,7 +190,7 @@ class Partition:
         if self.waiting_reset or self.refresh_pending(now):
             return []
         found = []
-        for bank in range(BANKS):
+        for bank in range(self.banks):
             request = self.head[bank]
             if request is None or (self.act and self.act["bank"] == bank):
                 continue
@@ -229,7 +232,6 @@ class Partition:
 
     def edge(self, n, phase, frozen):
         block = self.block
-        timing = block.timing
         leaving = []
 
         # Vectors loaded on this edge, from the state before it
@@ -238,13 +240,24 @@ class Partition:
         if phase is not None and not frozen:
             if phase in (0, 2):
                 slot = n + 2
-                next_col = [b for b in range(BANKS) if self.col_ready(b, slot, n - 1)]
+                next_col = [b for b in range(self.banks) if self.col_ready(b, slot, n - 1)]
             if phase == 3:
                 next_row = self.row_candidates(n + 5, n - 1)
-        pickable = [b for b in range(BANKS)
-                    if self.occupancy[b] > 0 and not self.in_flight[b]
-                    and (self.head[b] is None or self.next[b] is None)]
         hold = self.hold_level()
+
+        # Refill candidates for the pick on the next edge. The RTL registers
+        # them, so a place freed by a promotion is seen one edge late, while a
+        # refill landing on this edge is already counted.
+        landing = {bank for land, bank, _ in self.refills if land == n}
+        candidate = []
+        for b in range(self.banks):
+            if self.occupancy[b] == 0:
+                continue
+            if b in landing:
+                if self.head[b] is None:
+                    candidate.append(b)
+            elif not self.in_flight[b] and (self.head[b] is None or self.next[b] is None):
+                candidate.append(b)
 
         # Commands leaving on this edge
         if self.col_staged and self.col_staged[0] == n:
@@ -269,6 +282,7 @@ class Partition:
                 bank = min(ready, key=lambda b: self.head[b].order)
                 request = self.head[bank]
                 slot = n + 1
+                timing = block.timing_for(slot)
                 self.col_staged = (slot, request)
                 self.col_free = slot + timing["tCCD"]
                 if request.write:
@@ -320,16 +334,21 @@ class Partition:
                 self.check_stamps(bank)
 
         # One bank picked for refill, rotating
-        for step in range(BANKS):
-            bank = (self.pick_first + step) % BANKS
-            if bank in pickable:
+        picked = None
+        for step in range(self.banks):
+            bank = (self.pick_first + step) % self.banks
+            if bank in self.candidate:
+                if self.occupancy[bank] == 0 or self.in_flight[bank]:
+                    raise AssertionError(f"channel {self.channel} bank {bank}: stale refill candidate")
                 request = self.queue[bank].popleft()
                 self.occupancy[bank] -= 1
                 self.in_flight[bank] = True
                 self.refills.append((n + PICK_TO_HEAD, bank, request))
-                block.credit_return(self.channel, bank, n + POP_TO_WRITE)
-                self.pick_first = (bank + 1) % BANKS
+                block.credit_return(self.channel, bank, n + CREDIT_TO_PICK)
+                self.pick_first = (bank + 1) % self.banks
+                picked = bank
                 break
+        self.candidate = [b for b in candidate if b != picked]
 
         # Push notices counted
         while self.push_notices and self.push_notices[0][0] <= n:
@@ -348,8 +367,8 @@ class Partition:
         return leaving
 
     def row_decision(self, n):
-        timing = self.block.timing
         slot = n + 4
+        timing = self.block.timing_for(slot)
 
         if self.act and self.act["slot"] == n:
             if self.act["granted"]:
@@ -368,7 +387,7 @@ class Partition:
             if slot >= self.release + RESET_WAIT:
                 self.row_pending = (slot, "PREA", 0)
                 self.waiting_reset = False
-                for bank in range(BANKS):
+                for bank in range(self.banks):
                     self.open_row[bank] = None
                     self.act_after[bank] = max(self.act_after[bank], slot + RESET_VALUES["tRP"])
                 self.ref_after = max(self.ref_after, slot + RESET_VALUES["tRP"])
@@ -377,19 +396,19 @@ class Partition:
         if self.refresh_pending(n - 1):
             if self.act:
                 return
-            open_banks = [b for b in range(BANKS) if self.open_row[b] is not None]
+            open_banks = [b for b in range(self.banks) if self.open_row[b] is not None]
             if open_banks:
                 if all(self.pre_after[b] <= slot for b in open_banks):
                     self.row_pending = (slot, "PREA", 0)
-                    for bank in range(BANKS):
+                    for bank in range(self.banks):
                         self.open_row[bank] = None
                         self.act_after[bank] = max(self.act_after[bank], slot + timing["tRP"])
                     self.ref_after = max(self.ref_after, slot + timing["tRP"])
             elif self.ref_after <= slot:
                 self.row_pending = (slot, "REF", 0)
-                self.refresh_due = n + timing["tREFI"]
+                self.refresh_due_at = None
                 self.ref_after = slot + timing["tRFC"]
-                for bank in range(BANKS):
+                for bank in range(self.banks):
                     self.act_after[bank] = max(self.act_after[bank], slot + timing["tRFC"])
             return
 
@@ -408,62 +427,97 @@ class Partition:
                 return
 
     def raise_act(self, bank, row, slot):
-        timing = self.block.timing
+        timing = self.block.timing_for(slot)
         self.act = {"bank": bank, "row": row, "slot": slot, "granted": None,
                     "saved": (self.col_after[bank], self.pre_after[bank], self.act_after[bank])}
         self.col_after[bank] = slot + timing["tRCD"]
         self.pre_after[bank] = max(self.pre_after[bank], slot + timing["tRAS"])
         self.act_after[bank] = max(self.act_after[bank], slot + timing["tRC"])
-        self.act_slots.append(slot)
+        self.act_slots.append((slot, timing["tRRD"], timing["tFAW"]))
         self.act_slots = self.act_slots[-4:]
 
     def undo_act(self):
         bank = self.act["bank"]
         self.col_after[bank], self.pre_after[bank], self.act_after[bank] = self.act["saved"]
-        self.act_slots.remove(self.act["slot"])
+        self.act_slots = [entry for entry in self.act_slots if entry[0] != self.act["slot"]]
 
 
 class Block:
     """The top: two stream ports, mapper, queue SRAMs, arbiter, and eight partitions."""
 
-    def __init__(self, timing=None):
-        self.timing = dict(RESET_VALUES)
-        self.config_events = []
+    def __init__(self, timing=None, banks=BANKS, hold_delay=HOLD_DELAY):
+        self.banks = banks
+        self.epb = 128 // banks
+        self.hold_delay = hold_delay
         self.clocks = Clocks()
         self.stats = Stats()
         self.commands = [[] for _ in range(CHANNELS)]
         self.accepted = []
         self.order = [0] * CHANNELS
-        self.stamp = [0] * CHANNELS
-        self.streams = [deque(), deque()]
-        self.staging = [deque() for _ in range(CHANNELS)]
-        self.credits = [[EPB] * BANKS for _ in range(CHANNELS)]
-        self.credit_events = []
-        self.grants = {}
         self.last_granted = CHANNELS - 1
-        self.release = 0
         self.partitions = [Partition(self, c) for c in range(CHANNELS)]
-        if timing:
-            self.timing.update(timing)
-            for partition in self.partitions:
-                partition.reset(0)
+        self.reset(0)
+        for name, value in (timing or {}).items():
+            self.timing[name] = value
+            self.history[name] = [(0, value)]
 
     def credit_return(self, channel, bank, edge):
         self.credit_events.append((edge, channel, bank))
 
+    def timing_for(self, edge):
+        """The timing set that the partitions apply to a command launched at edge."""
+        values = {}
+        for name, entries in self.history.items():
+            value = entries[0][1]
+            for start, later in entries:
+                if start > edge:
+                    break
+                value = later
+            values[name] = value
+        return values
+
     def ready(self, stream, n):
-        return n > self.release and len(self.streams[stream]) < STREAM_BUFFER
+        # A configuration packet costs its stream one idle cycle
+        return (n > self.release and len(self.streams[stream]) < STREAM_BUFFER
+                and self.config_edge[stream] != n - 1)
 
     def offer(self, n, stream, packet):
         """Offer a packet on a stream at edge n. True when it is transferred."""
         if not self.ready(stream, n):
             return False
-        self.streams[stream].append((n, stream, packet))
         self.accepted.append((n, stream, packet))
+        if packet >> 63:
+            self.config_edge[stream] = n
+            self.configure(n, stream, packet)
+        else:
+            self.streams[stream].append((n, stream, packet))
         return True
+
+    def configure(self, n, stream, packet):
+        kind = decode(packet, self.banks)
+        if kind[0] != "config":
+            return
+        _, name, value = kind
+        later = 1 if stream == 1 and self.config_edge[0] == n else 0
+        self.config_events.append((n + CONFIG_ARBITER + later, name, value))
+        self.history[name].append((n + CONFIG_PARTITION + later, value))
+        self.history[name].sort(key=lambda entry: entry[0])
 
     def sync(self, n):
         self.clocks.sync(n)
+
+    def count_refresh(self, n):
+        interval = self.timing["tREFI"]
+        if n <= self.release or self.refresh_count + 1 >= interval:
+            self.refresh_count = 0
+        else:
+            self.refresh_count += 1
+        if n < self.release:
+            return
+        point = interval // 8
+        for partition in self.partitions:
+            if self.refresh_count == partition.channel * point and partition.refresh_due_at is None:
+                partition.refresh_due_at = n
 
     def arbiter(self, n):
         slot = n + 2
@@ -493,23 +547,30 @@ class Block:
             self.credit_events.remove(event)
             self.credits[event[1]][event[2]] += 1
 
+        # Lane pick: stamp, credit and ring place. The SRAM write and the push
+        # notice follow PICK_TO_WRITE edges later.
         for channel in range(CHANNELS):
             partition = self.partitions[channel]
+            picks = self.lane_picks[channel]
+            while picks and picks[0] < n - 1:
+                picks.popleft()
             if partition.hold_line[0]:
                 self.stats.hold_cycles += 1
                 continue
             fifo = self.staging[channel]
-            if fifo and self.credits[channel][fifo[0].bank] > 0:
+            if fifo and fifo[0].ready_at <= n and self.credits[channel][fifo[0].bank] > 0:
                 request = fifo.popleft()
                 self.credits[channel][request.bank] -= 1
                 request.stamp = self.stamp[channel]
                 self.stamp[channel] = (self.stamp[channel] + 1) % SEQ_MOD
                 partition.queue[request.bank].append(request)
-                partition.push_notices.append((n + PUSH_TO_PICK - 1, request.bank))
+                partition.push_notices.append((n + PICK_TO_WRITE + 1, request.bank))
+                picks.append(n)
 
         # Streams drain in arrival order. A request blocked on a full staging
         # FIFO holds everything behind it, so a channel never sees its own
-        # requests out of order.
+        # requests out of order. A picked entry keeps its staging place for
+        # two more edges, as the lane's fill count does.
         moved = 0
         while moved < 2:
             heads = [s for s in self.streams if s]
@@ -519,26 +580,23 @@ class Block:
             edge, _, packet = stream[0]
             if edge >= n:
                 break
-            kind = decode(packet)
-            if kind[0] == "request":
-                _, write, tag, row, bank, channel, column = kind
-                if len(self.staging[channel]) >= STAGING_DEPTH:
-                    break
-                request = Request(write, tag, row, bank, channel, column, edge, self.order[channel])
-                self.order[channel] += 1
-                self.staging[channel].append(request)
-            elif kind[0] == "config":
-                later = sum(1 for e in self.config_events if e[1] == edge + CONFIG_LATENCY)
-                self.config_events.append((edge + CONFIG_LATENCY + later, edge + CONFIG_LATENCY,
-                                           kind[1], kind[2]))
+            _, write, tag, row, bank, channel, column = decode(packet, self.banks)
+            if len(self.staging[channel]) + len(self.lane_picks[channel]) >= STAGING_DEPTH:
+                break
+            request = Request(write, tag, row, bank, channel, column, edge, self.order[channel],
+                              ready_at=edge + ACCEPT_TO_PICK)
+            self.order[channel] += 1
+            self.staging[channel].append(request)
             stream.popleft()
             moved += 1
 
     def step(self, n):
-        for event in sorted(e for e in self.config_events if e[0] <= n):
-            self.timing[event[2]] = event[3]
+        due = [e for e in self.config_events if e[0] <= n]
+        for event in sorted(due, key=lambda e: e[0]):
+            self.timing[event[1]] = event[2]
         self.config_events = [e for e in self.config_events if e[0] > n]
 
+        self.count_refresh(n)
         self.clocks.realign(n)
         phase = self.clocks.phase(n)
         frozen = self.clocks.frozen(n)
@@ -552,13 +610,17 @@ class Block:
         """Reset released at edge release. The DRAM die keeps its state."""
         self.release = release
         self.streams = [deque(), deque()]
+        self.config_edge = [None, None]
         self.staging = [deque() for _ in range(CHANNELS)]
-        self.credits = [[EPB] * BANKS for _ in range(CHANNELS)]
+        self.lane_picks = [deque() for _ in range(CHANNELS)]
+        self.credits = [[self.epb] * self.banks for _ in range(CHANNELS)]
         self.credit_events = []
         self.config_events = []
         self.timing = dict(RESET_VALUES)
+        self.history = {name: [(release, value)] for name, value in RESET_VALUES.items()}
         self.grants = {}
         self.stamp = [0] * CHANNELS
+        self.refresh_count = 0
         for partition in self.partitions:
             partition.reset(release)
 
@@ -590,14 +652,15 @@ def check_dram(block, timing=None):
     """DRAM rules at the command ports of every channel, with one timing set."""
     t = dict(RESET_VALUES)
     t.update(timing or {})
+    banks = block.banks
     problems = []
     never = -10 ** 9
     for channel, commands in enumerate(block.commands):
-        open_row = [None] * BANKS
-        last_act = [never] * BANKS
-        last_pre = [never] * BANKS
-        last_read = [never] * BANKS
-        last_write = [never] * BANKS
+        open_row = [None] * banks
+        last_act = [never] * banks
+        last_pre = [never] * banks
+        last_read = [never] * banks
+        last_write = [never] * banks
         acts = [never] * 4
         last_col = never
         last_wr_any = never
@@ -653,7 +716,7 @@ def check_dram(block, timing=None):
             elif command.op == "PRE":
                 precharge(command, bank)
             elif command.op == "PREA":
-                for b in range(BANKS):
+                for b in range(banks):
                     if open_row[b] is not None:
                         precharge(command, b)
                     last_pre[b] = command.edge

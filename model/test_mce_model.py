@@ -27,11 +27,33 @@ class StampTest(unittest.TestCase):
         self.assertEqual(m.decode(m.config_packet("tRFC", 600)), ("config", "tRFC", 600 % 512))
 
 
+class ConfigTest(unittest.TestCase):
+
+    def test_arbiter_and_partition_edges(self):
+        block = m.Block()
+        for n in range(1, 20):
+            if n == 10:
+                self.assertTrue(block.offer(n, 0, m.config_packet("act_budget", 40)))
+                self.assertTrue(block.offer(n, 1, m.config_packet("tCCD", 3)))
+                self.assertFalse(block.offer(n + 1, 0, m.config_packet("tCCD", 5)))
+            block.step(n)
+            if n == 10 + m.CONFIG_ARBITER - 1:
+                self.assertEqual(block.timing["act_budget"], 8)
+            if n == 10 + m.CONFIG_ARBITER:
+                self.assertEqual(block.timing["act_budget"], 40)
+
+        # stream 1's packet on the same edge counts one cycle later
+        self.assertEqual(block.timing_for(10 + m.CONFIG_PARTITION)["tCCD"], 8)
+        self.assertEqual(block.timing_for(10 + m.CONFIG_PARTITION + 1)["tCCD"], 3)
+        self.assertEqual(block.timing_for(10 + m.CONFIG_PARTITION - 1)["act_budget"], 8)
+        self.assertEqual(block.timing_for(10 + m.CONFIG_PARTITION)["act_budget"], 40)
+
+
 class CaseTest(unittest.TestCase):
 
-    def run_case(self, maker):
+    def run_case(self, maker, banks=m.BANKS):
         title, timing, requests, expected, spacing = maker()
-        block = make_cases.simulate(timing, requests)
+        block = make_cases.simulate(timing, requests, banks=banks)
         issued = [c for c in block.commands[make_cases.CHANNEL]
                   if c.op in ("RD", "WR") and c.tag in expected]
         self.assertEqual([c.tag for c in issued], expected)
@@ -43,6 +65,12 @@ class CaseTest(unittest.TestCase):
         for name, maker in make_cases.CASES.items():
             with self.subTest(case=name):
                 self.run_case(maker)
+
+    def test_cases_hold_over_the_bank_range(self):
+        for banks in (16, 48):
+            for name, maker in make_cases.CASES.items():
+                with self.subTest(case=name, banks=banks):
+                    self.run_case(maker, banks)
 
     def test_committed_cases_match_the_model(self):
         folder = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -76,10 +104,10 @@ class CheckerTest(unittest.TestCase):
 class TrafficTest(unittest.TestCase):
 
     def test_sustained_traffic_keeps_the_rules(self):
-        block = m.Block()
-        timing = dict(predict.BASE_TIMING, tCCD=2)
-        n = predict.configure(block, timing, 1)
-        n, accepted = predict.drive(block, predict.Sustained(), n, 2200)
+        block = predict.bench_block(m.BANKS)
+        timing = predict.WORKLOAD_TIMING
+        n = predict.configure(block, timing, 0)
+        n, accepted, _ = predict.drive(block, predict.Sustained(m.BANKS), n, 2200)
         self.assertGreater(accepted, 3000)
         self.assertEqual(m.check_dram(block, timing), [])
         self.assertEqual(block.stats.stamp_errors, [])
@@ -95,10 +123,10 @@ class TrafficTest(unittest.TestCase):
 
     def test_reset_in_mid_traffic(self):
         block = m.Block()
-        n, _ = predict.drive(block, predict.Sustained(), 0, 1500)
+        n, _, _ = predict.drive(block, predict.Sustained(m.BANKS), 0, 1500)
         before = [len(c) for c in block.commands]
         block.reset(1510)
-        n, _ = predict.drive(block, predict.Sustained(), n, 2600)
+        n, _, _ = predict.drive(block, predict.Sustained(m.BANKS), n, 2600)
         self.assertEqual(m.check_dram(block), [])
         for channel, commands in enumerate(block.commands):
             after = commands[before[channel]:]
@@ -109,12 +137,12 @@ class TrafficTest(unittest.TestCase):
             self.assertGreaterEqual(acts[0], first.edge + m.RESET_VALUES["tRP"])
 
     def test_sync_freeze(self):
-        block = m.Block()
-        timing = dict(predict.BASE_TIMING, tCCD=2)
-        n = predict.configure(block, timing, 1)
-        n, _ = predict.drive(block, predict.Sustained(), n, 2001)
+        block = predict.bench_block(m.BANKS)
+        timing = predict.WORKLOAD_TIMING
+        n = predict.configure(block, timing, 0)
+        n, _, _ = predict.drive(block, predict.Sustained(m.BANKS), n, 2001)
         block.sync(2001)
-        n, _ = predict.drive(block, predict.Sustained(), n, 2600)
+        n, _, _ = predict.drive(block, predict.Sustained(m.BANKS), n, 2600)
         self.assertEqual(m.check_dram(block, timing), [])
         realigned = 2001 + m.SYNC_LAT
         for commands in block.commands:
@@ -126,13 +154,32 @@ class TrafficTest(unittest.TestCase):
                     if command.edge >= realigned:
                         self.assertEqual((command.edge - realigned) % 4, 0)
 
-    def test_refresh_is_staggered_after_reset(self):
+    def refreshes(self, block):
+        return [[c.edge for c in commands if c.op == "REF"] for commands in block.commands]
+
+    def test_refresh_follows_the_counter(self):
         block = m.Block()
-        for n in range(8 * 800):
+        for n in range(6240 + 800):
             block.step(n)
-        first = [next(c.edge for c in block.commands[ch] if c.op == "REF") for ch in range(m.CHANNELS)]
-        self.assertEqual(first, sorted(first))
-        self.assertTrue(all(b - a >= 700 for a, b in zip(first, first[1:])))
+        refs = self.refreshes(block)
+
+        # Channel 0 is due at release but waits for the precharge-all after reset
+        self.assertGreaterEqual(refs[0][0], m.RESET_WAIT)
+        for channel in range(1, m.CHANNELS):
+            self.assertIn(refs[channel][0] - channel * 780, range(0, 9), f"channel {channel}")
+        self.assertIn(refs[0][1] - 6240, range(0, 9))
+
+    def test_stagger_follows_a_change_of_tREFI(self):
+        block = predict.bench_block(m.BANKS)
+        n = predict.configure(block, {"tREFI": 1560}, 0)
+        for n in range(n, 5 * 1560):
+            block.step(n)
+        steady = sorted((edge, channel) for channel, edges in enumerate(self.refreshes(block))
+                        for edge in edges if edge > 2 * 1560)
+        self.assertGreaterEqual(len(steady), 16)
+        for (first, channel), (second, following) in zip(steady, steady[1:]):
+            self.assertEqual(following, (channel + 1) % m.CHANNELS)
+            self.assertIn(second - first, range(195 - 8, 195 + 9))
 
 
 if __name__ == "__main__":

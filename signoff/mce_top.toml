@@ -29,3 +29,29 @@ scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the reset input is asserted asynchronously and synchronized by two flip-flops on clk_core"
+
+[[macro]]
+name = "mce_channel"
+lef = "build/channel/abstract/mce_channel.lef"
+gds = "build/channel/results/asap7/mce_channel/base/6_final.gds"
+lib = { slow = "build/channel/abstract/mce_channel_slow.lib", typical = "build/channel/abstract/mce_channel_typical.lib", fast = "build/channel/abstract/mce_channel_fast.lib" }
+
+# Drivers and loads: the streams come from NoC flops through a buffer of
+# about BUFx2 strength, and every output sees one flop or buffer pin and a
+# short wire, about 3 fF.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+# div_sync and the scan ports in functional mode take the request streams'
+# budgets, as they come from the same clock domain of the NoC.
+[[timing.port]]
+name = ["div_sync", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]

@@ -15,11 +15,16 @@ create_generated_clock -name clk_row -source [get_ports clk_core] -divide_by 4 \
 
 # Forwarded clocks
 # col_clk and row_clk carry the divided clocks to the bond interface, so each
-# port is a clock of its own and its data count from there at the top.
-create_generated_clock -name clk_col_out -source [get_pins u_clock_divider.u_col_mux.u_ao/Y] \
-  -divide_by 1 [get_ports col_clk]
-create_generated_clock -name clk_row_out -source [get_pins u_clock_divider.u_row_mux.u_ao/Y] \
-  -divide_by 1 [get_ports row_clk]
+# port is a clock of its own and its data count from there at the top. The
+# views for the top leave them out, because a clock on an output port gives
+# the Liberty model an arc from the port to itself, which loops OpenSTA's
+# search for the top's generated clocks.
+if {![info exists ::abstract_view]} {
+  create_generated_clock -name clk_col_out -source [get_pins u_clock_divider.u_col_mux.u_ao/Y] \
+    -divide_by 1 [get_ports col_clk]
+  create_generated_clock -name clk_row_out -source [get_pins u_clock_divider.u_row_mux.u_ao/Y] \
+    -divide_by 1 [get_ports row_clk]
+}
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]

@@ -8,6 +8,8 @@ export CORNER        = WC
 export CORNERS       = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_FAST_LIBS)
+# Typical is read only to write a partition's typical view.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_TYPICAL_LIBS)
 
 # Synthesis
 # Adders are left to ABC's delay script, because the stock full-adder map is
