@@ -47,3 +47,13 @@ output_ns = [0.0, 1.04]
 name = ["row_cmd*"]
 modes = ["func"]
 output_ns = [0.0, 2.04]
+
+# Scan shift: every port is timed against clk_shift at 10 ns, half the period
+# on each side of the partition edge.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

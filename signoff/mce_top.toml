@@ -55,3 +55,11 @@ input_ns = [0.0, 0.56]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.5]
+
+# Scan shift: the tester drives and samples every port against clk_shift at
+# 10 ns, with 4 ns on each side.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
