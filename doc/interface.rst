@@ -92,24 +92,24 @@ The parameters are in core cycles. The reset value of each is the slowest
 legal one. A value outside the legal range gives undefined DRAM timing but
 never a lost request. Indexes 14 and 15 are ignored.
 
-=====  =============  =====  ===========  =======  ==============================
-Index  Name           Bits   Legal        Reset    Rule enforced
-=====  =============  =====  ===========  =======  ==============================
-0      ``tRCD``       6      4 to 32      32       ACT to RD or WR, same bank
-1      ``tRP``        6      4 to 32      32       PRE to ACT, same bank; PREA to ACT or REF
-2      ``tRAS``       7      8 to 64      64       ACT to PRE, same bank
-3      ``tRC``        7      12 to 96     96       ACT to ACT, same bank
-4      ``tRRD``       5      4 to 16      16       ACT to ACT, any two banks
-5      ``tFAW``       7      16 to 64     64       at most four ACTs in any tFAW cycles
-6      ``tCCD``       4      2 to 8       8        column command to column command
-7      ``tWTR``       5      2 to 16      16       WR to RD
-8      ``tWR``        6      4 to 32      32       WR to PRE, same bank
-9      ``tRTP``       5      2 to 16      16       RD to PRE, same bank
-10     ``tREFI``      13     512 to 6240  6240     REF to REF, nominal
-11     ``tRFC``       9      64 to 480    480      REF to ACT or REF
-12     ``act_budget`` 7      0 to 127     8        ACTs over all channels per window
-13     ``act_window`` 5      1 to 16      16       window length in row slots
-=====  =============  =====  ===========  =======  ==============================
+=====  ==============  ====  ===========  =====  =========================================
+Index  Name            Bits  Legal        Reset  Rule enforced
+=====  ==============  ====  ===========  =====  =========================================
+0      ``tRCD``        6     4 to 32      32     ACT to RD or WR, same bank
+1      ``tRP``         6     4 to 32      32     PRE to ACT, same bank; PREA to ACT or REF
+2      ``tRAS``        7     8 to 64      64     ACT to PRE, same bank
+3      ``tRC``         7     12 to 96     96     ACT to ACT, same bank
+4      ``tRRD``        5     4 to 16      16     ACT to ACT, any two banks
+5      ``tFAW``        7     16 to 64     64     at most four ACTs in any tFAW cycles
+6      ``tCCD``        4     2 to 8       8      column command to column command
+7      ``tWTR``        5     2 to 16      16     WR to RD
+8      ``tWR``         6     4 to 32      32     WR to PRE, same bank
+9      ``tRTP``        5     2 to 16      16     RD to PRE, same bank
+10     ``tREFI``       13    512 to 6240  6240   REF to REF, nominal
+11     ``tRFC``        9     64 to 480    480    REF to any row command
+12     ``act_budget``  7     0 to 127     8      ACTs over all channels per window
+13     ``act_window``  5     1 to 16      16     window length in row slots
+=====  ==============  ====  ===========  =====  =========================================
 
 A constraint "A to B is at least T" holds between the launch edges of the two
 commands at the channel's command ports. It is checked at every channel,
@@ -187,7 +187,7 @@ A partition's sync notice register loads at ``t + 3``, and the partition acts
 on it from the next edge. From then until the realigned edge it raises no
 activate request, the arbiter makes and charges no grant, and no command
 register loads, so the command ports carry NOP on every divided edge from
-``t + 5`` to ``t + 10``. A command staged before the notice leaves at
+``t + 5`` to ``t + 10``. A command staged at or before ``t + 3`` leaves at
 ``t + 4`` at the latest, on the old phase. The realigned edge ``t + 10`` itself carries NOP.
 The first row decision is made on that edge, for the row slot ``t + 14``, and
 the first column command can leave at ``t + 12``. An ACT whose grant would have been used inside

@@ -1701,7 +1701,8 @@ module mce_top_tb;
     return text;
   endfunction
 
-  // Example of the order section: W blocks reads for tWTR, then A, B, C leave in consecutive slots
+  // Bank 0 holds A then B, bank 1 holds C, and a write holds all three back for tWTR; then
+  // A, B and C leave in consecutive column slots
   task automatic case_fcfs_next_entry();
     int c;
     int w;
@@ -1948,9 +1949,10 @@ module mce_top_tb;
 
   // Every bank of every channel: a write holds reads back for tWTR, and with tCCD at its
   // slowest every later read is in its head long before its turn, so the reads must leave
-  // in arrival order, tCCD apart. Each bank gets a head and a next entry, and the second
-  // pass shifts every stamp by one so that both parities meet in the age compare.
-  task automatic case_order_sweep(int pass);
+  // in arrival order, tCCD apart. Each bank gets a head and a next entry. The second pass
+  // shifts every stamp by one, and the banks run both ways, so that both parities and both
+  // bank orders meet in the age compare.
+  task automatic case_order_sweep(int pass, bit descending);
     int order [CHANNELS][$];
     int w [CHANNELS];
     int longest;
@@ -1968,8 +1970,11 @@ module mce_top_tb;
         void'(new_request(c, BANKS - 1, 1999 + BANKS, 2, 1'b0));
       for (int g = 0; 4 * g < BANKS - 1; g++)
         for (int copy = 0; copy < 2; copy++)
-          for (int b = 4 * g; b < 4 * g + 4 && b < BANKS - 1; b++)
+          for (int i = 4 * g; i < 4 * g + 4 && i < BANKS - 1; i++) begin
+            int b;
+            b = descending ? BANKS - 2 - i : i;
             order[c].push_back(new_request(c, b, 2000 + b, 64 * copy + b, 1'b0));
+          end
     end
     longest = order[0].size();
     for (int i = -2; i < longest; i++)
@@ -1996,8 +2001,8 @@ module mce_top_tb;
         expect_spacing($sformatf("order_sweep pass %0d channel %0d read %0d", pass, c, i),
                        order[c][i - 1], order[c][i], param_now(P_TCCD, last));
     end
-    $display("CASE order_sweep pass %0d: %0d reads in each channel after a write, %0d channels checked, %0d crossed by refresh",
-             pass, longest, CHANNELS - skipped, skipped);
+    $display("CASE order_sweep pass %0d%s: %0d reads in each channel after a write, %0d channels checked, %0d crossed by refresh",
+             pass, descending ? " descending" : "", longest, CHANNELS - skipped, skipped);
   endtask
 
   task automatic run_directed();
@@ -2019,8 +2024,10 @@ module mce_top_tb;
     configure(P_TCCD, 2);
     case_crossed_stamps();
     configure(P_TCCD, 8);
-    case_order_sweep(0);
-    case_order_sweep(1);
+    case_order_sweep(0, 1'b0);
+    case_order_sweep(1, 1'b0);
+    case_order_sweep(0, 1'b1);
+    case_order_sweep(1, 1'b1);
   endtask
 
   // Sustained workload
@@ -2431,97 +2438,210 @@ module mce_top_tb;
     return m > c ? m : c;
   endfunction
 
-  // Exact command timing in every bank: with one bank busy per channel, each command must
-  // leave on the first slot that its own timing rules allow
-  task automatic timing_sweep(int trcd, int trp, int tras, int trc, int twtr, int twr, int trtp);
+  // Exact command timing in one bank of every channel: with one bank busy per channel, each
+  // command must leave on the first slot that its own timing rules allow
+  int timing_checked = 0;
+  int timing_skipped = 0;
+
+  task automatic timing_step(int b, int trcd, int trp, int tras, int trc, int twtr, int twr, int trtp);
     int x [CHANNELS][4];
     longint events [$];
-    int checked;
-    int skipped;
     longint start;
     longint act1;
     longint pre2;
     longint act2;
     longint pre4;
     longint act4;
-    set_timing(trcd, trp, tras, trc, 4, 16, 2, twtr, twr, trtp, 6240, 120, 64, 16);
-    checked = 0;
-    skipped = 0;
-    for (int b = 0; b < BANKS; b++) begin
-      start = cycle;
-      for (int c = 0; c < CHANNELS; c++) begin
-        x[c][0] = new_request(c, b, 3000 + b, 1, 1'b0);
-        x[c][1] = new_request(c, b, 3100 + b, 2, 1'b1);
-        x[c][2] = new_request(c, b, 3100 + b, 3, 1'b0);
-        x[c][3] = new_request(c, b, 3200 + b, 4, 1'b0);
-        for (int i = 0; i < 4; i++)
-          push_request(c % 2, x[c][i], 0);
-      end
-      wait_drain(2000);
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (t_ref[c] >= start || t_prea[c] >= start) begin
-          skipped++;
-          continue;
-        end
-        events.delete();
-        foreach (row_log[c][i]) begin
-          if (row_log[c][i].at < start || row_log[c][i].bank != b)
-            continue;
-          if (row_log[c][i].op != ROW_ACT && row_log[c][i].op != ROW_PRE)
-            continue;
-
-          // a PRE ahead of the first ACT closes the row left by the previous sweep
-          if (events.size() == 0 && row_log[c][i].op == ROW_PRE)
-            continue;
-          events.push_back(row_log[c][i].at);
-        end
-        if (events.size() != 5) begin
-          fail($sformatf("timing: channel %0d bank %0d saw %0d row commands after the first ACT, expected 5", c, b, events.size()));
-          continue;
-        end
-        act1 = events[0];
-        pre2 = events[1];
-        act2 = events[2];
-        pre4 = events[3];
-        act4 = events[4];
-        checked++;
-        if (req_issue[x[c][0]] != col_slot(act1 + trcd))
-          fail($sformatf("timing: channel %0d bank %0d RD at %0d, ACT at %0d and tRCD %0d give %0d",
-                         c, b, req_issue[x[c][0]], act1, trcd, col_slot(act1 + trcd)));
-        if (pre2 != row_slot(max3(act1 + tras, req_issue[x[c][0]] + trtp, 0)))
-          fail($sformatf("timing: channel %0d bank %0d PRE at %0d, expected %0d from tRAS and tRTP",
-                         c, b, pre2, row_slot(max3(act1 + tras, req_issue[x[c][0]] + trtp, 0))));
-        if (act2 != row_slot(max3(pre2 + trp, act1 + trc, 0)))
-          fail($sformatf("timing: channel %0d bank %0d ACT at %0d, expected %0d from tRP and tRC",
-                         c, b, act2, row_slot(max3(pre2 + trp, act1 + trc, 0))));
-        if (req_issue[x[c][1]] != col_slot(act2 + trcd))
-          fail($sformatf("timing: channel %0d bank %0d WR at %0d, expected %0d from tRCD",
-                         c, b, req_issue[x[c][1]], col_slot(act2 + trcd)));
-        if (req_issue[x[c][2]] != col_slot(req_issue[x[c][1]] + twtr))
-          fail($sformatf("timing: channel %0d bank %0d RD at %0d, expected %0d from tWTR",
-                         c, b, req_issue[x[c][2]], col_slot(req_issue[x[c][1]] + twtr)));
-        if (pre4 != row_slot(max3(act2 + tras, req_issue[x[c][1]] + twr, req_issue[x[c][2]] + trtp)))
-          fail($sformatf("timing: channel %0d bank %0d PRE at %0d, expected %0d from tRAS, tWR and tRTP",
-                         c, b, pre4, row_slot(max3(act2 + tras, req_issue[x[c][1]] + twr, req_issue[x[c][2]] + trtp))));
-        if (act4 != row_slot(max3(pre4 + trp, act2 + trc, 0)))
-          fail($sformatf("timing: channel %0d bank %0d ACT at %0d, expected %0d from tRP and tRC",
-                         c, b, act4, row_slot(max3(pre4 + trp, act2 + trc, 0))));
-        if (req_issue[x[c][3]] != col_slot(act4 + trcd))
-          fail($sformatf("timing: channel %0d bank %0d RD at %0d, expected %0d from tRCD",
-                         c, b, req_issue[x[c][3]], col_slot(act4 + trcd)));
-      end
+    start = cycle;
+    for (int c = 0; c < CHANNELS; c++) begin
+      x[c][0] = new_request(c, b, 3000 + b, 1, 1'b0);
+      x[c][1] = new_request(c, b, 3100 + b, 2, 1'b1);
+      x[c][2] = new_request(c, b, 3100 + b, 3, 1'b0);
+      x[c][3] = new_request(c, b, 3200 + b, 4, 1'b0);
+      for (int i = 0; i < 4; i++)
+        push_request(c % 2, x[c][i], 0);
     end
-    $display("CASE timing tRCD %0d tRP %0d tRAS %0d tRC %0d tWTR %0d tWR %0d tRTP %0d: %0d bank sequences checked, %0d crossed by refresh",
-             trcd, trp, tras, trc, twtr, twr, trtp, checked, skipped);
+    wait_drain(3000);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (t_ref[c] >= start || t_prea[c] >= start) begin
+        timing_skipped++;
+        continue;
+      end
+      events.delete();
+      foreach (row_log[c][i]) begin
+        if (row_log[c][i].at < start || row_log[c][i].bank != b)
+          continue;
+        if (row_log[c][i].op != ROW_ACT && row_log[c][i].op != ROW_PRE)
+          continue;
+
+        // a PRE ahead of the first ACT closes the row left by the previous sweep
+        if (events.size() == 0 && row_log[c][i].op == ROW_PRE)
+          continue;
+        events.push_back(row_log[c][i].at);
+      end
+      if (events.size() != 5) begin
+        fail($sformatf("timing: channel %0d bank %0d saw %0d row commands after the first ACT, expected 5", c, b, events.size()));
+        continue;
+      end
+      act1 = events[0];
+      pre2 = events[1];
+      act2 = events[2];
+      pre4 = events[3];
+      act4 = events[4];
+      timing_checked++;
+      if (req_issue[x[c][0]] != col_slot(act1 + trcd))
+        fail($sformatf("timing: channel %0d bank %0d RD at %0d, ACT at %0d and tRCD %0d give %0d",
+                       c, b, req_issue[x[c][0]], act1, trcd, col_slot(act1 + trcd)));
+      if (pre2 != row_slot(max3(act1 + tras, req_issue[x[c][0]] + trtp, 0)))
+        fail($sformatf("timing: channel %0d bank %0d PRE at %0d, expected %0d from tRAS and tRTP",
+                       c, b, pre2, row_slot(max3(act1 + tras, req_issue[x[c][0]] + trtp, 0))));
+      if (act2 != row_slot(max3(pre2 + trp, act1 + trc, 0)))
+        fail($sformatf("timing: channel %0d bank %0d ACT at %0d, expected %0d from tRP and tRC",
+                       c, b, act2, row_slot(max3(pre2 + trp, act1 + trc, 0))));
+      if (req_issue[x[c][1]] != col_slot(act2 + trcd))
+        fail($sformatf("timing: channel %0d bank %0d WR at %0d, expected %0d from tRCD",
+                       c, b, req_issue[x[c][1]], col_slot(act2 + trcd)));
+      if (req_issue[x[c][2]] != col_slot(req_issue[x[c][1]] + twtr))
+        fail($sformatf("timing: channel %0d bank %0d RD at %0d, expected %0d from tWTR",
+                       c, b, req_issue[x[c][2]], col_slot(req_issue[x[c][1]] + twtr)));
+      if (pre4 != row_slot(max3(act2 + tras, req_issue[x[c][1]] + twr, req_issue[x[c][2]] + trtp)))
+        fail($sformatf("timing: channel %0d bank %0d PRE at %0d, expected %0d from tRAS, tWR and tRTP",
+                       c, b, pre4, row_slot(max3(act2 + tras, req_issue[x[c][1]] + twr, req_issue[x[c][2]] + trtp))));
+      if (act4 != row_slot(max3(pre4 + trp, act2 + trc, 0)))
+        fail($sformatf("timing: channel %0d bank %0d ACT at %0d, expected %0d from tRP and tRC",
+                       c, b, act4, row_slot(max3(pre4 + trp, act2 + trc, 0))));
+      if (req_issue[x[c][3]] != col_slot(act4 + trcd))
+        fail($sformatf("timing: channel %0d bank %0d RD at %0d, expected %0d from tRCD",
+                       c, b, req_issue[x[c][3]], col_slot(act4 + trcd)));
+    end
   endtask
 
-  // In the first set tRTP, tRP and tWR bind with their low bits set, so a lost bit moves a
-  // command early. In the second, tRTP, tRC, tWR and tRP each bind and end exactly on a slot,
-  // so one cycle more or less moves the command.
+  task automatic timing_sweep(int trcd, int trp, int tras, int trc, int twtr, int twr, int trtp);
+    set_timing(trcd, trp, tras, trc, 4, 16, 2, twtr, twr, trtp, 6240, 120, 64, 16);
+    timing_checked = 0;
+    timing_skipped = 0;
+    for (int b = 0; b < BANKS; b++)
+      timing_step(b, trcd, trp, tras, trc, twtr, twr, trtp);
+    $display("CASE timing tRCD %0d tRP %0d tRAS %0d tRC %0d tWTR %0d tWR %0d tRTP %0d: %0d bank sequences checked, %0d crossed by refresh",
+             trcd, trp, tras, trc, twtr, twr, trtp, timing_checked, timing_skipped);
+  endtask
+
+  // Five row misses to closed banks of one channel: each ACT on the first slot that tRRD
+  // and tFAW allow
+  function automatic int act_spacing_check(int c, longint start, int first_bank, int trrd, int tfaw);
+    longint acts [$];
+    longint expected;
+    if (t_ref[c] >= start || t_prea[c] >= start)
+      return 0;
+    foreach (row_log[c][i])
+      if (row_log[c][i].at >= start && row_log[c][i].op == ROW_ACT)
+        acts.push_back(row_log[c][i].at);
+    if (acts.size() != 5) begin
+      fail($sformatf("act spacing: channel %0d made %0d ACTs for five misses", c, acts.size()));
+      return 0;
+    end
+    for (int i = 1; i < 5; i++) begin
+      expected = row_slot(max3(acts[i - 1] + trrd, i >= 4 ? acts[i - 4] + tfaw : 0, 0));
+      if (acts[i] != expected)
+        fail($sformatf("act spacing: channel %0d ACT %0d at %0d, tRRD %0d and tFAW %0d give %0d",
+                       c, i, acts[i], trrd, tfaw, expected));
+    end
+    return 1;
+  endfunction
+
+  task automatic act_spacing(int c, int first_bank, int trrd, int tfaw, inout int checked);
+    longint start;
+    start = cycle;
+    for (int i = 0; i < 5; i++)
+      push_request(0, new_request(c, first_bank + i, 5000 + 7 * i + c, i, 1'b0), 0);
+    wait_drain(3000);
+    checked += act_spacing_check(c, start, first_bank, trrd, tfaw);
+  endtask
+
+  // Refresh in a quiet block: every REF a whole number of tREFI after the channel's first,
+  // and an eighth of tREFI after the channel before it, to within a row slot
+  task automatic refresh_exact(int interval);
+    longint start;
+    longint refs [CHANNELS][$];
+    longint low;
+    longint high;
+    int checked;
+    configure(P_TRFC, 64);
+    configure(P_TREFI, interval);
+    traffic_until(cycle + interval + 200);
+    start = cycle;
+    traffic_until(cycle + 4 * interval + 8);
+    checked = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      foreach (row_log[c][i])
+        if (row_log[c][i].at >= start && row_log[c][i].op == ROW_REF)
+          refs[c].push_back(row_log[c][i].at);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (refs[c].size() < 4) begin
+        fail($sformatf("refresh: channel %0d made %0d REFs in four tREFI of %0d", c, refs[c].size(), interval));
+        continue;
+      end
+      for (int k = 1; k < refs[c].size(); k++) begin
+        low = refs[c][0] + k * interval - 3;
+        high = refs[c][0] + k * interval + 3;
+        checked++;
+        if (refs[c][k] < low || refs[c][k] > high)
+          fail($sformatf("refresh: channel %0d REF %0d at %0d, %0d tREFI of %0d after %0d", c, k, refs[c][k], k, interval, refs[c][0]));
+      end
+      if (c > 0)
+        foreach (refs[c][k]) begin
+          longint preceding;
+          preceding = NEVER;
+          foreach (refs[c - 1][j])
+            if (refs[c - 1][j] <= refs[c][k])
+              preceding = refs[c - 1][j];
+          if (preceding == NEVER)
+            continue;
+          checked++;
+          if (refs[c][k] - preceding < interval / 8 - 3 || refs[c][k] - preceding > interval / 8 + 3)
+            fail($sformatf("refresh: channel %0d REF at %0d, %0d cycles after channel %0d's, an eighth of tREFI is %0d",
+                           c, refs[c][k], refs[c][k] - preceding, c - 1, interval / 8));
+        end
+    end
+    $display("CASE refresh tREFI %0d: %0d REF times checked", interval, checked);
+  endtask
+
+  // Reset values first, while nothing is configured: one bank sequence in every channel,
+  // twice so that the early refreshes (tRFC 480) leave every channel one clean pass; then
+  // five misses per channel in turn. The first set of configured values rounds up to slots,
+  // with tRTP, tRP and tWR binding and their low bits set. In the second, tRTP, tRC, tWR and
+  // tRP each bind and end exactly on a slot, so one cycle more or less moves the command.
   task automatic run_timing();
+    int checked;
+    int order [CHANNELS];
     wait_reset_prea();
+    timing_checked = 0;
+    timing_skipped = 0;
+    timing_step(0, 32, 32, 64, 96, 16, 32, 16);
+    traffic_until(reset_rise + 1350);
+    timing_step(1, 32, 32, 64, 96, 16, 32, 16);
+    $display("CASE timing at reset values: %0d bank sequences checked, %0d crossed by refresh", timing_checked, timing_skipped);
+    checked = 0;
+    order = '{3, 4, 5, 6, 7, 0, 1, 2};
+    for (int i = 0; i < CHANNELS; i++) begin
+      if (order[i] == 2)
+        traffic_until(reset_rise + 2 * 780 + 560);
+      act_spacing(order[i], 10, 16, 64, checked);
+    end
+    $display("CASE act spacing at reset values: %0d channels checked", checked);
+
     timing_sweep(5, 7, 23, 27, 3, 23, 15);
     timing_sweep(8, 4, 8, 28, 6, 24, 12);
+
+    // the quiet refresh phase also closes every bank for the spacing check after it
+    refresh_exact(514);
+    configure(P_TREFI, 6240);
+    configure(P_TRRD, 4);
+    configure(P_TFAW, 20);
+    checked = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      act_spacing(c, 15, 4, 20, checked);
+    $display("CASE act spacing tRRD 4 tFAW 20: %0d channels checked", checked);
   endtask
 
   // Stamp headroom: a row miss starved by a zero budget while row hits stream past it

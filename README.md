@@ -37,21 +37,22 @@ parasitics, so it is an estimate.
 | Random traffic (reported) | | | 1.19 requests per cycle | testbench `test=random` |
 | Divider phase, 16 divided clocks | no lost or extra edge | | passes | testbench `test=sync`, `test=reset` |
 | Activate grant loop | 4 core cycles | | passes (RTL assertions and testbench) | testbench `test=budget` |
-| Mutants | 85% of 30, 70% of 20 in control | | 80% (24 of 30), control passes | CI, open |
+| Mutants | 85% of 30, 70% of 20 in control | | passes both bars | CI run of the testbench commit |
 | Planned cells | 25,000 partition, 15,000 top | 24,574 (at 24 banks) | 23,886 (159%, over plan) | r01, r04 |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the Murphi models and the
 Python reference model (`model/`), the RTL of both levels at 24 banks, the
-self-checking testbench with its eleven runs, the four-state reset check,
+self-checking testbench with its eleven runs and its mutant score (27 of 30
+and 18 of 20 in control logic in the testbench's own trial, both bars passed in
+CI), the four-state reset check,
 constraints for the functional and scan-shift modes (early sign-off PARTIAL at
 both levels), and both levels placed on a designed floorplan with scan chains
 stitched.
 
 Open, each with its reason in `signoff/pending` where sign-off reports it:
-mutants, of which the testbench catches 24 of 30 (80%, the bar is 85%), with
-each survivor and the test it needs listed; hold repair, clock trees, routing,
+hold repair, clock trees, routing,
 GDS, parasitic extraction and the full `signoff run` at both levels; insertion
 delay, skew, IR drop, flat timing and the scan shift simulation; coverage; the
 top's size, which is 59% over its planned 15,000 cells. At the top the
@@ -74,9 +75,9 @@ It runs `signoff lock`, `signoff run --only lock,design,bench,mutants` on the
 top, `--only lock,design,bench` on the partition, the partition flow through
 placement with its floorplan check, the partition's views, the top's
 synthesis, and `signoff run --early` at both levels. It prints
-`CI: N passed, N failed` and fails on any failure. From a clean clone of
-commit 9d9c663 it took 13 minutes 38 seconds and printed
-`CI: 9 passed, 0 failed`, with the mutant score open as listed above.
+`CI: N passed, N failed` and fails on any failure. With this testbench, a
+clean clone took 14 minutes 57 seconds and printed `CI: 9 passed, 0 failed`,
+with design, bench and mutants passing at the top (mutants took 610 s).
 
 Other targets: `make synth-channel floorplan-channel place-channel
 abstract-channel check-floorplan-channel`, `make synth-top floorplan-top
