@@ -79,17 +79,59 @@ $(CHANNEL_RESULTS)/3_place.odb: $(CHANNEL_STAMPS)/place $(CHANNEL_RESULTS)/2_flo
 	$(foreach stage,3_4_place_resized 3_place,$(CHANNEL_ORFS) run REPORT_STAGE=$(stage) \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=$(stage)_report &&) true
 
+# Clock tree, routing and GDS
+CHANNEL_BACKEND = flow/channel/backend.mk $(CHANNEL_SETTINGS)
+CHANNEL_CTS_INPUTS = $(CHANNEL_STAMPS)/place flow/channel/pre_cts.tcl flow/channel/post_cts.tcl flow/common/post_cts.tcl \
+                     flow/common/clock_wires.tcl flow/channel/mce_channel.func.sdc $(CHANNEL_BACKEND)
+CHANNEL_ROUTE_INPUTS = $(CHANNEL_STAMPS)/cts $(CHANNEL_BACKEND)
+
+$(CHANNEL_STAMPS)/cts: $(CHANNEL_CTS_INPUTS) FORCE
+	$(write_stamp)
+
+$(CHANNEL_STAMPS)/route: $(CHANNEL_ROUTE_INPUTS) FORCE
+	$(write_stamp)
+
+.PHONY: cts-channel grt-channel route-channel final-channel
+
+cts-channel: $(CHANNEL_RESULTS)/4_cts.odb
+
+$(CHANNEL_RESULTS)/4_cts.odb: $(CHANNEL_STAMPS)/cts $(CHANNEL_RESULTS)/3_place.odb
+	$(CHANNEL_ORFS) do-cts
+
+grt-channel: $(CHANNEL_RESULTS)/5_1_grt.odb
+
+$(CHANNEL_RESULTS)/5_1_grt.odb: $(CHANNEL_STAMPS)/route $(CHANNEL_RESULTS)/4_cts.odb
+	$(CHANNEL_ORFS) do-5_1_grt
+
+route-channel: $(CHANNEL_RESULTS)/5_route.odb
+
+$(CHANNEL_RESULTS)/5_route.odb: $(CHANNEL_RESULTS)/5_1_grt.odb
+	$(CHANNEL_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final-channel: $(CHANNEL_RESULTS)/6_final.gds
+
+$(CHANNEL_RESULTS)/6_final.gds: $(CHANNEL_RESULTS)/5_route.odb
+	$(CHANNEL_ORFS) do-finish do-gds
+
 # Each corner's view is written in a session of its own, because with two
-# corners loaded the fast view takes the slow clock-to-output.
+# corners loaded the fast view takes the slow clock-to-output. The views come
+# from the routed partition; CI takes them from placement (estimates).
 CHANNEL_ABSTRACT := $(CHANNEL_WORK)/abstract
+CHANNEL_ABSTRACT_SOURCE ?= 6_final
+CHANNEL_ABSTRACT_INPUT = $(if $(filter 3_place,$(CHANNEL_ABSTRACT_SOURCE)),$(CHANNEL_RESULTS)/3_place.odb,$(CHANNEL_RESULTS)/6_final.gds)
 
 abstract-channel: $(CHANNEL_ABSTRACT)/mce_channel.lef
 
-$(CHANNEL_ABSTRACT)/mce_channel.lef: $(CHANNEL_RESULTS)/3_place.odb flow/channel/abstract.tcl \
-                                     flow/channel/mce_channel.func.sdc
-	@mkdir -p $(CHANNEL_ABSTRACT)
+$(CHANNEL_ABSTRACT)/source: FORCE
+	@mkdir -p $(dir $@)
+	@echo $(CHANNEL_ABSTRACT_SOURCE) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CHANNEL_ABSTRACT)/mce_channel.lef: $(CHANNEL_ABSTRACT_INPUT) $(CHANNEL_ABSTRACT)/source \
+                                     flow/channel/abstract.tcl flow/channel/mce_channel.func.sdc
 	$(foreach corner,slow typical fast,$(CHANNEL_ORFS) run CORNERS=$(corner) \
 	  RUN_SCRIPT=$(CURDIR)/flow/channel/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(corner) \
+	  ABSTRACT_SOURCE=$(CHANNEL_ABSTRACT_SOURCE) \
 	  ABSTRACT_SDC=$(CURDIR)/flow/channel/mce_channel.func.sdc ABSTRACT_DIR=$(CHANNEL_ABSTRACT) &&) true
 
 check-floorplan-channel: $(CHANNEL_RESULTS)/3_place.odb

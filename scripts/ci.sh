@@ -45,7 +45,7 @@ step channel-flow make place-channel
 step channel-floorplan-check make check-floorplan-channel
 step channel-early signoff_step $out/channel_early.out run signoff/mce_channel.toml \
   --early build/channel/results/asap7/mce_channel/base/3_place.odb --out $out/so_channel_early
-step channel-abstract make abstract-channel
+step channel-abstract make abstract-channel CHANNEL_ABSTRACT_SOURCE=3_place
 step top-synthesis make synth-top
 step top-early signoff_step $out/top_early.out run signoff/mce_top.toml \
   --early build/top/results/asap7/mce_top/base/1_2_yosys.v --out $out/so_top_early

@@ -3,18 +3,31 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set corner $::env(CORNERS)
+set source $::env(ABSTRACT_SOURCE)
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/$source.odb
 
 # Without set_driving_cell, which write_timing_model would count into every arc
 set ::abstract_view 1
+if {$source ne "3_place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Parasitics
+# A routed partition is extracted here, with the corner alone loaded. A
+# placed one gives estimates, for the early top runs.
+if {$source eq "3_place"} {
+  estimate_parasitics -placement
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
 
 # The top applies its own derates to these arcs.
 unset_timing_derate
-set_clock_latency -source 0 [all_clocks]
+set_clock_latency -source 0 [get_clocks clk_core]
 
 write_timing_model -scene $corner $::env(ABSTRACT_DIR)/mce_channel_$corner.lib
 if {$corner eq "slow"} {

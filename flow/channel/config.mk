@@ -38,3 +38,7 @@ export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(CHANNEL_FLOW)/post_detail_place.tcl
 export SCAN_CHAINS           = 4
 export SCAN_FIRST_CHAIN      = 0
+
+
+# Clock tree and routing
+include $(CHANNEL_FLOW)/backend.mk

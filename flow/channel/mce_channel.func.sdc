@@ -29,6 +29,10 @@ if {![info exists ::abstract_view]} {
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
 # Mode
 # test_mode is 0 in functional mode, so the divided-clock muxes pass the dividers.
 set_case_analysis 0 [get_ports test_mode]

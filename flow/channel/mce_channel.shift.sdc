@@ -18,6 +18,10 @@ create_generated_clock -name clk_row_out -source [get_ports clk_core] -divide_by
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
 # Mode
 # test_mode is 1 in shift, so the divided-clock muxes select clk_core.
 set_case_analysis 1 [get_ports test_mode]

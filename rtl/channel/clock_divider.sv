@@ -46,12 +46,15 @@ module clock_divider (
   assign phase = phase_q;
 
   // Divider flops, clock generation only
+  // col_div_q toggles from its own output. Taken from phase_q[0] it would be
+  // the same function as that bit, and synthesis would merge the two, so the
+  // clock would leave a flop that also drives the phase logic.
   always_ff @(posedge clk_core) begin
     if (realign) begin
       col_div_q <= 1'b0;
       row_div_q <= 1'b0;
     end else begin
-      col_div_q <= ~phase_q[0];
+      col_div_q <= ~col_div_q;
       row_div_q <= ~phase_q[1];
     end
   end

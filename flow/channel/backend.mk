@@ -1,0 +1,19 @@
+# mce_channel from the clock tree to GDS
+
+# Clock tree
+# The tree is repaired after the SDC is read again with the tree built, so
+# that the port budgets count from the mean register clock arrival.
+export PRE_CTS_TCL            = $(CHANNEL_FLOW)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(CHANNEL_FLOW)/post_cts.tcl
+export FLOW_SDC               = $(CHANNEL_FLOW)/mce_channel.func.sdc
+export CTS_BUF_LIST           = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# Routing
+export SKIP_REPORT_METRICS = 1
+
+# Hold margin
+# Most hold repairs here are scan paths between neighbouring flops. Flat
+# timing reads a block's hold 4 to 6 ps worse than its own run, and 8 ps
+# covers that without a buffer on every chain link.
+export HOLD_SLACK_MARGIN = 8
