@@ -118,7 +118,7 @@ $(CHANNEL_RESULTS)/6_final.gds: $(CHANNEL_RESULTS)/5_route.odb
 # from the routed partition; CI takes them from placement (estimates).
 CHANNEL_ABSTRACT := $(CHANNEL_WORK)/abstract
 CHANNEL_ABSTRACT_SOURCE ?= 6_final
-CHANNEL_ABSTRACT_INPUT = $(if $(filter 3_place,$(CHANNEL_ABSTRACT_SOURCE)),$(CHANNEL_RESULTS)/3_place.odb,$(CHANNEL_RESULTS)/6_final.gds)
+CHANNEL_ABSTRACT_INPUT = $(if $(filter 3_place 4_cts,$(CHANNEL_ABSTRACT_SOURCE)),$(CHANNEL_RESULTS)/$(CHANNEL_ABSTRACT_SOURCE).odb,$(CHANNEL_RESULTS)/6_final.gds)
 
 abstract-channel: $(CHANNEL_ABSTRACT)/mce_channel.lef
 
@@ -147,3 +147,47 @@ include flow/top/top.mk
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Scan shift simulation through every chain, on the routed netlists
+SCAN_WORK  := $(CURDIR)/build/scan
+SCAN_SHIFT  = --set test_mode=1 --set scan_enable=1 --set rst_n=1
+
+.PHONY: scan-flush scan-flush-channel scan-flush-top
+scan-flush: scan-flush-channel scan-flush-top
+
+scan-flush-channel: $(CHANNEL_RESULTS)/6_final.gds
+	$(PYTHON) scripts/scan_flush.py --netlist $(CHANNEL_RESULTS)/6_final.v --top mce_channel \
+	  --clock clk_core $(SCAN_SHIFT) --out $(SCAN_WORK)/channel
+
+scan-flush-top: $(TOP_STAMPS)/final.done $(CHANNEL_RESULTS)/6_final.gds
+	$(PYTHON) scripts/scan_flush.py --netlist $(TOP_RESULTS)/6_final.v \
+	  --netlist $(CHANNEL_RESULTS)/6_final.v --top mce_top --clock clk_shift $(SCAN_SHIFT) \
+	  --out $(SCAN_WORK)/top
+
+# Sign-off: both levels to GDS, the signoff command, then the project's own checks
+.PHONY: signoff
+signoff:
+	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh
+
+# Hand-off views, gathered from a finished sign-off run
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: $(CHANNEL_RESULTS)/6_final.gds $(TOP_STAMPS)/final.done $(CHANNEL_ABSTRACT)/mce_channel.lef
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	cp $(CHANNEL_RESULTS)/6_final.gds $(HANDOFF)/gds/mce_channel.gds
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/gds/mce_top.gds
+	cp $(CHANNEL_ABSTRACT)/mce_channel.lef $(HANDOFF)/lef/
+	cp $(CHANNEL_ABSTRACT)/mce_channel_slow.lib $(CHANNEL_ABSTRACT)/mce_channel_typical.lib \
+	  $(CHANNEL_ABSTRACT)/mce_channel_fast.lib $(HANDOFF)/lib/
+	cp $(CHANNEL_RESULTS)/6_final.v $(HANDOFF)/netlist/mce_channel.v
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/netlist/mce_top.v
+	for level in mce_channel mce_top; do \
+	  for spef in build/signoff/$$level/parasitics/*.spef; do \
+	    test -f $$spef || { echo "no SPEF from the sign-off run of $$level"; exit 1; }; \
+	    cp $$spef $(HANDOFF)/spef/$${level}_$$(basename $$spef); \
+	  done; \
+	done
+	cp flow/channel/mce_channel.func.sdc flow/channel/mce_channel.shift.sdc \
+	  flow/top/mce_top.func.sdc flow/top/mce_top.shift.sdc $(HANDOFF)/sdc/
+	ls -R $(HANDOFF)

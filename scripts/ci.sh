@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The landing checks: function at both levels, the partition flow through
+# The landing checks: function and coverage at both levels, the partition flow through
 # placement with its floorplan check, and early sign-off at both levels.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -36,9 +36,12 @@ signoff_step() {
 }
 
 # Function checks run beside the flow
-( signoff_step $out/top_function.out run signoff/mce_top.toml --only lock,design,bench,mutants \
+( signoff_step $out/top_function.out run signoff/mce_top.toml --only lock,design,bench,mutants,coverage \
     --out $out/so_top_function > /dev/null ) &
 top_function=$!
+( signoff_step $out/channel_function.out run signoff/mce_channel.toml --only lock,design,bench,coverage \
+    --out $out/so_channel_function > /dev/null ) &
+channel_function=$!
 
 step lock signoff lock
 step channel-flow make place-channel
@@ -49,8 +52,6 @@ step channel-abstract make abstract-channel CHANNEL_ABSTRACT_SOURCE=3_place
 step top-synthesis make synth-top
 step top-early signoff_step $out/top_early.out run signoff/mce_top.toml \
   --early build/top/results/asap7/mce_top/base/1_2_yosys.v --out $out/so_top_early
-step channel-function signoff_step $out/channel_function.out run signoff/mce_channel.toml \
-  --only lock,design,bench --out $out/so_channel_function
 
 wait_function() {
   wait $top_function
@@ -58,6 +59,13 @@ wait_function() {
   tail -n 1 $out/top_function.out | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 step top-function wait_function
+
+wait_channel_function() {
+  wait $channel_function
+  cat $out/channel_function.out
+  tail -n 1 $out/channel_function.out | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+step channel-function wait_channel_function
 
 echo "CI: $passed passed, $failed failed"
 [ $failed -eq 0 ]

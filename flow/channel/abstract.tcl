@@ -18,7 +18,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Parasitics
 # A routed partition is extracted here, with the corner alone loaded. A
 # placed one gives estimates, for the early top runs.
-if {$source eq "3_place"} {
+if {$source in {3_place 4_cts}} {
   estimate_parasitics -placement
 } else {
   define_process_corner -ext_model_index 0 X

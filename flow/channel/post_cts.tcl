@@ -1,7 +1,5 @@
 # After the clock tree
 set block [ord::get_db_block]
-set root [[$block findBTerm clk_core] getNet]
-set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 
 proc tap_buffer {name master input x y} {
   set block [ord::get_db_block]
@@ -38,27 +36,118 @@ proc move_pin {pin net} {
 
 # Divider tap
 # The tree builder places the divider flops among the leaves. They are moved
-# to a tap of their own at the clock port, so the divided clocks start early
-# and their trees end beside the clk_core leaves. Two buffers carry the tap:
-# one at the port, and one beside the divider flops at the far end of the
-# partition, so the flops see a sharp edge.
+# to a tap of their own on the trunk of the clk_core tree, at the buffer
+# nearest the divider cluster among those within the first 40% of the
+# insertion delay. The divided clocks then start early, from a buffered
+# trunk at every corner, and their trees end beside the clk_core leaves.
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] .. common clock_wires.tcl]
+estimate_parasitics -placement
+
 set flop_box [[lindex $::divider_flops 0] getBBox]
-set trunk [tap_buffer clk_core_divider_trunk BUFx12f_ASAP7_75t_L $root \
-  [$port_box xMin] [[$block getCoreArea] yMin]]
-set tap_net [tap_buffer clk_core_divider_tap BUFx6f_ASAP7_75t_L $trunk \
+set leaf_arrivals {}
+foreach pin [get_pins -of_objects [get_cells clkbuf_leaf_*_clk_core*] -filter "direction == output"] {
+  lappend leaf_arrivals [get_property $pin arrival_max_rise]
+}
+set leaf_mean [expr {[tcl::mathop::+ {*}$leaf_arrivals] / [llength $leaf_arrivals]}]
+set best ""
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_[0-9_]+(_f)?_clk_core$} [$inst getName]]} continue
+  set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+  if {$arrival > 0.4 * $leaf_mean} continue
+  set box [$inst getBBox]
+  set distance [expr {abs([$box xMin] - [$flop_box xMin]) + abs([$box yMin] - [$flop_box yMin])}]
+  if {$best eq "" || $distance < [lindex $best 1]} {
+    set best [list $inst $distance $arrival]
+  }
+}
+if {$best eq ""} {
+  utl::error FLW 933 "No clk_core trunk buffer within 40% of the leaf arrival."
+}
+lassign $best trunk_buffer distance arrival
+utl::info FLW 934 "Divider tap on [$trunk_buffer getName], [format %.1f [expr {double($distance) / [$block getDbUnitsPerMicron]}]] um from the divider flops, arrival [format %.1f $arrival] ps, leaf mean [format %.1f $leaf_mean] ps."
+set tap_net [tap_buffer clk_core_divider_tap BUFx6f_ASAP7_75t_L [[$trunk_buffer findITerm Y] getNet] \
   [$flop_box xMin] [$flop_box yMin]]
 foreach flop $::divider_flops {
   move_pin [$flop findITerm CLK] $tap_net
 }
 
+# Divided-clock trees
+# Each divided clock has about 25 registers in a row under the command pins.
+# The tree builder gives them three levels of buffers; one strong buffer
+# drives them all with less delay, which keeps them level with clk_core.
+proc collapse_tree {mux_name} {
+  set block [ord::get_db_block]
+  set root_net [[[$block findInst $mux_name] findITerm Y] getNet]
+  set sinks {}
+  set others {}
+  set dummies {}
+  set buffers {}
+  set pending [list $root_net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        lappend sinks $term
+      } elseif {[string match clkbuf_* [$inst getName]]} {
+        lappend buffers $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match clkload* [$inst getName]]} {
+        lappend dummies $inst
+      } elseif {$net ne $root_net} {
+        lappend others $term
+      }
+    }
+  }
+  set xs {}
+  set ys {}
+  foreach term $sinks {
+    set box [[$term getInst] getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+    $term disconnect
+  }
+  foreach term $others {
+    $term disconnect
+  }
+  # The tree builder's dummy loads balanced the levels that go.
+  foreach inst $dummies {
+    odb::dbInst_destroy $inst
+  }
+  foreach inst $buffers {
+    set out [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {[llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
+      odb::dbNet_destroy $out
+    }
+  }
+  set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+  set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  set net [tap_buffer ${mux_name}_tree BUFx16f_ASAP7_75t_L $root_net $x $y]
+  foreach term $sinks {
+    $term connect $net
+  }
+  # The forwarded clock's port buffer leaves the mux directly.
+  foreach term $others {
+    $term connect $root_net
+  }
+  utl::info FLW 935 "$mux_name drives [llength $sinks] registers through one buffer and [llength $others] other pins directly, [llength $buffers] tree buffers and [llength $dummies] dummy loads removed."
+}
+collapse_tree u_clock_divider.u_col_mux.u_ao
+collapse_tree u_clock_divider.u_row_mux.u_ao
+
 # Test mux tap
 # In shift the divided-clock trees take clk_core through the test muxes. The
-# muxes' clk_core inputs hang on the divider tap behind three buffers, which
+# muxes' clk_core inputs hang on the divider tap behind four buffers, which
 # stand in for the divider flop and its inverter, so the trees see about the
 # same latency in both modes.
 set mux_box [[$block findInst u_clock_divider.u_col_mux.u_ao] getBBox]
 set shift_net $tap_net
-foreach stage {1 2 3} {
+foreach stage {1 2 3 4} {
   set shift_net [tap_buffer clk_core_mux_delay_$stage BUFx2_ASAP7_75t_L $shift_net \
     [$mux_box xMin] [$mux_box yMin]]
 }

@@ -65,7 +65,7 @@ set col_flop [[[$col_inverter findITerm A] getNet] getFirstOutput]
 set row_flop [[[$row_inverter findITerm A] getNet] getFirstOutput]
 set cluster [list [$col_flop getInst] [$row_flop getInst] $col_inverter $row_inverter \
   [$block findInst u_clock_divider.u_col_mux.u_ao] [$block findInst u_clock_divider.u_row_mux.u_ao]]
-set sizes {SDFHx4_ASAP7_75t_L SDFHx4_ASAP7_75t_L INVx4_ASAP7_75t_L INVx4_ASAP7_75t_L
+set sizes {SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L
            AO22x2_ASAP7_75t_L AO22x2_ASAP7_75t_L}
 set cluster_x [expr {int(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}]
 set cluster_y [expr {$top_y - 3 * $site_height}]
