@@ -83,7 +83,7 @@ $(CHANNEL_RESULTS)/3_place.odb: $(CHANNEL_STAMPS)/place $(CHANNEL_RESULTS)/2_flo
 CHANNEL_BACKEND = flow/channel/backend.mk $(CHANNEL_SETTINGS)
 CHANNEL_CTS_INPUTS = $(CHANNEL_STAMPS)/place flow/channel/pre_cts.tcl flow/channel/post_cts.tcl flow/common/post_cts.tcl \
                      flow/common/clock_wires.tcl flow/channel/mce_channel.func.sdc $(CHANNEL_BACKEND)
-CHANNEL_ROUTE_INPUTS = $(CHANNEL_STAMPS)/cts $(CHANNEL_BACKEND)
+CHANNEL_ROUTE_INPUTS = $(CHANNEL_STAMPS)/cts flow/channel/pre_global_route.tcl $(CHANNEL_BACKEND)
 
 $(CHANNEL_STAMPS)/cts: $(CHANNEL_CTS_INPUTS) FORCE
 	$(write_stamp)

@@ -17,3 +17,6 @@ export SKIP_REPORT_METRICS = 1
 # timing reads a block's hold 4 to 6 ps worse than its own run, and 8 ps
 # covers that without a buffer on every chain link.
 export HOLD_SLACK_MARGIN = 8
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/pre_global_route.tcl

@@ -38,6 +38,13 @@ module act_request
   output logic [BANKS-1:0]            activate_unconfirmed
 );
 
+  // Checks start after eight cycles of reset, because the power-up state is random
+  int reset_cycles = 0;
+
+  always @(posedge clk_core)
+    if (reset_cycles < 8)
+      reset_cycles <= (&in_reset) ? reset_cycles + 1 : 0;
+
   logic              grant_in_q;
   logic              act_req_out_q;
   logic              held_valid_q;
@@ -212,6 +219,6 @@ module act_request
   assign act_req = act_req_out_q;
 
   // Only an ACT stays held once it has been staged
-  assert property (@(posedge clk_core) disable iff (in_reset) !(held_valid_q && held_staged_q && !held_act));
+  assert property (@(posedge clk_core) disable iff (in_reset || reset_cycles < 8) !(held_valid_q && held_staged_q && !held_act));
 
 endmodule

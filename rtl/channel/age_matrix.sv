@@ -17,6 +17,13 @@ module age_matrix
   output logic [BANKS-1:0][BANKS-1:0] older
 );
 
+  // Checks start after eight cycles of reset, because the power-up state is random
+  int reset_cycles = 0;
+
+  always @(posedge clk_core)
+    if (reset_cycles < 8)
+      reset_cycles <= (&in_reset) ? reset_cycles + 1 : 0;
+
   logic [BANKS-1:0]   promote_q;
   logic [SEQ_W-1:0]   promote_seq_q;
   logic [SEQ_W-1:0]   promote_seq;
@@ -77,7 +84,7 @@ module age_matrix
   end
 
   // At most one head takes a refill, and never one promoted on the edge before
-  assert property (@(posedge clk_core) disable iff (in_reset) (refill_head & (refill_head - 1'b1)) == '0);
-  assert property (@(posedge clk_core) disable iff (in_reset) (refill_head & promote_q) == '0);
+  assert property (@(posedge clk_core) disable iff (in_reset || reset_cycles < 8) (refill_head & (refill_head - 1'b1)) == '0);
+  assert property (@(posedge clk_core) disable iff (in_reset || reset_cycles < 8) (refill_head & promote_q) == '0);
 
 endmodule

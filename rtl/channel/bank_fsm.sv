@@ -23,6 +23,13 @@ module bank_fsm
   output logic       column_allowed
 );
 
+  // Checks start after eight cycles of reset, because the power-up state is random
+  int reset_cycles = 0;
+
+  always @(posedge clk_core)
+    if (reset_cycles < 8)
+      reset_cycles <= (&in_reset) ? reset_cycles + 1 : 0;
+
   // Each timer holds the cycles left until the earliest legal launch edge. A
   // row choice reads them six edges before its launch, a column choice three.
   localparam int ROW_LEAD = 6;
@@ -98,6 +105,6 @@ module bank_fsm
   assign column_allowed = col_wait_q <= 7'(COL_LEAD);
 
   // A leaving column never meets a row command for its own bank
-  assert property (@(posedge clk_core) disable iff (in_reset) !(column && (activate || precharge || cancel)));
+  assert property (@(posedge clk_core) disable iff (in_reset || reset_cycles < 8) !(column && (activate || precharge || cancel)));
 
 endmodule

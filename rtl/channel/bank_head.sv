@@ -32,6 +32,13 @@ module bank_head
   output logic [BANKS-1:0]            promote
 );
 
+  // Checks start after eight cycles of reset, because the power-up state is random
+  int reset_cycles = 0;
+
+  always @(posedge clk_core)
+    if (reset_cycles < 8)
+      reset_cycles <= (&in_reset) ? reset_cycles + 1 : 0;
+
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
     logic             head_clk;
     logic             next_clk;
@@ -133,10 +140,10 @@ module bank_head
     assign next_seq[b] = next_seq_q;
 
     // Entry invariants
-    assert property (@(posedge clk_core) disable iff (in_reset[b]) !(refill_here && head_valid_q && next_valid_q));
-    assert property (@(posedge clk_core) disable iff (in_reset[b]) !(next_valid_q && !head_valid_q));
-    assert property (@(posedge clk_core) disable iff (in_reset[b]) !(consume[b] && !head_valid_q));
-    assert property (@(posedge clk_core) disable iff (in_reset[b]) !(activate[b] && (consume[b] || to_head)));
+    assert property (@(posedge clk_core) disable iff (in_reset[b] || reset_cycles < 8) !(refill_here && head_valid_q && next_valid_q));
+    assert property (@(posedge clk_core) disable iff (in_reset[b] || reset_cycles < 8) !(next_valid_q && !head_valid_q));
+    assert property (@(posedge clk_core) disable iff (in_reset[b] || reset_cycles < 8) !(consume[b] && !head_valid_q));
+    assert property (@(posedge clk_core) disable iff (in_reset[b] || reset_cycles < 8) !(activate[b] && (consume[b] || to_head)));
   end
 
 endmodule

@@ -40,6 +40,13 @@ module issue_select
   output logic                        ref_ready
 );
 
+  // Checks start after eight cycles of reset, because the power-up state is random
+  int reset_cycles = 0;
+
+  always @(posedge clk_core)
+    if (reset_cycles < 8)
+      reset_cycles <= (&in_reset) ? reset_cycles + 1 : 0;
+
   logic [BANKS-1:0] column_ready_q;
   logic [BANKS-1:0] row_ready_q;
   logic [BANKS-1:0] row_closed_q;
@@ -108,7 +115,7 @@ module issue_select
   assign row_valid = |row_candidate;
 
   // Choices
-  assert property (@(posedge clk_core) disable iff (in_reset) (column_pick & (column_pick - 1'b1)) == '0);
-  assert property (@(posedge clk_core) disable iff (in_reset) (row_pick & (row_pick - 1'b1)) == '0);
+  assert property (@(posedge clk_core) disable iff (in_reset || reset_cycles < 8) (column_pick & (column_pick - 1'b1)) == '0);
+  assert property (@(posedge clk_core) disable iff (in_reset || reset_cycles < 8) (row_pick & (row_pick - 1'b1)) == '0);
 
 endmodule

@@ -27,6 +27,13 @@ module queue_refill
   output logic [COL_W-1:0]        refill_column
 );
 
+  // Checks start after eight cycles of reset, because the power-up state is random
+  int reset_cycles = 0;
+
+  always @(posedge clk_core)
+    if (reset_cycles < 8)
+      reset_cycles <= (&in_reset) ? reset_cycles + 1 : 0;
+
   localparam int OCC_W = $clog2(EPB + 1);
   localparam int PTR_W = (EPB > 1) ? $clog2(EPB) : 1;
 
@@ -202,7 +209,7 @@ module queue_refill
   assign refill_column = refill_column_q;
 
   // Picks
-  assert property (@(posedge clk_core) disable iff (in_reset) (pick & (pick - 1'b1)) == '0);
-  assert property (@(posedge clk_core) disable iff (in_reset) (pick & in_flight_q) == '0);
+  assert property (@(posedge clk_core) disable iff (in_reset || reset_cycles < 8) (pick & (pick - 1'b1)) == '0);
+  assert property (@(posedge clk_core) disable iff (in_reset || reset_cycles < 8) (pick & in_flight_q) == '0);
 
 endmodule

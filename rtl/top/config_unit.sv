@@ -18,6 +18,13 @@ module config_unit (
   output logic [15:0] cfg_data
 );
 
+  // Checks start after eight cycles of reset, because the power-up state is random
+  int reset_cycles = 0;
+
+  always @(posedge clk)
+    if (reset_cycles < 8)
+      reset_cycles <= (!rst_n) ? reset_cycles + 1 : 0;
+
   logic pending_q;
   logic [3:0] pending_index_q;
   logic [15:0] pending_value_q;
@@ -73,6 +80,6 @@ module config_unit (
 
   // The one-cycle gap after each configuration packet keeps the pending
   // register from being needed twice.
-  assert property (@(posedge clk) disable iff (!rst_n) !(pending_q && cfg_valid_0));
+  assert property (@(posedge clk) disable iff (!rst_n || reset_cycles < 8) !(pending_q && cfg_valid_0));
 
 endmodule

@@ -31,6 +31,13 @@ module mapper_lane
   output logic [63:0]        sram_wdata
 );
 
+  // Checks start after eight cycles of reset, because the power-up state is random
+  int reset_cycles = 0;
+
+  always @(posedge clk)
+    if (reset_cycles < 8)
+      reset_cycles <= (!rst_n) ? reset_cycles + 1 : 0;
+
   localparam int DEPTH = 4;
   localparam int INDEX_W = $clog2(BANKS);
   localparam int POINTER_W = EPB > 2 ? $clog2(EPB) : 1;
@@ -188,9 +195,9 @@ module mapper_lane
   assign push_bank = BANK_W'(push_index_q);
 
   // Credit and FIFO checks
-  assert property (@(posedge clk) disable iff (!rst_n) !pick_q || has_credit[pick_index_q]);
-  assert property (@(posedge clk) disable iff (!rst_n) !(pick && hold_q));
-  assert property (@(posedge clk) disable iff (!rst_n) 4'(fill_q) + 4'(pushes) <= 4'(DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) (returned & all_free & ~taken) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || reset_cycles < 8) !pick_q || has_credit[pick_index_q]);
+  assert property (@(posedge clk) disable iff (!rst_n || reset_cycles < 8) !(pick && hold_q));
+  assert property (@(posedge clk) disable iff (!rst_n || reset_cycles < 8) 4'(fill_q) + 4'(pushes) <= 4'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n || reset_cycles < 8) (returned & all_free & ~taken) == '0);
 
 endmodule

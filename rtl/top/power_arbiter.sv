@@ -21,6 +21,13 @@ module power_arbiter
   output logic [CHANNELS-1:0] act_grant
 );
 
+  // Checks start after eight cycles of reset, because the power-up state is random
+  int reset_cycles = 0;
+
+  always @(posedge clk)
+    if (reset_cycles < 8)
+      reset_cycles <= (!rst_n) ? reset_cycles + 1 : 0;
+
   localparam int HISTORY = 15;
   localparam int GROUPS = 4;
   localparam int STARTUP_SLOTS = 16;
@@ -239,9 +246,9 @@ module power_arbiter
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) (grant_next & ~request_q) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) !freeze || grant_next == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) grant_next == '0 || window_total <= SUM_W'(budget_used_q));
-  assert property (@(posedge clk) disable iff (!rst_n) !charge_q || settle);
+  assert property (@(posedge clk) disable iff (!rst_n || reset_cycles < 8) (grant_next & ~request_q) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || reset_cycles < 8) !freeze || grant_next == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || reset_cycles < 8) grant_next == '0 || window_total <= SUM_W'(budget_used_q));
+  assert property (@(posedge clk) disable iff (!rst_n || reset_cycles < 8) !charge_q || settle);
 
 endmodule

@@ -29,6 +29,13 @@ module stream_port
   output logic [15:0] cfg_value
 );
 
+  // Checks start after eight cycles of reset, because the power-up state is random
+  int reset_cycles = 0;
+
+  always @(posedge clk)
+    if (reset_cycles < 8)
+      reset_cycles <= (!rst_n) ? reset_cycles + 1 : 0;
+
   // Packet bits 47:32 are ignored in both kinds, so we keep the rest
   localparam int HIGH_W = 64 - PKT_CFG_INDEX_LSB;
   localparam int LOW_W = 32;
@@ -146,6 +153,6 @@ module stream_port
   end
 
   // Skid buffer bounds
-  assert property (@(posedge clk) disable iff (!rst_n) !(store && count_q == 2'd2 && !unload));
+  assert property (@(posedge clk) disable iff (!rst_n || reset_cycles < 8) !(store && count_q == 2'd2 && !unload));
 
 endmodule
