@@ -164,6 +164,23 @@ scan-flush-top: $(TOP_STAMPS)/final.done $(CHANNEL_RESULTS)/6_final.gds
 	  --netlist $(CHANNEL_RESULTS)/6_final.v --top mce_top --clock clk_shift $(SCAN_SHIFT) \
 	  --out $(SCAN_WORK)/top
 
+# Flat timing, clock report and layout figures, on a finished sign-off run
+SIGNOFF_TOP     ?= build/signoff/mce_top
+SIGNOFF_CHANNEL ?= build/signoff/mce_channel
+FLAT_INPUTS = --top-netlist $(SIGNOFF_TOP)/layout/final.v --channel-netlist $(SIGNOFF_CHANNEL)/layout/final.v \
+  --top-spef '$(SIGNOFF_TOP)/parasitics/{corner}.spef' --channel-spef '$(SIGNOFF_CHANNEL)/parasitics/{corner}.spef'
+
+.PHONY: flat-timing clock-report measure
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py timing $(FLAT_INPUTS) --out build/measure/flat_timing --jobs 2
+
+clock-report:
+	$(PYTHON) scripts/flat_timing.py clocks $(FLAT_INPUTS) --out build/measure/clock_report --jobs 2
+
+measure:
+	$(OPENROAD) -python -exit scripts/measure_layout.py --channel-odb $(CHANNEL_RESULTS)/6_final.odb \
+	  --top-odb $(TOP_RESULTS)/6_final.odb
+
 # Sign-off: both levels to GDS, the signoff command, then the project's own checks
 .PHONY: signoff
 signoff:
