@@ -187,24 +187,30 @@ signoff:
 	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh
 
 # Hand-off views, gathered from a finished sign-off run
+# The top's own views are written here, one corner a session. The partition's
+# are the ones the top was built and signed off with.
 HANDOFF := build/handoff
+TOP_VIEWS := $(HANDOFF)/mce_top
+
 .PHONY: handoff
 handoff: $(CHANNEL_RESULTS)/6_final.gds $(TOP_STAMPS)/final.done $(CHANNEL_ABSTRACT)/mce_channel.lef
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	cp $(CHANNEL_RESULTS)/6_final.gds $(HANDOFF)/gds/mce_channel.gds
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/gds/mce_top.gds
-	cp $(CHANNEL_ABSTRACT)/mce_channel.lef $(HANDOFF)/lef/
-	cp $(CHANNEL_ABSTRACT)/mce_channel_slow.lib $(CHANNEL_ABSTRACT)/mce_channel_typical.lib \
-	  $(CHANNEL_ABSTRACT)/mce_channel_fast.lib $(HANDOFF)/lib/
-	cp $(CHANNEL_RESULTS)/6_final.v $(HANDOFF)/netlist/mce_channel.v
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/netlist/mce_top.v
+	mkdir -p $(HANDOFF)/mce_top $(HANDOFF)/mce_channel
+	$(foreach corner,slow typical fast,$(TOP_ORFS) run CORNERS=$(corner) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/block_views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
+	  VIEW_SDC=$(CURDIR)/flow/top/mce_top.func.sdc VIEW_DIR=$(abspath $(TOP_VIEWS)) &&) true
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/mce_top/mce_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/mce_top/mce_top.v
+	cp flow/top/mce_top.func.sdc flow/top/mce_top.shift.sdc $(HANDOFF)/mce_top/
+	cp $(CHANNEL_RESULTS)/6_final.gds $(HANDOFF)/mce_channel/mce_channel.gds
+	cp $(CHANNEL_RESULTS)/6_final.v $(HANDOFF)/mce_channel/mce_channel.v
+	cp $(CHANNEL_ABSTRACT)/mce_channel.lef $(CHANNEL_ABSTRACT)/mce_channel_slow.lib \
+	  $(CHANNEL_ABSTRACT)/mce_channel_typical.lib $(CHANNEL_ABSTRACT)/mce_channel_fast.lib $(HANDOFF)/mce_channel/
+	cp flow/channel/mce_channel.func.sdc flow/channel/mce_channel.shift.sdc $(HANDOFF)/mce_channel/
 	for level in mce_channel mce_top; do \
 	  for spef in build/signoff/$$level/parasitics/*.spef; do \
 	    test -f $$spef || { echo "no SPEF from the sign-off run of $$level"; exit 1; }; \
-	    cp $$spef $(HANDOFF)/spef/$${level}_$$(basename $$spef); \
+	    cp $$spef $(HANDOFF)/$$level/$${level}_$$(basename $$spef); \
 	  done; \
 	done
-	cp flow/channel/mce_channel.func.sdc flow/channel/mce_channel.shift.sdc \
-	  flow/top/mce_top.func.sdc flow/top/mce_top.shift.sdc $(HANDOFF)/sdc/
 	ls -R $(HANDOFF)

@@ -166,14 +166,15 @@ one folder per module (``build/handoff/mce_top/`` and
 ==========  ==========================================  =======================================
 View        Files                                       Notes
 ==========  ==========================================  =======================================
-GDS         ``mce_top.gds``                             partitions merged in
+GDS         ``mce_top.gds``, ``mce_channel.gds``        partitions merged into the top's
 LEF         ``mce_top.lef``, ``mce_channel.lef``        abstracts with pins and blockages
 Liberty     ``<module>_slow.lib``,                      timing models of both levels at the
             ``<module>_typical.lib``,                   SS, TT and FF corners
             ``<module>_fast.lib``
 netlist     ``mce_top.v``, ``mce_channel.v``            scan-inserted, partitions as
                                                         instances in ``mce_top.v``
-SPEF        ``mce_top.spef``, ``mce_channel.spef``      extracted parasitics of each level
+SPEF        ``<module>_<corner>.spef``                  parasitics of each level as sign-off
+                                                        extracted them, one file per corner
 SDC         ``<module>.func.sdc``,                      constraints of each level, one file
             ``<module>.shift.sdc``                      per mode
 ==========  ==========================================  =======================================
