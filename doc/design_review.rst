@@ -204,7 +204,12 @@ one build of the 24-bank RTL. A row whose test has not been run says so.
        dividers.
      - Skew script at SS and FF, ``clk_core`` against the divided clocks at
        every command register in all eight partitions.
-     - not run yet, no clock tree built
+     - partition tree built (run record r05): divided leaves at 318 to 322 ps
+       against clk_core leaves at 299 to 366 ps at SS, and 144 to 146 ps
+       against 139 to 172 ps at FF, from placement parasitics (estimates).
+       The divider flops sit on a tap of the clk_core trunk near 107 ps.
+       The skew script has run only on placement-parasitic databases
+       (crossing pairs 3.6 to 37.3 ps at SS); not yet on routed data
    * - B5
      - The partition has no ``clk_shift`` port, so shift constraints that name
        the clock after port ``clk_core`` leave the limits' ``clk_shift`` entry

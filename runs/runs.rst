@@ -2,9 +2,9 @@ Runs
 ====
 
 One row per run that decided something. Slack is at the SS corner with 5%
-OCV and hold at the FF corner. All figures so far are from placement with
-ideal clocks and placement parasitics, so they are estimates. No run has
-reached the clock tree, so overflow and DRC counts do not exist yet.
+OCV and hold at the FF corner. Figures up to global route use placement or
+global-route parasitics, so they are estimates. Overflow is global routing's,
+DRC is detailed routing's own violation count.
 
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
 Run   Level       Change                      Stage reached        WNS (ps)   TNS    Hold (ps)  Overflow  DRC    Area (um2)    Record
@@ -14,4 +14,14 @@ r02   channel     32 banks, GPL untimed       detailed placement   +48.0      0 
 r03   top         views without fwd clocks    detailed placement   +314.4     0      -8.3       --        --     78,790 die    r03
 r04   channel     24 banks, reset copies      detailed placement   +98.8      0      -2.3       --        --     6,172 die     r04
 r04   top         24-bank partition views     detailed placement   +316.2     0      -11.6      --        --     63,121 die    r04
+r05   channel     clock tree, divider tap     clock tree           +50.0      0      +1.6       --        --     6,172 die     r05
+r06   channel     first detailed route        detailed route, cut  > 0        0      >= 0       0         16     6,172 die     r06
+r07   channel     frozen RTL, M2/M3 adjusted  see r07 record       +21.5      0      >= 0       0         see    6,172 die     r07
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 27d7854, after the assertion guard that gatesim
+called for (run record r06). From then on an RTL change needs a reason from a
+report, a review or a failing test, written in its commit and here.

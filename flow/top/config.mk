@@ -12,8 +12,10 @@ include $(COMMON_FLOW)/asap7.mk
 # The partition comes as its abstract, one Liberty view per corner. The SRAM has a
 # typical view only, which serves both corners and is derated in the SDC.
 CHANNEL_VIEWS ?= $(PROJECT_ROOT)/build/channel/abstract
+# The SRAM's LEF is a run-time copy made by sram_lef.py, whose rails leave room to reach its
+# first pin once the SRAM is turned.
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-export ADDITIONAL_LEFS = $(CHANNEL_VIEWS)/mce_channel.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LEFS = $(CHANNEL_VIEWS)/mce_channel.lef $(WORK_HOME)/sram/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(CHANNEL_VIEWS)/mce_channel_slow.lib $(SRAM_LIB)
 export ADDITIONAL_SLOW_LIBS = $(CHANNEL_VIEWS)/mce_channel_slow.lib $(SRAM_LIB)
 export ADDITIONAL_FAST_LIBS = $(CHANNEL_VIEWS)/mce_channel_fast.lib $(SRAM_LIB)
@@ -45,3 +47,6 @@ export MAX_ROUTING_LAYER   = M7
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS           = 2
 export SCAN_FIRST_CHAIN      = 32
+
+# Clock tree, routing and final
+include $(TOP_FLOW)/route.mk

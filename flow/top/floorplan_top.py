@@ -10,6 +10,7 @@ ROW = 0.27
 SITE = 0.054
 M4_PITCH = 0.048
 M4_OFFSET = 0.012
+SRAM_PIN = 0.024
 # Macro origins sit on a common multiple of the M5 and M7 pitches, so partition pins stay on track.
 MACRO_GRID = 0.192
 
@@ -113,8 +114,12 @@ def main():
     lower_y = snap_up(RING_MARGIN + strip + HALO_Y, MACRO_GRID)
     spine_low = lower_y + height
     spine_high = upper_y
+    # The SRAM pins are 24 nm squares at the edge that faces the band, so each row puts that
+    # edge where the pin centres fall on M4 tracks: the bottom edge of the upper row, the top
+    # edge of the lower row.
     upper_sram_y = snap_up(upper_y - 2 * HALO_Y - sram_short, MACRO_GRID)
-    lower_sram_y = snap_down(spine_low + 2 * HALO_Y, MACRO_GRID)
+    lower_shift = (M4_OFFSET + SRAM_PIN / 2 - sram_short) % M4_PITCH
+    lower_sram_y = snap_down(spine_low + 2 * HALO_Y - lower_shift, M4_PITCH) + lower_shift
     band_low = lower_sram_y + sram_short + HALO_Y
     band_high = upper_sram_y - HALO_Y
 

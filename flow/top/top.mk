@@ -1,4 +1,4 @@
-# mce_top through placement, a stage rerun only when the content of its inputs changes
+# mce_top from synthesis to GDS, a stage rerun only when the content of its inputs changes
 
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_FLOW := $(TOP_ROOT)/flow/top
@@ -12,22 +12,30 @@ TOP_STAMPS = $(TOP_WORK)/stamps
 # no scan twin.
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
+OPENROAD ?= openroad
 DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
   WORK_HOME=$(TOP_WORK) CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS) NUM_CORES=4 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
 
 TOP_SYNTH_INPUTS = $(TOP_ROOT)/rtl/mce_pkg.sv $(sort $(wildcard $(TOP_ROOT)/rtl/lib/*.sv)) \
   $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv)) $(TOP_FLOW)/config.mk $(TOP_ROOT)/flow/common/asap7.mk \
-  $(TOP_FLOW)/mce_top.func.sdc \
+  $(TOP_FLOW)/mce_top.func.sdc $(TOP_FLOW)/sram_lef.py \
   $(TOP_CHANNEL_VIEWS)/mce_channel_slow.lib $(TOP_CHANNEL_VIEWS)/mce_channel_fast.lib
 TOP_FLOORPLAN_INPUTS = $(TOP_FLOW)/floorplan_top.py $(TOP_FLOW)/macro_place.tcl $(TOP_FLOW)/pin_place.tcl \
   $(TOP_FLOW)/pdn.tcl $(TOP_ROOT)/flow/common/scan_swap.tcl $(TOP_CHANNEL_VIEWS)/mce_channel.lef
 TOP_PLACE_INPUTS = $(TOP_ROOT)/flow/common/scan_stitch.tcl $(TOP_FLOW)/place_report.tcl
+TOP_CTS_INPUTS = $(TOP_FLOW)/route.mk $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts_post.tcl $(TOP_FLOW)/layout_report.tcl
+TOP_GRT_INPUTS = $(TOP_FLOW)/grt_pre.tcl
+TOP_FINAL_INPUTS = $(wildcard $(TOP_ROOT)/build/channel/results/asap7/mce_channel/base/6_final.gds)
 
-.PHONY: synth-top floorplan-top place-top top-stamps-force
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top top-stamps-force
 synth-top: $(TOP_STAMPS)/synth.done
 floorplan-top: $(TOP_STAMPS)/floorplan.done
 place-top: $(TOP_STAMPS)/place.done
+cts-top: $(TOP_STAMPS)/cts.done
+grt-top: $(TOP_STAMPS)/grt.done
+route-top: $(TOP_STAMPS)/route.done
+final-top: $(TOP_STAMPS)/final.done
 
 # Content stamps
 # A stamp is rewritten only when the names or contents of its inputs change, so its date
@@ -35,15 +43,24 @@ place-top: $(TOP_STAMPS)/place.done
 define top-stamp
 $(TOP_STAMPS)/$(1).hash: top-stamps-force
 	@mkdir -p $$(@D)
-	@(echo '$(DONT_USE_CELLS)' $(2); cat $(2)) | sha256sum > $$@.new
+	@(echo '$(DONT_USE_CELLS)' $(2); cat $(2) /dev/null) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 $(eval $(call top-stamp,synth,$(TOP_SYNTH_INPUTS)))
 $(eval $(call top-stamp,floorplan,$(TOP_FLOORPLAN_INPUTS)))
 $(eval $(call top-stamp,place,$(TOP_PLACE_INPUTS)))
+$(eval $(call top-stamp,cts,$(TOP_CTS_INPUTS)))
+$(eval $(call top-stamp,grt,$(TOP_GRT_INPUTS)))
+$(eval $(call top-stamp,final,$(TOP_FINAL_INPUTS)))
+
+# SRAM abstract
+TOP_SRAM_LEF = $(TOP_WORK)/sram/fakeregfile_128x64.lef
+$(TOP_SRAM_LEF): $(TOP_FLOW)/sram_lef.py
+	mkdir -p $(@D)
+	$(PYTHON) $(TOP_FLOW)/sram_lef.py --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --out $@
 
 # Synthesis
-$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash
+$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash | $(TOP_SRAM_LEF)
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
 
@@ -64,4 +81,35 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/floorplan.done $(TOP_STAMPS)/place.hash
 	  RUN_LOG_NAME_STEM=place_report_gp run
 	$(TOP_ORFS) TOP_STAGE=3_5_place_dp RUN_SCRIPT=$(TOP_FLOW)/place_report.tcl \
 	  RUN_LOG_NAME_STEM=place_report_dp run
+	touch $@
+
+# Slack, clocks and routing of a stage, one session a corner
+TOP_REPORT = $(foreach corner,slow fast,$(TOP_ORFS) TOP_STAGE=$(1) CORNERS=$(corner) \
+  RUN_SCRIPT=$(TOP_FLOW)/layout_report.tcl RUN_LOG_NAME_STEM=$(1)_$(corner)_report run &&) true
+
+# Clock tree
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/place.done $(TOP_STAMPS)/cts.hash
+	$(TOP_ORFS) do-cts
+	$(call TOP_REPORT,4_cts)
+	touch $@
+
+# Global route, judged before detailed routing
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/grt.hash
+	$(TOP_ORFS) do-5_1_grt
+	$(call TOP_REPORT,5_1_grt)
+	touch $@
+
+# Detailed route and filler cells
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Final database, netlist, SPEF and GDS
+# The GDS comes last, so that the figures are written even where the partition's GDS is missing.
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.hash
+	$(TOP_ORFS) do-finish
+	$(call TOP_REPORT,6_final)
+	$(OPENROAD) -python -exit $(TOP_ROOT)/scripts/placement_picture.py $(TOP_RESULTS)/6_final.odb \
+	  $(TOP_WORK)/mce_top_route.png
+	$(TOP_ORFS) do-gds
 	touch $@

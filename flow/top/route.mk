@@ -1,0 +1,24 @@
+# mce_top settings from the clock tree to the GDS
+
+# Clock tree
+# Timing repair after the tree runs in the hook, once the SDC has been read again with the
+# tree in place, because the port budgets follow the mean clock arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
+export PRE_CTS_TCL  = $(TOP_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
+# SDC_FILE is cleared before the tree stage, so the hook takes the SDC under this name.
+export TOP_SDC_FILE = $(TOP_FLOW)/mce_top.func.sdc
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
+
+# Final
+# The partition's GDS is merged in when it exists. Without it the merge stops, unless
+# GDS_WITHOUT_CHANNEL = 1 is given, which leaves the eight partition cells empty.
+CHANNEL_GDS ?= $(PROJECT_ROOT)/build/channel/results/asap7/mce_channel/base/6_final.gds
+ifneq ($(wildcard $(CHANNEL_GDS)),)
+export ADDITIONAL_GDS = $(CHANNEL_GDS)
+else ifeq ($(GDS_WITHOUT_CHANNEL),1)
+export GDS_ALLOW_EMPTY = fake.*|mce_channel
+endif

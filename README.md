@@ -11,54 +11,57 @@ placed eight times, and the top `mce_top`.
 
 <img src="runs/mce_top_place.png" width="160" alt="mce_top placed: eight partitions (grey) above and below the spine, queue SRAMs along the spine, top logic between them">
 
-The design is **not signed off**. Both levels are placed at 800 MHz. The
-clock trees, routing, GDS and the full sign-off run come next, and every
-figure below rests on placement with ideal clocks.
+The design is **not signed off**. The RTL is frozen at commit 27d7854. The
+partition has clock trees and is being routed; the first full sign-off runs
+of both levels are still open. The status below names the run behind each
+figure.
 
 ## Targets and results
 
-Figures come from commit 7d81d85's RTL (run r04 in `runs/`) unless a row
-says otherwise. Timing is at placement, with ideal clocks and placement
-parasitics, so it is an estimate.
+Run records are in `runs/`. Figures marked *estimate* rest on placement
+parasitics, ideal clocks or the typical-only SRAM view.
 
 | Target (the specification's) | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| clk_core | 800 MHz | met at placement | met at placement | r04 |
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +98.8 ps, TNS 0 | +316.2 ps, TNS 0 | r04 |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | -2.3 ps at FF (before repair) | -11.6 ps at FF (before repair) | r04, open |
-| Insertion delay | 600 ps core, 715 ps divided | no tree yet | no tree yet | open |
-| Skew | 80 ps partition, 100 ps block | no tree yet | no tree yet | open |
-| Utilization | 62% in partitions | 61.5% | 89.5% of core with macros | r04 |
+| clk_core | 800 MHz | met after the tree and at global route (estimate) | met at global route (estimate) | r07, r08 |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +21.5 ps at global route (estimate) | +165.2 ps at global route (estimate) | r07, r08 |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | repaired at global route with 8 ps margin (estimate) | +23.2 ps at global route (estimate) | r07, r08 |
+| Insertion delay | 600 ps core, 715 ps divided | 299 to 366 ps core, 318 to 322 ps divided, at SS (estimate) | 542 ps to the last SRAM pin at SS (estimate) | r05, r08 |
+| Skew | 80 ps partition, 100 ps block | 67 ps with the divided clocks (estimate) | 52 ps over top flops, SRAM pins and partition leaves (estimate) | r05, r08 |
+| Utilization | 62% in partitions | 61.3% placed, 66.7% after the tree and hold repair (over) | 89.8% of core with macros | r05, r08 |
 | Channels between partitions | <= 10 um | | 2.06 to 2.26 um | r04 |
-| SLVT share | <= 25% of cells | 12.7% | 8.7% | r04 |
+| SLVT share | <= 25% of cells | 13.7% placed | 8.7% placed | r05 |
 | Layers | M1-M6 partition, M1-M7 top | M6 set and checked | M7 set | `make check-floorplan-channel` |
 | Static IR drop | 1% partition, 2% top | not run | not run | open |
 | Throughput | 2 requests per core cycle | | 2.0 (workload), 2.0 (one open row a channel) | testbench `test=workload`, `test=one_bank` |
 | Random traffic (reported) | | | 1.19 requests per cycle | testbench `test=random` |
 | Divider phase, 16 divided clocks | no lost or extra edge | | passes | testbench `test=sync`, `test=reset` |
 | Activate grant loop | 4 core cycles | | passes (RTL assertions and testbench) | testbench `test=budget` |
-| Mutants | 85% of 30, 70% of 20 in control | | passes both bars | CI run of the testbench commit |
-| Planned cells | 25,000 partition, 15,000 top | 24,574 (at 24 banks) | 23,886 (159%, over plan) | r01, r04 |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | signoff coverage on commit 27d7854 |
+| Mutants | 85% of 30, 70% of 20 in control | | 27 of 30, 19 of 20 | signoff mutants on commit 44a5126 |
+| Planned cells | 25,000 partition, 15,000 top | 24,329 (at 24 banks) | 23,514 synthesized (157%, over plan) | r07, r08 |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the Murphi models and the
-Python reference model (`model/`), the RTL of both levels at 24 banks, the
-self-checking testbench with its eleven runs and its mutant score (27 of 30
-and 18 of 20 in control logic in the testbench's own trial, both bars passed in
-CI), the four-state reset check,
-constraints for the functional and scan-shift modes (early sign-off PARTIAL at
-both levels), and both levels placed on a designed floorplan with scan chains
-stitched.
+Python reference model (`model/`), the RTL of both levels at 24 banks, frozen
+at commit 27d7854; the self-checking testbench with its eleven runs, coverage
+of 100% of lines and branches at both levels (in CI) and its mutant score;
+the four-state reset check; constraints for the functional and scan-shift
+modes; both levels placed on a designed floorplan with scan chains stitched;
+the partition's clock tree with the divided clocks on a tap of the clk_core
+trunk (run r05); the project's own checks (flat timing, clock report, layout
+figures, scan shift simulation), each seen to fail on a bad input; `make
+signoff` and `make handoff`.
 
 Open, each with its reason in `signoff/pending` where sign-off reports it:
-hold repair, clock trees, routing,
-GDS, parasitic extraction and the full `signoff run` at both levels; insertion
-delay, skew, IR drop, flat timing and the scan shift simulation; coverage; the
-top's size, which is 59% over its planned 15,000 cells. At the top the
-partition views carry no arcs to the command ports, which are generated-clock
-outputs inside the partition, so those 400 ports are a 'tool:' row in early
-sign-off and are timed in the partition's own run until flat timing exists.
+the partition's detailed route and GDS (run r07), the top's route and GDS
+(run r08), the full `signoff run` of both levels in both modes, IR drop, and
+the project's checks on routed data. The partition's utilization after the
+tree and hold repair is 66.7% against 62%. The top's size is 57% over its
+planned 15,000 cells. At the top the partition views carry no arcs to the
+command ports, which are generated-clock outputs inside the partition, so
+those ports are a 'tool:' row and the flat timing script stands in.
 
 ## Using it
 
@@ -71,18 +74,27 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff lock`, `signoff run --only lock,design,bench,mutants` on the
-top, `--only lock,design,bench` on the partition, the partition flow through
-placement with its floorplan check, the partition's views, the top's
-synthesis, and `signoff run --early` at both levels. It prints
-`CI: N passed, N failed` and fails on any failure. With this testbench, a
-clean clone took 14 minutes 57 seconds and printed `CI: 9 passed, 0 failed`,
-with design, bench and mutants passing at the top (mutants took 610 s).
+It runs `signoff lock`, `signoff run --only lock,design,bench,mutants,coverage`
+on the top and `--only lock,design,bench,coverage` on the partition (both in
+the background), the partition flow through placement with its floorplan
+check, the partition's views from placement, the top's synthesis, and
+`signoff run --early` at both levels. It prints `CI: N passed, N failed` and
+fails on any failure.
 
-Other targets: `make synth-channel floorplan-channel place-channel
-abstract-channel check-floorplan-channel`, `make synth-top floorplan-top
-place-top`, `make model` (outside CI), and `bash scripts/xcheck.sh` (the
-four-state reset check in Icarus).
+`make signoff` builds both levels from a clean checkout to GDS, writes the
+partition's views from its routed database one corner a session, runs
+`signoff run` on both levels, and then the project's own checks: `make
+flat-timing` and `make clock-report` (the whole block in `sta` from both
+levels' netlists and SPEF, both modes, SS and FF), `make measure`
+(utilization, SLVT share, channel widths), `make scan-flush` (every chain in
+Icarus) and `scripts/xcheck.sh` (four-state reset check). It takes hours and
+runs outside CI. `make handoff` then gathers GDS, LEF, Liberty, netlists,
+SPEF and SDC of both levels under `build/handoff/`.
+
+Stage targets: `make synth-channel floorplan-channel place-channel
+cts-channel grt-channel route-channel final-channel abstract-channel
+check-floorplan-channel`, `make synth-top floorplan-top place-top cts-top
+grt-top route-top final-top`, and `make model` (outside CI).
 
 ## Layout of the repository
 
@@ -92,8 +104,8 @@ four-state reset check in Icarus).
 | `tb/` | the top-level testbench and the four-state check |
 | `model/` | Murphi models and the Python reference model |
 | `doc/` | specification, interface, design review table, integration notes |
-| `flow/` | ORFS configurations, SDC per mode, Tcl hooks and floorplan generators |
+| `flow/` | ORFS configurations, SDC per mode, Tcl hooks and floorplan generators, flat SDCs |
 | `designs/`, `signoff/` | sign-off configurations of both levels |
-| `scripts/` | CI, floorplan check, four-state check, placement picture |
+| `scripts/` | CI, sign-off driver, flat timing and clock report, layout figures, scan flush, four-state check, floorplan check |
 | `runs/` | table of runs, run records, layout pictures |
 | `tests/cases/` | directed cases and bad inputs for the project's own checks |
