@@ -624,6 +624,18 @@ hold WNS at FF (estimate)          -2.3 ps, before
                                    hold repair
 =================================  ===================
 
+The routed partition (run record r07, frozen RTL) holds 3,869 um2 of cells and
+taps without filler: 1,407 um2 of flops, 1,709 um2 of gates, 107 um2 of
+inverters, 477 um2 of repair buffers (4,351, most of them hold buffers on scan
+paths), 112 um2 of clock buffers and inverters, 19 um2 of clock gates and 36
+um2 of taps. On the 43.2 by 133.92 um core that is 66.9%, above the 62% that
+the specification sets for die cost. The outline that gives 62% for that area,
+3:1 with the same 1.08 um margin and 0.432 um steps, is 47.088 by 141.264 um
+(core 44.928 by 139.104 um, 61.9%). With it the die grows by 6.9 um across and
+10.4 um up and down, to about 200.1 by 337.1 um. The hold buffers would shrink
+with a scan order that follows the clock leaves, so this outline is an upper
+bound for the frozen RTL.
+
 Die
 ~~~
 

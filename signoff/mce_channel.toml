@@ -57,3 +57,19 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# Bits that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["row_cmd[20]", "col_cmd[13]", "q_pop_bank[5]"]
+reason = "the bank fields are 6 bits wide for up to 48 banks; at BANKS = 24 their top bit is always 0 (doc/interface.rst, command formats and the SRAM entry)"
+
+[[allow]]
+what = "unread_input"
+names = ["q_rd_data[0]", "q_rd_data[44]", "q_rd_data[45]", "q_rd_data[46]", "q_rd_data[47]", "q_rd_data[48]", "q_rd_data[49]", "q_rd_data[50]", "q_rd_data[51]", "q_rd_data[52]", "q_rd_data[53]", "q_rd_data[54]", "q_rd_data[55]", "q_rd_data[56]", "q_rd_data[57]", "q_rd_data[58]", "q_rd_data[59]", "q_rd_data[60]", "q_rd_data[61]", "q_rd_data[62]", "q_rd_data[63]"]
+reason = "an SRAM entry uses bits 43:1; bit 0 is written as 1 and 63:44 as 0, and the partition knows which entries are valid from its push and pop counts (doc/interface.rst, the SRAM entry)"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[13]", "cfg_data[14]", "cfg_data[15]"]
+reason = "no configuration field is wider than 13 bits (doc/interface.rst, configuration packet)"
