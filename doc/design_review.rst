@@ -105,7 +105,9 @@ one build of the 24-bank RTL. A row whose test has not been run says so.
        request.
      - ``scripts/xcheck.sh`` on the RTL passes (``build/bench/xcheck_good.log``,
        662 samples, none unknown) and fails with ``+no_sync`` as it must
-       (``xcheck_bad.log``). Not run on the netlists. The reset with an ACT
+       (``xcheck_bad.log``). The four-state script is not run on the netlists; signoff's gatesim
+       passes on the synthesized and routed partition netlists from random
+       and all-ones starts (run r07). The reset with an ACT
        and a RD in the output registers passes in the testbench run
        test=reset (``run.reset.log``).
    * - E2
@@ -170,7 +172,10 @@ one build of the 24-bank RTL. A row whose test has not been run says so.
      - The partition view searched for arcs on ``row_cmd``. ``report_checks``
        to ``row_cmd_0[0]`` in the flat run shows a 5.0 ns relation with
        positive slack.
-     - not run yet
+     - the flat script (``scripts/flat_timing.py``) ran on the databases after
+       the clock trees, with placement parasitics (estimates): the path to
+       ``row_cmd_0[0]`` is timed against the 5000 ps ``clk_row_0`` edge with
+       positive slack. Not yet run on routed data
    * - B2
      - Cell limits of 50,000 and 30,000 let synthesis pass at up to 75,000 and
        45,000 cells, three times the plan.
@@ -190,7 +195,8 @@ one build of the 24-bank RTL. A row whose test has not been run says so.
      - The top's limits add 1.5 mW to each ``fakeregfile_128x64``.
      - Top run with power and IR, where ``power/instances.tsv`` shows at
        least 1.5 mW per SRAM.
-     - not run yet
+     - not run yet at the top. The partition's own run gives 3.54 mW on
+       the workload (run r07)
    * - B4
      - ``clk_core`` lands near 550 ps, and a divided tree built up to its
        715 ps limit leaves 165 ps against the 80 ps skew in a partition. The

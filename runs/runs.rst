@@ -4,7 +4,10 @@ Runs
 One row per run that decided something. Slack is at the SS corner with 5%
 OCV and hold at the FF corner. Figures up to global route use placement or
 global-route parasitics, so they are estimates. Overflow is global routing's,
-DRC is detailed routing's own violation count.
+DRC is detailed routing's own violation count. Figures of a row whose stage
+is "signoff" come from ``signoff run`` with extracted parasitics; the run's
+main figures are recorded in ``runs/signoff.csv``, which ``signoff run
+--record`` writes.
 
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
 Run   Level       Change                      Stage reached        WNS (ps)   TNS    Hold (ps)  Overflow  DRC    Area (um2)    Record
@@ -16,7 +19,7 @@ r04   channel     24 banks, reset copies      detailed placement   +98.8      0 
 r04   top         24-bank partition views     detailed placement   +316.2     0      -11.6      --        --     63,121 die    r04
 r05   channel     clock tree, divider tap     clock tree           +50.0      0      +1.6       --        --     6,172 die     r05
 r06   channel     first detailed route        detailed route, cut  > 0        0      >= 0       0         16     6,172 die     r06
-r07   channel     frozen RTL, M2/M3 adjusted  see r07 record       +21.5      0      >= 0       0         see    6,172 die     r07
+r07   channel     frozen RTL, M2/M3 adjusted  GDS, signoff         +14.3      0      +2.6       0         0      6,172 die     r07
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
 
 RTL freeze

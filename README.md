@@ -12,33 +12,45 @@ placed eight times, and the top `mce_top`.
 <img src="runs/mce_top_place.png" width="160" alt="mce_top placed: eight partitions (grey) above and below the spine, queue SRAMs along the spine, top logic between them">
 
 The design is **not signed off**. The RTL is frozen at commit 27d7854. The
-partition has clock trees and is being routed; the first full sign-off runs
-of both levels are still open. The status below names the run behind each
-figure.
+partition is routed to GDS and its full `signoff run` passes 24 checks and
+fails two, both on slew (run r07, `signoff/pending`). The top is routed with
+partition views from the partition's clock-tree database; its sign-off run
+and the flat timing of the whole block are still open.
+
+<img src="runs/mce_channel_route.png" width="60" alt="mce_channel routed: flops blue, clock gates red, buffers green, logic orange">
 
 ## Targets and results
 
-Run records are in `runs/`. Figures marked *estimate* rest on placement
-parasitics, ideal clocks or the typical-only SRAM view.
+Run records are in `runs/`. Partition figures come from
+`signoff run signoff/mce_channel.toml --record` on run r07 (commit 27d7854's
+RTL, flow of commit c353584), with extracted parasitics. Figures marked
+*estimate* rest on placement or global-route parasitics, ideal clocks or the
+typical-only SRAM view.
 
 | Target (the specification's) | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| clk_core | 800 MHz | met after the tree and at global route (estimate) | met at global route (estimate) | r07, r08 |
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +21.5 ps at global route (estimate) | +165.2 ps at global route (estimate) | r07, r08 |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | repaired at global route with 8 ps margin (estimate) | +23.2 ps at global route (estimate) | r07, r08 |
-| Insertion delay | 600 ps core, 715 ps divided | 299 to 366 ps core, 318 to 322 ps divided, at SS (estimate) | 542 ps to the last SRAM pin at SS (estimate) | r05, r08 |
-| Skew | 80 ps partition, 100 ps block | 67 ps with the divided clocks (estimate) | 52 ps over top flops, SRAM pins and partition leaves (estimate) | r05, r08 |
-| Utilization | 62% in partitions | 61.3% placed, 66.7% after the tree and hold repair (over) | 89.8% of core with macros | r05, r08 |
+| clk_core | 800 MHz | met at SS, func and shift | met at global route (estimate) | r07, r08 |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +14.3 ps (func), +4,420 ps (shift) | +165.2 ps at global route (estimate) | r07, r08 |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +2.6 ps at FF, +14.1 ps at SS, both modes | +23.2 ps at global route (estimate) | r07, r08 |
+| Insertion delay | 600 ps core, 715 ps divided | mean leaf arrival at SS 291 ps clk_core, 295 ps clk_col, 279 ps clk_row | 542 ps to the last SRAM pin at SS (estimate) | r07, r08 |
+| Skew | 80 ps partition, 100 ps block | means within 16 ps of each other at SS, 10 ps at FF; full spread on routed data not yet measured by the clock report | 52 ps over top flops, SRAM pins and partition leaves (estimate) | r07, r08 |
+| Clock-pin slew | 60 ps at TT | 80.5 ps at 3 of 3,861 pins (open) | | r07 |
+| Slew, capacitance, fanout | Liberty's | 71 pins over 0.32 ns at SS, worst 0.349 ns (open) | | r07 |
+| Utilization | 62% in partitions | 66.9% routed (open); 62% needs 47.088 x 141.264 um (`doc/spec.rst`) | 89.8% of core with macros | r07, r08 |
 | Channels between partitions | <= 10 um | | 2.06 to 2.26 um | r04 |
-| SLVT share | <= 25% of cells | 13.7% placed | 8.7% placed | r05 |
-| Layers | M1-M6 partition, M1-M7 top | M6 set and checked | M7 set | `make check-floorplan-channel` |
-| Static IR drop | 1% partition, 2% top | not run | not run | open |
+| SLVT share | <= 25% of cells | 11.9% routed | 8.7% placed | r07, r04 |
+| Layers | M1-M6 partition, M1-M7 top | M6 (signoff routing) | M7 set | r07 |
+| Static IR drop | 1% partition, 2% top | 0.20% | not run | r07 |
+| DRC and LVS | clean | 0 and clean | not run | r07 |
+| Power (workload) | reported | 3.54 mW a partition | not run | r07 |
 | Throughput | 2 requests per core cycle | | 2.0 (workload), 2.0 (one open row a channel) | testbench `test=workload`, `test=one_bank` |
 | Random traffic (reported) | | | 1.19 requests per cycle | testbench `test=random` |
 | Divider phase, 16 divided clocks | no lost or extra edge | | passes | testbench `test=sync`, `test=reset` |
 | Activate grant loop | 4 core cycles | | passes (RTL assertions and testbench) | testbench `test=budget` |
+| Gate-level simulation | every run, 4 starts | passes on the synthesized and routed partition | not run | r07 |
+| Scan shift | every chain | 4 chains of 966, 966, 966, 963 flops pass (routed netlist) | not run | `make scan-flush-channel` on r07 |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | signoff coverage on commit 27d7854 |
-| Mutants | 85% of 30, 70% of 20 in control | | 27 of 30, 19 of 20 | signoff mutants on commit 44a5126 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | 27 of 30, 19 of 20 | r07 signoff; signoff mutants on commit 44a5126 |
 | Planned cells | 25,000 partition, 15,000 top | 24,329 (at 24 banks) | 23,514 synthesized (157%, over plan) | r07, r08 |
 
 ## What is closed and what is open
@@ -48,20 +60,26 @@ Python reference model (`model/`), the RTL of both levels at 24 banks, frozen
 at commit 27d7854; the self-checking testbench with its eleven runs, coverage
 of 100% of lines and branches at both levels (in CI) and its mutant score;
 the four-state reset check; constraints for the functional and scan-shift
-modes; both levels placed on a designed floorplan with scan chains stitched;
-the partition's clock tree with the divided clocks on a tap of the clk_core
-trunk (run r05); the project's own checks (flat timing, clock report, layout
-figures, scan shift simulation), each seen to fail on a bad input; `make
-signoff` and `make handoff`.
+modes; the partition from synthesis to GDS with its clock tree, the divided
+clocks on a tap of the clk_core trunk (runs r05 to r07), and its full
+sign-off run with every check passing but the two slew items; the project's
+own checks (flat timing, clock report, layout figures, scan shift
+simulation), each seen to fail on a bad input; `make signoff` and `make
+handoff`.
 
-Open, each with its reason in `signoff/pending` where sign-off reports it:
-the partition's detailed route and GDS (run r07), the top's route and GDS
-(run r08), the full `signoff run` of both levels in both modes, IR drop, and
-the project's checks on routed data. The partition's utilization after the
-tree and hold repair is 66.7% against 62%. The top's size is 57% over its
-planned 15,000 cells. At the top the partition views carry no arcs to the
-command ports, which are generated-clock outputs inside the partition, so
-those ports are a 'tool:' row and the flat timing script stands in.
+Open, each in `signoff/pending`:
+- the partition's slew (3 clock pins at TT, 71 data pins at SS), to be mended
+  by an ECO round on the routed partition;
+- the partition's utilization, 66.9% against 62%, and the outline that 62%
+  needs;
+- the top: routed with views from the partition's clock-tree database
+  (estimates), not yet with the routed partition's views; its full sign-off
+  run, IR drop and power; flat timing and the clock report of the whole
+  block on routed data; the scan flush through the top's chains;
+- the top's size, 57% over its planned 15,000 cells;
+- at the top the partition views carry no arcs to the command ports, which
+  are generated-clock outputs inside the partition, so those ports are a
+  'tool:' row and the flat timing script stands in.
 
 ## Using it
 
