@@ -43,16 +43,21 @@ undriven. Global routing's timing warned of it
 (``STA-1062 generated clock clk_col_out source pin col_clk missing paths``),
 and the port buffers now hang on the mux output.
 
-=====================================  ============  ============  ============  ===========
+=====================================  ============  ============  ============  ============
 Try                                    clk_core      clk_col       clk_row       Hold buffers
-=====================================  ============  ============  ============  ===========
-stock tree, tap buffer before the tree 190-333       639-1453      594-1320      5166, stopped
+=====================================  ============  ============  ============  ============
+stock tree, tap buffer before tree     190-333       639-1453      594-1320      5166, stopped
 cluster at the command pins, port tap  292-340       424           349           --
 own col flop, port tap                 298-364       354           352           2741
-trunk tap, one buffer per divided tree 299-366       322           318           2765
-  (same, FF early)                     139-172       146           144
-  (same, shift mode)                   302-321       288-320 (all registers on the muxes)
-=====================================  ============  ============  ============  ===========
+trunk tap, one buffer a divided tree   299-366       322           318           2765
+same, early at FF                      139-172       146           144           --
+same, shift mode                       302-321       288-320       288-320       --
+=====================================  ============  ============  ============  ============
+
+In shift mode every register takes clk_shift, and the divided registers take
+it through the test muxes, so their range covers both divided trees. That
+row was measured with three delay buffers ahead of the muxes, 25 ps early;
+the flow now uses four.
 
 The partition's clock spread, divided clocks included, went from about
 1,100 ps to 67 ps at SS.
