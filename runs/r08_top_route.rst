@@ -1,7 +1,7 @@
-r08: the top from synthesis to detailed routing
-===============================================
+r08: the top from synthesis to GDS
+==================================
 
-``make route-top`` (flow/top of commit 42434a6, NUM_CORES 4) with the
+``make final-top`` (flow/top of commit 42434a6, NUM_CORES 4) with the
 partition views written from the partition's clock-tree database of the r06
 flow (``ABSTRACT_SOURCE`` 4_cts, placement parasitics, so every figure here
 is an estimate). Those views come from the netlist before the assertion
@@ -29,12 +29,27 @@ the partitions' flops is the partition pin's arrival plus the view's
 latency.
 
 Detailed routing with 4 threads went from 13,400 violations after iteration
-0 to 79 after iteration 16, and had not finished when this record was
-written. The picture ``runs/mce_top_grt.png`` shows the global-route
-database: the eight partitions, the SRAMs along the spine and the top's
-logic between them.
+0 to 0, and the final stage wrote the database and the GDS with the routed
+partition's GDS merged in (``[INFO] No orphan cells in the final layout``).
 
-Not run on the top: GDS, extraction, the sign-off run, flat timing and the
-clock report on routed data, and the scan flush through its chains. The top
-must be run again with the routed partition's views (``make
-abstract-channel`` from 6_final) before those mean anything.
+By then the partition views had been rewritten from the routed partition
+(run r07), so the final stage report reads the routed top against the new
+views, without extraction of the top (global-route parasitics)::
+
+   setup: worst slack 180.9 ps, TNS 0.0 ps, at u_stream_port_0.in_high_q[14]$_DFFE_PP_/D
+   hold: worst slack -91.7 ps, TNS -6629.0 ps, at u_queue_sram_0.u_ram/raddr_in[3]
+   partition view: clk_core latency 182.7 ps, its own earliest flop at 37.1 ps (mce_channel_slow.lib)
+   top flops: 3907, arrival 448.0 to 473.6 ps, mean 459.0
+   partition flops: 8, arrival 348.6 to 358.5 ps, mean 351.6
+   clk_core insertion 516.3 ps (late, u_queue_sram_4.u_ram/rclk), skew 135.5 ps over flops, SRAM pins and partition flops
+
+At FF: hold -80.8 ps, insertion 305.6 ps, skew 80.0 ps. The top's tree was
+balanced to the estimated view's 290.6 ps of partition latency; the routed
+view gives 182.7 ps, so the partitions' leaves now arrive about 100 ps ahead
+of the top's and the top misses hold. The top has to be built again from its
+clock tree with the routed partition's views.
+
+The picture ``runs/mce_top_route.png`` shows the routed top.
+
+Not run on the top: extraction, the sign-off run, flat timing and the clock
+report on routed data, and the scan flush through its chains.

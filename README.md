@@ -9,14 +9,15 @@ channel partition from the 800 MHz clk_core. The kit is ASAP7. The block is
 built in two levels: the channel partition `mce_channel`, hardened once and
 placed eight times, and the top `mce_top`.
 
-<img src="runs/mce_top_grt.png" width="160" alt="mce_top at global route: eight partitions (grey) above and below the spine, queue SRAMs along the spine, top logic between them">
+<img src="runs/mce_top_route.png" width="160" alt="mce_top routed: eight partitions (grey) above and below the spine, queue SRAMs along the spine, top logic between them">
 
 The design is **not signed off**. The RTL is frozen at commit 27d7854. The
 partition is routed to GDS and its full `signoff run` passes 24 checks and
-fails two, both on slew (run r07, `signoff/pending`). The top is in detailed
-routing with partition views from the partition's clock-tree database
-(run r08, estimates); its sign-off run and the flat timing of the whole block
-are still open.
+fails two, both on slew (run r07, `signoff/pending`). The top is routed to GDS
+with its tree balanced to partition views from the partition's clock-tree
+database (run r08); against the routed partition's views it misses hold by
+92 ps, and it has to be built again from its tree. Its sign-off run and the
+flat timing of the whole block are still open.
 
 <img src="runs/mce_channel_route.png" width="60" alt="mce_channel routed: flops blue, clock gates red, buffers green, logic orange">
 
@@ -31,10 +32,10 @@ typical-only SRAM view.
 | Target (the specification's) | Limit | Partition | Top | Run |
 |---|---|---|---|---|
 | clk_core | 800 MHz | met at SS, func and shift | met at global route (estimate) | r07, r08 |
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +14.3 ps (func), +4,420 ps (shift) | +165.2 ps at global route (estimate) | r07, r08 |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +2.6 ps at FF, +14.1 ps at SS, both modes | +23.2 ps at SS, +13.5 ps at FF, global route (estimate) | r07, r08 |
-| Insertion delay | 600 ps core, 715 ps divided | mean leaf arrival at SS 291 ps clk_core, 295 ps clk_col, 279 ps clk_row | 542 ps to the last SRAM pin at SS (estimate) | r07, r08 |
-| Skew | 80 ps partition, 100 ps block | means within 16 ps of each other at SS, 10 ps at FF; full spread on routed data not yet measured by the clock report | 52 ps over top flops, SRAM pins and partition leaves (estimate) | r07, r08 |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +14.3 ps (func), +4,420 ps (shift) | +180.9 ps routed, routed partition views, global-route parasitics (estimate) | r07, r08 |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +2.6 ps at FF, +14.1 ps at SS, both modes | -91.7 ps at SS, -80.8 ps at FF, routed, routed partition views (estimate, open) | r07, r08 |
+| Insertion delay | 600 ps core, 715 ps divided | mean leaf arrival at SS 291 ps clk_core, 295 ps clk_col, 279 ps clk_row | 516 ps at SS, 306 ps at FF, routed (estimate) | r07, r08 |
+| Skew | 80 ps partition, 100 ps block | means within 16 ps of each other at SS, 10 ps at FF; full spread on routed data not yet measured by the clock report | 135.5 ps at SS over top flops, SRAM pins and partition leaves, routed against the routed partition views (open) | r07, r08 |
 | Clock-pin slew | 60 ps at TT | 80.5 ps at 3 of 3,861 pins (open) | | r07 |
 | Slew, capacitance, fanout | Liberty's | 71 pins over 0.32 ns at SS, worst 0.349 ns (open) | | r07 |
 | Utilization | 62% in partitions | 66.9% routed (open); 62% needs 47.088 x 141.264 um (`doc/spec.rst`) | 89.8% of core with macros | r07, r08 |
@@ -73,9 +74,10 @@ Open, each in `signoff/pending`:
   by an ECO round on the routed partition;
 - the partition's utilization, 66.9% against 62%, and the outline that 62%
   needs;
-- the top: carried to detailed routing with views from the partition's
-  clock-tree database (run r08, estimates), not yet with the routed
-  partition's views; its GDS; its full sign-off
+- the top: routed to GDS (run r08) with its tree balanced to views from the
+  partition's clock-tree database; against the routed partition's views it
+  misses hold by 92 ps and has 135 ps of skew, so it must be built again from
+  its tree; its full sign-off
   run, IR drop and power; flat timing and the clock report of the whole
   block on routed data; the scan flush through the top's chains;
 - the top's size, 57% over its planned 15,000 cells;
