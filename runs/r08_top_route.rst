@@ -33,23 +33,36 @@ Detailed routing with 4 threads went from 13,400 violations after iteration
 partition's GDS merged in (``[INFO] No orphan cells in the final layout``).
 
 By then the partition views had been rewritten from the routed partition
-(run r07), so the final stage report reads the routed top against the new
-views, without extraction of the top (global-route parasitics)::
+(run r07), so the final stage report of that run read the top against the new
+views. The report extracts the top with OpenRCX (``6_final.spef``, one RC set
+for both corners)::
 
    setup: worst slack 180.9 ps, TNS 0.0 ps, at u_stream_port_0.in_high_q[14]$_DFFE_PP_/D
    hold: worst slack -91.7 ps, TNS -6629.0 ps, at u_queue_sram_0.u_ram/raddr_in[3]
    partition view: clk_core latency 182.7 ps, its own earliest flop at 37.1 ps (mce_channel_slow.lib)
-   top flops: 3907, arrival 448.0 to 473.6 ps, mean 459.0
-   partition flops: 8, arrival 348.6 to 358.5 ps, mean 351.6
    clk_core insertion 516.3 ps (late, u_queue_sram_4.u_ram/rclk), skew 135.5 ps over flops, SRAM pins and partition flops
 
-At FF: hold -80.8 ps, insertion 305.6 ps, skew 80.0 ps. The top's tree was
-balanced to the estimated view's 290.6 ps of partition latency; the routed
-view gives 182.7 ps, so the partitions' leaves now arrive about 100 ps ahead
-of the top's and the top misses hold. The top has to be built again from its
-clock tree with the routed partition's views.
+The tree had been balanced to the estimated view's 290.6 ps of partition
+latency. The top was then built again from synthesis with the routed
+partition's views and the same committed flow (``make final-top``, 130
+minutes at 4 threads, 1 h 43 of it in detailed routing). Its final stage
+report, with the top extracted::
 
-The picture ``runs/mce_top_route.png`` shows the routed top.
+   setup: worst slack 174.5 ps, TNS 0.0 ps, at u_stream_port_1.req_ready$_SDFF_PN0_/D
+   hold: worst slack 39.0 ps, TNS 0.0 ps (SS)
+   hold: worst slack 12.5 ps, TNS 0.0 ps (FF)
+   clk_core insertion 378.5 ps (late, u_queue_sram_4.u_ram/rclk), skew 37.7 ps over flops, SRAM pins and partition flops
 
-Not run on the top: extraction, the sign-off run, flat timing and the clock
-report on routed data, and the scan flush through its chains.
+At FF the insertion is 223.3 ps and the skew 24.4 ps. Detailed routing ended
+with no violations, global routing had no overflow, and the GDS holds the
+routed partition's GDS. The report lists 12 pins over the 0.32 ns slew limit
+at SS (worst 354 ps at ``place3804/A``), which global-route estimates did not
+show. About 1,950 hold buffers (7% of cells) sit mostly on scan paths, FIFO
+shifts and SRAM write pins. The picture ``runs/mce_top_route.png`` shows the
+routed top.
+
+These are the flow's own figures. Not run on the top: the sign-off run, flat
+timing and the clock report on sign-off's extraction, shift-mode timing, and
+the scan flush through its chains. Sign-off's SRAM macro entry does not yet
+name the run-time SRAM LEF copy that the flow uses
+(``build/top/sram/fakeregfile_128x64.lef``).

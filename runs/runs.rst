@@ -20,7 +20,7 @@ r04   top         24-bank partition views     detailed placement   +316.2     0 
 r05   channel     clock tree, divider tap     clock tree           +50.0      0      +1.6       --        --     6,172 die     r05
 r06   channel     first detailed route        detailed route, cut  > 0        0      >= 0       0         16     6,172 die     r06
 r07   channel     frozen RTL, M2/M3 adjusted  GDS, signoff         +14.3      0      +2.6       0         0      6,172 die     r07
-r08   top         tree, route, views (est.)   GDS                  +180.9     0      -80.8      0         0      63,121 die    r08
+r08   top         tree, route, routed views   GDS                  +174.5     0      +12.5      0         0      63,121 die    r08
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
 
 RTL freeze

@@ -14,10 +14,8 @@ placed eight times, and the top `mce_top`.
 The design is **not signed off**. The RTL is frozen at commit 27d7854. The
 partition is routed to GDS and its full `signoff run` passes 24 checks and
 fails two, both on slew (run r07, `signoff/pending`). The top is routed to GDS
-with its tree balanced to partition views from the partition's clock-tree
-database (run r08); against the routed partition's views it misses hold by
-92 ps, and it has to be built again from its tree. Its sign-off run and the
-flat timing of the whole block are still open.
+with the routed partition's views (run r08, the flow's own figures); its
+sign-off run and the flat timing of the whole block are still open.
 
 <img src="runs/mce_channel_route.png" width="60" alt="mce_channel routed: flops blue, clock gates red, buffers green, logic orange">
 
@@ -31,11 +29,11 @@ typical-only SRAM view.
 
 | Target (the specification's) | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| clk_core | 800 MHz | met at SS, func and shift | met at global route (estimate) | r07, r08 |
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +14.3 ps (func), +4,420 ps (shift) | +180.9 ps routed, routed partition views, global-route parasitics (estimate) | r07, r08 |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +2.6 ps at FF, +14.1 ps at SS, both modes | -91.7 ps at SS, -80.8 ps at FF, routed, routed partition views (estimate, open) | r07, r08 |
-| Insertion delay | 600 ps core, 715 ps divided | mean leaf arrival at SS 291 ps clk_core, 295 ps clk_col, 279 ps clk_row | 516 ps at SS, 306 ps at FF, routed (estimate) | r07, r08 |
-| Skew | 80 ps partition, 100 ps block | means within 16 ps of each other at SS, 10 ps at FF; full spread on routed data not yet measured by the clock report | 135.5 ps at SS over top flops, SRAM pins and partition leaves, routed against the routed partition views (open) | r07, r08 |
+| clk_core | 800 MHz | met at SS, func and shift | met in the flow's final report | r07, r08 |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +14.3 ps (func), +4,420 ps (shift) | +174.5 ps, flow's final report | r07, r08 |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +2.6 ps at FF, +14.1 ps at SS, both modes | +39.0 ps at SS, +12.5 ps at FF, flow's final report | r07, r08 |
+| Insertion delay | 600 ps core, 715 ps divided | mean leaf arrival at SS 291 ps clk_core, 295 ps clk_col, 279 ps clk_row | 378.5 ps at SS, 223.3 ps at FF, flow's final report | r07, r08 |
+| Skew | 80 ps partition, 100 ps block | means within 16 ps of each other at SS, 10 ps at FF; full spread on routed data not yet measured by the clock report | 37.7 ps at SS, 24.4 ps at FF over top flops, SRAM pins and partition leaves, flow's final report | r07, r08 |
 | Clock-pin slew | 60 ps at TT | 80.5 ps at 3 of 3,861 pins (open) | | r07 |
 | Slew, capacitance, fanout | Liberty's | 71 pins over 0.32 ns at SS, worst 0.349 ns (open) | | r07 |
 | Utilization | 62% in partitions | 66.9% routed (open); 62% needs 47.088 x 141.264 um (`doc/spec.rst`) | 89.8% of core with macros | r07, r08 |
@@ -74,10 +72,9 @@ Open, each in `signoff/pending`:
   by an ECO round on the routed partition;
 - the partition's utilization, 66.9% against 62%, and the outline that 62%
   needs;
-- the top: routed to GDS (run r08) with its tree balanced to views from the
-  partition's clock-tree database; against the routed partition's views it
-  misses hold by 92 ps and has 135 ps of skew, so it must be built again from
-  its tree; its full sign-off
+- the top: routed to GDS with the routed partition's views (run r08); 12
+  pins over the slew limit at SS in the flow's report; sign-off's SRAM entry
+  does not yet name the flow's SRAM LEF copy; its full sign-off
   run, IR drop and power; flat timing and the clock report of the whole
   block on routed data; the scan flush through the top's chains;
 - the top's size, 57% over its planned 15,000 cells;
