@@ -75,7 +75,9 @@ foreach x [lsort -integer [dict keys $columns]] {
   foreach iterm $pins {
     set y [expr {$y + [[$iterm getBBox] yMin] / [llength $pins]}]
   }
-  set buffer [odb::dbInst_create $block $buffer_master test_mode_column_$column]
+  # A net and a cell share one name space in the Verilog netlist, so the
+  # buffer and its output net are named apart.
+  set buffer [odb::dbInst_create $block $buffer_master test_mode_column_${column}_buffer]
   set net [odb::dbNet_create $block test_mode_column_$column]
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net

@@ -12,6 +12,9 @@ export TOP_SDC_FILE = $(TOP_FLOW)/mce_top.func.sdc
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
+# Slew is repaired 15% inside Liberty's limit. With no margin, 12 pins of run r08 read up to
+# 354 ps at SS against 320 after extraction, 10.6% over the global-route estimate.
+export SLEW_MARGIN = 15
 
 # Final
 # The partition's GDS is merged in when it exists. Without it the merge stops, unless

@@ -13,9 +13,11 @@ TOP_STAMPS = $(TOP_WORK)/stamps
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 OPENROAD ?= openroad
+# Runs repeat exactly only at a fixed thread count.
+TOP_CORES ?= 8
 DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
-  WORK_HOME=$(TOP_WORK) CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS) NUM_CORES=4 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
+  WORK_HOME=$(TOP_WORK) CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS) NUM_CORES=$(TOP_CORES) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
 
 TOP_SYNTH_INPUTS = $(TOP_ROOT)/rtl/mce_pkg.sv $(sort $(wildcard $(TOP_ROOT)/rtl/lib/*.sv)) \
   $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv)) $(TOP_FLOW)/config.mk $(TOP_ROOT)/flow/common/asap7.mk \
