@@ -13,6 +13,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 # ORFS names its Liberty lists after the kit's corners.
 LIBERTY_LISTS = {"slow": "WC_NLDM_LIB_FILES", "fast": "BC_NLDM_LIB_FILES"}
+# signoff names its parasitics after the kit's corners.
+KIT_CORNERS = {"slow": "SS", "fast": "FF"}
 SRAM_LIBERTY = "lib/NLDM/fakeregfile_128x64.lib"
 
 
@@ -71,8 +73,8 @@ def main():
     parser.add_argument("report", choices=["timing", "clocks"])
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--channel-netlist", required=True)
-    parser.add_argument("--top-spef", required=True, help="path, {corner} standing for the corner's name")
-    parser.add_argument("--channel-spef", required=True, help="path, {corner} standing for the corner's name")
+    parser.add_argument("--top-spef", required=True, help="path, {corner} standing for slow or fast, {kit} for SS or FF")
+    parser.add_argument("--channel-spef", required=True, help="path, {corner} standing for slow or fast, {kit} for SS or FF")
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=sorted(LIBERTY_LISTS))
@@ -103,8 +105,8 @@ def main():
                 FLAT_LIBERTY=" ".join(settings[LIBERTY_LISTS[corner]] + [sram]),
                 FLAT_TOP_NETLIST=os.path.abspath(args.top_netlist),
                 FLAT_CHANNEL_NETLIST=os.path.abspath(args.channel_netlist),
-                FLAT_TOP_SPEF=os.path.abspath(args.top_spef.format(corner=corner)),
-                FLAT_CHANNEL_SPEF=os.path.abspath(args.channel_spef.format(corner=corner)),
+                FLAT_TOP_SPEF=os.path.abspath(args.top_spef.format(corner=corner, kit=KIT_CORNERS[corner])),
+                FLAT_CHANNEL_SPEF=os.path.abspath(args.channel_spef.format(corner=corner, kit=KIT_CORNERS[corner])),
                 FLAT_SDC=os.path.abspath(args.sdc.format(mode=mode)),
                 FLAT_CLOCK_TREE="0" if args.ideal_clocks else "1",
                 FLAT_OUT=str((args.out / f"{mode}_{corner}").resolve()),

@@ -21,8 +21,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$source in {3_place 4_cts}} {
   estimate_parasitics -placement
 } else {
+  source [file join [file dirname [info script]] .. common via_rc.tcl]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  # The timer sees the extraction only once its SPEF is read back. Without
+  # this, the views of run r07 had no wire delay, and their clock latency
+  # read 104 ps at FF where the partition's flops sit 161 ps behind the pin.
+  set spef $::env(ABSTRACT_DIR)/mce_channel_$corner.spef
+  write_spef $spef
+  read_spef $spef
 }
 
 # The top applies its own derates to these arcs.

@@ -12,8 +12,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Without input drivers, which write_timing_model would count into every arc
 set_drive 0 [all_inputs]
 
+# The timer sees the extraction only once its SPEF is read back.
+source [file join [file dirname [info script]] via_rc.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/views_$corner.spef
+write_spef $spef
+read_spef $spef
 
 # The chip applies its own derates to these arcs.
 unset_timing_derate
