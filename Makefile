@@ -110,8 +110,24 @@ $(CHANNEL_RESULTS)/5_route.odb: $(CHANNEL_RESULTS)/5_1_grt.odb
 
 final-channel: $(CHANNEL_RESULTS)/6_final.gds
 
-$(CHANNEL_RESULTS)/6_final.gds: $(CHANNEL_RESULTS)/5_route.odb
-	$(CHANNEL_ORFS) do-finish do-gds
+# The ECO round (flow/common/eco.tcl) runs with CHANNEL_ECO = 1, as the hook
+# after density fill, with the typical corner loaded as well for its reports.
+# It writes 6_1_fill.odb; the final report and the GDS follow from that.
+CHANNEL_ECO ?= 0
+ifeq ($(CHANNEL_ECO),1)
+CHANNEL_FINAL_INPUTS = $(CHANNEL_STAMPS)/route flow/common/eco.tcl flow/common/via_rc.tcl
+CHANNEL_FILL_SETTINGS = CORNERS='slow typical fast' KEEP_VARS=1 POST_DENSITY_FILL_TCL=$(CURDIR)/flow/common/eco.tcl \
+  ECO_SDC=$(CURDIR)/flow/channel/mce_channel.func.sdc ECO_GRT_TCL=$(CURDIR)/flow/channel/pre_global_route.tcl
+else
+CHANNEL_FINAL_INPUTS = $(CHANNEL_STAMPS)/route
+endif
+
+$(CHANNEL_STAMPS)/final: $(CHANNEL_FINAL_INPUTS) FORCE
+	$(write_stamp)
+
+$(CHANNEL_RESULTS)/6_final.gds: $(CHANNEL_RESULTS)/5_route.odb $(CHANNEL_STAMPS)/final
+	$(CHANNEL_ORFS) $(CHANNEL_FILL_SETTINGS) do-6_1_fill do-6_1_fill.sdc
+	$(CHANNEL_ORFS) do-6_final.sdc do-6_report elapsed do-gds
 
 # Each corner's view is written in a session of its own, because with two
 # corners loaded the fast view takes the slow clock-to-output. The views come
@@ -128,7 +144,7 @@ $(CHANNEL_ABSTRACT)/source: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(CHANNEL_ABSTRACT)/mce_channel.lef: $(CHANNEL_ABSTRACT_INPUT) $(CHANNEL_ABSTRACT)/source \
-                                     flow/channel/abstract.tcl flow/channel/mce_channel.func.sdc
+                                     flow/channel/abstract.tcl flow/common/via_rc.tcl flow/channel/mce_channel.func.sdc
 	$(foreach corner,slow typical fast,$(CHANNEL_ORFS) run CORNERS=$(corner) \
 	  RUN_SCRIPT=$(CURDIR)/flow/channel/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(corner) \
 	  ABSTRACT_SOURCE=$(CHANNEL_ABSTRACT_SOURCE) \
@@ -168,7 +184,7 @@ scan-flush-top: $(TOP_STAMPS)/final.done $(CHANNEL_RESULTS)/6_final.gds
 SIGNOFF_TOP     ?= build/signoff/mce_top
 SIGNOFF_CHANNEL ?= build/signoff/mce_channel
 FLAT_INPUTS = --top-netlist $(SIGNOFF_TOP)/layout/final.v --channel-netlist $(SIGNOFF_CHANNEL)/layout/final.v \
-  --top-spef '$(SIGNOFF_TOP)/parasitics/{corner}.spef' --channel-spef '$(SIGNOFF_CHANNEL)/parasitics/{corner}.spef'
+  --top-spef '$(SIGNOFF_TOP)/parasitics/{kit}.spef' --channel-spef '$(SIGNOFF_CHANNEL)/parasitics/{kit}.spef'
 
 .PHONY: flat-timing clock-report measure
 flat-timing:

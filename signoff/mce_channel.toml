@@ -1,10 +1,15 @@
 include = "signoff/mce_channel.limits.toml"
 design = "designs/mce_channel.json"
 
+# The partition's build folder; a trial build in another folder is judged
+# with -D channel_work=FOLDER.
+[vars]
+channel_work = "build/channel"
+
 [files]
-synth = "build/channel/results/asap7/mce_channel/base/1_2_yosys.v"
-odb = "build/channel/results/asap7/mce_channel/base/6_final.odb"
-gds = "build/channel/results/asap7/mce_channel/base/6_final.gds"
+synth = "$channel_work/results/asap7/mce_channel/base/1_2_yosys.v"
+odb = "$channel_work/results/asap7/mce_channel/base/6_final.odb"
+gds = "$channel_work/results/asap7/mce_channel/base/6_final.gds"
 
 [[mode]]
 name = "func"
