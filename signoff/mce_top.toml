@@ -17,12 +17,30 @@ sdc = ["flow/top/mce_top.shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
+lef = "build/top/sram/fakeregfile_128x64.lef"
 
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after placement, so the synthesized netlist has the scan ports unconnected"
+
+[[allow]]
+what = "unread_input"
+names = ["req0_data[32]", "req0_data[33]", "req0_data[34]", "req0_data[35]", "req0_data[36]", "req0_data[37]", "req0_data[38]", "req0_data[39]", "req0_data[40]", "req0_data[41]", "req0_data[42]", "req0_data[43]", "req0_data[44]", "req0_data[45]", "req0_data[46]", "req0_data[47]", "req1_data[32]", "req1_data[33]", "req1_data[34]", "req1_data[35]", "req1_data[36]", "req1_data[37]", "req1_data[38]", "req1_data[39]", "req1_data[40]", "req1_data[41]", "req1_data[42]", "req1_data[43]", "req1_data[44]", "req1_data[45]", "req1_data[46]", "req1_data[47]"]
+reason = "bits 47:32 of a stream packet are ignored in both request and configuration packets (doc/interface.rst, request streams)"
+
+# The partition's command outputs leave registers on clk_col and clk_row,
+# which are generated inside the partition. Its Liberty view carries arcs only
+# from clock ports, so these outputs look unclocked at the top, which wires
+# them straight to its ports beside the forwarded clocks. Flat timing across
+# both levels (scripts/flat_timing.py) times them against clk_col_N and
+# clk_row_N.
+[[crossing]]
+scheme = "other"
+from = ["u_channel_*.row_cmd", "u_channel_*.col_cmd", "u_channel_*.col_tag"]
+to = ["row_cmd_*", "col_cmd_*", "col_tag_*"]
+reason = "source-synchronous command outputs, launched inside each partition by the divided clock that is forwarded beside them (doc/interface.rst, command ports); the partition view has no clock arc to them"
 
 [[crossing]]
 scheme = "synchroniser"
