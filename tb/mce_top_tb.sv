@@ -6,6 +6,7 @@ module mce_top_tb;
   // Sizes and values of the interface
   localparam int CHANNELS = 8;
   localparam int BANKS = mce_pkg::BANKS;
+  localparam int EPB = 128 / BANKS;
   localparam int SYNC_LAT = 10;
   localparam int RESET_WAIT = 480;
   localparam int SEQ_HOLD = 224;
@@ -1947,6 +1948,60 @@ module mce_top_tb;
     $display("CASE crossed_stamps: 24 offsets of C against A's issue, %0d out of order", misses);
   endtask
 
+  // Stream 1 holds a request for a channel whose queue is full and, behind it, R2 for another
+  // channel. R3, to R2's bank, then arrives on stream 0. When the full channel takes again, R3
+  // must not enter its channel ahead of R2. A bank takes EPB SRAM entries, its head and next
+  // entry and the four staging places before its stream stops, and the sweep of the request
+  // count around that figure gives one pass with exactly the picture above.
+  task automatic case_stream_order();
+    int full;
+    int other;
+    int bank;
+    int r2;
+    int r3;
+    int formed;
+    longint limit;
+    formed = 0;
+    for (int count = EPB + 6; count <= EPB + 8; count++) begin
+      full = quiet_channel();
+      other = (full + 3) % CHANNELS;
+      bank = (5 * count) % BANKS;
+      configure(P_BUDGET, 0);
+      for (int i = 0; i < count; i++)
+        push_request(1, new_request(full, 20, 7100 + count, i, 1'b0), 3);
+      r2 = new_request(other, bank, 7200 + count, 1, 1'b0);
+      r3 = new_request(other, bank, 7200 + count, 2, 1'b1);
+      push_request(1, r2, 3);
+      limit = cycle + 4 * count + 60;
+      while (req_state[r2] == WAITING && cycle < limit)
+        @(negedge clk_core);
+
+      // R3 only once R2 is in, so that it is the younger of the two
+      if (req_state[r2] != WAITING) begin
+        push_request(0, r3, 0);
+        limit = cycle + 20;
+        while (req_state[r3] == WAITING && cycle < limit)
+          @(negedge clk_core);
+        wait_cycles(8);
+        if (req1_ready || req_state[r3] == WAITING || req_state[r2] == ISSUED)
+          note($sformatf("stream_order: %0d requests did not leave R2 alone behind the full channel", count));
+        else
+          formed++;
+        push_config(0, P_BUDGET, 32, 0);
+      end else begin
+        push_config(0, P_BUDGET, 32, 0);
+        while (req_state[r2] == WAITING)
+          @(negedge clk_core);
+        push_request(0, r3, 0);
+      end
+      wait_drain(2000);
+      expect_order($sformatf("stream_order count %0d", count), '{r2, r3});
+    end
+    if (formed == 0)
+      fail("stream_order: no pass left R2 behind a held request on stream 1 with R3 after it on stream 0");
+    $display("CASE stream_order: %0d of 3 counts held R2 behind the full channel's request, R2 before R3 in each", formed);
+  endtask
+
   // Every bank of every channel: a write holds reads back for tWTR, and with tCCD at its
   // slowest every later read is in its head long before its turn, so the reads must leave
   // in arrival order, tCCD apart. Each bank gets a head and a next entry. The second pass
@@ -2023,6 +2078,7 @@ module mce_top_tb;
     case_spacing("tccd_6", 6);
     configure(P_TCCD, 2);
     case_crossed_stamps();
+    case_stream_order();
     configure(P_TCCD, 8);
     case_order_sweep(0, 1'b0);
     case_order_sweep(1, 1'b0);
@@ -2274,6 +2330,38 @@ module mce_top_tb;
     traffic_until(cycle + 900);
     gen_mode = GEN_NONE;
     wait_drain(4000);
+
+    reset_burst();
+    reset_burst();
+  endtask
+
+  // Stamp counts start again at reset, so right after one every channel takes EPB requests to
+  // each of its banks while nothing issues, without a stall: no head can trail the count by
+  // SEQ_HOLD. The two bursts are EPB * BANKS pushes apart in every channel, and a count kept
+  // across the reset would stall one of them.
+  task automatic reset_burst();
+    int stalls;
+    int first;
+    first = next_id;
+    reset_for(10);
+    traffic_until(cycle + 20);
+    set_timing(12, 12, 27, 39, 5, 24, 2, 6, 12, 6, 1560, 208, 64, 16);
+    for (int i = 0; i < EPB * BANKS; i++)
+      for (int c = 0; c < CHANNELS; c++)
+        push_request(c / 4, new_request(c, i % BANKS, 8000 + 24 * c + i % BANKS, i / BANKS, i % 7 == 3), 0);
+    stalls = 0;
+    while (!streams_idle()) begin
+      @(negedge clk_core);
+      for (int k = 0; k < 2; k++)
+        if (req_valid[k] && !req_ready[k])
+          stalls++;
+    end
+    if (stalls > 0)
+      fail($sformatf("reset burst: %0d stream-cycles stalled while %0d requests entered %0d empty channels",
+                     stalls, EPB * BANKS * CHANNELS, CHANNELS));
+    wait_drain(3000);
+    $display("CASE reset burst: %0d requests after reset, %0d stream-cycles stalled, reset PREA at edge %0d",
+             next_id - first, stalls, reset_prea[0]);
   endtask
 
   // div_sync at every row phase with traffic in flight
@@ -2371,6 +2459,51 @@ module mce_top_tb;
     gen_streams = 2;
     wait_drain(6000);
     $display("budget: %0d ACTs, %0d REFs, at most %0d ACTs in one window", count_act, count_ref, budget_peak);
+    case_cancelled_act();
+  endtask
+
+  // A zero budget leaves a miss waiting in every channel through two refreshes. Each refresh
+  // cancels the waiting ACT, and from the second on no bank has been opened since the last PREA,
+  // so REF must follow with no PREA ahead of it.
+  task automatic case_cancelled_act();
+    longint start;
+    int ids [CHANNELS];
+    int direct;
+    int refs;
+    bit seen_prea;
+    configure(P_BUDGET, 0);
+    start = cycle;
+    for (int c = 0; c < CHANNELS; c++) begin
+      ids[c] = new_request(c, (5 * c + 2) % BANKS, 6500 + c, c, 1'b0);
+      push_request(c / 4, ids[c], 0);
+    end
+    traffic_until(cycle + 2 * param_now(P_TREFI, cycle) + 200);
+    direct = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      seen_prea = 1'b0;
+      refs = 0;
+      foreach (row_log[c][i])
+        if (row_log[c][i].at >= start) begin
+          if (row_log[c][i].op == ROW_PREA)
+            seen_prea = 1'b1;
+          if (row_log[c][i].op == ROW_REF) begin
+            if (refs > 0 && seen_prea)
+              fail($sformatf("cancelled ACT: channel %0d sent PREA before its REF at %0d with no ACT since the last one",
+                             c, row_log[c][i].at));
+            else if (refs > 0)
+              direct++;
+            refs++;
+            seen_prea = 1'b0;
+          end
+        end
+      if (refs < 2)
+        fail($sformatf("cancelled ACT: channel %0d made %0d REFs in two tREFI", c, refs));
+      if (req_state[ids[c]] != OUTSTANDING)
+        fail($sformatf("cancelled ACT: channel %0d issued its miss with a zero budget", c));
+    end
+    push_config(1, P_BUDGET, 20, 0);
+    wait_drain(3000);
+    $display("CASE cancelled_act: %0d REFs with no PREA ahead while the only request waited for its ACT", direct);
   endtask
 
   // Configuration changes in mid-traffic
@@ -2417,6 +2550,38 @@ module mce_top_tb;
     end
     traffic_until(cycle + 400);
     wait_drain(8000);
+    config_reset_values();
+  endtask
+
+  // A reset brings back every reset value, whatever the last packet before it wrote. tRFC goes
+  // last and low, and after the reset channel 0's first ACT must still keep the reset tRFC from
+  // its first REF, which the DRAM checker holds it to.
+  task automatic config_reset_values();
+    longint released;
+    longint first_ref;
+    longint first_act;
+    configure(P_TRFC, 64);
+    wait_cycles(20);
+    reset_for(10);
+    released = cycle;
+    traffic_until(cycle + 20);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int i = 0; i < 2; i++)
+        push_request(c / 4, new_request(c, (c + 7 * i) % BANKS, 6100 + c, i, 1'b0), 0);
+    wait_drain(3000);
+    first_ref = NEVER;
+    first_act = NEVER;
+    foreach (row_log[0][i])
+      if (row_log[0][i].at > released) begin
+        if (row_log[0][i].op == ROW_REF && first_ref == NEVER)
+          first_ref = row_log[0][i].at;
+        if (row_log[0][i].op == ROW_ACT && first_ref != NEVER && first_act == NEVER)
+          first_act = row_log[0][i].at;
+      end
+    if (first_ref == NEVER || first_act == NEVER)
+      fail("config reset: channel 0 made no REF and ACT after the reset");
+    $display("CASE config reset: channel 0 REF at %0d and first ACT %0d cycles later, tRFC reset value %0d",
+             first_ref, first_act - first_ref, param_reset(P_TRFC));
   endtask
 
   // First row and column slot at or after an edge
@@ -2609,8 +2774,9 @@ module mce_top_tb;
   // Reset values first, while nothing is configured: one bank sequence in every channel,
   // twice so that the early refreshes (tRFC 480) leave every channel one clean pass; then
   // five misses per channel in turn. The first set of configured values rounds up to slots,
-  // with tRTP, tRP and tWR binding and their low bits set. In the second, tRTP, tRC, tWR and
-  // tRP each bind and end exactly on a slot, so one cycle more or less moves the command.
+  // with tRTP, tRP and tWR binding and their low bits set, and its tRCD of 13 takes the bank
+  // timers past 15 cycles. In the second, tRTP, tRC, tWR and tRP each bind and end exactly on
+  // a slot, so one cycle more or less moves the command.
   task automatic run_timing();
     int checked;
     int order [CHANNELS];
@@ -2630,7 +2796,7 @@ module mce_top_tb;
     end
     $display("CASE act spacing at reset values: %0d channels checked", checked);
 
-    timing_sweep(5, 7, 23, 27, 3, 23, 15);
+    timing_sweep(13, 7, 23, 27, 3, 23, 15);
     timing_sweep(8, 4, 8, 28, 6, 24, 12);
 
     // the quiet refresh phase also closes every bank for the spacing check after it
@@ -2709,16 +2875,93 @@ module mce_top_tb;
              c, stalled, passed, act_at, req_issue[miss]);
   endtask
 
-  // Every channel in turn, each soon after its own refresh so that its rows stay open
+  // Every bank of one channel in turn as the oldest head. Row misses starved by a zero budget are
+  // placed 33 requests apart, with row hits to the other half of the banks between them. Once
+  // stamping has stalled on the oldest miss, that miss alone gets an ACT, and the next one must
+  // then stall stamping after its own SEQ_HOLD younger requests. Missing the stall by one bank
+  // lets 33 more requests in, and stalling early lets fewer than SEQ_HOLD in.
+  task automatic stamp_chain(int c, int first_miss, int first_hit, int miss_row, int hit_row);
+    int half;
+    int order [$];
+    int misses [$];
+    int place [$];
+    int hits;
+    int low;
+    int count;
+    string counts;
+    longint limit;
+    half = BANKS / 2;
+    hits = 0;
+    counts = "";
+    for (int i = 0; i < half; i++)
+      touch(c, first_hit + i, hit_row + first_hit + i);
+    wait_drain(3000);
+    configure(P_BUDGET, 0);
+    for (int m = 0; m < half; m++) begin
+      misses.push_back(new_request(c, first_miss + m, miss_row + first_miss + m, 0, 1'b0));
+      place.push_back(order.size());
+      order.push_back(misses[m]);
+      for (int i = 0; i < (m == half - 1 ? SEQ_HOLD + 40 : 32); i++) begin
+        int b;
+        b = first_hit + hits % half;
+        order.push_back(new_request(c, b, hit_row + b, hits % 256, i % 5 == 4));
+        hits++;
+      end
+    end
+    foreach (order[i])
+      push_request(0, order[i], 0);
+
+    for (int m = 0; m < half; m++) begin
+      low = 0;
+      limit = cycle + 3000;
+      while (cycle < limit && low < 24 && !(stream_data[0].size() == 0 && !req_valid[0])) begin
+        @(negedge clk_core);
+        low = (req_valid[0] && !req0_ready) ? low + 1 : 0;
+      end
+      count = 0;
+      for (int i = place[m] + 1; i < order.size(); i++)
+        if (req_state[order[i]] != WAITING)
+          count++;
+      counts = {counts, $sformatf(" %0d", count)};
+      if (low < 24)
+        fail($sformatf("stamp chain: channel %0d stream 0 did not stall with %0d requests behind the miss in bank %0d",
+                       c, count, first_miss + m));
+      else if (count < SEQ_HOLD - 1 || count > SEQ_HOLD + 26)
+        fail($sformatf("stamp chain: channel %0d stream 0 stalled after %0d requests behind the miss in bank %0d, expected %0d to %0d",
+                       c, count, first_miss + m, SEQ_HOLD - 1, SEQ_HOLD + 26));
+      if (req_state[misses[m]] != OUTSTANDING)
+        fail($sformatf("stamp chain: channel %0d miss in bank %0d issued with a zero budget", c, first_miss + m));
+
+      // one ACT, which must go to the oldest miss
+      push_config(1, P_BUDGET, 1, 0);
+      limit = cycle + 400;
+      while (cycle < limit && !(bank_open[c][first_miss + m] && open_row[c][first_miss + m] == req_row[misses[m]]))
+        @(negedge clk_core);
+      push_config(1, P_BUDGET, 0, 0);
+      if (cycle >= limit)
+        fail($sformatf("stamp chain: channel %0d miss in bank %0d got no ACT from a budget of one", c, first_miss + m));
+    end
+    configure(P_BUDGET, 32);
+    wait_drain(4000);
+    $display("CASE stamp_chain channel %0d banks %0d to %0d: stalls after%s requests", c, first_miss,
+             first_miss + half - 1, counts);
+  endtask
+
+  // Every bank of channel 0 first, both halves inside one refresh interval, then every other
+  // channel in turn, each soon after its own refresh so that its rows stay open
   task automatic run_stamp();
     bit done [CHANNELS];
     int c;
     longint due;
     set_timing(8, 8, 20, 28, 4, 16, 2, 6, 8, 4, 6240, 120, 32, 16);
     wait_reset_prea();
+    while (t_ref[0] == NEVER || t_ref[0] < reset_rise)
+      wait_cycles(4);
+    stamp_chain(0, 0, BANKS / 2, 4300, 1000);
+    stamp_chain(0, BANKS / 2, 0, 4400, 4300);
     for (int i = 0; i < CHANNELS; i++)
-      done[i] = 1'b0;
-    for (int n = 0; n < CHANNELS; n++) begin
+      done[i] = i == 0;
+    for (int n = 1; n < CHANNELS; n++) begin
       c = -1;
       while (c < 0) begin
         for (int i = 0; i < CHANNELS; i++) begin
@@ -2730,7 +2973,7 @@ module mce_top_tb;
           wait_cycles(50);
       end
       done[c] = 1'b1;
-      stamp_case(c, n == 0 ? 600 : 270);
+      stamp_case(c, n == 1 ? 600 : 270);
     end
   endtask
 
