@@ -172,10 +172,13 @@ one build of the 24-bank RTL. A row whose test has not been run says so.
      - The partition view searched for arcs on ``row_cmd``. ``report_checks``
        to ``row_cmd_0[0]`` in the flat run shows a 5.0 ns relation with
        positive slack.
-     - the flat script (``scripts/flat_timing.py``) ran on the databases after
-       the clock trees, with placement parasitics (estimates): the path to
-       ``row_cmd_0[0]`` is timed against the 5000 ps ``clk_row_0`` edge with
-       positive slack. Not yet run on routed data
+     - passes on routed data (run r11, ``make flat-timing`` on both levels'
+       sign-off extraction): column commands setup +1,299 ps and hold
+       +52.7 ps at FF, row commands setup +2,811 ps and hold +51.2 ps, shift
+       mode +5,763 ps. The top's own run keeps the 'tool:' rows for these
+       ports. Flat timing of r10 had found a 24.2 ps hold miss from the
+       top into the partitions, because the views carried no wire delay;
+       r11 was built on corrected views
    * - B2
      - Cell limits of 50,000 and 30,000 let synthesis pass at up to 75,000 and
        45,000 cells, three times the plan.
@@ -195,8 +198,11 @@ one build of the 24-bank RTL. A row whose test has not been run says so.
      - The top's limits add 1.5 mW to each ``fakeregfile_128x64``.
      - Top run with power and IR, where ``power/instances.tsv`` shows at
        least 1.5 mW per SRAM.
-     - not run yet at the top. The partition's own run gives 3.54 mW on
-       the workload (run r07)
+     - passes (top sign-off runs r10 and r11): ``power/instances.tsv``
+       gives 1.16 mW per SRAM from its Liberty, and the block total holds
+       12.0 mW beyond the instances and partitions, the 1.5 mW that the
+       limits add to each of the eight SRAMs. Estimate, since the SRAM
+       view is typical only
    * - B4
      - ``clk_core`` lands near 550 ps, and a divided tree built up to its
        715 ps limit leaves 165 ps against the 80 ps skew in a partition. The
@@ -214,8 +220,11 @@ one build of the 24-bank RTL. A row whose test has not been run says so.
        against clk_core leaves at 299 to 366 ps at SS, and 144 to 146 ps
        against 139 to 172 ps at FF, from placement parasitics (estimates).
        The divider flops sit on a tap of the clk_core trunk near 107 ps.
-       The skew script has run only on placement-parasitic databases
-       (crossing pairs 3.6 to 37.3 ps at SS); not yet on routed data
+       On routed data (``make clock-report``, run r11 with both levels'
+       sign-off extraction) the divided clocks' command registers sit
+       -15.4 to +10.4 ps from their clk_core neighbours at SS and -18.8 to
+       -2.7 ps at FF in all eight partitions, against 80 ps. Divided
+       insertion reaches 518.7 ps at SS, clk_core 534.4 ps
    * - B5
      - The partition has no ``clk_shift`` port, so shift constraints that name
        the clock after port ``clk_core`` leave the limits' ``clk_shift`` entry
@@ -224,9 +233,11 @@ one build of the 24-bank RTL. A row whose test has not been run says so.
      - The partition's shift clock is created on port ``clk_core`` under the
        name ``clk_shift``.
      - Partition run with ``--only timing`` in shift mode.
-     - not run as named. The early sign-off run of the 32-bank partition
-       (``build/so_channel_early/report.json``) passed its checks of the
-       shift-mode constraints.
+     - passes: the partition's full sign-off run r07 times shift mode
+       against ``clk_shift`` on port ``clk_core`` (setup +4.42 ns at SS,
+       hold +2.6 ps at FF, port skew 12.6 ps at SS against 500 ps). The
+       early run of the 32-bank partition had passed its shift-mode
+       constraint checks before.
    * - R1
      - The DRAM die is not reset and its dividers run on. A reset that
        realigns our dividers to phase zero moves our divided edges against

@@ -821,21 +821,29 @@ Run (``+test=``)  What it drives
                   refresh, and the column spacing in the bank
 ``directed``      the directed cases, among them ``fcfs_next_entry``,
                   ``four_same_bank``, ``same_address``, ``crossed_stamps``
-                  (promotion and refill on one edge) and ``order_sweep``
+                  (promotion and refill on one edge), ``order_sweep`` and
+                  ``stream_order`` (a request held behind a full channel
+                  stays ahead of a younger one to its bank)
 ``reset``         resets of 1 to 20 cycles in mid-traffic, with an ACT and a
                   RD in the output registers, right after an ACT with the
                   same bank accessed first, and right after a REF. The access
-                  taken in the first cycle after each reset must issue.
+                  taken in the first cycle after each reset must issue. Two
+                  bursts of five requests per bank into every empty channel
+                  right after a reset must not stall a stream.
 ``sync``          ``div_sync`` at every row phase with traffic in flight, and
                   a pulse while reset is held
 ``budget``        budget and window changes, back-to-back ACT demand with
                   tRRD of 5, one ACT per slot shared by all channels, the
-                  budget closed and reopened at each row phase
+                  budget closed and reopened at each row phase, and misses
+                  held through two refreshes by a closed budget, which
+                  need no PREA
 ``config``        configuration changes in mid-traffic, on both streams on
-                  one edge, and to the ignored indexes
+                  one edge, and to the ignored indexes, then a reset after
+                  which tRFC is back at 480
 ``stamp``         a row miss starved by a zero budget while row hits pass
-                  it, in every channel
-``timing``        exact command spacing in every bank for two timing sets
+                  it, in every channel, and in every bank of channel 0
+``timing``        exact command spacing in every bank for two timing sets,
+                  one with tRCD at 13
 ``shift``         shift mode with reset held, then traffic after it
 ================  ==========================================================
 

@@ -66,3 +66,26 @@ timing and the clock report on sign-off's extraction, shift-mode timing, and
 the scan flush through its chains. Sign-off's SRAM macro entry does not yet
 name the run-time SRAM LEF copy that the flow uses
 (``build/top/sram/fakeregfile_128x64.lef``).
+
+Sign-off run on r08
+-------------------
+
+``signoff run signoff/mce_top.toml -j 8 --record`` on the r08 top (with the
+SRAM entry naming the flow's LEF copy) ended ``SIGNOFF FAIL``: 18 checks
+pass, among them slack (setup +176.8 ps, hold +12.5 ps), clocks, drc (3 of
+3 items, 1,926 s), lvs, routing, macros, grid, placement, sdc, exceptions,
+bench, coverage and mutants. Eight checks could not read the netlist::
+
+   ERROR: Cannot add cell `\test_mode_column_0' because a signal with the same
+   name was already created at .../layout/final.v:8154.7-8154.25!
+
+``flow/top/cts_pre.tcl`` had given the four test_mode column buffers and
+their output nets the same names, which Verilog does not allow in one
+module; OpenROAD's own netlist reader took it, Yosys did not (rtl,
+structure, crossings, equiv, gatesim, power, ir). Extraction then left the
+four nets without parasitics (the parasitics check). The buffers are now
+named ``test_mode_column_N_buffer``, and the top is built again from its
+clock tree (run r10). Electrical failed on the 12 slew pins at SS, which the
+next run repairs with a 15% slew margin in the top's flow; constrained on
+the command ports (the 'tool:' rows); levels because the partition's own
+run is not a pass.

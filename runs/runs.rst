@@ -21,6 +21,9 @@ r05   channel     clock tree, divider tap     clock tree           +50.0      0 
 r06   channel     first detailed route        detailed route, cut  > 0        0      >= 0       0         16     6,172 die     r06
 r07   channel     frozen RTL, M2/M3 adjusted  GDS, signoff         +14.3      0      +2.6       0         0      6,172 die     r07
 r08   top         tree, route, routed views   GDS                  +174.5     0      +12.5      0         0      63,121 die    r08
+r09   channel     ECO round, slew             ECO route, cut       +47.7      0      -12.0      0         0      6,172 die     r09
+r10   top         legal names, slew margin    GDS, signoff         +170.2     0      +12.9      0         0      63,121 die    r10
+r11   top         views with wire delay       GDS, signoff, flat   +177.6     0      +12.5      0         0      63,121 die    r11
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
 
 RTL freeze

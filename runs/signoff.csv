@@ -14,3 +14,19 @@ mce_channel,setup_slack_ns,0.014287
 mce_channel,synth_cells,24329
 mce_channel,timed_endpoints,15724
 mce_channel,wire_length_um,164671
+mce_top,bench_one_bank_requests_per_cycle,2
+mce_top,bench_random_requests_per_cycle,1.1943
+mce_top,bench_requests_per_cycle,2
+mce_top,cell_area_um2,3535.65
+mce_top,core_area_um2,61448.3
+mce_top,die_area_um2,63122.4
+mce_top,excepted_endpoints,4
+mce_top,exceptions,8
+mce_top,hold_slack_ns,0.012508
+mce_top,max_delays_ns,1.25
+mce_top,period_ns,1.25
+mce_top,power_mw,57.947
+mce_top,setup_slack_ns,0.177551
+mce_top,synth_cells,23461
+mce_top,timed_endpoints,17860
+mce_top,wire_length_um,195217
