@@ -9,6 +9,7 @@ module act_request
   import mce_pkg::*;
 (
   input  logic                        clk_core,
+  input  logic                        scan_enable,
   input  logic                        in_reset,
   input  logic [1:0]                  phase,
   input  logic                        frozen,
@@ -38,11 +39,15 @@ module act_request
   output logic [BANKS-1:0]            activate_unconfirmed
 );
 
-  // Checks start after eight cycles of reset, because the power-up state is random
+  // Checks start after eight cycles of reset, because the power-up state is random.
+  // Shift stops them until eight more cycles of reset, because the RTL has no scan
+  // chains and runs its functional logic on every shift edge.
   int reset_cycles = 0;
 
   always @(posedge clk_core)
-    if (reset_cycles < 8)
+    if (scan_enable)
+      reset_cycles <= 0;
+    else if (reset_cycles < 8)
       reset_cycles <= (&in_reset) ? reset_cycles + 1 : 0;
 
   logic              grant_in_q;
@@ -219,6 +224,6 @@ module act_request
   assign act_req = act_req_out_q;
 
   // Only an ACT stays held once it has been staged
-  assert property (@(posedge clk_core) disable iff (in_reset || reset_cycles < 8) !(held_valid_q && held_staged_q && !held_act));
+  assert property (@(posedge clk_core) disable iff (in_reset || reset_cycles < 8 || scan_enable) !(held_valid_q && held_staged_q && !held_act));
 
 endmodule

@@ -7,6 +7,7 @@ module age_matrix
   import mce_pkg::*;
 (
   input  logic                        clk_core,
+  input  logic                        scan_enable,
   input  logic                        in_reset,
   input  logic [BANKS-1:0][SEQ_W-1:0] head_seq,
   input  logic [BANKS-1:0][SEQ_W-1:0] next_seq,
@@ -17,11 +18,15 @@ module age_matrix
   output logic [BANKS-1:0][BANKS-1:0] older
 );
 
-  // Checks start after eight cycles of reset, because the power-up state is random
+  // Checks start after eight cycles of reset, because the power-up state is random.
+  // Shift stops them until eight more cycles of reset, because the RTL has no scan
+  // chains and runs its functional logic on every shift edge.
   int reset_cycles = 0;
 
   always @(posedge clk_core)
-    if (reset_cycles < 8)
+    if (scan_enable)
+      reset_cycles <= 0;
+    else if (reset_cycles < 8)
       reset_cycles <= (&in_reset) ? reset_cycles + 1 : 0;
 
   logic [BANKS-1:0]   promote_q;
@@ -84,7 +89,7 @@ module age_matrix
   end
 
   // At most one head takes a refill, and never one promoted on the edge before
-  assert property (@(posedge clk_core) disable iff (in_reset || reset_cycles < 8) (refill_head & (refill_head - 1'b1)) == '0);
-  assert property (@(posedge clk_core) disable iff (in_reset || reset_cycles < 8) (refill_head & promote_q) == '0);
+  assert property (@(posedge clk_core) disable iff (in_reset || reset_cycles < 8 || scan_enable) (refill_head & (refill_head - 1'b1)) == '0);
+  assert property (@(posedge clk_core) disable iff (in_reset || reset_cycles < 8 || scan_enable) (refill_head & promote_q) == '0);
 
 endmodule

@@ -23,11 +23,15 @@ module bank_fsm
   output logic       column_allowed
 );
 
-  // Checks start after eight cycles of reset, because the power-up state is random
+  // Checks start after eight cycles of reset, because the power-up state is random.
+  // Shift stops them until eight more cycles of reset, because the RTL has no scan
+  // chains and runs its functional logic on every shift edge.
   int reset_cycles = 0;
 
   always @(posedge clk_core)
-    if (reset_cycles < 8)
+    if (scan_enable)
+      reset_cycles <= 0;
+    else if (reset_cycles < 8)
       reset_cycles <= (&in_reset) ? reset_cycles + 1 : 0;
 
   // Each timer holds the cycles left until the earliest legal launch edge. A
@@ -105,6 +109,6 @@ module bank_fsm
   assign column_allowed = col_wait_q <= 7'(COL_LEAD);
 
   // A leaving column never meets a row command for its own bank
-  assert property (@(posedge clk_core) disable iff (in_reset || reset_cycles < 8) !(column && (activate || precharge || cancel)));
+  assert property (@(posedge clk_core) disable iff (in_reset || reset_cycles < 8 || scan_enable) !(column && (activate || precharge || cancel)));
 
 endmodule

@@ -32,11 +32,15 @@ module bank_head
   output logic [BANKS-1:0]            promote
 );
 
-  // Checks start after eight cycles of reset, because the power-up state is random
+  // Checks start after eight cycles of reset, because the power-up state is random.
+  // Shift stops them until eight more cycles of reset, because the RTL has no scan
+  // chains and runs its functional logic on every shift edge.
   int reset_cycles = 0;
 
   always @(posedge clk_core)
-    if (reset_cycles < 8)
+    if (scan_enable)
+      reset_cycles <= 0;
+    else if (reset_cycles < 8)
       reset_cycles <= (&in_reset) ? reset_cycles + 1 : 0;
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
@@ -140,10 +144,10 @@ module bank_head
     assign next_seq[b] = next_seq_q;
 
     // Entry invariants
-    assert property (@(posedge clk_core) disable iff (in_reset[b] || reset_cycles < 8) !(refill_here && head_valid_q && next_valid_q));
-    assert property (@(posedge clk_core) disable iff (in_reset[b] || reset_cycles < 8) !(next_valid_q && !head_valid_q));
-    assert property (@(posedge clk_core) disable iff (in_reset[b] || reset_cycles < 8) !(consume[b] && !head_valid_q));
-    assert property (@(posedge clk_core) disable iff (in_reset[b] || reset_cycles < 8) !(activate[b] && (consume[b] || to_head)));
+    assert property (@(posedge clk_core) disable iff (in_reset[b] || reset_cycles < 8 || scan_enable) !(refill_here && head_valid_q && next_valid_q));
+    assert property (@(posedge clk_core) disable iff (in_reset[b] || reset_cycles < 8 || scan_enable) !(next_valid_q && !head_valid_q));
+    assert property (@(posedge clk_core) disable iff (in_reset[b] || reset_cycles < 8 || scan_enable) !(consume[b] && !head_valid_q));
+    assert property (@(posedge clk_core) disable iff (in_reset[b] || reset_cycles < 8 || scan_enable) !(activate[b] && (consume[b] || to_head)));
   end
 
 endmodule

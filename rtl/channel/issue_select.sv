@@ -6,6 +6,7 @@ module issue_select
   import mce_pkg::*;
 (
   input  logic                        clk_core,
+  input  logic                        scan_enable,
   input  logic                        in_reset,
   input  logic                        odd_edge,
   input  logic                        frozen,
@@ -40,11 +41,15 @@ module issue_select
   output logic                        ref_ready
 );
 
-  // Checks start after eight cycles of reset, because the power-up state is random
+  // Checks start after eight cycles of reset, because the power-up state is random.
+  // Shift stops them until eight more cycles of reset, because the RTL has no scan
+  // chains and runs its functional logic on every shift edge.
   int reset_cycles = 0;
 
   always @(posedge clk_core)
-    if (reset_cycles < 8)
+    if (scan_enable)
+      reset_cycles <= 0;
+    else if (reset_cycles < 8)
       reset_cycles <= (&in_reset) ? reset_cycles + 1 : 0;
 
   logic [BANKS-1:0] column_ready_q;
@@ -115,7 +120,7 @@ module issue_select
   assign row_valid = |row_candidate;
 
   // Choices
-  assert property (@(posedge clk_core) disable iff (in_reset || reset_cycles < 8) (column_pick & (column_pick - 1'b1)) == '0);
-  assert property (@(posedge clk_core) disable iff (in_reset || reset_cycles < 8) (row_pick & (row_pick - 1'b1)) == '0);
+  assert property (@(posedge clk_core) disable iff (in_reset || reset_cycles < 8 || scan_enable) (column_pick & (column_pick - 1'b1)) == '0);
+  assert property (@(posedge clk_core) disable iff (in_reset || reset_cycles < 8 || scan_enable) (row_pick & (row_pick - 1'b1)) == '0);
 
 endmodule

@@ -187,6 +187,7 @@ module mce_channel
   // Queue refill
   queue_refill u_queue_refill (
     .clk_core(clk_core),
+    .scan_enable(scan_enable),
     .in_reset(refill_reset_q),
     .q_push_valid(q_push_valid),
     .q_push_bank(q_push_bank),
@@ -237,6 +238,7 @@ module mce_channel
 
   age_matrix u_age_matrix (
     .clk_core(clk_core),
+    .scan_enable(scan_enable),
     .in_reset(choice_reset_q),
     .head_seq(head_seq),
     .next_seq(next_seq),
@@ -312,6 +314,7 @@ module mce_channel
   // Choice
   issue_select u_issue_select (
     .clk_core(clk_core),
+    .scan_enable(scan_enable),
     .in_reset(choice_reset_q),
     .odd_edge(phase[0]),
     .frozen(frozen),
@@ -349,6 +352,7 @@ module mce_channel
   // Row decision and activate loop
   act_request u_act_request (
     .clk_core(clk_core),
+    .scan_enable(scan_enable),
     .in_reset(row_reset_q),
     .phase(phase),
     .frozen(frozen),

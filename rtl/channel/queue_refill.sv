@@ -7,6 +7,7 @@ module queue_refill
   import mce_pkg::*;
 (
   input  logic                    clk_core,
+  input  logic                    scan_enable,
   input  logic                    in_reset,
   input  logic                    q_push_valid,
   input  logic [BANK_W-1:0]       q_push_bank,
@@ -27,11 +28,15 @@ module queue_refill
   output logic [COL_W-1:0]        refill_column
 );
 
-  // Checks start after eight cycles of reset, because the power-up state is random
+  // Checks start after eight cycles of reset, because the power-up state is random.
+  // Shift stops them until eight more cycles of reset, because the RTL has no scan
+  // chains and runs its functional logic on every shift edge.
   int reset_cycles = 0;
 
   always @(posedge clk_core)
-    if (reset_cycles < 8)
+    if (scan_enable)
+      reset_cycles <= 0;
+    else if (reset_cycles < 8)
       reset_cycles <= (&in_reset) ? reset_cycles + 1 : 0;
 
   localparam int OCC_W = $clog2(EPB + 1);
@@ -209,7 +214,7 @@ module queue_refill
   assign refill_column = refill_column_q;
 
   // Picks
-  assert property (@(posedge clk_core) disable iff (in_reset || reset_cycles < 8) (pick & (pick - 1'b1)) == '0);
-  assert property (@(posedge clk_core) disable iff (in_reset || reset_cycles < 8) (pick & in_flight_q) == '0);
+  assert property (@(posedge clk_core) disable iff (in_reset || reset_cycles < 8 || scan_enable) (pick & (pick - 1'b1)) == '0);
+  assert property (@(posedge clk_core) disable iff (in_reset || reset_cycles < 8 || scan_enable) (pick & in_flight_q) == '0);
 
 endmodule
