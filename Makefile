@@ -1,7 +1,7 @@
 # Brocket-MCE build
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 6
+NUM_CORES ?= 10
 PYTHON    ?= python3
 OPENROAD  ?= openroad
 
@@ -19,7 +19,7 @@ model:
 # Channel partition
 CHANNEL_RTL     ?= rtl/mce_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/channel/*.sv))
 CHANNEL_CONFIG  := $(CURDIR)/flow/channel/config.mk
-CHANNEL_WORK    := $(CURDIR)/build/channel
+CHANNEL_WORK    ?= $(CURDIR)/build/channel
 CHANNEL_RESULTS := $(CHANNEL_WORK)/results/asap7/mce_channel/base
 CHANNEL_REPORTS := $(CHANNEL_WORK)/reports/asap7/mce_channel/base
 CHANNEL_STAMPS  := $(CHANNEL_WORK)/stamps
@@ -82,6 +82,7 @@ $(CHANNEL_RESULTS)/3_place.odb: $(CHANNEL_STAMPS)/place $(CHANNEL_RESULTS)/2_flo
 # Clock tree, routing and GDS
 CHANNEL_BACKEND = flow/channel/backend.mk $(CHANNEL_SETTINGS)
 CHANNEL_CTS_INPUTS = $(CHANNEL_STAMPS)/place flow/channel/pre_cts.tcl flow/channel/post_cts.tcl flow/common/post_cts.tcl \
+                     flow/common/scan_restitch.tcl \
                      flow/common/clock_wires.tcl flow/channel/mce_channel.func.sdc $(CHANNEL_BACKEND)
 CHANNEL_ROUTE_INPUTS = $(CHANNEL_STAMPS)/cts flow/channel/pre_global_route.tcl $(CHANNEL_BACKEND)
 
@@ -180,6 +181,26 @@ scan-flush-top: $(TOP_STAMPS)/final.done $(CHANNEL_RESULTS)/6_final.gds
 	  --netlist $(CHANNEL_RESULTS)/6_final.v --top mce_top --clock clk_shift $(SCAN_SHIFT) \
 	  --out $(SCAN_WORK)/top
 
+# Divider phase: the sixteen forwarded clocks against the bond-side dividers,
+# on RTL and on the final netlists of both levels, then once with a fault
+# that must be caught. CI runs the RTL part (divider-phase-rtl).
+DIVIDER_TOP_NETLIST     ?= $(TOP_RESULTS)/6_final.v
+DIVIDER_CHANNEL_NETLIST ?= $(CHANNEL_RESULTS)/6_final.v
+DIVIDER_WORK            ?= build/divider_phase
+DIVIDER_RECORD          ?= runs/divider_phase.txt
+DIVIDER_FAULT           ?= drop-sync
+
+.PHONY: divider-phase divider-phase-rtl
+divider-phase:
+	$(PYTHON) scripts/divider_phase.py --level rtl --level netlist --top-netlist $(DIVIDER_TOP_NETLIST) \
+	  --channel-netlist $(DIVIDER_CHANNEL_NETLIST) --out $(DIVIDER_WORK) --record $(DIVIDER_RECORD)
+	$(PYTHON) scripts/divider_phase.py --level rtl --fault $(DIVIDER_FAULT) --expect-fail \
+	  --out $(DIVIDER_WORK) --record $(DIVIDER_RECORD) --append
+
+divider-phase-rtl:
+	$(PYTHON) scripts/divider_phase.py --level rtl --out $(DIVIDER_WORK)
+	$(PYTHON) scripts/divider_phase.py --level rtl --fault $(DIVIDER_FAULT) --expect-fail --out $(DIVIDER_WORK)
+
 # Flat timing, clock report and layout figures, on a finished sign-off run
 SIGNOFF_TOP     ?= build/signoff/mce_top
 SIGNOFF_CHANNEL ?= build/signoff/mce_channel
@@ -217,12 +238,16 @@ handoff: $(CHANNEL_RESULTS)/6_final.gds $(TOP_STAMPS)/final.done $(CHANNEL_ABSTR
 	  VIEW_SDC=$(CURDIR)/flow/top/mce_top.func.sdc VIEW_DIR=$(abspath $(TOP_VIEWS)) &&) true
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/mce_top/mce_top.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/mce_top/mce_top.v
+	cp $(TOP_RESULTS)/1_2_yosys.v $(HANDOFF)/mce_top/mce_top_synth.v
 	cp flow/top/mce_top.func.sdc flow/top/mce_top.shift.sdc $(HANDOFF)/mce_top/
 	cp $(CHANNEL_RESULTS)/6_final.gds $(HANDOFF)/mce_channel/mce_channel.gds
 	cp $(CHANNEL_RESULTS)/6_final.v $(HANDOFF)/mce_channel/mce_channel.v
+	cp $(CHANNEL_RESULTS)/1_2_yosys.v $(HANDOFF)/mce_channel/mce_channel_synth.v
 	cp $(CHANNEL_ABSTRACT)/mce_channel.lef $(CHANNEL_ABSTRACT)/mce_channel_slow.lib \
 	  $(CHANNEL_ABSTRACT)/mce_channel_typical.lib $(CHANNEL_ABSTRACT)/mce_channel_fast.lib $(HANDOFF)/mce_channel/
 	cp flow/channel/mce_channel.func.sdc flow/channel/mce_channel.shift.sdc $(HANDOFF)/mce_channel/
+	mkdir -p $(HANDOFF)/flat
+	cp flow/flat/mce_block.func.sdc flow/flat/mce_block.shift.sdc $(HANDOFF)/flat/
 	for level in mce_channel mce_top; do \
 	  for spef in build/signoff/$$level/parasitics/*.spef; do \
 	    test -f $$spef || { echo "no SPEF from the sign-off run of $$level"; exit 1; }; \

@@ -26,11 +26,13 @@ CHANNEL_PLANNED_CELLS = 25000
 CHANNEL_UTILIZATION = 0.62
 CHANNEL_ASPECT = 3.0
 CHANNEL_MARGIN = 1.08
-# The synthesis buffers are removed before global placement. Port buffers and
-# repair_design then add to the rest of the scan netlist, mostly on the reset
-# and scan enable nets. The first placement with BANKS = 32 gave 4,703 um2 of
-# cells against 4,297 um2 of scan netlist without synthesis buffers.
-CHANNEL_PLACEMENT_GROWTH = 0.095
+# The synthesis buffers are removed before global placement, and port buffers
+# and repair_design add to the rest of the scan netlist: 3,318 um2 of placed
+# cells against 3,233 um2 in run r12. The clock tree, hold repair and the
+# repairs at global routing then add about 6% (run r12), and the outline is
+# sized so that the routed partition, not the placed one, fills 62%.
+CHANNEL_PLACEMENT_GROWTH = 0.026
+CHANNEL_LAYOUT_GROWTH = 0.06
 # Die widths step by 0.432 um, a whole number of sites and of M5 tracks.
 CHANNEL_WIDTH_STEP = 0.432
 
@@ -103,23 +105,25 @@ def size_channel(cell_area, buffer_area, flops):
     """Die and core outline of the partition at the target utilization."""
     scan_area = flops * SCAN_SWAP_GROWTH
     placed_area = (cell_area - buffer_area + scan_area) * (1 + CHANNEL_PLACEMENT_GROWTH)
+    routed_area = placed_area * (1 + CHANNEL_LAYOUT_GROWTH)
     best = None
     width = CHANNEL_WIDTH_STEP * math.floor(
-        math.sqrt(placed_area / CHANNEL_UTILIZATION / CHANNEL_ASPECT) / CHANNEL_WIDTH_STEP)
+        math.sqrt(routed_area / CHANNEL_UTILIZATION / CHANNEL_ASPECT) / CHANNEL_WIDTH_STEP)
     for _ in range(12):
         height = snap(CHANNEL_ASPECT * width, ROW_HEIGHT)
         core_width = width - 2 * CHANNEL_MARGIN
         core_height = height - 2 * CHANNEL_MARGIN
         rows = round(core_height / ROW_HEIGHT)
         taps = rows * (2 + math.ceil(core_width / (2 * TAP_DISTANCE)))
-        utilization = (placed_area + taps * TAP_AREA) / (core_width * core_height)
+        utilization = (routed_area + taps * TAP_AREA) / (core_width * core_height)
         if best is None or abs(utilization - CHANNEL_UTILIZATION) < abs(best["utilization"] - CHANNEL_UTILIZATION):
             best = dict(width=round(width, 4), height=height, core_width=round(core_width, 4),
                         core_height=round(core_height, 4), rows=rows, taps=taps,
                         utilization=round(utilization, 4))
         width += CHANNEL_WIDTH_STEP
     best.update(cell_area=round(cell_area, 2), buffer_area=round(buffer_area, 2), flops=flops,
-                scan_area=round(scan_area, 2), placed_area=round(placed_area, 2))
+                scan_area=round(scan_area, 2), placed_area=round(placed_area, 2),
+                routed_area=round(routed_area, 2))
     return best
 
 
@@ -201,9 +205,10 @@ def report_synth(cells, area, masters, outline):
     print(f"cell area {area:.1f} um2, flops {flops}, SLVT {slvt} ({slvt / cells:.1%})")
     print(f"synthesis buffers {outline['buffer_area']:.1f} um2 (removed before placement), "
           f"scan swap adds {outline['scan_area']:.1f} um2, placement growth taken as "
-          f"{CHANNEL_PLACEMENT_GROWTH:.0%}, expected placed area {outline['placed_area']:.1f} um2")
+          f"{CHANNEL_PLACEMENT_GROWTH:.1%}, expected placed area {outline['placed_area']:.1f} um2, "
+          f"routed {outline['routed_area']:.1f} um2")
     print(f"outline {outline['width']} x {outline['height']} um, core {outline['core_width']} x "
-          f"{outline['core_height']} um, {outline['rows']} rows, expected utilization "
+          f"{outline['core_height']} um, {outline['rows']} rows, expected routed utilization "
           f"{outline['utilization']:.1%}")
 
 

@@ -11,9 +11,14 @@ import odb
 
 TARGET_UTILIZATION = 62.0
 # The outline steps in 0.432 um of width (about 0.6 points of utilization) and
-# the growth through placement is estimated before it happens, so the placed
+# the growth through the layout is estimated before it happens, so the
 # utilization may stray by two points.
 UTILIZATION_TOLERANCE = 2.0
+# The outline is sized for 62% after routing. A placed partition is held to the
+# same target less the growth that flow/floorplan.py allows after placement.
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "flow"))
+from floorplan import CHANNEL_LAYOUT_GROWTH  # noqa: E402
+PLACED_UTILIZATION = TARGET_UTILIZATION / (1 + CHANNEL_LAYOUT_GROWTH)
 ASPECT = 3.0
 ASPECT_TOLERANCE = 0.01
 MAX_CHANNEL_UM = 10.0
@@ -82,9 +87,10 @@ def check_utilization(block, level):
     if level == "top":
         result(True, "utilization", f"{utilization:.1f}% of the core outside macros, no target at the top")
         return
-    result(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
-           f"{utilization:.1f}% of the core outside macros, target {TARGET_UTILIZATION:.0f} "
-           f"+/- {UTILIZATION_TOLERANCE:.0f}")
+    result(abs(utilization - PLACED_UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
+           f"{utilization:.1f}% of the core outside macros after placement, target "
+           f"{PLACED_UTILIZATION:.1f} +/- {UTILIZATION_TOLERANCE:.0f} "
+           f"({TARGET_UTILIZATION:.0f}% routed less {CHANNEL_LAYOUT_GROWTH:.0%} of growth)")
 
 
 def check_keepouts(block, halo_x, halo_y):

@@ -7,6 +7,12 @@ kit = "asap7"
 # The count against the planned size is reported by the project.
 cells = 50000
 
+# Die cost: the outline that gives the specification's 62% utilization for
+# the routed partition of the frozen RTL, 47.088 by 141.264 um (3:1).
+[[goal]]
+figure = "die_area_um2"
+max = 6652
+
 [limits]
 # The block's 3% static drop is shared between the levels, whose drops add:
 # 1% inside a partition, 2% at the top.

@@ -70,6 +70,12 @@ output_ns = [0.0, 2.000]
 figure = "bench_requests_per_cycle"
 min = 2.0
 
+# Die cost: the die that follows from eight partitions at their 62% outline,
+# channels of at most 10 um and the spine, about 200 by 337 um.
+[[goal]]
+figure = "die_area_um2"
+max = 68000
+
 # Static drop is judged with 1.5 mW added to each queue SRAM
 [power]
 macro_mw.fakeregfile_128x64 = 1.5

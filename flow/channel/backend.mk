@@ -8,6 +8,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(CHANNEL_FLOW)/post_cts.tcl
 export FLOW_SDC               = $(CHANNEL_FLOW)/mce_channel.func.sdc
 export CTS_BUF_LIST           = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Leaf clusters of at most 12 sinks within 20 um. Clustered by the buffers'
+# capacitance alone, the gated trees of u_bank_head left register clock pins
+# up to 65 um from their leaf buffer, at 80.5 ps of slew at TT (run r07)
+# against 60.
+export CTS_CLUSTER_SIZE       = 12
+export CTS_CLUSTER_DIAMETER   = 20
 
 # Routing
 export SKIP_REPORT_METRICS = 1

@@ -29,16 +29,20 @@ export PDN_TCL           = $(CHANNEL_FLOW)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 
 # Placement
-# Timing-driven global placement is off, because its rebuffering stops OpenSTA
-# on this design with an out-of-range index in RequiredCmp::requiredsSave, at
-# either reweight point. Placement then weighs wire length and routing only.
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL  = $(CHANNEL_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(CHANNEL_FLOW)/post_detail_place.tcl
 export SCAN_CHAINS           = 4
 export SCAN_FIRST_CHAIN      = 0
 
+
+# Repair margins
+# Every repair_design step aims 15% below Liberty's slew limit and 10% below
+# its capacitance limit. Without a margin, 71 pins of run r07 read up to
+# 349 ps at SS after extraction against 320, 9% over the global-route estimate.
+export SLEW_MARGIN = 15
+export CAP_MARGIN  = 10
 
 # Clock tree and routing
 include $(CHANNEL_FLOW)/backend.mk

@@ -155,6 +155,13 @@ foreach mux {u_clock_divider.u_col_mux.u_ao u_clock_divider.u_row_mux.u_ao} {
   move_pin [[$block findInst $mux] findITerm A2] $shift_net
 }
 
+# Scan chains by clock leaf
+# Slew and capacitance on the new links are repaired at global routing, since
+# repair_design in this session stops with a segmentation fault in
+# dbNetwork::findFlatDbNet once the divided-clock trees have been edited.
+source [file join [file dirname [info script]] .. common scan_restitch.tcl]
+estimate_parasitics -placement
+
 global_connect
 detailed_placement
 

@@ -119,6 +119,10 @@ foreach entry $gates {
 }
 estimate_parasitics -placement
 
+# Scan chains by clock leaf
+source [file join [file dirname [info script]] .. common scan_restitch.tcl]
+estimate_parasitics -placement
+
 # Repair
 repair_timing_helper
 detailed_placement

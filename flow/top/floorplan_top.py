@@ -25,9 +25,13 @@ HALO_X = 1.08
 HALO_Y = 0.54
 CHANNEL = 2 * HALO_X
 
-# Scan swap, tie and port buffers, repair and taps grow the synthesized area by about 30%.
-GROWTH = 1.3
-DENSITY = 0.60
+# Scan swap, tie and port buffers, the tree, repair and taps grow the synthesized area by
+# 19% (2,993.6 to 3,574.8 um2, run r11). The band is sized for 65% of its rows: at 60% the
+# rows of run r11 were 55% used and global routing used 19% of the tracks, with no overflow.
+# The core outside the macros read 36% used there, because it counts the keep-outs around
+# the macros and the channels, which hold no rows.
+GROWTH = 1.19
+DENSITY = 0.65
 MIN_BAND = 8.1
 
 WEST_PORTS = [

@@ -26,7 +26,8 @@ TOP_SYNTH_INPUTS = $(TOP_ROOT)/rtl/mce_pkg.sv $(sort $(wildcard $(TOP_ROOT)/rtl/
 TOP_FLOORPLAN_INPUTS = $(TOP_FLOW)/floorplan_top.py $(TOP_FLOW)/macro_place.tcl $(TOP_FLOW)/pin_place.tcl \
   $(TOP_FLOW)/pdn.tcl $(TOP_ROOT)/flow/common/scan_swap.tcl $(TOP_CHANNEL_VIEWS)/mce_channel.lef
 TOP_PLACE_INPUTS = $(TOP_ROOT)/flow/common/scan_stitch.tcl $(TOP_FLOW)/place_report.tcl
-TOP_CTS_INPUTS = $(TOP_FLOW)/route.mk $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts_post.tcl $(TOP_FLOW)/layout_report.tcl
+TOP_CTS_INPUTS = $(TOP_FLOW)/route.mk $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts_post.tcl $(TOP_FLOW)/layout_report.tcl \
+                 $(TOP_ROOT)/flow/common/scan_restitch.tcl
 TOP_GRT_INPUTS = $(TOP_FLOW)/grt_pre.tcl
 TOP_FINAL_INPUTS = $(wildcard $(TOP_ROOT)/build/channel/results/asap7/mce_channel/base/6_final.gds)
 
