@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# The landing checks: function and coverage at both levels, the partition flow through
-# placement with its floorplan check, and early sign-off at both levels.
+# The landing checks: function and coverage at both levels, the divider phase check on RTL,
+# the partition flow through placement with its floorplan check, and early sign-off at both levels.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/ci
@@ -44,6 +44,7 @@ top_function=$!
 channel_function=$!
 
 step lock signoff lock
+step divider-phase make divider-phase-rtl DIVIDER_WORK=$out/divider_phase
 step channel-flow make place-channel
 step channel-floorplan-check make check-floorplan-channel
 step channel-early signoff_step $out/channel_early.out run signoff/mce_channel.toml \
