@@ -36,16 +36,17 @@ placed eight times. The top holds everything that the channels share.
 Level      Module           Instances                   Planned  Synthesized          Layers    Sign-off configuration
 =========  ===============  ==========================  =======  ===================  ========  ==========================
 partition  ``mce_channel``  ``u_channel_0`` to ``_7``   25,000   24,574 (24 banks)    M1 to M6  ``signoff/mce_channel.toml``
-top        ``mce_top``      one                         15,000   23,263 (32 banks)    M1 to M7  ``signoff/mce_top.toml``
+top        ``mce_top``      one                         23,500   23,056 (24 banks)    M1 to M7  ``signoff/mce_top.toml``
 =========  ===============  ==========================  =======  ===================  ========  ==========================
 
 The synthesized counts are the flow's own (``make synth-channel`` and
-``make synth-top``). The top's figure was taken before the change to 24 banks
-and is above its plan. The limits of each level are in
+``make synth-top``). The top was first planned at
+15,000 cells, and section "Size of the top" below shows where its cells are
+and why the plan is now 23,500. The limits of each level are in
 ``signoff/mce_channel.limits.toml`` and ``signoff/mce_top.limits.toml``.
-Their cell settings are twice the planned counts because synthesis settings
-alone move a count by half. The planned counts are held by ``BANKS`` and by
-the project's own report of the synthesized count.
+Their cell settings are twice the first planned counts because synthesis
+settings alone move a count by half. The planned counts are held by
+``BANKS`` and by the project's own report of the synthesized count.
 
 ``BANKS`` is the sizing parameter, and it is 24. A partition grows by about
 1,000 cells a bank. Its first synthesis gave 15,728 cells at 16 banks, 24,144
@@ -102,6 +103,62 @@ Unit                   Function
                        command register on ``clk_row``
 ``config_regs``        copy of the timing parameters from the bus
 =====================  =====================================================
+
+Size of the top
+~~~~~~~~~~~~~~~
+
+The table gives the cells of each top unit from the hierarchical synthesis of
+the top at the current commit, made and summed by ``scripts/unit_counts.py``.
+The script runs the flow's own synthesis target (``make synth-top``) in a
+build folder of its own with every module kept (``SYNTH_HIERARCHICAL=1``,
+``SYNTH_MINIMUM_KEEP_SIZE=0``), so the Liberty files, the don't-use list and
+the ABC script are those of the flow. It then adds up the Yosys ``stat``
+report over the module instances. The partitions and the queue SRAMs are left
+out, and the area is that of the synthesized cells, before the flops are
+swapped for scan flops. To regenerate the table::
+
+    python3 scripts/unit_counts.py --work build/unit_counts \
+        --flat-stat build/top/reports/asap7/mce_top/base/synth_stat.txt
+
+==================  =========  ======  =====  ==========  =====================================================================
+Unit                Instances  Cells   Flops  Area (um2)  Contents
+==================  =========  ======  =====  ==========  =====================================================================
+``stream_port``             2   1,666    298       203.8  input register, two-entry skid buffer, ready
+``address_mapper``          1     527     90        62.5  channel and bank decode, arrival order, lane input registers
+``mapper_lane``             8  19,439  3,184     2,500.8  staging FIFO, bank credits and ring pointers, stamp, SRAM write
+``power_arbiter``           1   1,365    146       169.3  window history and sum, rotating grant
+``config_unit``             1     207     42        28.0  broadcast bus and pending packet
+``clock_reset``             1      73     27        11.0  root clock mux, reset synchronizer, stretch and copies, sync pipeline
+``queue_sram``              8      56      0         7.8  two SRAM port clock gates and their enables
+top level                   1       4      0         0.2  tie cells and buffers outside the units
+total                          23,337  3,787     2,983.5  partitions and SRAMs left out
+flat synthesis                 23,056  3,787              the flow's own (``make synth-top``)
+==================  =========  ======  =====  ==========  =====================================================================
+
+The flat row is the flow's own synthesis of the same RTL. The hierarchical
+total is 281 cells (1.2%) above it with the same 3,787 flops and 16 clock
+gates, so the difference is all in the logic. ABC maps each module on its own,
+with no optimization across module ports, and each module gets its own tie
+cells and buffers. For the same reason the eight lanes, which are identical,
+differ by up to 22 cells.
+
+The mapper lanes hold 83% of the top. Each lane has 398 flops: a five-bit
+credit thermometer and a three-bit ring write pointer for each of its 24
+banks (192), a staging FIFO of four places with 34 payload and 5 bank bits
+each (156), and 50 for the FIFO pointers, the pick, the stamp and the SRAM
+write registers. Scan adds no cells at this stage, because the flops are
+swapped for scan flops after the floorplan. The kit has no flop with a load
+enable, and the synthesis script inserts no clock gates (``ICG*`` is on the
+don't-use list). Every flop that loads under an enable, which is most of the
+3,787, therefore gets a feedback multiplexer in front of it. The flat netlist
+of r11 also holds 1,742 buffers that ABC adds for fanout and 2,300 inverters
+(the kit's flops have only an inverted output).
+
+We now plan the top at 23,500 cells. The first plan of 15,000 was low
+because the mapper lanes alone come to 19,439 cells. They hold the credits and
+ring pointers of all 192 banks of the block (1,536 flops with their update
+logic) and eight staging FIFOs (1,248 flops), and in this kit every flop that
+loads under an enable needs a multiplexer of its own.
 
 Clocks and modes
 ----------------

@@ -90,7 +90,6 @@ module mapper_lane
   logic pick;
   logic pick_q;
   logic [INDEX_W-1:0] pick_index_q;
-  logic [1:0] pick_slot_q;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -123,7 +122,6 @@ module mapper_lane
   always_ff @(posedge clk) begin
     if (pick) begin
       pick_index_q <= head_index;
-      pick_slot_q <= head_q;
     end
   end
 
@@ -161,12 +159,14 @@ module mapper_lane
 
   // SRAM write and push notice
   // The SRAM takes its data straight from the picked FIFO slot, which is
-  // only released for new claims on the edge that sets up the write.
+  // only released for new claims on the edge that sets up the write. The
+  // slot is found from the head (one behind it, two if another pick is
+  // pending) and the stamp counts writes, so sram_wdata is valid only while
+  // sram_wen is asserted.
   logic wen_q;
   logic [QADDR_W-1:0] waddr_q;
-  logic [1:0] written_slot_q;
+  logic [1:0] written_slot;
   logic [SEQ_W-1:0] stamp_q;
-  logic [SEQ_W-1:0] written_stamp_q;
   logic [INDEX_W-1:0] push_index_q;
 
   always_ff @(posedge clk) begin
@@ -175,22 +175,21 @@ module mapper_lane
       stamp_q <= '0;
     end else begin
       wen_q <= pick_q;
-      stamp_q <= stamp_q + SEQ_W'(pick_q);
+      stamp_q <= stamp_q + SEQ_W'(wen_q);
     end
   end
 
   always_ff @(posedge clk) begin
     if (pick_q) begin
       waddr_q <= QADDR_W'(pick_index_q * EPB) + QADDR_W'(write_pointer_q[pick_index_q]);
-      written_slot_q <= pick_slot_q;
-      written_stamp_q <= stamp_q;
       push_index_q <= pick_index_q;
     end
   end
 
+  assign written_slot = head_q - 2'd1 - 2'(pick_q);
   assign sram_wen = wen_q;
   assign sram_waddr = waddr_q;
-  assign sram_wdata = {{(64 - DATA_W){1'b0}}, written_stamp_q, payload_q[written_slot_q], 1'b1};
+  assign sram_wdata = {{(64 - DATA_W){1'b0}}, stamp_q, payload_q[written_slot], 1'b1};
   assign push_valid = wen_q;
   assign push_bank = BANK_W'(push_index_q);
 
