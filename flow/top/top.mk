@@ -14,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 OPENROAD ?= openroad
 # Runs repeat exactly only at a fixed thread count.
-TOP_CORES ?= 8
+TOP_CORES ?= 12
 DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
   WORK_HOME=$(TOP_WORK) CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS) NUM_CORES=$(TOP_CORES) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
@@ -29,7 +29,8 @@ TOP_PLACE_INPUTS = $(TOP_ROOT)/flow/common/scan_stitch.tcl $(TOP_FLOW)/place_rep
 TOP_CTS_INPUTS = $(TOP_FLOW)/route.mk $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts_post.tcl $(TOP_FLOW)/layout_report.tcl \
                  $(TOP_ROOT)/flow/common/scan_restitch.tcl
 TOP_GRT_INPUTS = $(TOP_FLOW)/grt_pre.tcl
-TOP_FINAL_INPUTS = $(wildcard $(TOP_ROOT)/build/channel/results/asap7/mce_channel/base/6_final.gds)
+TOP_FINAL_INPUTS = $(TOP_FLOW)/eco_vt.tcl \
+  $(wildcard $(TOP_ROOT)/build/channel/results/asap7/mce_channel/base/6_final.gds)
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top top-stamps-force
 synth-top: $(TOP_STAMPS)/synth.done
@@ -109,8 +110,10 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
 
 # Final database, netlist, SPEF and GDS
 # The GDS comes last, so that the figures are written even where the partition's GDS is missing.
+# Drivers within 5% of Liberty's slew limit on the final extraction take the SLVT cell of the
+# same footprint (eco_vt.tcl): one pin of run r13 read 323 ps at SS against 320.
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.hash
-	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) POST_DENSITY_FILL_TCL=$(TOP_FLOW)/eco_vt.tcl do-finish
 	$(call TOP_REPORT,6_final)
 	$(OPENROAD) -python -exit $(TOP_ROOT)/scripts/placement_picture.py $(TOP_RESULTS)/6_final.odb \
 	  $(TOP_WORK)/mce_top_route.png
