@@ -12,11 +12,11 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 source [file join [file dirname [info script]] .. common clock_wires.tcl]
 
-# Extraction annotates the timer only once its SPEF is read back.
-source [file join [file dirname [info script]] .. common via_rc.tcl]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco_vt.spef
+# Extraction runs in a session of its own (eco_extract.tcl), because it rewrites the routed
+# wires of the database it works on. Written from the extracting session, the r13 top lost
+# its router's small patches and failed sign-off's routing rules at 11,000 places.
+exec [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}] -no_init -exit [file join [file dirname [info script]] eco_extract.tcl] \
+  >@ stdout 2>@ stderr
 read_spef $::env(RESULTS_DIR)/6_eco_vt.spef
 
 set slew_limit_ps 320.0

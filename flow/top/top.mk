@@ -29,7 +29,7 @@ TOP_PLACE_INPUTS = $(TOP_ROOT)/flow/common/scan_stitch.tcl $(TOP_FLOW)/place_rep
 TOP_CTS_INPUTS = $(TOP_FLOW)/route.mk $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts_post.tcl $(TOP_FLOW)/layout_report.tcl \
                  $(TOP_ROOT)/flow/common/scan_restitch.tcl
 TOP_GRT_INPUTS = $(TOP_FLOW)/grt_pre.tcl
-TOP_FINAL_INPUTS = $(TOP_FLOW)/eco_vt.tcl \
+TOP_FINAL_INPUTS = $(TOP_FLOW)/eco_vt.tcl $(TOP_FLOW)/eco_extract.tcl \
   $(wildcard $(TOP_ROOT)/build/channel/results/asap7/mce_channel/base/6_final.gds)
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top top-stamps-force
