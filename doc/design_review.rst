@@ -172,13 +172,14 @@ one build of the 24-bank RTL. A row whose test has not been run says so.
      - The partition view searched for arcs on ``row_cmd``. ``report_checks``
        to ``row_cmd_0[0]`` in the flat run shows a 5.0 ns relation with
        positive slack.
-     - passes on routed data (run r11, ``make flat-timing`` on both levels'
-       sign-off extraction): column commands setup +1,299 ps and hold
-       +52.7 ps at FF, row commands setup +2,811 ps and hold +51.2 ps, shift
-       mode +5,763 ps. The top's own run keeps the 'tool:' rows for these
-       ports. Flat timing of r10 had found a 24.2 ps hold miss from the
-       top into the partitions, because the views carried no wire delay;
-       r11 was built on corrected views
+     - passes on routed data (run r13 on the r12 partition, ``make
+       flat-timing`` on both levels' sign-off extraction): column commands
+       setup +1,291.8 ps and hold +51.5 ps at FF, row commands setup
+       +2,818.0 ps and hold +49.1 ps, shift mode +5,753.9 ps. The top's own
+       run keeps the 'tool:' rows for these ports. Flat timing of r10 had
+       found a 24.2 ps hold miss from the top into the partitions, because
+       the views carried no wire delay; r11 and r13 were built on corrected
+       views
    * - B2
      - Cell limits of 50,000 and 30,000 let synthesis pass at up to 75,000 and
        45,000 cells, three times the plan.
@@ -189,8 +190,12 @@ one build of the 24-bank RTL. A row whose test has not been run says so.
        count against 25,000 and 15,000, as the comment in the limits says.
      - First-synthesis cell count of both levels against the plan, in the
        README.
-     - partition 24,574 cells at 24 banks in the flow's synthesis (98% of
-       plan). Top 23,263 cells, synthesized at 32 banks (155% of plan).
+     - partition 24,426 cells at 24 banks in the flow's synthesis (98% of
+       plan). Top 23,056 cells (154% of the first plan of 15,000). The top's
+       plan is now 23,500, from the per-unit counts of a hierarchical
+       synthesis (``scripts/unit_counts.py``, specification section "Size
+       of the top"), which found 13 redundant flops a mapper lane; they were
+       removed (commit 628eb74).
    * - B3
      - Without a setting, sign-off takes SRAM power from the Liberty, about
        1.2 mW each on the workload, instead of the required 1.5 mW.
@@ -217,14 +222,14 @@ one build of the 24-bank RTL. A row whose test has not been run says so.
      - Skew script at SS and FF, ``clk_core`` against the divided clocks at
        every command register in all eight partitions.
      - partition tree built (run record r05): divided leaves at 318 to 322 ps
-       against clk_core leaves at 299 to 366 ps at SS, and 144 to 146 ps
-       against 139 to 172 ps at FF, from placement parasitics (estimates).
-       The divider flops sit on a tap of the clk_core trunk near 107 ps.
-       On routed data (``make clock-report``, run r11 with both levels'
-       sign-off extraction) the divided clocks' command registers sit
-       -15.4 to +10.4 ps from their clk_core neighbours at SS and -18.8 to
-       -2.7 ps at FF in all eight partitions, against 80 ps. Divided
-       insertion reaches 518.7 ps at SS, clk_core 534.4 ps
+       against clk_core leaves at 299 to 366 ps at SS, from placement
+       parasitics (estimates). On routed data (``make clock-report``) run
+       r11 with the r07 partition passed: command registers -15.4 to +10.4
+       ps from their clk_core neighbours at SS. Run r13 with the r12
+       partition fails: the crossings stay within 80 ps (-31.7 to +62.5 ps
+       at SS), but the column clock lands about 50 ps after the clk_core
+       mean, each partition's skew is 88.0 ps at SS and the block's 152.5
+       ps (open, run record r13)
    * - B5
      - The partition has no ``clk_shift`` port, so shift constraints that name
        the clock after port ``clk_core`` leave the limits' ``clk_shift`` entry
@@ -233,9 +238,9 @@ one build of the 24-bank RTL. A row whose test has not been run says so.
      - The partition's shift clock is created on port ``clk_core`` under the
        name ``clk_shift``.
      - Partition run with ``--only timing`` in shift mode.
-     - passes: the partition's full sign-off run r07 times shift mode
+     - passes: the partition's full sign-off run r12 times shift mode
        against ``clk_shift`` on port ``clk_core`` (setup +4.42 ns at SS,
-       hold +2.6 ps at FF, port skew 12.6 ps at SS against 500 ps). The
+       hold +7.1 ps at FF, port skew 20.0 ps at SS against 500 ps). The
        early run of the 32-bank partition had passed its shift-mode
        constraint checks before.
    * - R1

@@ -1,52 +1,163 @@
 Brocket-MCE integration notes
 =============================
 
-Brocket-MCE is delivered as one hard block, placed once under each bonded DRAM
-region, eight times on the chip. It routes on M1 to M7 and contains eight
-channel partitions and eight ``fakeregfile_128x64`` SRAMs. Ports, packet
-formats and the behaviour at the ports are defined in *Brocket-MCE
-interface*.
+Brocket-MCE is delivered as one hard block, ``mce_top``, which is placed once
+under each bonded DRAM region, eight times on the chip. It contains eight
+copies of the channel partition ``mce_channel`` and eight
+``fakeregfile_128x64`` queue SRAMs, and it routes on M1 to M7 of ASAP7. The
+design is described in *Brocket-MCE specification*, and the ports, packet
+formats and behaviour at the ports in *Brocket-MCE interface*. The README
+states how far each level is signed off.
 
-The top has so far been placed only with partitions of 32 banks, which gave a
-die of 219.08 by 359.64 um. The block is built with 24 banks, whose smaller
-partitions bring it to about 193 by 321 um by the arithmetic of *Brocket-MCE
-specification*, section "Die". That figure is an estimate until the top is
-placed again, and the LEF written by the flow then gives the outline.
+Hand-off views
+--------------
 
-Placement
----------
+``make handoff`` gathers the views of both levels under ``build/handoff/``
+once the sign-off runs are finished. Each level has a folder of its own, and
+the flat constraints have a third. The top's timing and abstract views are
+written by the same call from the top's final database. The partition's views
+are the ones that the top was built and signed off with.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 36 40 15
+
+   * - View
+     - File under ``build/handoff/``
+     - Written by
+     - Run of record
+   * - GDS
+     - ``mce_top/mce_top.gds``
+     - ORFS stage 6_final of the top, with the partition's GDS merged into
+       the eight partition cells
+     - r13
+   * - GDS
+     - ``mce_channel/mce_channel.gds``
+     - ORFS stage 6_final of the partition
+     - r12
+   * - LEF
+     - ``mce_top/mce_top.lef``
+     - ``flow/common/block_views.tcl`` on the top's 6_final database, in its
+       slow-corner session
+     - r13
+   * - LEF
+     - ``mce_channel/mce_channel.lef``
+     - ``flow/channel/abstract.tcl`` on the routed partition, in its
+       slow-corner session
+     - r12
+   * - Liberty
+     - ``mce_top/mce_top_slow.lib``, ``mce_top_typical.lib``,
+       ``mce_top_fast.lib``
+     - ``flow/common/block_views.tcl``, one corner a session
+     - r13
+   * - Liberty
+     - ``mce_channel/mce_channel_slow.lib``, ``mce_channel_typical.lib``,
+       ``mce_channel_fast.lib``
+     - ``flow/channel/abstract.tcl``, one corner a session
+     - r12
+   * - netlist
+     - ``mce_top/mce_top.v``
+     - ORFS stage 6_final, with scan chains, clock tree and repair buffers,
+       partitions and SRAMs as instances
+     - r13
+   * - netlist
+     - ``mce_channel/mce_channel.v``
+     - ORFS stage 6_final
+     - r12
+   * - netlist
+     - ``mce_top/mce_top_synth.v``
+     - ORFS synthesis (``1_2_yosys.v``), before the scan flops and chains
+     - r13
+   * - netlist
+     - ``mce_channel/mce_channel_synth.v``
+     - ORFS synthesis (``1_2_yosys.v``), before the scan flops and chains
+     - r12
+   * - SPEF
+     - ``mce_top/mce_top_SS.spef``, ``mce_top_TT.spef``, ``mce_top_FF.spef``
+     - the extraction of the top's sign-off run, one file per corner
+     - r13
+   * - SPEF
+     - ``mce_channel/mce_channel_SS.spef``, ``mce_channel_TT.spef``,
+       ``mce_channel_FF.spef``
+     - the extraction of the partition's sign-off run, one file per corner
+     - r12
+   * - SDC
+     - ``mce_top/mce_top.func.sdc``, ``mce_top.shift.sdc``
+     - ``flow/top/``, the top with its partitions as Liberty views
+     - r13
+   * - SDC
+     - ``mce_channel/mce_channel.func.sdc``, ``mce_channel.shift.sdc``
+     - ``flow/channel/``
+     - r12
+   * - SDC
+     - ``flat/mce_block.func.sdc``, ``mce_block.shift.sdc``
+     - ``flow/flat/``, the top with its partitions as netlists
+     - r13 with r12
+
+The Liberty views of each level are written one corner a session, because
+with two corners loaded the fast view took the slow clock-to-output. Each
+session extracts the routed database and reads the SPEF back before it writes
+the model. The partition's session reads ``mce_channel.func.sdc`` with
+``abstract_view`` set, which leaves out ``set_driving_cell`` and the
+forwarded-clock definitions, and sets the source latency of ``clk_core`` to 0.
+The top's session reads ``mce_top.func.sdc`` and sets the input drive to 0 in
+place of the SDC's driving cell. Both remove the OCV derates, which the chip
+applies itself. The views cover the functional mode only.
+
+The three SPEF files of a level carry the same parasitics, because the kit has
+one set of extraction rules. The top's SPEF holds the top's own nets, with each
+partition as an instance, so timing of the whole block reads it together with
+the partition's SPEF for every instance. The synthesized netlists have no scan
+chains and no clock tree.
+
+Outline and placement
+---------------------
+
+The partition's outline is derived by ``flow/floorplan.py`` from its
+synthesized netlist, and the top's die by ``flow/top/floorplan_top.py`` from
+the partition LEF, the SRAM LEF and the top's synthesized area. The outline of
+the block is therefore the one in ``mce_top.lef`` as the flow writes it. The
+die of run r13 is given in the README.
 
 The block is placed with its west edge towards the memory NoC and its north
 and south edges towards the bond interface blocks. Channels 0 to 3 leave on
 the north edge and channels 4 to 7 on the south edge, each over its own
-partition, one partition pitch apart (about 47.5 um at 24 banks). The bond
-interface block of channel ``N`` should sit across the edge from partition
-``N``, to keep the command wires short.
+partition, with channels 0 and 4 at the west end. The bond interface block of
+channel ``N`` should sit across the edge from partition ``N``, to keep the
+command wires short.
 
-Chip routing over the block must stay on M8 and above. The block's power grid
-ends in M7 straps, to which the chip grid connects from above. The block keeps
-its static IR drop within 3% of the rail at its own supply pins. Any drop in
-the chip grid up to those pins comes on top and belongs to the chip budget.
+The block's LEF blocks M1 to M7 over the whole outline, so chip routing over
+the block must stay on M8 and above.
 
 Ports by edge
 -------------
 
-=======  =====================================================  =====  ====================
-Edge     Ports                                                  Pins   Clock
-=======  =====================================================  =====  ====================
-west     ``req0_valid``, ``req0_ready``, ``req0_data[63:0]``,   132    ``clk_core``
-         and the same for ``req1``
-west     ``clk_core``, ``clk_shift``                            2
-west     ``rst_n``, ``div_sync``                                2      asynchronous,
-                                                                       ``clk_core``
-west     ``test_mode``, ``scan_enable``, ``scan_in[33:0]``,     70     static, ``clk_shift``
-         ``scan_out[33:0]``
-north    ``row_cmd_N[23:0]``, ``col_cmd_N[15:0]``,              208    ``clk_row_N``,
-         ``col_tag_N[9:0]``, ``row_clk_N``, ``col_clk_N``,             ``clk_col_N``
-         for ``N`` from 0 to 3
-south    the same for ``N`` from 4 to 7                         208    ``clk_row_N``,
-                                                                       ``clk_col_N``
-=======  =====================================================  =====  ====================
+The west edge carries 206 pins on M4, spread evenly over the height of the
+spine in the order of ``WEST_PORTS`` in ``flow/top/floorplan_top.py``. The
+north and south edges carry the command ports of each partition on M5, each
+pin straight out from the partition's own pin, 0.576 um apart. Within a bus,
+bit 0 comes first, that is northmost on the west edge and westmost on the
+north and south edges.
+
+=====  ==========================================================  =====  ======================
+Edge   Ports, west edge from north to south, others west to east   Pins   Clock
+=====  ==========================================================  =====  ======================
+west   ``scan_in[15:0]``, ``scan_out[15:0]``                       32     ``clk_shift``
+       (partitions 0 to 3)
+west   ``scan_in[32]``, ``scan_out[32]``, ``test_mode``,           4      ``clk_shift``, static
+       ``scan_enable``
+west   ``req0_valid``, ``req0_ready``, ``req0_data[63:0]``         66     ``clk_core``
+west   ``clk_core``, ``clk_shift``, ``rst_n``, ``div_sync``        4      ``div_sync`` on
+                                                                          ``clk_core``
+west   ``req1_valid``, ``req1_ready``, ``req1_data[63:0]``         66     ``clk_core``
+west   ``scan_in[33]``, ``scan_out[33]``, ``scan_in[31:16]``,      34     ``clk_shift``
+       ``scan_out[31:16]`` (partitions 4 to 7)
+north  for ``N`` from 0 to 3, over partition ``N``:                208    ``clk_row_N``,
+       ``row_clk_N``, ``row_cmd_N[23:0]``, ``col_clk_N``,                 ``clk_col_N``
+       ``col_cmd_N[15:0]``, ``col_tag_N[9:0]``
+south  the same for ``N`` from 4 to 7                              208    ``clk_row_N``,
+                                                                          ``clk_col_N``
+=====  ==========================================================  =====  ======================
 
 Clocks
 ------
@@ -54,61 +165,143 @@ Clocks
 ``clk_core`` runs at 800 MHz and is the only functional clock that the chip
 supplies. The DRAM die divides its own sampling clocks from the same
 ``clk_core``. Inside the block each partition divides ``clk_core`` by 2
-(``clk_col``, 400 MHz) and by 4 (``clk_row``, 200 MHz), and forwards both at
+(``clk_col``, 400 MHz) and by 4 (``clk_row``, 200 MHz) and forwards both at
 its outer edge as ``col_clk_N`` and ``row_clk_N``. Both divided clocks are
 synchronous to ``clk_core`` and rise on its edges, ``clk_row`` on every fourth
-and ``clk_col`` on every second.
+and ``clk_col`` on every second. ``clk_shift`` runs at 100 MHz and is used
+only in shift mode, where it replaces all three clocks.
 
-The block takes at most 600 ps from the ``clk_core`` port to its registers,
-and its divided clocks land within 80 ps of ``clk_core`` at the command
-registers. The external delays below count from the clock edge as it arrives
-at the block's port registers, not at the port. The chip should give the NoC's
-registers the same clock arrival, or count the difference as its own skew.
+==============  ====================  ===========================================  ====================================
+Clock           Source                Tree starts at                               Reaches
+==============  ====================  ===========================================  ====================================
+``clk_core``    west port             root mux ``u_clock_reset.u_core_mux`` and    the top's flops, the SRAM clock
+                                      ``clk_core_root_buffer`` beside the port     gates and the ``clk_core`` pins of
+                                                                                   the eight partitions
+``clk_shift``   west port             the same root mux, with ``test_mode`` at 1   every flop, through the partitions'
+                                                                                   ``clk_core`` pins
+``clk_col_N``   divider in            divider flop in ``u_clock_divider``, on a    the column command and tag
+                partition ``N``       tap of the partition's ``clk_core`` trunk,   registers through one buffer, and
+                                      then the test mux ``u_col_mux``              ``col_clk_N``
+``clk_row_N``   divider in            as ``clk_col_N``, through ``u_row_mux``      the row command registers through
+                partition ``N``                                                    one buffer, and ``row_clk_N``
+==============  ====================  ===========================================  ====================================
 
-=============================  ============  ======================================
-Ports                          Clock         Time the chip may use, per period
-=============================  ============  ======================================
-``reqK_valid``, ``reqK_data``  ``clk_core``  560 ps from the edge to the data at
-                                             the port
-``reqK_ready``                 ``clk_core``  500 ps from the port to the NoC's
-                                             register
-``col_cmd_N``, ``col_tag_N``   ``clk_col``   1000 ps of the 2.5 ns period
-``row_cmd_N``                  ``clk_row``   2000 ps of the 5.0 ns period
-=============================  ============  ======================================
+The root mux (``rtl/top/clock_reset.sv``) is placed at the core edge beside
+the ``clk_core`` port by ``flow/top/cts_pre.tcl``, so the port drives one short
+wire. ``clk_shift`` enters the same mux. Each partition builds its own tree
+from its ``clk_core`` pin.
 
-A command is launched on a rising divided edge and held for one divided
-period, and the die samples it on its own next rising divided edge. The 1000
-and 2000 ps must cover the path from our port through the bond to the die's
-sampling register, together with the skew between our divided clocks and the
-die's.
+The divider flops of each partition are clocked from a tap of their own on
+the ``clk_core`` trunk, at a buffer in the first 40% of the insertion delay
+(``flow/channel/post_cts.tcl``). The divided clocks then start early and end
+beside the ``clk_core`` leaves. Each divided clock is defined at the output of
+its test mux (``u_clock_divider.u_col_mux.u_ao/Y`` and
+``u_clock_divider.u_row_mux.u_ao/Y``). The forwarded clock's port buffer hangs
+on that output directly, so ``col_clk_N`` leaves from the same point as the
+clock of the column command registers.
 
-``clk_shift`` runs at 100 MHz and is used only in shift mode, where it
-replaces all three clocks. In functional mode the block ignores it.
+The limits below are those of *Brocket-MCE specification*, section "Clock
+insertion and skew". Skew counts ``clk_core`` leaves against divided leaves
+as well.
 
-div_sync and reset
-------------------
+=========================================================  =======
+Limit                                                      Value
+=========================================================  =======
+``clk_core`` insertion, port to any leaf                   600 ps
+divided-clock insertion, the divider's clock-to-output in  715 ps
+skew between any two leaves of a partition                 80 ps
+skew between any two leaves of the block                   100 ps
+=========================================================  =======
 
-The dividers in the block are set by ``div_sync`` alone. Reset leaves them,
-the phase counter and the sync pipeline alone, because the DRAM die is not
-reset and its dividers run on. A ``div_sync`` pulse at core edge ``t`` makes
-our divided clocks rise at edge ``t + 10`` (``SYNC_LAT``). The bond-side
-dividers must follow the same rule. The chip therefore has to deliver the
-pulse to both on the same core edge, or make up any difference in latency on
-the bond side. ``div_sync`` is sampled by a register at the west edge and must
-be timed as a ``clk_core`` input. A command staged before the partitions take
-the pulse can still leave at ``t + 4``, and every command port then carries NOP on the divided
-edges from ``t + 5`` up to and including the realigned edge at ``t + 10``.
-The interface defines the effect of a single pulse, and pulses must be at
-least ``SYNC_LAT + 2`` cycles apart.
+``make clock-report`` measures these at SS and FF on the block as a whole,
+and the README gives its figures. The port budgets below count from the clock
+edge as it arrives at the block's registers, not at the port. The chip should
+give the NoC's registers the same clock arrival, or count the difference as
+its own skew.
+
+div_sync and the bond-side dividers
+-----------------------------------
+
+The dividers in the block are set by ``div_sync`` alone (*Brocket-MCE
+interface*, section "Divided clocks and div_sync"). When ``div_sync`` is 1 at
+core edge ``t``, both divided clocks of all eight channels are low in core
+cycle ``t + 9`` and rise at edge ``t + SYNC_LAT`` (``t + 10``), and then run
+on from there. One high or low phase across the realignment can be as short
+as one core cycle. Reset does not touch the dividers, because the DRAM die is
+not reset and its dividers run on.
+
+The bond-side dividers must follow the same rule from the same edge ``t``.
+For example, with ``div_sync`` at 1 on edge 200, both clocks are low in cycle
+209 and rise together at 210, on both sides of the bond. ``clk_row`` then
+rises at 214, 218 and so on. Around the realignment the command ports carry
+NOP on every divided edge from ``t + 5`` to ``t + 10``. A command staged at or
+before ``t + 3`` still leaves at ``t + 4`` at the latest, on the old phase.
+
+``div_sync`` enters the block at a register on ``clk_core`` at the top and is
+timed as a ``clk_core`` input with the request streams' budget of 560 ps. The
+chip should launch it from one ``clk_core`` register and deliver it to our
+port and to the eight bond-side dividers within the same core cycle, so that
+all of them take it on the same edge. Where the bond side takes it later, it
+must make up the difference in latency on its own side. The skew between our
+forwarded clocks and the die's own divided clocks is timed in the chip's flat
+run (section "Timing the command ports flat").
+
+The interface defines the effect of a single pulse. Two pulses 1 to 3 edges
+apart keep every divided clock in phase with the bond-side model, but the
+command freeze is specified for one pulse only, so the chip should space
+pulses at least ``SYNC_LAT + 2`` (12) cycles apart.
+
+``make divider-phase`` checks all sixteen divided clocks against a model of
+the bond-side dividers (``scripts/divider_phase.py`` with
+``tb/divider_phase_tb.sv`` in Icarus), on the RTL and on the final netlists
+of both levels. It drives a power-up pulse under reset, a pulse at each of
+the four phases of ``clk_row``, pairs of pulses 1, 2 and 3 edges apart, a
+reset of 20 cycles in mid-traffic, and resets that fall or are released
+inside a sync notice. Every forwarded clock is compared edge by edge with the
+model, and the sixteen are checked as a set. The same run is then repeated
+with one pulse hidden from the design, and it must fail. CI runs the RTL part
+(``make divider-phase-rtl``). The record is ``runs/divider_phase.txt``.
+
+===========================================  ==============  ============  ==================================
+Run                                          Core cycles     Clock edges   Result
+===========================================  ==============  ============  ==================================
+RTL                                          1,411           16,896        pass, 0 mismatches
+final netlists of runs r13 and r12           1,411           16,896        pass, 0 mismatches
+RTL with one pulse hidden (``drop-sync``)    1,407           16,848        fails with 2,060 mismatches, as it
+                                                                           must
+===========================================  ==============  ============  ==================================
+
+The netlists are those of the top's run r13 and the partition's run r12. The
+kit's cell models carry no delay, so the netlist run checks edges and
+phase in whole core cycles only. The skew and insertion of ``make
+clock-report`` stand in for the timing of the divided clocks.
+
+Reset
+-----
 
 ``rst_n`` is active low and may fall at any time, but it is sampled by a
-two-flop synchronizer on ``clk_core``. ``clk_core`` must therefore run while
-``rst_n`` is low, and ``rst_n`` must stay low across at least two rising
-edges of ``clk_core``. The block stretches its internal reset to at least
-8 core cycles. There is one reset for the whole block. It takes hold three
-core edges after ``rst_n`` is first sampled low. Transfers on the two edges
-after that sample still count as accepted before the reset, and the ready
-outputs are 0 from the third.
+two-flop synchronizer behind the root mux (*Brocket-MCE interface*, section
+"Reset", and ``rtl/top/clock_reset.sv``). ``clk_core`` must therefore run
+while ``rst_n`` is low, and ``rst_n`` must stay low across at least two rising
+edges of ``clk_core``. The block stretches its internal reset to at least 8
+core cycles and releases the top and all eight partitions on the same core
+edge. There is one reset for the whole block, and the divided domains have no
+reset of their own.
+
+The reset takes hold three core edges after ``rst_n`` is first sampled low at
+edge ``X``. Transfers at ``X + 1`` and ``X + 2`` still count as accepted
+before the reset, and ``req0_ready`` and ``req1_ready`` are 0 from ``X + 3``.
+A command launched more than 12 core cycles after ``X`` is NOP, and the
+command ports keep NOP until the first command after the release. Requests
+accepted before the reset and not yet issued are lost, and none of their
+commands leaves after it.
+
+After the release each partition waits ``RESET_WAIT`` (480) core cycles,
+which cover the slowest legal tRAS, tRC, tWR, tRTP and tRFC from a command
+that left just before the reset. It then sends PREA on the next row slot and
+its first ACT no earlier than tRP after that, so DRAM traffic starts again
+about 600 ns after the release. Requests accepted meanwhile wait in the
+queues. The arbiter grants no ACT for the first 16 row slots.
 
 At power-up the divided clocks are undefined until the first ``div_sync``.
 The sequence is:
@@ -118,30 +311,140 @@ Step   Action                                           Rule
 =====  ===============================================  ==========================================
 1      supplies up, ``clk_core`` running,               ``test_mode`` and ``scan_enable`` at 0
        ``rst_n`` low
-2      ``div_sync`` high for one core cycle             at least ``SYNC_LAT + 2`` (12) cycles before
-                                                        step 3, and seen by the bond-side
+2      ``div_sync`` high for one core cycle             at least ``SYNC_LAT + 2`` (12) cycles
+                                                        before step 3, and taken by the bond-side
                                                         dividers on the same edge
 3      ``rst_n`` released
 4      ``req0_ready`` and ``req1_ready`` rise           once the queues and credits are
                                                         initialized
 5      configuration packets on the streams             in force as section "Request streams" of
                                                         the interface states
-6      first PREA on every channel                      ``RESET_WAIT`` (480) cycles after the
-                                                        release, first ACT tRP later
+6      first PREA on every channel                      on the first row edge at or after
+                                                        ``RESET_WAIT`` cycles from the release,
+                                                        first ACT tRP later
 =====  ===============================================  ==========================================
 
-A later reset needs no ``div_sync``. Requests accepted before it and not yet
-issued are lost, and no command of theirs leaves after it. DRAM traffic starts
-again about 600 ns after the release.
+================================  ===============================  =========================================
+Reset                             ``div_sync``                     What it leaves
+================================  ===============================  =========================================
+power-up                          one pulse while ``rst_n`` is     dividers aligned with the bond side, all
+                                  low, as in step 2                logic at its reset values
+during operation                  none                             dividers and phase undisturbed, requests
+                                                                   not yet issued lost, traffic again after
+                                                                   ``RESET_WAIT``
+after a scan session              one pulse, as at power-up        every flop, the dividers and the reset
+                                                                   pipeline included, holds scan data until
+                                                                   then
+================================  ===============================  =========================================
+
+Port budgets
+------------
+
+The budgets are those of the SDCs of each mode (``flow/top/mce_top.func.sdc``,
+``flow/top/mce_top.shift.sdc`` and the flat ``flow/flat/mce_block.*.sdc``).
+They take a ``BUFx2_ASAP7_75t_R`` driving every input and 3 fF on every
+output. A delay counts from the mean arrival of its clock at the block's
+registers (section "What the views leave out"). What remains inside the block
+is derived in *Brocket-MCE specification*, section "Port budgets".
+
+=====  ==========================================  ===============  ==========================================
+Mode   Ports                                       Clock            Delay outside the block
+=====  ==========================================  ===============  ==========================================
+func   ``reqK_valid``, ``reqK_data``               ``clk_core``     input 560 ps, minimum 0
+func   ``reqK_ready``                              ``clk_core``     output 500 ps, minimum 0
+func   ``div_sync``                                ``clk_core``     input 560 ps, minimum 0
+func   ``col_cmd_N``, ``col_tag_N``                ``clk_col_N``    output 1000 ps, minimum 0
+func   ``row_cmd_N``                               ``clk_row_N``    output 2000 ps, minimum 0
+func   ``scan_in``                                 ``clk_core``     input 560 ps, minimum 0
+func   ``scan_out``                                ``clk_core``     output 500 ps, minimum 0
+shift  ``scan_in``, ``reqK_valid``,                ``clk_shift``    input 4000 ps, minimum 0
+       ``reqK_data``, ``div_sync``
+shift  every output                                ``clk_shift``    output 4000 ps, minimum 0
+both   ``rst_n``                                                    at most 1250 ps to the synchronizer, no
+                                                                    hold check
+both   ``test_mode``                               static           0 in func, 1 in shift
+both   ``scan_enable``                             static           0 in func, 1 in shift
+=====  ==========================================  ===============  ==========================================
+
+In functional mode nothing shifts, but the scan ports keep the request
+budgets so that every port is timed. In shift mode the chip's test access
+logic gets 40% of the 10 ns period on either side of the block. The flat
+shift constraints set ``scan_enable`` on the scan flops' SE pins and give the
+port the 4000 ps input budget, and they put the output budget on the data
+outputs alone, with the forwarded clocks defined as clocks.
+
+A command is launched on a rising divided edge and held for one divided
+period, and the die samples it on its own next rising divided edge. The 1000
+and 2000 ps must cover the path from our port through the bond to the die's
+sampling register, together with the skew between our divided clocks and
+the die's.
+
+Power grid
+----------
+
+The block has one supply pair, ``VDD`` and ``VSS``. The chip grid connects
+from M8 to the block's M7 straps, which are its supply pins.
+
+==========  =====================================================  ==========================================
+Level       Grid                                                   Supply pins
+==========  =====================================================  ==========================================
+top         M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch,   M7 straps, 0.544 um wide, north to south
+            an M6 and M7 ring, M7 straps at a 10.8 um pitch over   at a 10.8 um pitch
+            the whole die (``flow/top/pdn.tcl``)
+partition   M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch    M6 straps, which the top's M7 straps
+            (``flow/channel/pdn.tcl``)                             cross and join
+SRAM        M6 straps over each SRAM at a 2.7 um pitch, joined     M4 pins of the SRAM
+            to its M4 pins and to the top's M7 straps
+==========  =====================================================  ==========================================
+
+The static IR drop limit of the block is 3% per rail at its own supply pins.
+Because the drops of the two levels add, 1% goes to a partition and 2% to the
+top (*Brocket-MCE specification*, section "Power"). Any drop in the chip grid
+up to the block's pins comes on top of this and belongs to the chip budget.
+
+==========  ======  =====================================  ======
+Level       Share   Static IR drop                         Run
+==========  ======  =====================================  ======
+partition   1%      0.33% on VDD, 0.35% on VSS             r12
+top         2%      1.40% on VDD, 0.41% on VSS (estimate)  r13
+==========  ======  =====================================  ======
+
+The top's figure is an estimate, because the SRAM has only a typical view and
+is taken at 1.5 mW each.
 
 Scan and test modes
 -------------------
 
-Every flop is on one of 34 scan chains. Chains ``4N`` to ``4N+3`` run inside
-partition ``N``, and chains 32 and 33 inside the top. A partition chain holds
-about 965 flops, from the 3,860 flops of the synthesized partition. A top
-chain held about 1,925 in the 32-bank top run and will be somewhat shorter at
-24 banks. The scan-inserted netlists give the exact lengths.
+Every flop is a scan flop (``SDFH``) on one of 34 chains. Chains stay inside
+their level.
+
+=========  ==============================================  ===================================
+Chains     Where                                           Flops
+=========  ==============================================  ===================================
+0 to 31    four in each partition, ``4N`` to ``4N + 3``    966, 966, 966 and 963 in each
+           in partition ``N``                              partition (run r12)
+32, 33     the top                                         1,894 and 1,893 (run r13)
+=========  ==============================================  ===================================
+
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are
+stitched twice. After global placement ``flow/common/scan_stitch.tcl`` cuts
+each level's flops into strips of equal count by location. After the clock
+tree ``flow/common/scan_restitch.tcl`` cuts them again from one list in
+clock-tree order, with the flops of each clock leaf next to each other, because
+a link between two leaves needs about 10 ps more hold margin than one on a
+shared leaf. The chains keep their ports and their count. The chain order is
+therefore only in the final netlists, not in the synthesized ones. A
+synchronizer's first stage never ends a chain.
+
+The SI pin of each flop takes the QN output of the one before, so the data
+are inverted at every stage. A bit leaves ``scan_out`` inverted once for every
+flop it passed, and a chain of odd length inverts.
+
+``make scan-flush`` shifts a pattern through every chain of the final
+netlists in Icarus (``scripts/scan_flush.py``), the partition alone and the
+whole block. It traces each chain in the netlist for its length and polarity
+and checks that the pattern comes out after exactly that many shifts and with
+that polarity.
 
 =========  =============  ===============  =============================================
 Mode       ``test_mode``  ``scan_enable``  Clocks
@@ -150,56 +453,112 @@ func       0              0                ``clk_core``, and the divided clocks 
 shift      1              1                ``clk_shift`` on every flop
 =========  =============  ===============  =============================================
 
-``scan_enable`` also drives the SE pin of each clock gate, which lets gated
-flops shift. A capture cycle (``test_mode`` 1, ``scan_enable`` 0) runs on
-``clk_shift`` as well, but it is not a sign-off mode of the block. While
-``test_mode`` is 1 the forwarded clocks toggle with ``clk_shift`` and the
-command ports carry scan data. The bond side must not act on them then.
+``test_mode`` is static. At 1 it selects ``clk_shift`` at the root mux, and
+each partition's test muxes pass the partition's ``clk_core`` pin, which then
+carries ``clk_shift``, in place of its dividers. The divided clocks and
+``col_clk_N`` and ``row_clk_N`` then follow ``clk_shift``, and the command
+ports carry scan data. The bond side must not act on them while ``test_mode``
+is 1. ``scan_enable`` drives the SE pin of every scan flop and of every clock
+gate, which lets gated flops shift. A capture cycle (``test_mode`` 1,
+``scan_enable`` 0) runs on ``clk_shift`` as well, but it is not a sign-off
+mode of the block.
 
-Hand-off views
---------------
+After a scan session every flop holds scan data, the dividers, the phase
+counter and the reset pipeline included. The chip must then take the block
+through the power-up sequence again before functional use.
 
-``make handoff`` writes the views of both levels under ``build/handoff/``, in
-one folder per module (``build/handoff/mce_top/`` and
-``build/handoff/mce_channel/``).
-
-==========  ==========================================  =======================================
-View        Files                                       Notes
-==========  ==========================================  =======================================
-GDS         ``mce_top.gds``, ``mce_channel.gds``        partitions merged into the top's
-LEF         ``mce_top.lef``, ``mce_channel.lef``        abstracts with pins and blockages
-Liberty     ``<module>_slow.lib``,                      timing models of both levels at the
-            ``<module>_typical.lib``,                   SS, TT and FF corners
-            ``<module>_fast.lib``
-netlist     ``mce_top.v``, ``mce_channel.v``            scan-inserted, partitions as
-                                                        instances in ``mce_top.v``
-SPEF        ``<module>_<corner>.spef``                  parasitics of each level as sign-off
-                                                        extracted them, one file per corner
-SDC         ``<module>.func.sdc``,                      constraints of each level, one file
-            ``<module>.shift.sdc``                      per mode
-==========  ==========================================  =======================================
-
-The kit has no layout for ``fakeregfile_128x64``, only a LEF and a typical
-Liberty. The GDS therefore holds each SRAM as an empty cell of that name, to
-be replaced by the real macro, and all timing figures through the SRAM are
-estimates.
-
-What to time flat
------------------
+What the views leave out
+------------------------
 
 The command outputs are launched by clocks generated inside the partitions.
-A Liberty view has clocked arcs only from clocks defined on its ports, so
-``row_cmd_N``, ``col_cmd_N`` and ``col_tag_N`` have no arcs in the block's
-view, nor in the partition views that the top is built from. The partition
-views are also written without the forwarded-clock definitions. With them,
-each view had an arc from ``col_clk`` to itself and from ``row_clk`` to
-itself, and OpenSTA's search for the top's generated clocks on those pins
-looped. Inside the block the command ports are therefore timed by a flat run
-of the top from the netlists and SPEF of both levels.
+``write_timing_model`` gives a hardened block's Liberty view clocked arcs only
+from clock pins that are ports, so ``row_cmd_N``, ``col_cmd_N`` and
+``col_tag_N`` have no arcs, neither in the partition views that the top is
+built from nor in the top's own view. The top's sign-off lists this in
+``signoff/pending`` as 'tool:' rows, with flat timing as the stand-in.
 
-The chip must time them flat in the same way, with ``clk_col_N`` and
-``clk_row_N`` defined as generated clocks on each partition's forwarded clock
-pins, as the block's own SDC does. The same flat run should hold:
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Row of ``signoff/pending``
+     - What the views do not give
+     - Stand-in
+   * - ``mce_top:constrained:endpoints/func``, and the same row of the early
+       run
+     - no clocked arc to the 400 command ports (``col_cmd``, ``col_tag`` and
+       ``row_cmd`` of eight channels)
+     - the partition's own run, against 1040 and 2040 ps (40 ps for the top's
+       buffer and wire), and ``make flat-timing`` against 1000 and 2000 ps
+   * - ``mce_top:constrained:endpoints/shift``, and the same row of the early
+       run
+     - the same, and no arc from ``clk_core`` to ``col_clk`` and
+       ``row_clk``, so 416 ports read as unconstrained
+     - the partition's own shift run, and ``make flat-timing`` against
+       ``clk_shift``
+
+The views leave out the following as well.
+
+* In the top's view each forwarded clock port (``col_clk_N``, ``row_clk_N``)
+  has an arc only from itself, from the clock that ``mce_top.func.sdc``
+  defines on it, and none from ``clk_core`` (seen in the views of runs r11 and r13).
+  With such arcs in the partition views, OpenSTA's search for generated
+  clocks on those pins looped (run record r03), so the chip should define
+  clocks on them only in its flat run.
+* The top's typical view has no arcs for ``scan_in[31:0]`` and
+  ``scan_out[31:0]``, because the top's flow loads no typical view of the
+  partition. Its slow and fast views have them.
+* The kit has only a LEF and a typical Liberty of ``fakeregfile_128x64``. The
+  GDS holds each SRAM as an empty cell of that name, to be replaced by the
+  real macro. The SDCs derate the SRAM by 10%, and every figure through it
+  (the SRAM read path, hold at its write pins, power and IR drop) is an
+  estimate.
+* Every SDC sources the sign-off tool's Tcl library ``/opt/signoff/sdc.tcl``,
+  which is not part of the hand-off, and sets each port delay with
+  ``{*}[at_mean_arrival CLOCK]``.
+
+``at_mean_arrival`` gives ``-clock CLOCK`` while clocks are ideal. Once they
+are propagated it adds ``-reference_pin`` on the register whose clock arrival
+is nearest the mean over all registers of that clock, at every corner, so each
+budget counts from the mean clock arrival and not from the port. An
+integrator replaces each call by ``-clock CLOCK`` and moves the budget by that
+mean arrival, at each corner. Every input delay of section "Port budgets",
+maximum and minimum, becomes the budget plus the mean arrival, and every
+output delay the budget less it.
+
+The mean arrivals are in the ``mean`` column of ``make clock-report``, in the
+block's row for ``clk_core`` and in each partition's rows for ``clk_col_N``
+and ``clk_row_N``. ``clk_shift`` takes the ``clk_core`` tree from the root mux
+on, so the ``clk_core`` figure serves for it. That column is the late
+arrival, and the library takes the middle of early and late, which is lower
+by about the 5% OCV derate. For example, run r13 gives ``clk_core`` a late
+mean of 510.3 ps at SS, so the request inputs' 560 ps becomes about
+560 + 510 / 1.05, or 1046 ps.
+
+The SDCs also read three Tcl settings of the flow. ``clock_tree_built`` set
+to 1 propagates every clock, as sign-off does. ``SCAN_ENABLE_FREE`` in the
+environment leaves ``scan_enable`` free in the functional mode for the flow's
+hold repair and must stay unset. ``abstract_view`` in the partition's SDCs is
+for the partition's views only.
+
+Timing the command ports flat
+-----------------------------
+
+Inside the block the command ports are timed by a flat run of the top, with
+the netlists of both levels and the sign-off SPEF of both levels, each
+partition instance taking the partition's SPEF under its own path.
+``make flat-timing`` does this in OpenSTA at SS and FF in both modes, with the
+constraints of ``flow/flat/``, which the hand-off copies to
+``build/handoff/flat/``. There ``clk_col_N`` and ``clk_row_N`` are generated
+clocks at each partition's test mux outputs, with the
+``clk_core`` port as their source, and the forwarded clocks are generated
+clocks on ``col_clk_N`` and ``row_clk_N``. In shift mode the forwarded clocks
+take the ``clk_shift`` port as their source, because OpenSTA's search for a
+source on the mux output did not end within 40 minutes. The README gives the
+figures.
+
+The chip must time the command ports flat in the same way. The same flat run
+should hold:
 
 * every command port of all eight channels against the die's sampling clocks,
   with the budgets above,

@@ -654,67 +654,62 @@ Partition outline
 ~~~~~~~~~~~~~~~~~
 
 ``flow/floorplan.py`` derives the partition's outline from the synthesized
-netlist. At 24 banks synthesis gives 24,574 cells of 3,143 um2 (0.128 um2 a
-cell on average) with 3,860 flops. From that we take out the 167 um2 of
+netlist. At 24 banks synthesis gives 24,426 cells of 3,111 um2 (0.127 um2 a
+cell on average) with 3,861 flops. From that we take out the 160 um2 of
 synthesis buffers, which are removed before placement, and add 0.073 um2 for
 each flop (281 um2), because a scan flop is five sites wider than the flop it
-replaces. Port buffers and repair then add 9.5%, the growth measured in the
-first placement at 32 banks. That gives 3,567 um2 of placed cells. With 1,488
-tap cells (43 um2) at 62% utilization, a 3:1 outline whose width is a whole
-number of sites and M5 tracks (steps of 0.432 um) comes to 45.36 by
-136.08 um. The core is 43.2 by 133.92 um inside a 1.08 um margin, at 62.4%.
-The first plan of 42 by 126 um took 0.13 um2 a cell after scan and left out
-the growth in placement. The outline at 32 banks was 51.84 by 155.52 um.
+replaces. Port buffers and repair then add 2.6% in placement, and the clock
+tree, hold repair and the repairs at global routing another 6% (both measured
+in run r12). That gives 3,516 um2 of routed cells. With 1,488 tap cells
+(43 um2) at 62% utilization, a 3:1 outline whose width is a whole number of
+sites and M5 tracks (steps of 0.432 um) comes to 45.36 by 136.08 um, 61.5%
+expected. The core is 43.2 by 133.92 um inside a 1.08 um margin. The first
+plan of 42 by 126 um took 0.13 um2 a cell after scan and left out the growth
+in the layout. The outline at 32 banks was 51.84 by 155.52 um.
 
-Placement of this outline gives the following (``make place-channel``, reports
-in ``build/channel/reports/asap7/mce_channel/base/``).
+The routed partition of run r12 holds 3,533 um2 of cells and taps without
+filler, 61.1% of the core:
 
-=================================  ===================
-Item                               After detailed
-                                   placement
-=================================  ===================
-cells without taps                 23,785
-utilization (cells and taps)       61.5%
-SLVT cells                         3,023 (12.7%)
-setup WNS at SS (estimate)         +98.8 ps
-hold WNS at FF (estimate)          -2.3 ps, before
-                                   hold repair
-=================================  ===================
+=================================  ===========  ===========
+Item                               r07          r12
+=================================  ===========  ===========
+hold buffers                       2,917        998
+hold buffer area                   212.6 um2    72.8 um2
+other repair buffers               1,300        956
+other repair buffer area           254.5 um2    83.4 um2
+clock buffers and inverters        527          468
+cells and taps                     3,869 um2    3,533 um2
+utilization                        66.9%        61.1%
+=================================  ===========  ===========
 
-The routed partition (run record r07, frozen RTL) holds 3,869 um2 of cells and
-taps without filler: 1,407 um2 of flops, 1,709 um2 of gates, 107 um2 of
-inverters, 477 um2 of repair buffers (4,351, most of them hold buffers on scan
-paths), 112 um2 of clock buffers and inverters, 19 um2 of clock gates and 36
-um2 of taps. On the 43.2 by 133.92 um core that is 66.9%, above the 62% that
-the specification sets for die cost. The outline that gives 62% for that area,
-3:1 with the same 1.08 um margin and 0.432 um steps, is 47.088 by 141.264 um
-(core 44.928 by 139.104 um, 61.9%). With it the die grows by 6.9 um across and
-10.4 um up and down, to about 200.1 by 337.1 um. The hold buffers would shrink
-with a scan order that follows the clock leaves, so this outline is an upper
-bound for the frozen RTL.
+Run r07 had stitched its scan chains by location before the clock tree was
+built, so four links in five crossed from one clock leaf to another and took
+hold buffers against the derate on the uncommon clock paths. The chains are
+now stitched again in clock-tree order after the tree (run record r12). The
+partition's die of 6,172.6 um2 is inside the 6,652 um2 that die cost allows.
 
 Die
 ~~~
 
-The die follows from the partitions. The top has been placed only with the
-32-bank partitions so far, and that run gave 219.08 by 359.64 um (run record
-r03). Across, four partitions of 51.84 um, three channels of 2.16 um, and at
-each side a keep-out of 1.08 um and the 1.62 um ring margin come to about
-219.2 um, and 219.08 um once the partitions snap to the 0.192 um macro grid.
-Up and down, two partitions of 155.52 um, two port strips with their
-keep-outs (1.62 um each), the spine and the ring margins make about 359.6 um,
-and 359.64 um on the row grid. The
-spine holds two SRAM zones of 9.98 um (8.36 um of SRAM and three 0.54 um
-keep-outs) and a logic band of 22.14 um. The band is sized from the top's
-synthesized area (2,972 um2 for 23,263 cells), grown by 30% for scan, port
-buffers, repair and taps, at 60% density, less the rows beside the SRAMs and
-in the strips.
+The die follows from the partitions (``flow/top/floorplan_top.py``). Across,
+four partitions of 45.36 um, three channels of 2.16 um (two 1.08 um keep-outs
+and no rows), and at each side a keep-out of 1.08 um and the 1.62 um ring
+margin come to 193.21 um once the partitions snap to the 0.192 um macro grid.
+Up and down, two partitions of 136.08 um, two port strips of four rows with
+their keep-outs and the spine make 320.76 um on the row grid. The spine holds
+two SRAM zones of 9.98 um (8.36 um of SRAM and three 0.54 um keep-outs) and a
+logic band of 22.14 um. The die is 61,975 um2, inside the 68,000 um2 that die
+cost allows.
 
-By the same arithmetic the 24-bank partitions give a die about 193.3 um wide,
-and about 320.7 um tall if the band keeps its width. The band will be sized
-again from the top's own synthesis at 24 banks, so the die of the block as
-built comes from the next top run. Both figures exceed the first plan's 205
-by 295 um, mostly because the partition outline grew.
+The band is sized from the top's synthesized area (2,938 um2 for 23,056
+cells in run r13), grown by 19% for scan, port buffers, the tree, repair and
+taps, which is what run r11 measured (2,993.6 um2 synthesized, 3,574.8 um2
+routed), at 65% of its rows, less the rows beside the SRAMs and in the
+strips. In run r11 the band was sized at 60% with 30% growth. Its rows were
+then 55% used and global routing used 19% of the tracks with no overflow, so
+the band came down from 28.08 to 22.14 um. The core outside the macros read
+only 36% used in r11, because that figure counts the keep-outs and the
+channels, which hold no rows.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -24,6 +24,8 @@ r08   top         tree, route, routed views   GDS                  +174.5     0 
 r09   channel     ECO round, slew             ECO route, cut       +47.7      0      -12.0      0         0      6,172 die     r09
 r10   top         legal names, slew margin    GDS, signoff         +170.2     0      +12.9      0         0      63,121 die    r10
 r11   top         views with wire delay       GDS, signoff, flat   +177.6     0      +12.5      0         0      63,121 die    r11
+r12   channel     chains by clock leaf        GDS, signoff PASS    +41.1      0      +7.1       0         0      6,172 die     r12
+r13   top         r12 views, band 22.14 um    GDS, ECO, signoff    +137.8     0      +12.7      0         0      61,975 die    r13
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
 
 RTL freeze
@@ -32,3 +34,28 @@ RTL freeze
 The RTL was frozen at commit 27d7854, after the assertion guard that gatesim
 called for (run record r06). From then on an RTL change needs a reason from a
 report, a review or a failing test, written in its commit and here.
+
+Changes after the freeze:
+
+=========  ==============================================================  ==============================================
+Commit     Change                                                          Reason
+=========  ==============================================================  ==============================================
+c7498a7    partition assertions held off while ``scan_enable`` is 1, and   the top's gate simulation in ``test=shift``
+           re-armed after eight more cycles of reset; no synthesized       failed at ``bank_head.sv:144`` (runs r10, r11):
+           logic changes                                                   the RTL partitions have no chains and run
+                                                                           their functional logic in shift
+628eb74    ``mapper_lane``: ``written_stamp_q``, ``pick_slot_q`` and       a hierarchical synthesis of the top
+           ``written_slot_q`` removed, the stamp counts writes and the     (``scripts/unit_counts.py``) showed that they
+           write slot is read from the FIFO head; 405 cells fewer          only copy other state; an induction proof of
+                                                                           old against new lane closes
+=========  ==============================================================  ==============================================
+
+Release bars
+------------
+
+``signoff run --release`` was run on the r12 partition and the r13 top. The
+partition passes under the release bars (``SIGNOFF PASS mce_channel: 28
+passed``). The top fails them on one check (``SIGNOFF FAIL mce_top: 29
+passed; failed: constrained``): the two 'tool:' rows of the command ports,
+which the release bars do not accept. Flat timing stands in for them and
+passes.

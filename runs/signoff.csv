@@ -2,31 +2,31 @@ name,figure,value
 mce_channel,bench_one_bank_requests_per_cycle,2
 mce_channel,bench_random_requests_per_cycle,1.1943
 mce_channel,bench_requests_per_cycle,2
-mce_channel,cell_area_um2,3833.21
+mce_channel,cell_area_um2,3496.93
 mce_channel,core_area_um2,5785.34
 mce_channel,die_area_um2,6172.59
 mce_channel,excepted_endpoints,0
 mce_channel,exceptions,4
-mce_channel,hold_slack_ns,0.002643
+mce_channel,hold_slack_ns,0.007118
 mce_channel,period_ns,1.25
-mce_channel,power_mw,3.53615
-mce_channel,setup_slack_ns,0.014287
-mce_channel,synth_cells,24329
+mce_channel,power_mw,3.25322
+mce_channel,setup_slack_ns,0.041074
+mce_channel,synth_cells,24426
 mce_channel,timed_endpoints,15724
-mce_channel,wire_length_um,164671
+mce_channel,wire_length_um,175564
 mce_top,bench_one_bank_requests_per_cycle,2
 mce_top,bench_random_requests_per_cycle,1.1943
 mce_top,bench_requests_per_cycle,2
-mce_top,cell_area_um2,3535.65
-mce_top,core_area_um2,61448.3
-mce_top,die_area_um2,63122.4
+mce_top,cell_area_um2,3422.51
+mce_top,core_area_um2,60319.9
+mce_top,die_area_um2,61974.7
 mce_top,excepted_endpoints,4
 mce_top,exceptions,8
-mce_top,hold_slack_ns,0.012508
+mce_top,hold_slack_ns,0.012657
 mce_top,max_delays_ns,1.25
 mce_top,period_ns,1.25
-mce_top,power_mw,57.947
-mce_top,setup_slack_ns,0.177551
-mce_top,synth_cells,23461
-mce_top,timed_endpoints,17860
-mce_top,wire_length_um,195217
+mce_top,power_mw,55.358
+mce_top,setup_slack_ns,0.137776
+mce_top,synth_cells,23056
+mce_top,timed_endpoints,17364
+mce_top,wire_length_um,151250

@@ -9,87 +9,101 @@ channel partition from the 800 MHz clk_core. The kit is ASAP7. The block is
 built in two levels: the channel partition `mce_channel`, hardened once and
 placed eight times, and the top `mce_top`.
 
-<img src="runs/mce_top_route.png" width="160" alt="mce_top routed: eight partitions (grey) above and below the spine, queue SRAMs along the spine, top logic between them">
+<img src="runs/mce_top_route.png" width="160" alt="mce_top routed: eight partitions (grey) above and below the spine, queue SRAMs along the spine, top logic in the band between them">
 
-The design is **not signed off**. The RTL is frozen at commit 27d7854. Both
-levels are routed to GDS and have a complete `signoff run` in both modes. The
-partition's run (r07 layout) ends OPEN: 24 checks pass and the two slew items
-are open. The top's run (r11) ends OPEN: every check passes but the
-command-port 'tool:' rows, the shift-mode gate simulation and the levels
-check, which follows the partition's open items. Flat timing of the whole
-block passes at SS and FF in both modes (r11).
+The partition passes `signoff run` (SIGNOFF PASS at mce_channel, run
+r12), also under the release bars. The top (run r13, built on r12's views)
+ends SIGNOFF OPEN with nothing open but the two 'tool:' rows of the command
+ports, which the partition's Liberty views cannot time, and flat timing of
+the whole block stands in for them and passes. The block is **not signed
+off**, because the project's clock report fails on skew: 88.0 ps in each
+partition and 152.5 ps across the block at SS, against 80 and 100 ps. The
+figures come from the flow of commit a948aa6. They were made stage by stage
+with the make targets below, not yet by one `make signoff` from a clean
+checkout, so release 1.0 is not tagged.
 
 <img src="runs/mce_channel_route.png" width="60" alt="mce_channel routed: flops blue, clock gates red, buffers green, logic orange">
 
 ## Targets and results
 
-Run records are in `runs/`. Partition figures come from
-`signoff run signoff/mce_channel.toml --record` on the r07 layout (commit
-27d7854's RTL, flow of commit c353584, run again with the testbench and
-configuration of this commit), top figures from `signoff run
-signoff/mce_top.toml --record` on run r11 (flow of commit 002821e, partition
-views from the r07 layout), and block figures from `make flat-timing`, `make
-clock-report`, `make measure` and `make scan-flush-top` on those two sign-off
-runs. All are on extracted parasitics; the SRAM has a typical view only, so
-paths through it and the power and IR figures are estimates.
+Run records are in `runs/`. Partition figures come from `signoff run
+signoff/mce_channel.toml --record` on run r12, top figures from `signoff run
+signoff/mce_top.toml --record` on run r13, and block figures from `make
+flat-timing`, `make clock-report`, `make measure`, `make scan-flush-top` and
+`make divider-phase` on those two sign-off runs. All are on extracted
+parasitics. The SRAM has a typical view only, so paths through it and the
+power and IR figures are estimates.
 
-| Target (the specification's) | Limit | Partition (r07) | Top and block (r11) |
+| Target (the specification's) | Limit | Partition (r12) | Top and block (r13) |
 |---|---|---|---|
 | clk_core | 800 MHz | met at SS, func and shift | met at SS, func and shift |
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +14.3 ps (func), +4,420 ps (shift) | top +177.6 ps (func), +1,204 ps (shift); flat +11.2 ps (func), +1,204 ps (shift) |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +2.6 ps at FF, +14.1 ps at SS | top +12.5 ps at FF, +27.6 ps at SS; flat +0.1 ps at FF, +10.9 ps at SS |
-| Command ports | 1.0 ns column, 2.0 ns row | timed in the partition's run | flat: column setup +1,299 ps, hold +52.7 ps; row setup +2,811 ps, hold +51.2 ps |
-| Insertion delay | 600 ps core, 715 ps divided | leaves at 451.3 to 534.4 ps from the block's port at SS | block clk_core 451.3 to 534.4 ps at SS, 264.5 to 333.9 ps at FF; divided up to 518.7 ps at SS |
-| Skew | 80 ps partition, 100 ps block | 43.5 ps at SS, 32.5 ps at FF in each partition; clk_core to divided clocks at the command registers -15.4 to +10.4 ps | block 83.0 ps at SS, 69.4 ps at FF |
-| Clock-pin slew | 60 ps at TT | 80.5 ps at 3 of 3,861 pins (open) | passes (worst 22.3 ps) |
-| Slew, capacitance | Liberty's | 71 pins over 0.32 ns at SS, worst 0.349 ns (open) | passes (worst 0.298 ns) |
-| Utilization | 62% in partitions | 66.9% (open); 62% needs 47.088 x 141.264 um (`doc/spec.rst`) | 36.4% of the core outside macros |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +41.1 ps (func), +4,420.8 ps (shift), TNS 0 | top +137.8 ps (func), +1,191.5 ps (shift), TNS 0; flat +35.7 ps (func), +1,191.5 ps (shift) |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +7.1 ps at FF, +12.3 ps at SS (func); +7.1 and +11.2 ps (shift) | top +12.7 ps at FF, +30.0 ps at SS (both modes); flat +1.5 ps (func) and +1.3 ps (shift) at FF, +25.6 ps at SS |
+| Command ports | 1.0 ns column, 2.0 ns row | timed in the partition's run | flat: column setup +1,291.8 ps, hold +51.5 ps at FF; row setup +2,818.0 ps, hold +49.1 ps at FF |
+| Insertion delay | 600 ps core, 715 ps divided | | block clk_core 448.1 to 566.6 ps at SS, 267.5 to 366.6 ps at FF; divided up to 600.5 ps at SS |
+| Skew | 80 ps partition, 100 ps block | port registers within 20.1 ps at SS | **fails (open)**: 88.0 ps in each partition at SS (42.5 ps at FF); block 152.5 ps at SS, 101.7 ps at FF; clk_core to divided at the command registers -31.7 to +62.5 ps |
+| Clock-pin slew | 60 ps at TT | 50.4 ps | 31.2 ps |
+| Slew, capacitance | Liberty's | worst 0.303 ns at SS (limit 0.32), 17.5 fF | worst 0.301 ns at SS, 11.9 fF |
+| Utilization | 62% in partitions | 61.1% (cells and taps over the core) | 39.8% of the core outside macros (keep-outs and channels included) |
+| Die area | 6,652 um2 partition, 68,000 um2 block | 45.36 x 136.08 um, 6,172.6 um2 | 193.21 x 320.76 um, 61,975 um2 |
 | Channels between partitions | <= 10 um | | 2.064 to 2.256 um |
-| SLVT share | <= 25% of cells | 11.9% | top 6.6%, block 11.3% |
+| SLVT share | <= 25% of cells | 15.0% | top 6.9%, block 14.1% |
 | Layers | M1-M6 partition, M1-M7 top | M6 | M7 |
-| Static IR drop | 1% partition, 2% top | 0.20% | 0.44% (VDD), 0.36% (VSS), estimate |
-| DRC and LVS | clean | 0 and clean | 0 (258 rules) and clean, the partitions traced to their pins |
-| Power (workload) | reported | 3.54 mW a partition | 57.95 mW for the block, estimate |
+| Static IR drop | 1% partition, 2% top | 0.35% | 1.40% (VDD), 0.41% (VSS), estimate |
+| DRC and LVS | clean | 0 (258 rules) and clean | 0 (258 rules) and clean, the partitions traced to their pins |
+| Power (workload) | reported | 3.25 mW a partition | 55.36 mW for the block, estimate |
 | Throughput | 2 requests per core cycle | | 2.0 (workload), 2.0 (one open row a channel) |
 | Random traffic (reported) | | | 1.19 requests per cycle |
-| Divider phase, 16 divided clocks | no lost or extra edge | | passes (testbench `test=sync`, `test=reset`) |
-| Gate-level simulation | every run, 4 starts | passes, synthesized and routed | 21 of 22 runs pass from 4 starts; `test=shift` fails (open) |
-| Scan shift | every chain | 4 chains of 966, 966, 966, 963 flops pass (r07) | all 34 chains of the block pass (34,795 flops, top chains 1,954 and 1,953) |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 98.6% |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 30 of 30, 18 of 20 |
-| Planned cells | 25,000 partition, 15,000 top | 24,329 (at 24 banks) | 23,461 synthesized (156%, over plan) |
+| Divider phase, 16 divided clocks | no lost or extra edge | | passes on RTL and on the final netlists of r13 and r12 (1,411 cycles, 16,896 edges, 0 mismatches); cell models carry no delay, so the clock report stands in for skew |
+| Gate-level simulation | every run, 4 starts | 22 of 22 pass | 22 of 22 pass, `test=shift` included |
+| Scan shift | every chain | 4 chains of 966, 966, 966, 963 flops pass | all 34 chains of the block pass (34,675 flops, top chains 1,894 and 1,893) |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 98.7% |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Planned cells | 25,000 partition, 23,500 top | 24,426 synthesized | 23,056 synthesized |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the Murphi models and the
 Python reference model (`model/`), the RTL of both levels at 24 banks, frozen
-at commit 27d7854; the self-checking testbench with its eleven runs, coverage
-in CI and its mutant score; the four-state reset check; constraints for the
-functional and scan-shift modes; both levels from synthesis to GDS with
-their clock trees and a complete sign-off run in both modes; flat timing of
-the whole block at SS and FF in both modes, which passes; the project's own
-checks (flat timing, clock report, layout figures, scan shift simulation),
-each seen to fail on a bad input; `make signoff` and `make handoff`.
+at commit 27d7854 with two changes since, each with its reason in
+`runs/runs.rst`; the self-checking testbench with its eleven runs, coverage
+in CI and its mutant score; the four-state reset check; the divider-phase
+check on RTL and on the final netlists (`make divider-phase`); constraints
+for the functional and scan-shift modes; both levels from synthesis to GDS;
+the partition's sign-off; the project's own checks (flat timing, clock
+report, layout figures, scan shift simulation, divider phase), each seen to
+fail on a bad input; `make signoff` and `make handoff`.
 
-Open (the sign-off items are rows of `signoff/pending`):
-- the partition's slew (3 clock pins at TT, 71 data pins at SS, run r07).
-  The ECO round (`make final-channel CHANNEL_ECO=1`, run r09) clears both in
-  its own extraction, but its reroute left hold at -12 ps and its hold round
-  did not finish; it is not yet part of the flow of record;
-- the partition's utilization, 66.9% against 62%, and the outline that 62%
-  needs;
-- gate-level simulation of the top in `test=shift`: the top's reset-release
-  register shifts with its chain and releases the RTL partitions' reset in
-  shift, where their assertions fire. The silicon shifts the partitions too,
-  and with assertions off the run passes from all four starts (r10). The assertions
-  are to be held off while `scan_enable` is 1 (an RTL change);
-- the top's levels check, which follows the partition's open items;
-- at the top the partition views carry no arcs to the command ports, which
-  are generated-clock outputs inside the partition, so those ports are a
-  'tool:' row and the flat timing script stands in (it passes);
-- the top's size, 56% over its planned 15,000 cells;
-- flat hold at FF is +0.1 ps, inside partition 4 on a scan path, thinner
-  than the partition's own +2.6 ps.
+Open:
+- at the top, the partition views carry no arcs to the command ports and
+  forwarded clocks, which leave registers on clocks generated inside the
+  partition, so those ports are 'tool:' rows of `signoff/pending` and flat
+  timing stands in (it passes). Since r12, chain 3 of each partition ends on
+  a row command register, so the eight partition `scan_out[3]` ports join
+  those rows and are listed as crossings; a restitch that ends every chain
+  on a clk_core flop would remove them;
+- the figures above were made stage by stage; one `make signoff` from a
+  clean checkout, and the release tag, are still to come;
+- the clock report fails (`make clock-report`, open): each partition's
+  skew, clk_core leaves to divided clocks, is 88.0 ps at SS against 80, and
+  the block's 152.5 ps at SS and 101.7 ps at FF against 100. In r12 the
+  column clock comes about 50 ps later against clk_core than in r07, and the
+  top's tree reaches the eight partitions' clock pins 46 ps apart. The
+  restitch gave the column divider flop a scan link into a column command
+  register that the flow saw 248 ps short of hold (the two corners loaded
+  together), and the hold buffers hang on the divider's output net. The
+  next partition run needs the divider flops kept off such links and the
+  divided trees balanced again (`runs/r13_top_on_r12.rst`);
+- the flow pads the command registers' clk_core to divided-clock paths
+  against hold misses of up to 173 ps that it reads with both corners
+  loaded, where the divided clocks take the slow corner's latency up to the
+  divider. They took 7,560 of the 7,980 ps that hold repair added at the
+  tree (run r12, read before repair). A single-corner reading of those
+  paths has not been made;
+- flat hold at FF is +1.5 ps (func) and +1.3 ps (shift), on the scan input of
+  partition 0's chain 3, against the partition's own +7.1 ps;
+- the drop on VDD at the top rose from 0.44% to 1.40% with the narrower band
+  (inside the 2% limit; cause not yet read).
 
 ## Using it
 
@@ -102,12 +116,13 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff lock`, `signoff run --only lock,design,bench,mutants,coverage`
-on the top and `--only lock,design,bench,coverage` on the partition (both in
-the background), the partition flow through placement with its floorplan
-check, the partition's views from placement, the top's synthesis, and
-`signoff run --early` at both levels. It prints `CI: N passed, N failed` and
-fails on any failure.
+It runs `signoff lock`, the divider-phase check on RTL with one run that
+must fail, `signoff run --only lock,design,bench,mutants,coverage` on the top
+and `--only lock,design,bench,coverage` on the partition (both in the
+background), the partition flow through placement with its floorplan check,
+the partition's views from placement, the top's synthesis, and `signoff run
+--early` at both levels. It prints `CI: N passed, N failed` and fails on any
+failure.
 
 `make signoff` builds both levels from a clean checkout to GDS, writes the
 partition's views from its routed database one corner a session, runs
@@ -116,24 +131,29 @@ flat-timing` and `make clock-report` (the whole block in `sta` from both
 levels' netlists and SPEF, both modes, SS and FF), `make measure`
 (utilization, SLVT share, channel widths), `make scan-flush` (every chain in
 Icarus) and `scripts/xcheck.sh` (four-state reset check). It takes hours and
-runs outside CI. `make handoff` then gathers GDS, LEF, Liberty, netlists,
-SPEF and SDC of both levels under `build/handoff/`.
+runs outside CI. `make divider-phase` runs the divider check on RTL and on
+the final netlists. `make handoff` then gathers GDS, LEF, Liberty, netlists,
+SPEF and SDC of both levels under `build/handoff/` (listed in
+`doc/integration.rst`).
 
 Stage targets: `make synth-channel floorplan-channel place-channel
 cts-channel grt-channel route-channel final-channel abstract-channel
-check-floorplan-channel` (`final-channel CHANNEL_ECO=1` adds the ECO round), `make synth-top floorplan-top place-top cts-top
-grt-top route-top final-top`, and `make model` (outside CI).
+check-floorplan-channel` (`final-channel CHANNEL_ECO=1` adds the ECO round),
+`make synth-top floorplan-top place-top cts-top grt-top route-top final-top`,
+and `make model` (outside CI). The partition runs at 10 threads and the top
+at 12 (`NUM_CORES`, `TOP_CORES`), since the router repeats exactly only at a
+fixed thread count.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog: `mce_pkg.sv`, `lib/` wrappers, `channel/`, `top/`, `models/` (SRAM simulation model) |
-| `tb/` | the top-level testbench and the four-state check |
+| `tb/` | the top-level testbench, the divider-phase testbench and the four-state check |
 | `model/` | Murphi models and the Python reference model |
 | `doc/` | specification, interface, design review table, integration notes |
 | `flow/` | ORFS configurations, SDC per mode, Tcl hooks and floorplan generators, flat SDCs |
 | `designs/`, `signoff/` | sign-off configurations of both levels |
-| `scripts/` | CI, sign-off driver, flat timing and clock report, layout figures, scan flush, four-state check, floorplan check |
-| `runs/` | table of runs, run records, layout pictures |
+| `scripts/` | CI, sign-off driver, flat timing and clock report, layout figures, scan flush, divider phase, unit counts, four-state check, floorplan check |
+| `runs/` | table of runs, run records, layout pictures, divider-phase record |
 | `tests/cases/` | directed cases and bad inputs for the project's own checks |
