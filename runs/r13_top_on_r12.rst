@@ -152,17 +152,24 @@ clk_core to divided, command regs   -31.7 to +62.5  within 80
 On r11 with the r07 partition it had passed (43.5 and 83.0 ps at SS). Two
 things moved. Inside each partition the column clock now lands about 50 ps
 after the clk_core mean (the partition's own sign-off run: clk_col mean
-358.9 ps against clk_core 308.7 ps at SS; r07: 295.1 against 291.5). From the
-divider flops the column clock takes 228 ps to its registers and the row
-clock 155 ps, where the two paths are alike. The restitch had put the column
-divider flop ahead of ``col_cmd[0]`` in chain 3, a link that the flow read
-248 ps short of hold with both corners loaded, and its hold buffers hang on
-the divider's output net, which also feeds the clock inverter. How much of the 73 ps between the two
-paths that load accounts for has not been measured yet. Across the
-block, the top's tree reaches the eight partitions' clock pins 46 ps apart at
-SS. The next partition run must keep the divider flops off such links, end
-every chain on a clk_core flop, and balance the divided trees again; the
-top's tree must then bring the partition pins closer.
+358.9 ps against clk_core 308.7 ps at SS; r07: 295.1 against 291.5). A
+timing report on the partition with sign-off's SS extraction
+(``build/dbg_skew``) shows why: from the divider tap the column divider flop
+takes 104.4 ps from clock to QN and its inverter 28.3 ps, where the row
+divider flop takes 58.5 and 13.9 ps. The column flop's QN net also carries a
+hold buffer (``hold3471``) and an AND2. The restitch had put a scan link from
+the column divider flop into chain 3 towards ``col_cmd[0]``, which the flow
+read 248 ps short of hold with both corners loaded, and hold repair put the
+first buffer of its padding on the divider's output net. Across the block, the top's tree
+reaches the eight partitions' clock pins 46 ps apart at SS.
+
+The same report shows the D paths into the column command registers padded
+with 18 hold buffers (about 490 ps at SS) against the two-corner reading.
+
+The next partition run must keep hold buffers off the divider flops' output
+nets (a stronger divider flop, or the scan link taken from a buffer of its
+own), end every chain on a clk_core flop, and balance the divided trees
+again; the top's tree must then bring the partition pins closer.
 
 ``make measure`` passes: partition 61.1%, SLVT 15.0% (partition), 6.9% (top),
 14.1% (block), channels 2.064 to 2.256 um. ``make scan-flush-top`` passes for

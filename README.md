@@ -89,11 +89,11 @@ Open:
   the block's 152.5 ps at SS and 101.7 ps at FF against 100. In r12 the
   column clock comes about 50 ps later against clk_core than in r07, and the
   top's tree reaches the eight partitions' clock pins 46 ps apart. The
-  restitch gave the column divider flop a scan link into a column command
-  register that the flow saw 248 ps short of hold (the two corners loaded
-  together), and the hold buffers hang on the divider's output net. The
-  next partition run needs the divider flops kept off such links and the
-  divided trees balanced again (`runs/r13_top_on_r12.rst`);
+  column divider flop takes 104.4 ps from clock to output against the row
+  divider's 58.5 ps: its output net carries an AND2 and, since the
+  restitch gave it a scan link that hold repair padded, a hold buffer
+  besides the clock inverter. The next partition run needs that net kept
+  free of hold buffers and the divided trees balanced again (`runs/r13_top_on_r12.rst`);
 - the flow pads the command registers' clk_core to divided-clock paths
   against hold misses of up to 173 ps that it reads with both corners
   loaded, where the divided clocks take the slow corner's latency up to the
