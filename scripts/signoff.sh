@@ -30,22 +30,46 @@ verdict() {
   tail -n 1 "$log/$(basename "$1" .toml).out" | grep -q '^SIGNOFF PASS'
 }
 
+# Steps started with "beside" run in the background. Each writes its result
+# line to a file, which "collect" reads once they have all ended.
+beside() {
+  (step "$@" > "$log/$1.result") &
+}
+
+collect() {
+  wait
+  local file line
+  for file in "$log"/*.result; do
+    [ -e "$file" ] || continue
+    line=$(cat "$file")
+    [ -n "$line" ] || line="FAIL  $(basename "$file" .result)  (no result written)"
+    results+=("$line")
+    echo "$line"
+    case $line in FAIL*) failed=$((failed + 1)) ;; esac
+    rm -f "$file"
+  done
+}
+
+rm -f "$log"/*.result
+
 # Layout
 step channel-gds make final-channel NUM_CORES="$cores"
 step channel-views make abstract-channel CHANNEL_ABSTRACT_SOURCE=6_final NUM_CORES="$cores"
+
+# The partition's sign-off and scan flush run beside the top's layout.
+beside signoff-channel verdict signoff/mce_channel.toml
+beside scan-channel make scan-flush-channel
 step top-gds make final-top
+collect
 
-# Sign-off command
-step signoff-channel verdict signoff/mce_channel.toml
+# Sign-off command at the top, then the project's own checks side by side
 step signoff-top verdict signoff/mce_top.toml
-
-# Own checks
-step flat-timing make flat-timing
-step clock-report make clock-report
-step layout-figures make measure
-step scan-channel make scan-flush-channel
-step scan-top make scan-flush-top
-step four-state sh scripts/xcheck.sh
+beside flat-timing make flat-timing
+beside clock-report make clock-report
+beside layout-figures make measure
+beside scan-top make scan-flush-top
+beside four-state sh scripts/xcheck.sh
+collect
 
 echo
 printf '%s\n' "${results[@]}"

@@ -43,12 +43,6 @@ to = ["row_cmd_*", "col_cmd_*", "col_tag_*"]
 reason = "source-synchronous command outputs, launched inside each partition by the divided clock that is forwarded beside them (doc/interface.rst, command ports); the partition view has no clock arc to them"
 
 [[crossing]]
-scheme = "other"
-from = ["u_channel_*.scan_out"]
-to = ["scan_out"]
-reason = "scan data only: each partition's chain 3 ends on a row command register, which the partition view leaves without a clock arc, so its scan_out reads as asynchronous; in shift mode that register takes clk_shift through the test mux, and make flat-timing times the path through both levels in both modes"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]

@@ -160,6 +160,39 @@ foreach mux {u_clock_divider.u_col_mux.u_ao u_clock_divider.u_row_mux.u_ao} {
 # repair_design in this session stops with a segmentation fault in
 # dbNetwork::findFlatDbNet once the divided-clock trees have been edited.
 source [file join [file dirname [info script]] .. common scan_restitch.tcl]
+
+# Divider outputs
+# Each divider flop's QN drives its inverter in the cluster and, through one
+# buffer beside the flop, every other load: divider state logic up to 45 um
+# away and the next scan link. In run r12 the column divider drove those
+# loads itself and took 104 ps from clock to QN at SS against the row
+# divider's 58, which put the clk_col leaves 34 ps behind the latest clk_core
+# leaf. The QN net is then kept from repair, so that no hold buffer lands on
+# the divided clock's source.
+foreach flop $::divider_flops {
+  set qn_net [[$flop findITerm QN] getNet]
+  set loads {}
+  foreach iterm [$qn_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[lsearch -exact $::divider_cluster [$iterm getInst]] >= 0} continue
+    lappend loads $iterm
+  }
+  set_dont_touch [get_nets [$qn_net getName]]
+  if {[llength $loads] == 0} continue
+  set box [$flop getBBox]
+  set name [string map {. _ $ _} [$flop getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}_load_buffer]
+  set load_net [odb::dbNet_create $block ${name}_loads]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $load_net
+  }
+  [$buffer findITerm A] connect $qn_net
+  [$buffer findITerm Y] connect $load_net
+  $buffer setLocation [$box xMax] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 936 "[$flop getName]: [llength $loads] loads moved behind [$buffer getName]."
+}
 estimate_parasitics -placement
 
 global_connect

@@ -74,5 +74,6 @@ foreach inst $cluster size $sizes {
   $inst setLocation $cluster_x $cluster_y
 }
 set ::divider_flops [lrange $cluster 0 1]
+set ::divider_cluster $cluster
 
 detailed_placement

@@ -57,7 +57,7 @@ proc restitch_nearest_order {items position} {
 # Depth-first walk of the clock network
 # A flop's clock pin ends a branch. Buffers, inverters, clock gates and the
 # divided-clock muxes pass it on. Each net is visited once.
-proc restitch_walk {net} {
+proc restitch_walk {net divided} {
   if {[dict exists $::restitch_seen [$net getName]]} {
     return
   }
@@ -76,17 +76,21 @@ proc restitch_walk {net} {
     foreach name {Y GCLK} {
       set output [$inst findITerm $name]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend cells [list [$output getNet] [restitch_centre $inst]]
+        set behind_divider [expr {$divided || [string match u_clock_divider.* [$inst getName]]}]
+        lappend cells [list [list [$output getNet] $behind_divider] [restitch_centre $inst]]
         break
       }
     }
   }
   foreach item [restitch_nearest_order $flops $::restitch_position] {
     lappend ::restitch_flops [lindex $item 0]
+    if {$divided} {
+      dict set ::restitch_divided [[lindex $item 0] getName] 1
+    }
     set ::restitch_position [lindex $item 1]
   }
   foreach item [restitch_nearest_order $cells $::restitch_position] {
-    restitch_walk [lindex $item 0]
+    restitch_walk {*}[lindex $item 0]
   }
 }
 
@@ -132,9 +136,10 @@ foreach inst [$block getInsts] {
   }
 }
 set ::restitch_seen [dict create]
+set ::restitch_divided [dict create]
 set ::restitch_flops {}
 set ::restitch_position [restitch_port_centre [$block findBTerm "scan_in\[$first_chain\]"]]
-restitch_walk [[$block findBTerm clk_core] getNet]
+restitch_walk [[$block findBTerm clk_core] getNet] 0
 if {[llength $::restitch_flops] != $flop_count} {
   utl::error FLW 940 "The clock walk reached [llength $::restitch_flops] of $flop_count scan flops."
 }
@@ -183,10 +188,15 @@ foreach pin $scan_out_pins {
   }
 }
 
-# A synchronizer's first stage may not end a chain, because its scan_out
-# path would then start at a flop that samples a crossing.
-proc restitch_sync_first {inst} {
-  return [string match {*.stage1$_DFF*} [$inst getName]]
+# A chain ends on a flop of the clk_core tree. A synchronizer's first stage
+# would start the scan_out path at a flop that samples a crossing. A flop on a
+# divided clock would launch scan_out from a clock that the partition's
+# timing view cannot carry, and a divider flop would load the divided clock's
+# source with the port buffer.
+proc restitch_may_end {inst} {
+  set name [$inst getName]
+  return [expr {![string match {*.stage1$_DFF*} $name] && ![dict exists $::restitch_divided $name]
+                && ![string match u_clock_divider.* $name]}]
 }
 
 proc restitch_qn_net {inst} {
@@ -205,12 +215,12 @@ set leaf_links 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [lrange $::restitch_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
   set last [expr {[llength $order] - 1}]
-  for {set i $last} {$i > 0 && [restitch_sync_first [lindex $order $i]]} {incr i -1} {}
+  for {set i $last} {$i > 0 && ![restitch_may_end [lindex $order $i]]} {incr i -1} {}
   if {$i != $last} {
     set order [concat [lreplace $order $i $i] [list [lindex $order $i]]]
   }
-  if {[restitch_sync_first [lindex $order end]]} {
-    utl::error FLW 943 "Chain [expr {$first_chain + $chain}] can only end on a synchronizer's first stage."
+  if {![restitch_may_end [lindex $order end]]} {
+    utl::error FLW 943 "Chain [expr {$first_chain + $chain}] has no flop of the clk_core tree to end on."
   }
 
   set net [lindex $scan_in_nets $chain]

@@ -119,6 +119,115 @@ foreach entry $gates {
 }
 estimate_parasitics -placement
 
+# Partition clock tree
+# The tree builder drives the eight partition pins from two buffers, each with four pins
+# spread over 150 um of band. In run r13 the pins were reached 48 ps apart at SS, with a
+# 230 ps edge at the far ones. The pins are driven instead by an H-tree of our own in the
+# band: one buffer at its middle, one between each pair of columns, and one in each column
+# halfway between the column's two pins, so that every pin sees the same wire. Delay
+# buffers at its root then bring the latest partition leaf level with the latest top flop,
+# the partition's latest leaf being its Liberty view's max_clock_tree_path behind the pin.
+proc partition_tree_buffer {name input x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+proc remove_unloaded_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+set root_net [[[$block findInst clk_core_root_buffer] findITerm Y] getNet]
+set columns {}
+set pin_ys {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mce_channel"} continue
+  set pin [$inst findITerm clk_core]
+  set old [$pin getNet]
+  $pin disconnect
+  remove_unloaded_buffers $old
+  set box [$pin getBBox]
+  dict lappend columns [expr {([$box xMin] + [$box xMax]) / 2}] $pin
+  lappend pin_ys [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set column_xs [lsort -integer [dict keys $columns]]
+if {[llength $column_xs] != 4 || [llength $pin_ys] != 8} {
+  utl::error FLW 946 "Partition clock pins in [llength $column_xs] columns, [llength $pin_ys] pins, expected 4 and 8."
+}
+set band_y [expr {int([tcl::mathop::+ {*}$pin_ys] / 8)}]
+lassign $column_xs x0 x1 x2 x3
+set middle_net [partition_tree_buffer clk_core_partition_tree $root_net [expr {($x0 + $x3) / 2}] $band_y]
+set column 0
+foreach {left right} [list $x0 $x1 $x2 $x3] {
+  set pair_net [partition_tree_buffer clk_core_partition_tree_pair_[expr {$column / 2}] $middle_net \
+    [expr {($left + $right) / 2}] $band_y]
+  foreach x [list $left $right] {
+    set column_net [partition_tree_buffer clk_core_partition_tree_column_$column $pair_net $x $band_y]
+    foreach pin [dict get $columns $x] {
+      $pin connect $column_net
+    }
+    incr column
+  }
+}
+
+set view [lsearch -inline -glob $::env(ADDITIONAL_SLOW_LIBS) */mce_channel_slow.lib]
+if {$view eq ""} {
+  utl::error FLW 949 "No partition slow view among ADDITIONAL_SLOW_LIBS."
+}
+set lib [open $view]
+set text [read $lib]
+close $lib
+if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> channel_latency]} {
+  utl::error FLW 947 "No max_clock_tree_path on clk_core in the partition's slow view."
+}
+proc latest_flop {} {
+  set latest 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+proc latest_partition_pin {} {
+  set latest 0
+  foreach pin [get_pins u_channel_*/clk_core] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+estimate_parasitics -placement
+set target [expr {[latest_flop] - $channel_latency}]
+set delay_count 0
+set feed_net $root_net
+set root_box [[$block findInst clk_core_root_buffer] getBBox]
+while {[latest_partition_pin] < $target - 12.5 && $delay_count < 8} {
+  set delay_net [partition_tree_buffer clk_core_partition_delay_$delay_count $feed_net \
+    [expr {[$root_box xMax] + $delay_count * 2000}] [$root_box yMin]]
+  [[$block findInst clk_core_partition_tree] findITerm A] disconnect
+  [[$block findInst clk_core_partition_tree] findITerm A] connect $delay_net
+  set feed_net $delay_net
+  incr delay_count
+  estimate_parasitics -placement
+}
+utl::info FLW 948 [format "Partition pins by H-tree with %d delay buffers: latest pin %.1f ps, target %.1f ps (latest flop less %.1f ps)" \
+  $delay_count [latest_partition_pin] $target $channel_latency]
+
 # Scan chains by clock leaf
 source [file join [file dirname [info script]] .. common scan_restitch.tcl]
 estimate_parasitics -placement
