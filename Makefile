@@ -219,9 +219,10 @@ measure:
 	  --top-odb $(TOP_RESULTS)/6_final.odb
 
 # Sign-off: both levels to GDS, the signoff command, then the project's own checks
+RECORD ?= 0
 .PHONY: signoff
 signoff:
-	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh
+	NUM_CORES=$(NUM_CORES) RECORD=$(RECORD) bash scripts/signoff.sh
 
 # Hand-off views, gathered from a finished sign-off run
 # The top's own views are written here, one corner a session. The partition's

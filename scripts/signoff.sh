@@ -23,9 +23,12 @@ step() {
 }
 
 # A verdict is the last line that signoff prints. OPEN counts as a miss
-# here, since only PASS is signed off.
+# here, since only PASS is signed off. RECORD=1 writes the run's figures to
+# runs/signoff.csv, for a run whose figures are to be committed.
+record=()
+[ "${RECORD:-0}" = 1 ] && record=(--record)
 verdict() {
-  signoff run "$1" > "$log/$(basename "$1" .toml).out" 2>&1
+  signoff run "$1" "${record[@]}" > "$log/$(basename "$1" .toml).out" 2>&1
   tail -n 1 "$log/$(basename "$1" .toml).out"
   tail -n 1 "$log/$(basename "$1" .toml).out" | grep -q '^SIGNOFF PASS'
 }
