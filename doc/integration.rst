@@ -188,13 +188,22 @@ Clock           Source                Tree starts at                            
 
 The root mux (``rtl/top/clock_reset.sv``) is placed at the core edge beside
 the ``clk_core`` port by ``flow/top/cts_pre.tcl``, so the port drives one short
-wire. ``clk_shift`` enters the same mux. Each partition builds its own tree
-from its ``clk_core`` pin.
+wire. ``clk_shift`` enters the same mux. The eight partitions' ``clk_core``
+pins are driven by an H-tree in the logic band (``flow/top/cts_post.tcl``):
+one buffer at the middle of the band, one between each pair of partition
+columns, and one in each column halfway between the column's two pins, so
+that every pin sees the same wire. Delay buffers at the H-tree's root bring the
+latest partition leaf (the pin plus the ``max_clock_tree_path`` of the slow
+view) level with the latest top flop. Each partition builds its own tree from
+its ``clk_core`` pin.
 
 The divider flops of each partition are clocked from a tap of their own on
 the ``clk_core`` trunk, at a buffer in the first 40% of the insertion delay
 (``flow/channel/post_cts.tcl``). The divided clocks then start early and end
-beside the ``clk_core`` leaves. Each divided clock is defined at the output of
+beside the ``clk_core`` leaves. A divider flop's QN drives only its inverter
+and one buffer beside the flop, which carries the divider's state logic and
+the next scan link, and the QN net is kept out of timing repair, so no hold
+buffer can slow the divided clock's source. Each divided clock is defined at the output of
 its test mux (``u_clock_divider.u_col_mux.u_ao/Y`` and
 ``u_clock_divider.u_row_mux.u_ao/Y``). The forwarded clock's port buffer hangs
 on that output directly, so ``col_clk_N`` leaves from the same point as the
@@ -433,8 +442,10 @@ tree ``flow/common/scan_restitch.tcl`` cuts them again from one list in
 clock-tree order, with the flops of each clock leaf next to each other, because
 a link between two leaves needs about 10 ps more hold margin than one on a
 shared leaf. The chains keep their ports and their count. The chain order is
-therefore only in the final netlists, not in the synthesized ones. A
-synchronizer's first stage never ends a chain.
+therefore only in the final netlists, not in the synthesized ones. Every
+chain ends on a flop of the ``clk_core`` tree, never on a synchronizer's first
+stage, a divided-clock register or a divider flop, so each ``scan_out`` is
+launched by ``clk_core`` (``clk_shift`` in shift mode).
 
 The SI pin of each flop takes the QN output of the one before, so the data
 are inverted at every stage. A bit leaves ``scan_out`` inverted once for every

@@ -108,7 +108,7 @@ Size of the top
 ~~~~~~~~~~~~~~~
 
 The table gives the cells of each top unit from the hierarchical synthesis of
-the top at the current commit, made and summed by ``scripts/unit_counts.py``.
+the top at commit 628eb74, made and summed by ``scripts/unit_counts.py``.
 The script runs the flow's own synthesis target (``make synth-top``) in a
 build folder of its own with every module kept (``SYNTH_HIERARCHICAL=1``,
 ``SYNTH_MINIMUM_KEEP_SIZE=0``), so the Liberty files, the don't-use list and
@@ -150,9 +150,9 @@ write registers. Scan adds no cells at this stage, because the flops are
 swapped for scan flops after the floorplan. The kit has no flop with a load
 enable, and the synthesis script inserts no clock gates (``ICG*`` is on the
 don't-use list). Every flop that loads under an enable, which is most of the
-3,787, therefore gets a feedback multiplexer in front of it. The flat netlist
-of r11 also holds 1,742 buffers that ABC adds for fanout and 2,300 inverters
-(the kit's flops have only an inverted output).
+3,787, therefore gets a feedback multiplexer in front of it. Most of the other
+cells are buffers that ABC adds for fanout, and inverters, because the kit's
+flops have only an inverted output.
 
 We now plan the top at 23,500 cells. The first plan of 15,000 was low
 because the mapper lanes alone come to 19,439 cells. They hold the credits and
@@ -554,8 +554,8 @@ two more (32 and 33) run in the top. In shift mode the top's ``clock_mux`` at
 the ``clk_core`` root selects ``clk_shift``, and each partition's two
 divided-clock muxes select the partition's ``clk_core`` pin, which then
 carries ``clk_shift``. The partition's shift constraints create the clock on
-port ``clk_core`` under the name ``clk_shift``, to match the clock named in
-the limits. With 3,860 flops a partition chain holds about 965 flops. The top
+port ``clk_core`` under the name ``clk_shift``, the specification's name for
+the shift clock. With 3,860 flops a partition chain holds about 965 flops. The top
 counted 3,849 scan flops in its 32-bank run, about 1,925 a chain.
 
 Clock gating
@@ -575,7 +575,7 @@ Power
 
 The static IR drop limit is 3% per rail for the block. Because the drops of the
 two levels add, we give 1% to a partition and 2% to the top (about 7 mV and
-14 mV of a 0.7 V rail). The partition grid has M1 rails and M5 and M6 straps,
+14 mV of a 0.7 V rail). The partition grid has M1 and M2 rails and M5 and M6 straps,
 and its supply pins are on M6. The top adds M7 straps, which join the
 partitions' pins through a macro grid and cross the SRAMs. The SRAMs block M1
 to M4 only and have their supply pins on M4. The top's limits add 1.5 mW to
@@ -645,10 +645,10 @@ test pins. The tightest spacing is that of ``q_rd_data``, three M5 tracks
 Budgets
 -------
 
-The area figures below come from the flow's synthesis and placement. Timing
-figures from placement rest on ideal clocks and placement parasitics, and
-every figure through the SRAM rests on its typical-only view, so all of them
-are estimates until the routed sign-off runs replace them.
+The derivations below start from the flow's synthesis. Figures that name a
+routed run come from its sign-off run with extracted parasitics. Figures from
+placement rest on ideal clocks and placement parasitics, and every figure
+through the SRAM rests on its typical-only view, so those are estimates.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
@@ -742,8 +742,8 @@ the command budgets in the partition's own run with its real clocks, where
 the configuration carries the block's budgets less the top's feedthrough
 delay, and at the top by the flat timing script against the full 1.0 and
 2.0 ns. The partition's constraints allow 40 ps for the top's buffer and wire
-from the outer edge to the block's port, against at most 26 ps in the 32-bank
-top placement (an estimate). The top still defines ``clk_col_N`` and
+from the outer edge to the block's port. This is an estimate, and flat timing
+of the whole block times the real path. The top still defines ``clk_col_N`` and
 ``clk_row_N`` as generated clocks on each partition's forwarded clock pins,
 with the partition's ``clk_core`` pin as their source, so that its own
 constraints and the flat run name the same clocks.
@@ -756,8 +756,10 @@ Clock insertion and skew
 ``clk_core`` may take at most 600 ps from the port to any leaf. We plan about
 250 ps at the top (the root mux and the trunk along the spine to the
 partitions' ``clk_core`` pins) and about 300 ps inside a partition, which
-leaves about 50 ps. The top's own leaves, the SRAM clock pins among them, are
-balanced to the partitions' leaves.
+leaves about 50 ps. The eight pins are reached through an H-tree of equal
+wires, so that they see the same arrival, and the latest partition leaf is
+set level with the latest top flop. The top's own leaves, the SRAM clock pins
+among them, are balanced to the partitions' leaves.
 
 The divided clocks may take 715 ps, with the divider's own clock-to-output
 counted in. Landing them anywhere near that limit would be wrong, because the
@@ -844,8 +846,9 @@ clocks above. The exceptions that the constraints carry are these.
   maximum delay of one core period, so that an assertion lands within a cycle,
   and no hold check, because it is asynchronous.
 * In the partition's functional constraints for the flow only, setup from
-  ``scan_enable`` is not timed, because a change of ``scan_enable`` is timed
-  in shift mode at 10 ns. Its hold stays timed.
+  ``scan_enable`` is not timed, because the flat shift-mode constraints time
+  ``scan_enable`` from the port to every SE pin against ``clk_shift``
+  (10 ns). Its hold stays timed.
 
 An exception that later proves necessary will come with a written reason and
 a proof or a testbench assertion.
@@ -939,8 +942,8 @@ Run                      Properties                                   States    
 ``mce_issue_liveness``   every request issues                         123,281      7 s
 =======================  ===========================================  ===========  ======
 
-The figures are from one ``make model`` run with two threads
-(``build/models/summary.txt``), where all three runs passed. The same run
+The figures are from one ``make model`` run with two threads at commit
+9f4bbe9, where all three runs passed. Its log is not kept in the repository. The same run
 checks 33 broken variants of the models (``model/murphi/variants.txt``), and
 each failed with the property that it names.
 

@@ -7,7 +7,7 @@ global-route parasitics, so they are estimates. Overflow is global routing's,
 DRC is detailed routing's own violation count. Figures of a row whose stage
 is "signoff" come from ``signoff run`` with extracted parasitics; the run's
 main figures are recorded in ``runs/signoff.csv``, which ``signoff run
---record`` writes.
+--record`` writes, and which ``make signoff RECORD=1`` fills for a full run.
 
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
 Run   Level       Change                      Stage reached        WNS (ps)   TNS    Hold (ps)  Overflow  DRC    Area (um2)    Record
@@ -46,8 +46,10 @@ c7498a7    partition assertions held off while ``scan_enable`` is 1, and   the t
                                                                            their functional logic in shift
 628eb74    ``mapper_lane``: ``written_stamp_q``, ``pick_slot_q`` and       a hierarchical synthesis of the top
            ``written_slot_q`` removed, the stamp counts writes and the     (``scripts/unit_counts.py``) showed that they
-           write slot is read from the FIFO head; 405 cells fewer          only copy other state; an induction proof of
-                                                                           old against new lane closes
+           write slot is read from the FIFO head; 405 cells fewer          only copy other state. An induction proof of
+                                                                           old against new lane closed when the change
+                                                                           was made (its script is not kept), and the
+                                                                           testbench and mutants pass on the new lane
 =========  ==============================================================  ==============================================
 
 Release bars

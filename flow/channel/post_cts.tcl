@@ -177,21 +177,22 @@ foreach flop $::divider_flops {
     if {[lsearch -exact $::divider_cluster [$iterm getInst]] >= 0} continue
     lappend loads $iterm
   }
-  set_dont_touch [get_nets [$qn_net getName]]
-  if {[llength $loads] == 0} continue
-  set box [$flop getBBox]
-  set name [string map {. _ $ _} [$flop getName]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}_load_buffer]
-  set load_net [odb::dbNet_create $block ${name}_loads]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $load_net
+  if {[llength $loads] > 0} {
+    set box [$flop getBBox]
+    set name [string map {. _ $ _} [$flop getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}_load_buffer]
+    set load_net [odb::dbNet_create $block ${name}_loads]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $load_net
+    }
+    [$buffer findITerm A] connect $qn_net
+    [$buffer findITerm Y] connect $load_net
+    $buffer setLocation [$box xMax] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 936 "[$flop getName]: [llength $loads] loads moved behind [$buffer getName]."
   }
-  [$buffer findITerm A] connect $qn_net
-  [$buffer findITerm Y] connect $load_net
-  $buffer setLocation [$box xMax] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 936 "[$flop getName]: [llength $loads] loads moved behind [$buffer getName]."
+  set_dont_touch [get_nets [$qn_net getName]]
 }
 estimate_parasitics -placement
 
