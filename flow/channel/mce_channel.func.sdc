@@ -44,6 +44,16 @@ if {![info exists ::env(SCAN_ENABLE_FREE)]} {
   # Flow only: a change of scan_enable is timed in shift mode, at 10 ns, and
   # not against the core cycle. Its hold stays timed here.
   set_false_path -setup -from [get_ports scan_enable]
+
+  # Flow only: hold into the command registers' D pins is left to sign-off.
+  # With both corners loaded, the flow gives the divided clocks the slow
+  # corner's latency up to the divider at the fast corner too, and reads
+  # these clk_core to divided-clock paths 104 to 113 ps short of hold, where
+  # the fast corner alone reads at least +19.9 ps before any repair. Repair
+  # then strings about 18 hold buffers on each of the 48 paths. Sign-off
+  # times them one corner at a time, without this exception.
+  set_false_path -hold -from [get_clocks clk_core] \
+    -to [get_pins {u_command_out.col_cmd*/D u_command_out.col_tag*/D u_command_out.row_cmd*/D}]
 }
 
 # Derates
