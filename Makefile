@@ -165,6 +165,17 @@ include flow/top/top.mk
 ci:
 	bash scripts/ci.sh
 
+# Four-state reset check, first with the dividers left unaligned, which must fail
+.PHONY: xcheck
+xcheck:
+	@mkdir -p build/bench
+	@if sh scripts/xcheck.sh +no_sync > build/bench/xcheck_no_sync.log 2>&1; then \
+	  echo "XCHECK with +no_sync passed, and must fail"; exit 1; fi
+	@grep -q '^XCHECK FAIL' build/bench/xcheck_no_sync.log || \
+	  { echo "XCHECK with +no_sync stopped without its FAIL line"; tail -n 5 build/bench/xcheck_no_sync.log; exit 1; }
+	@echo "with +no_sync, as required: $$(grep '^XCHECK [0-9]' build/bench/xcheck_no_sync.log)"
+	sh scripts/xcheck.sh
+
 # Scan shift simulation through every chain, on the routed netlists
 SCAN_WORK  := $(CURDIR)/build/scan
 SCAN_SHIFT  = --set test_mode=1 --set scan_enable=1 --set rst_n=1

@@ -29,10 +29,13 @@ CHANNEL_MARGIN = 1.08
 # The synthesis buffers are removed before global placement, and port buffers
 # and repair_design add to the rest of the scan netlist: 3,318 um2 of placed
 # cells against 3,233 um2 in run r12. The clock tree, hold repair and the
-# repairs at global routing then add about 6% (run r12), and the outline is
-# sized so that the routed partition, not the placed one, fills 62%.
+# repairs at global routing then added 6% in run r12, 1.5 points of it the
+# hold buffers that the flow strung on the command registers' D paths and
+# no longer does (891 hold buffers at the tree, 200 in the trial of commit
+# 9790ac9). The outline is sized so that the routed partition, not the
+# placed one, fills 62%.
 CHANNEL_PLACEMENT_GROWTH = 0.026
-CHANNEL_LAYOUT_GROWTH = 0.06
+CHANNEL_LAYOUT_GROWTH = 0.045
 # Die widths step by 0.432 um, a whole number of sites and of M5 tracks.
 CHANNEL_WIDTH_STEP = 0.432
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The landing checks: function and coverage at both levels, the divider phase check on RTL,
+# The landing checks: function and coverage at both levels, the divider phase and four-state checks on RTL,
 # the partition flow through placement with its floorplan check, and early sign-off at both levels.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -45,6 +45,7 @@ channel_function=$!
 
 step lock signoff lock
 step divider-phase make divider-phase-rtl DIVIDER_WORK=$out/divider_phase
+step four-state make xcheck
 step channel-flow make place-channel
 step channel-floorplan-check make check-floorplan-channel
 step channel-early signoff_step $out/channel_early.out run signoff/mce_channel.toml \
