@@ -7,8 +7,10 @@ reason for none, and the test or run that holds it. Rows O1 to B5 were found
 on the plan before design work began. Rows R1 to R4 came later, when the
 architecture changed, and were checked in the same way. Row R5 was found by
 the reference model. The result column gives what the named logs show.
-Testbench logs are ``build/bench/run.NAME.log`` for ``+test=NAME``, all from
-one build of the 24-bank RTL. A row whose test has not been run says so.
+Testbench logs are those of the top's sign-off run in the run of record
+r14, ``build/signoff/mce_top/bench/run.test=NAME,seed=K.log``, all from one
+build of the 24-bank RTL of commit 628eb74, which is unchanged since. A row
+whose test has not been run says so.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +35,7 @@ one build of the 24-bank RTL. A row whose test has not been run says so.
      - Workload variant with every channel in one open row of one bank and
        both streams busy on every edge. Rate at least 2.0, and column spacing
        within the bank checked.
-     - passes in the testbench run test=one_bank (``run.one_bank.log``):
+     - passes in the testbench run test=one_bank (``run.test=one_bank``):
        2.0000 requests per cycle in three windows clear of refresh, and every
        column gap in the bank 4 cycles
    * - O2
@@ -50,10 +52,10 @@ one build of the 24-bank RTL. A row whose test has not been run says so.
        Random traffic is measured and reported beside it.
      - Testbench run test=workload over three tREFI with a rate of at least
        2.0. The run test=random reports its own rate.
-     - passes in the testbench run test=workload (``run.workload.log``):
+     - passes in the testbench run test=workload (``run.test=workload``):
        2.0000 requests per cycle over edges 2438 to 7118, 24 REFs in the
        window, no stream stalled. The run test=random reports 1.1943
-       (``run.random.log``).
+       (``run.test=random``).
    * - O3
      - Bank 0 holds A (stamp 40) and then B (41), and bank 1 holds C (42), all
        row hits. A issues while B is still being read from the SRAM, and C
@@ -65,7 +67,7 @@ one build of the 24-bank RTL. A row whose test has not been run says so.
        the RTL use the same rule.
      - Directed case ``fcfs_next_entry`` in the testbench run test=directed,
        held by the order check.
-     - passes in the testbench run test=directed (``run.directed.log``):
+     - passes in the testbench run test=directed (``run.test=directed``):
        W, A, B and C at edges 723, 739, 741 and 743
    * - O4
      - The refill picks bank 0 on three edges in a row while its first read is
@@ -76,7 +78,7 @@ one build of the 24-bank RTL. A row whose test has not been run says so.
        landed.
      - Requests to one bank (directed case ``four_same_bank``), with every
        column command seen with its tag.
-     - passes in the testbench run test=directed (``run.directed.log``),
+     - passes in the testbench run test=directed (``run.test=directed``),
        case ``four_same_bank``
    * - O5
      - The grant for row slot ``r`` lands at ``r - 1``, the edge on which the
@@ -88,7 +90,7 @@ one build of the 24-bank RTL. A row whose test has not been run says so.
        from ``r - 4`` and is taken out on denial.
      - Back-to-back ACT demand with tRRD of 5 cycles and bursts of four ACTs,
        checked at ``row_cmd`` (testbench run test=budget).
-     - passes in the testbench run test=budget (``run.budget.log``)
+     - passes in the testbench run test=budget (``run.test=budget``)
    * - E1
      - The dividers are held at phase zero in reset. Registers on
        ``clk_col`` and ``clk_row`` then get no edge and cannot take a
@@ -103,13 +105,13 @@ one build of the 24-bank RTL. A row whose test has not been run says so.
        unknown after reset. Testbench reset with an ACT and a RD in the output
        registers, after which the bond-side model sees nothing until a new
        request.
-     - ``scripts/xcheck.sh`` on the RTL passes (``build/bench/xcheck_good.log``,
-       662 samples, none unknown) and fails with ``+no_sync`` as it must
-       (``xcheck_bad.log``). The four-state script is not run on the netlists; signoff's gatesim
-       passes on the synthesized and routed partition netlists from random
-       and all-ones starts (run r07). The reset with an ACT
-       and a RD in the output registers passes in the testbench run
-       test=reset (``run.reset.log``).
+     - ``make xcheck`` (in CI) fails with ``+no_sync`` as it must (664
+       samples, 15,912 unknown) and then passes on the RTL (662 samples, none
+       unknown, ``build/bench/xcheck/xcheck.log``). The four-state script is
+       not run on the netlists. Sign-off's gate-level simulation passes on the
+       synthesized and routed netlists of both levels in run r14, from random
+       and all-ones starts. The reset with an ACT and a RD in the output
+       registers passes in the testbench run test=reset (``run.test=reset``).
    * - E2
      - A ``div_sync`` pulse moves the next row edge from 104 to 106 while an
        ACT is loaded for 104. The ACT leaves late or is lost, tRCD counted
@@ -124,7 +126,7 @@ one build of the 24-bank RTL. A row whose test has not been run says so.
      - Testbench run that pulses ``div_sync`` at each of the four row phases
        and both column phases, with every loop stage and a column command in
        flight.
-     - passes in the testbench run test=sync (``run.sync.log``): 18
+     - passes in the testbench run test=sync (``run.test=sync``): 18
        realignments, no divider mismatch
    * - E3
      - Our reset does not reach the DRAM die. An ACT to bank 3 leaves, a
@@ -139,7 +141,7 @@ one build of the 24-bank RTL. A row whose test has not been run says so.
      - One-cycle reset right after an ACT and an access to the same bank in
        the first cycle after release, with the testbench's DRAM and budget
        checkers not reset.
-     - passes in the testbench run test=reset (``run.reset.log``)
+     - passes in the testbench run test=reset (``run.test=reset``)
    * - E4
      - Stamps sized only for the in-flight count wrap around. With the budget
        used up, a row-miss head waits while 128 younger requests are stamped,
@@ -153,7 +155,7 @@ one build of the 24-bank RTL. A row whose test has not been run says so.
        hits to the other banks until stamping stalls, then the budget
        restored on the other stream. Issue order checked (testbench run
        test=stamp).
-     - passes in the testbench run test=stamp (``run.stamp.log``), see R3
+     - passes in the testbench run test=stamp (``run.test=stamp``), see R3
    * - E5 / B1
      - At the top each partition is a ``write_timing_model`` view, whose
        clocked arcs start only at clock definition pins that are ports.
@@ -253,8 +255,8 @@ one build of the 24-bank RTL. A row whose test has not been run says so.
        least ``SYNC_LAT + 2`` cycles before release.
      - Testbench reset run with the bond-side divider model not restarted,
        every divided edge checked against it.
-     - passes in the testbench run test=reset (``run.reset.log``): six
-       resets, no divider mismatch
+     - passes in the testbench run test=reset (``run.test=reset``): eight
+       resets after power-up, no divider mismatch
    * - R2
      - A reset falls just after a REF. The post-reset wait of tRAS and tRC
        ends long before tRFC has run out, and the PREA reaches the die while
@@ -264,7 +266,7 @@ one build of the 24-bank RTL. A row whose test has not been run says so.
        tRFC. It also covers the slowest tRAS, tRC, tWR and tRTP.
      - Reset run with the reset right after a REF and the DRAM checker not
        reset.
-     - passes in the testbench run test=reset (``run.reset.log``)
+     - passes in the testbench run test=reset (``run.test=reset``)
    * - R3
      - The stamp-wrap stall of E4 depends on a condition known only in the
        partition, and no signal carried it to the mapper.
@@ -273,9 +275,9 @@ one build of the 24-bank RTL. A row whose test has not been run says so.
        the channel's SRAM and reaches it within 8 cycles.
      - The testbench run test=stamp (the E4 sequence in every channel), with
        the issue order checked.
-     - passes in the testbench run test=stamp (``run.stamp.log``): every
-       channel stalled after 234 requests and the miss issued once its ACT
-       was granted
+     - passes in the testbench run test=stamp (``run.test=stamp``): channels
+       1 to 7 stalled after 234 requests and channel 0's banks after 232 to
+       234, and each miss issued once its ACT was granted
    * - R4
      - A promotion in one bank and a refill in another write two heads on the
        same edge. Each new age-matrix row is computed against the heads as
@@ -287,7 +289,7 @@ one build of the 24-bank RTL. A row whose test has not been run says so.
      - Directed case ``crossed_stamps`` in the testbench run test=directed,
        which sweeps a refill across a promotion, and the Murphi issue model
        ``mce_issue``.
-     - passes in the testbench run test=directed (``run.directed.log``),
+     - passes in the testbench run test=directed (``run.test=directed``),
        case ``crossed_stamps`` with 24 offsets, none out of order. The Murphi
        run ``mce_issue`` passes and its variant ``two_heads_stale_order``
        fails as it must (``build/models/summary.txt``).
@@ -307,4 +309,4 @@ one build of the 24-bank RTL. A row whose test has not been run says so.
        follows any tREFI.
      - The testbench's refresh checks (REF spacing per channel and an eighth
        of tREFI between neighbouring channels) in the run test=workload.
-     - passes in the testbench run test=workload (``run.workload.log``)
+     - passes in the testbench run test=workload (``run.test=workload``)

@@ -1,10 +1,12 @@
 Brocket-MCE interface
 =====================
 
-This document gives what is seen at the ports of ``mce_top`` and of the
-channel partition ``mce_channel``, cycle by cycle where it matters, and the
-outcome wherever two requests or events can meet on one address or resource.
-The testbench and the reference model are written from it. Times are counted
+Brocket-MCE serves eight DRAM channels from two 64-bit request streams. Each
+channel partition ``mce_channel`` drives its row and column commands from its
+own divided clocks. What is seen at the ports of ``mce_top`` and
+``mce_channel`` is given here cycle by cycle where it matters, with the
+outcome wherever two requests or events can meet on one address or resource,
+and the testbench and the reference model are written from it. Times are counted
 in core cycles, where edge ``t`` is the ``t``-th rising edge of ``clk_core``.
 A register "loads at edge t" when its new value appears just after edge ``t``.
 

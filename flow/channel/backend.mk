@@ -8,12 +8,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(CHANNEL_FLOW)/post_cts.tcl
 export FLOW_SDC               = $(CHANNEL_FLOW)/mce_channel.func.sdc
 export CTS_BUF_LIST           = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-# Leaf clusters of at most 12 sinks within 20 um. Clustered by the buffers'
-# capacitance alone, the gated trees of u_bank_head left register clock pins
-# up to 65 um from their leaf buffer, at 80.5 ps of slew at TT (run r07)
-# against 60.
-export CTS_CLUSTER_SIZE       = 12
-export CTS_CLUSTER_DIAMETER   = 20
+# The tree builder chooses its own leaf clusters (10 sinks within 50 um on
+# the placement of run r14). With 12 sinks within 20 um, set from run r07's
+# clock-pin slew, run r14 came out of routing with the q_rd_data capture
+# registers 40 to 50 ps behind the mean port register at SS, over sign-off's
+# port skew limit. Judged at global route on that placement, the tree
+# builder's own clusters give +12.3 ps in place of +60.7 ps there, and the
+# worst register clock-pin slew at SS falls from 83.3 to 61.5 ps.
 
 # Routing
 export SKIP_REPORT_METRICS = 1

@@ -52,8 +52,21 @@ if {![info exists ::env(SCAN_ENABLE_FREE)]} {
   # the fast corner alone reads at least +19.9 ps before any repair. Repair
   # then strings about 18 hold buffers on each of the 48 paths. Sign-off
   # times them one corner at a time, without this exception.
-  set_false_path -hold -from [get_clocks clk_core] \
-    -to [get_pins {u_command_out.col_cmd*/D u_command_out.col_tag*/D u_command_out.row_cmd*/D}]
+  # The exception is made only once the scan flops are in. The scan swap
+  # after the floorplan's reading replaces the flops, and an exception whose
+  # pins are gone is written out as one from clk_core to everything.
+  set command_d_pins {}
+  foreach cell [get_cells -quiet {u_command_out.col_cmd* u_command_out.col_tag* u_command_out.row_cmd*}] {
+    if {![string match SDFH* [get_property $cell ref_name]]} continue
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "D"} {
+        lappend command_d_pins $pin
+      }
+    }
+  }
+  if {[llength $command_d_pins] > 0} {
+    set_false_path -hold -from [get_clocks clk_core] -to $command_d_pins
+  }
 }
 
 # Derates

@@ -76,4 +76,26 @@ foreach inst $cluster size $sizes {
 set ::divider_flops [lrange $cluster 0 1]
 set ::divider_cluster $cluster
 
+# Static test input
+# test_mode reaches the divider cluster across the partition, and buffer_ports
+# leaves it alone because case analysis holds it. Driven by the port's BUFx2
+# alone, the wire reached the test muxes with a 336 ps edge at SS (limit 320).
+# A buffer beside the port drives it instead.
+set test_port [$block findBTerm test_mode]
+set test_port_net [$test_port getNet]
+set test_net [odb::dbNet_create $block test_mode_buffered]
+foreach iterm [$test_port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $test_net
+}
+set test_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] test_mode_port_buffer]
+[$test_buffer findITerm A] connect $test_port_net
+[$test_buffer findITerm Y] connect $test_net
+set test_pin_box [[lindex [$test_port getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set test_x [expr {min(max([$test_pin_box xMin], [$core xMin]), [$core xMax] - [[$test_buffer getMaster] getWidth])}]
+set test_y [expr {min(max([$test_pin_box yMin], [$core yMin]), [$core yMax] - $site_height)}]
+$test_buffer setLocation $test_x $test_y
+$test_buffer setPlacementStatus PLACED
+
 detailed_placement
