@@ -26,6 +26,7 @@ r10   top         legal names, slew margin    GDS, signoff         +170.2     0 
 r11   top         views with wire delay       GDS, signoff, flat   +177.6     0      +12.5      0         0      63,121 die    r11
 r12   channel     chains by clock leaf        GDS, signoff PASS    +41.1      0      +7.1       0         0      6,172 die     r12
 r13   top         r12 views, band 22.14 um    GDS, ECO, signoff    +137.8     0      +12.7      0         0      61,975 die    r13
+r14   channel     clean make signoff          GDS, signoff FAIL    --         --     -48.5      0         0      6,053 die     r14
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
 
 RTL freeze
