@@ -5,7 +5,7 @@ Each row below is a case that the plan failed as first written, worked through
 step by step, with its severity, the change that the design now carries or the
 reason for none, and the test or run that holds it. Rows O1 to B5 were found
 on the plan before design work began. Rows R1 to R4 came later, when the
-architecture changed, and were checked in the same way. Row R5 was found by
+architecture changed. Row R5 was found by
 the reference model. The result column gives what the named logs show.
 Testbench logs are those of the top's sign-off run in the run of record
 r14, ``build/signoff/mce_top/bench/run.test=NAME,seed=K.log``, all from one
@@ -292,7 +292,8 @@ whose test has not been run says so.
      - passes in the testbench run test=directed (``run.test=directed``),
        case ``crossed_stamps`` with 24 offsets, none out of order. The Murphi
        run ``mce_issue`` passes and its variant ``two_heads_stale_order``
-       fails as it must (``build/models/summary.txt``).
+       fails as it must (``make model`` at commit 9f4bbe9, specification
+       section "Model checking").
    * - R5
      - The first refresh of each channel was placed at a fixed offset from
        reset, using the tREFI of that moment, and every later REF followed

@@ -201,10 +201,10 @@ The divider flops of each partition are clocked from a tap of their own on
 the ``clk_core`` trunk, at a buffer in the first 40% of the insertion delay
 (``flow/channel/post_cts.tcl``). The divided clocks then start early and end
 beside the ``clk_core`` leaves. A divider flop's QN drives only its inverter
-and one buffer beside the flop, which carries the divider's state logic and
-the next scan link, and the QN net is kept out of timing repair, so no hold
-buffer can slow the divided clock's source. Each divided clock is defined at the output of
-its test mux (``u_clock_divider.u_col_mux.u_ao/Y`` and
+and one buffer beside the flop, and that buffer carries the divider's state
+logic and the next scan link. The QN net is kept out of timing repair, so no
+hold buffer can slow the divided clock's source. Each divided clock is
+defined at the output of its test mux (``u_clock_divider.u_col_mux.u_ao/Y`` and
 ``u_clock_divider.u_row_mux.u_ao/Y``). The forwarded clock's port buffer hangs
 on that output directly, so ``col_clk_N`` leaves from the same point as the
 clock of the column command registers.
@@ -548,8 +548,10 @@ mean of 510.3 ps at SS, so the request inputs' 560 ps becomes about
 
 The SDCs also read three Tcl settings of the flow. ``clock_tree_built`` set
 to 1 propagates every clock, as sign-off does. ``SCAN_ENABLE_FREE`` in the
-environment leaves ``scan_enable`` free in the functional mode for the flow's
-hold repair and must stay unset. ``abstract_view`` in the partition's SDCs is
+environment is for the flow only. It leaves ``scan_enable`` free in the
+functional mode for hold repair, and leaves hold into the command registers'
+D pins to sign-off (specification, section "Timing exceptions"). It must stay
+unset in any other run. ``abstract_view`` in the partition's SDCs is
 for the partition's views only.
 
 Timing the command ports flat
@@ -565,7 +567,7 @@ clocks at each partition's test mux outputs, with the
 ``clk_core`` port as their source, and the forwarded clocks are generated
 clocks on ``col_clk_N`` and ``row_clk_N``. In shift mode the forwarded clocks
 take the ``clk_shift`` port as their source, because OpenSTA's search for a
-source on the mux output did not end within 40 minutes. The README gives the
+source on the mux output did not end. The README gives the
 figures.
 
 The chip must time the command ports flat in the same way. The same flat run

@@ -98,7 +98,7 @@ never a lost request. Indexes 14 and 15 are ignored.
 Index  Name            Bits  Legal        Reset  Rule enforced
 =====  ==============  ====  ===========  =====  =========================================
 0      ``tRCD``        6     4 to 32      32     ACT to RD or WR, same bank
-1      ``tRP``         6     4 to 32      32     PRE to ACT, same bank; PREA to ACT or REF
+1      ``tRP``         6     4 to 32      32     PRE to ACT, same bank, and PREA to ACT or REF
 2      ``tRAS``        7     8 to 64      64     ACT to PRE, same bank
 3      ``tRC``         7     12 to 96     96     ACT to ACT, same bank
 4      ``tRRD``        5     4 to 16      16     ACT to ACT, any two banks
@@ -120,9 +120,10 @@ both. PREA counts as a PRE to every bank.
 
 A configuration packet accepted at edge ``a`` is in force in the arbiter from
 edge ``a + 6``, and in every partition for each command launched from edge
-``a + 8`` on. A command launched in between may follow either value. A timer that was started before then
-runs out with the old value, and later ones use the new value. Checking a pair
-of commands across a change, the smaller of the old and the new value applies.
+``a + 8`` on. A command launched in between may follow either value. A timer
+that was started before then runs out with the old value, and later ones use
+the new value. Checking a pair of commands across a change, the smaller of
+the old and the new value applies.
 When both streams carry a configuration packet on one edge, stream 0's is
 applied first, and stream 1's one cycle later. The order of a configuration
 packet against requests already accepted is free.
@@ -130,8 +131,8 @@ packet against requests already accepted is free.
 Request order
 -------------
 
-Requests are ordered in a channel by their arrival: the edge at which the
-transfer took place, and stream 0 before stream 1 on the same edge. The
+Requests are ordered in a channel by the edge at which their transfer took
+place, with stream 0 before stream 1 on the same edge. The
 mapper stamps each request with the channel's ``SEQ_W``-bit sequence number
 in that order. The orders that the block keeps are these.
 
@@ -149,16 +150,17 @@ in that order. The orders that the block keeps are these.
 
 Each bank keeps two entries in its partition, the head and the next. Only the
 head can issue. A head written at edge ``e`` is eligible for the column slot
-``c`` when ``e <= c - 3``, and for the row slot ``r`` when ``e <= r - 6``. When a head's column command is chosen, the next entry becomes the
-head on the same edge, and is eligible for the following column slot. A
-head is ready for a column command when its bank is open on its row, tRCD
+``c`` when ``e <= c - 3``, and for the row slot ``r`` when ``e <= r - 6``.
+When a head's column command is chosen, the next entry becomes the head on
+the same edge, and is eligible for the following column slot. A head is
+ready for a column command when its bank is open on its row, tRCD
 has run out since the bank's ACT, and the channel's tCCD and tWTR allow the
 slot.
 
 Of the heads that need a row command (ACT to a closed bank, PRE to a bank
 open on another row) and whose timing allows it, the oldest gets the row
-slot. A bank open on
-the head's row is never precharged for a younger request.
+slot. A bank open on the head's row is never precharged for a younger
+request.
 
 Example (directed case ``fcfs_next_entry``). Bank 0 holds A (stamp 40) then
 B (stamp 41), both hits on the open row, and bank 1 holds C (stamp 42), also
@@ -190,10 +192,11 @@ on it from the next edge. From then until the realigned edge it raises no
 activate request, the arbiter makes and charges no grant, and no command
 register loads, so the command ports carry NOP on every divided edge from
 ``t + 5`` to ``t + 10``. A command staged at or before ``t + 3`` leaves at
-``t + 4`` at the latest, on the old phase. The realigned edge ``t + 10`` itself carries NOP.
-The first row decision is made on that edge, for the row slot ``t + 14``, and
-the first column command can leave at ``t + 12``. An ACT whose grant would have been used inside
-the window is dropped as if denied, and raised again after it. The DRAM
+``t + 4`` at the latest, on the old phase. The realigned edge ``t + 10``
+itself carries NOP. The first row decision is made on that edge, for the row
+slot ``t + 14``, and the first column command can leave at ``t + 12``. An ACT
+whose grant would have been used inside the window is dropped as if denied,
+and raised again after it. The DRAM
 timing rules hold across the realignment, because the timers count core
 cycles from the edges on which commands really left.
 
@@ -277,9 +280,8 @@ their own, and cannot be reset apart from the core domain.
 While reset is held and on the first edge after its release, ``req0_ready``
 and ``req1_ready`` are 0. A command launched more than 12 core cycles after
 ``rst_n`` is first sampled low is NOP, and the ports keep NOP until the first
-command after the release. A request
-offered in the first cycle after ``reqK_ready`` returns to 1 is accepted as
-in any other cycle.
+command after the release. A request offered in the first cycle after
+``reqK_ready`` returns to 1 is accepted as in any other cycle.
 
 The DRAM die is not reset. After the release each partition waits
 ``RESET_WAIT`` cycles, which cover the slowest legal tRAS, tRC, tWR, tRTP and
@@ -355,14 +357,15 @@ Bits      Field     Meaning
 0         valid     1
 ========  ========  =====================================================
 
-Stamps compare modulo ``2 ** SEQ_W``: ``a`` is older than ``b`` when
-``(b - a) mod 512`` lies in 1 to 255. The partition counts push notices, so
-it knows the next stamp, and raises ``seq_hold`` while the oldest head trails
-that count by ``SEQ_HOLD`` or more. The mapper then stops writing that
-channel's SRAM. Up to ``EPB * BANKS + 2 * BANKS + 4`` requests can be in flight in a
-channel (queue entries, heads and staging places, 172 at 24 banks), and
-``seq_hold`` reaches the mapper within 8 cycles of the push that raised it,
-so two heads never lie more than 233 apart and always compare correctly.
+Stamps compare modulo ``2 ** SEQ_W`` (512), and a stamp ``a`` is older than
+``b`` when ``(b - a) mod 512`` lies in 1 to 255. The partition counts push
+notices, so it knows the next stamp, and raises ``seq_hold`` while the oldest
+head trails that count by ``SEQ_HOLD`` or more. The mapper then stops writing
+that channel's SRAM. Up to ``EPB * BANKS + 2 * BANKS + 4`` requests can be in
+flight in a channel (queue entries, heads and next entries, and staging
+places, 172 at 24 banks), and ``seq_hold`` reaches the mapper within 8 cycles
+of the push that raised it, so two heads never lie more than 233 apart and
+always compare correctly.
 While a channel is held its staging FIFO fills, and a stream whose next
 request is for that channel then stalls, which can stall both streams. A
 configuration packet behind such a request waits too.

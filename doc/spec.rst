@@ -360,10 +360,10 @@ Refresh takes one channel out at a time. Every partition runs a refresh
 counter from reset release, all eight in step, and channel ``N`` becomes due
 when its counter reaches ``N`` eighths of tREFI (section "Refresh"). At a
 tREFI of 1560 cycles the channels refresh 195 cycles apart, channel 0 at a
-count of 0 and channel 7 at 1365. Because the counters wrap at the tREFI in force, the spacing follows any
-change of tREFI (design review row R5). While a channel refreshes, its
-requests keep arriving and wait in the SRAM and the heads, and the spare
-column slots clear the backlog afterwards.
+count of 0 and channel 7 at 1365. Because the counters wrap at the tREFI in
+force, the spacing follows any change of tREFI (design review row R5). While
+a channel refreshes, its requests keep arriving and wait in the SRAM and the
+heads, and the spare column slots clear the backlog afterwards.
 
 The rate of two requests per cycle is defined on the sustained workload that
 the testbench runs as ``+test=workload``. Both streams offer a request on every
@@ -555,8 +555,11 @@ the ``clk_core`` root selects ``clk_shift``, and each partition's two
 divided-clock muxes select the partition's ``clk_core`` pin, which then
 carries ``clk_shift``. The partition's shift constraints create the clock on
 port ``clk_core`` under the name ``clk_shift``, the specification's name for
-the shift clock. With 3,860 flops a partition chain holds about 965 flops. The top
-counted 3,849 scan flops in its 32-bank run, about 1,925 a chain.
+the shift clock. Every chain ends on a flop of the ``clk_core`` tree, never on
+a divider flop or a register on a divided clock, so each ``scan_out`` is
+launched by ``clk_core`` (``clk_shift`` in shift mode). With 3,860 flops a
+partition chain holds about 965 flops. The top counted 3,849 scan flops in its
+32-bank run, about 1,925 a chain.
 
 Clock gating
 ------------
@@ -590,7 +593,7 @@ Floorplan
                 ch0          ch1          ch2          ch3      north: command pins
            +----------+ +----------+ +----------+ +----------+
            |          | |          | |          | |          |
-           |    R0    | |    R0    | |    R0    | |    R0    |  45.36 x 136.08 um
+           |    R0    | |    R0    | |    R0    | |    R0    |  44.928 x 134.73 um
            |          | |          | |          | |          |
            +----------+ +----------+ +----------+ +----------+
     W       [ SRAM 0 ]   [ SRAM 1 ]   [ SRAM 2 ]   [ SRAM 3 ]   pins face the band
@@ -654,18 +657,21 @@ Partition outline
 ~~~~~~~~~~~~~~~~~
 
 ``flow/floorplan.py`` derives the partition's outline from the synthesized
-netlist. At 24 banks synthesis gives 24,426 cells of 3,111 um2 (0.127 um2 a
-cell on average) with 3,861 flops. From that we take out the 160 um2 of
-synthesis buffers, which are removed before placement, and add 0.073 um2 for
-each flop (281 um2), because a scan flop is five sites wider than the flop it
-replaces. Port buffers and repair then add 2.6% in placement, and the clock
-tree, hold repair and the repairs at global routing another 6% (both measured
-in run r12). That gives 3,516 um2 of routed cells. With 1,488 tap cells
-(43 um2) at 62% utilization, a 3:1 outline whose width is a whole number of
-sites and M5 tracks (steps of 0.432 um) comes to 45.36 by 136.08 um, 61.5%
-expected. The core is 43.2 by 133.92 um inside a 1.08 um margin. The first
-plan of 42 by 126 um took 0.13 um2 a cell after scan and left out the growth
-in the layout. The outline at 32 banks was 51.84 by 155.52 um.
+netlist. At 24 banks synthesis gave 24,426 cells of 3,111 um2 (0.127 um2 a
+cell on average) with 3,861 flops in run r12. From that we take out the
+160 um2 of synthesis buffers, which are removed before placement, and add
+0.073 um2 for each flop (281 um2), because a scan flop is five sites wider
+than the flop it replaces. Port buffers and repair then add 2.6% in
+placement (run r12). The clock tree, hold repair and the repairs at global
+routing added 6% in run r12, and 1.5 points of that were hold buffers on the
+command registers' clk_core to divided-clock paths, which the flow no longer
+pads. We therefore take 4.5%, which gives 3,466 um2 of routed cells. With
+1,473 tap cells (43 um2) at 62% utilization, a 3:1 outline whose width is a
+whole number of sites and M5 tracks (steps of 0.432 um) comes to 44.928 by
+134.73 um (6,053 um2), 61.9% expected. The core is 42.768 by 132.57 um inside
+a 1.08 um margin. The first plan of 42 by 126 um took 0.13 um2 a cell after
+scan and left out the growth in the layout. The outline at 32 banks was
+51.84 by 155.52 um.
 
 The routed partition of run r12 holds 3,533 um2 of cells and taps without
 filler, 61.1% of the core:
@@ -685,20 +691,22 @@ utilization                        66.9%        61.1%
 Run r07 had stitched its scan chains by location before the clock tree was
 built, so four links in five crossed from one clock leaf to another and took
 hold buffers against the derate on the uncommon clock paths. The chains are
-now stitched again in clock-tree order after the tree (run record r12). The
-partition's die of 6,172.6 um2 is inside the 6,652 um2 that die cost allows.
+now stitched again in clock-tree order after the tree (run record r12). Run
+r12 was built on the earlier outline of 45.36 by 136.08 um (6,172.6 um2).
+Both outlines are inside the 6,652 um2 that die cost allows.
 
 Die
 ~~~
 
 The die follows from the partitions (``flow/top/floorplan_top.py``). Across,
-four partitions of 45.36 um, three channels of 2.16 um (two 1.08 um keep-outs
+it holds four partitions, three channels of 2.16 um (two 1.08 um keep-outs
 and no rows), and at each side a keep-out of 1.08 um and the 1.62 um ring
-margin come to 193.21 um once the partitions snap to the 0.192 um macro grid.
-Up and down, two partitions of 136.08 um, two port strips of four rows with
-their keep-outs and the spine make 320.76 um on the row grid. The spine holds
-two SRAM zones of 9.98 um (8.36 um of SRAM and three 0.54 um keep-outs) and a
-logic band of 22.14 um. The die is 61,975 um2, inside the 68,000 um2 that die
+margin, with the partitions snapped to the 0.192 um macro grid. Up and down,
+it holds two partitions, two port strips of four rows with their keep-outs
+and the spine, on the row grid. The spine holds two SRAM zones of 9.98 um
+(8.36 um of SRAM and three 0.54 um keep-outs) and a logic band of 22.14 um.
+With the partitions of 45.36 by 136.08 um of run r12, the die of run r13
+came to 193.21 by 320.76 um (61,975 um2), inside the 68,000 um2 that die
 cost allows.
 
 The band is sized from the top's synthesized area (2,938 um2 for 23,056
@@ -849,6 +857,12 @@ clocks above. The exceptions that the constraints carry are these.
   ``scan_enable`` is not timed, because the flat shift-mode constraints time
   ``scan_enable`` from the port to every SE pin against ``clk_shift``
   (10 ns). Its hold stays timed.
+* In the same flow-only constraints, hold into the D pins of the 48 command
+  registers is left to sign-off. With both corners loaded, the flow gives the
+  divided clocks the slow corner's latency up to the divider at the fast
+  corner too, and would pad these ``clk_core`` to divided-clock paths that
+  sign-off, one corner at a time, does not read as short. Sign-off and
+  ``make flat-timing`` time their hold at FF in both modes.
 
 An exception that later proves necessary will come with a written reason and
 a proof or a testbench assertion.
@@ -943,9 +957,10 @@ Run                      Properties                                   States    
 =======================  ===========================================  ===========  ======
 
 The figures are from one ``make model`` run with two threads at commit
-9f4bbe9, where all three runs passed. Its log is not kept in the repository. The same run
-checks 33 broken variants of the models (``model/murphi/variants.txt``), and
-each failed with the property that it names.
+9f4bbe9, where all three runs passed. Its log is not kept in the repository.
+The same run checks 33 broken variants of the models
+(``model/murphi/variants.txt``), and each failed with the property that it
+names.
 
 The models found these rules, which this document and the interface now state.
 

@@ -42,15 +42,15 @@ Changes after the freeze:
 Commit     Change                                                          Reason
 =========  ==============================================================  ==============================================
 c7498a7    partition assertions held off while ``scan_enable`` is 1, and   the top's gate simulation in ``test=shift``
-           re-armed after eight more cycles of reset; no synthesized       failed at ``bank_head.sv:144`` (runs r10, r11):
-           logic changes                                                   the RTL partitions have no chains and run
-                                                                           their functional logic in shift
+           re-armed after eight more cycles of reset. No synthesized       failed at ``bank_head.sv:144`` (runs r10, r11),
+           logic changes.                                                  because the RTL partitions have no chains and
+                                                                           run their functional logic in shift
 628eb74    ``mapper_lane``: ``written_stamp_q``, ``pick_slot_q`` and       a hierarchical synthesis of the top
            ``written_slot_q`` removed, the stamp counts writes and the     (``scripts/unit_counts.py``) showed that they
-           write slot is read from the FIFO head; 405 cells fewer          only copy other state. An induction proof of
-                                                                           old against new lane closed when the change
-                                                                           was made (its script is not kept), and the
-                                                                           testbench and mutants pass on the new lane
+           write slot is read from the FIFO head; 405 cells fewer          only copy other state. The testbench and the
+                                                                           mutants pass on the new lane (run r13). No
+                                                                           equivalence proof of old against new lane
+                                                                           is kept in the repository
 =========  ==============================================================  ==============================================
 
 Release bars
