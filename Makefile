@@ -114,11 +114,19 @@ final-channel: $(CHANNEL_RESULTS)/6_final.gds
 # The ECO round (flow/common/eco.tcl) runs with CHANNEL_ECO = 1, as the hook
 # after density fill, with the typical corner loaded as well for its reports.
 # It writes 6_1_fill.odb; the final report and the GDS follow from that.
-CHANNEL_ECO ?= 0
+# CHANNEL_ECO = clock runs the clock-leaf round (flow/channel/eco_clock.tcl)
+# at the typical corner, which gives far clock sinks a leaf buffer of their
+# own and routes only the nets it touched.
+CHANNEL_ECO ?= clock
 ifeq ($(CHANNEL_ECO),1)
 CHANNEL_FINAL_INPUTS = $(CHANNEL_STAMPS)/route flow/common/eco.tcl flow/common/via_rc.tcl
 CHANNEL_FILL_SETTINGS = CORNERS='slow typical fast' KEEP_VARS=1 POST_DENSITY_FILL_TCL=$(CURDIR)/flow/common/eco.tcl \
   ECO_SDC=$(CURDIR)/flow/channel/mce_channel.func.sdc ECO_GRT_TCL=$(CURDIR)/flow/channel/pre_global_route.tcl
+else ifeq ($(CHANNEL_ECO),clock)
+CHANNEL_FINAL_INPUTS = $(CHANNEL_STAMPS)/route flow/channel/eco_clock.tcl flow/channel/eco_extract_after.tcl \
+  flow/top/eco_extract.tcl flow/common/via_rc.tcl flow/common/clock_wires.tcl
+CHANNEL_FILL_SETTINGS = CORNERS=typical KEEP_VARS=1 POST_DENSITY_FILL_TCL=$(CURDIR)/flow/channel/eco_clock.tcl \
+  ECO_SDC=$(CURDIR)/flow/channel/mce_channel.func.sdc
 else
 CHANNEL_FINAL_INPUTS = $(CHANNEL_STAMPS)/route
 endif

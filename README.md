@@ -117,7 +117,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff lock`, the divider-phase check on RTL with one run that
-must fail, `signoff run --only lock,design,bench,mutants,coverage` on the top
+must fail, the four-state reset check (`make xcheck`, which first runs it
+with the dividers left unaligned and requires that run to fail), `signoff run --only lock,design,bench,mutants,coverage` on the top
 and `--only lock,design,bench,coverage` on the partition (both in the
 background), the partition flow through placement with its floorplan check,
 the partition's views from placement, the top's synthesis, and `signoff run
@@ -131,18 +132,19 @@ flat-timing` and `make clock-report` (the whole block in `sta` from both
 levels' netlists and SPEF, both modes, SS and FF), `make measure`
 (utilization, SLVT share, channel widths), `make scan-flush` (every chain in
 Icarus) and `scripts/xcheck.sh` (four-state reset check). It takes hours and
-runs outside CI. `make divider-phase` runs the divider check on RTL and on
-the final netlists. `make handoff` then gathers GDS, LEF, Liberty, netlists,
+runs outside CI. After it, `make divider-phase` runs the divider check on
+RTL and on the final netlists. `make handoff` then gathers GDS, LEF, Liberty, netlists,
 SPEF and SDC of both levels under `build/handoff/` (listed in
 `doc/integration.rst`).
 
 Stage targets: `make synth-channel floorplan-channel place-channel
 cts-channel grt-channel route-channel final-channel abstract-channel
-check-floorplan-channel` (`final-channel CHANNEL_ECO=1` adds the ECO round),
+check-floorplan-channel` (`final-channel` includes the clock-leaf ECO round
+of `flow/channel/eco_clock.tcl`; `CHANNEL_ECO=0` leaves it out),
 `make synth-top floorplan-top place-top cts-top grt-top route-top final-top`,
-and `make model` (outside CI). The partition runs at 10 threads and the top
-at 12 (`NUM_CORES`, `TOP_CORES`), since the router repeats exactly only at a
-fixed thread count.
+and `make model` (outside CI). The partition defaults to 10 threads and the
+top to 12 (`NUM_CORES`, `TOP_CORES`). Keep the count fixed between runs that
+are compared, because the detailed router's result depends on it.
 
 ## Layout of the repository
 
