@@ -7,8 +7,8 @@ reason for none, and the test or run that holds it. Rows O1 to B5 were found
 on the plan before design work began. Rows R1 to R4 came later, when the
 architecture changed. Row R5 was found by
 the reference model. The result column gives what the named logs show.
-Testbench logs are those of the top's sign-off run in the run of record
-r14, ``build/signoff/mce_top/bench/run.test=NAME,seed=K.log``, all from one
+Testbench logs are those of the top's sign-off run r13,
+``build/signoff/mce_top/bench/run.test=NAME,seed=K.log``, all from one
 build of the 24-bank RTL of commit 628eb74, which is unchanged since. A row
 whose test has not been run says so.
 
@@ -109,8 +109,8 @@ whose test has not been run says so.
        samples, 15,912 unknown) and then passes on the RTL (662 samples, none
        unknown, ``build/bench/xcheck/xcheck.log``). The four-state script is
        not run on the netlists. Sign-off's gate-level simulation passes on the
-       synthesized and routed netlists of both levels in run r14, from random
-       and all-ones starts. The reset with an ACT and a RD in the output
+       synthesized and routed netlists of the top in run r13 and of the
+       partition in run r15, from random and all-ones starts. The reset with an ACT and a RD in the output
        registers passes in the testbench run test=reset (``run.test=reset``).
    * - E2
      - A ``div_sync`` pulse moves the next row edge from 104 to 106 while an
@@ -231,7 +231,9 @@ whose test has not been run says so.
        partition fails: the crossings stay within 80 ps (-31.7 to +62.5 ps
        at SS), but the column clock lands about 50 ps after the clk_core
        mean, each partition's skew is 88.0 ps at SS and the block's 152.5
-       ps (open, run record r13)
+       ps (open, run record r13). In the r15 partition the mean arrivals at
+       SS are 301.8 ps (clk_core), 286.2 ps (clk_col) and 283.9 ps
+       (clk_row). The clock report has not run on a block built with it.
    * - B5
      - The partition has no ``clk_shift`` port, so shift constraints that name
        the clock after port ``clk_core`` leave the limits' ``clk_shift`` entry
@@ -240,9 +242,9 @@ whose test has not been run says so.
      - The partition's shift clock is created on port ``clk_core`` under the
        name ``clk_shift``.
      - Partition run with ``--only timing`` in shift mode.
-     - passes: the partition's full sign-off run r12 times shift mode
-       against ``clk_shift`` on port ``clk_core`` (setup +4.42 ns at SS,
-       hold +7.1 ps at FF, port skew 20.0 ps at SS against 500 ps). The
+     - passes: the partition's sign-off run r15 times shift mode against
+       ``clk_shift`` on port ``clk_core`` (setup +4.43 ns at SS, hold
+       +7.5 ps at FF, port skew 15.5 ps at SS against 500 ps). The
        early run of the 32-bank partition had passed its shift-mode
        constraint checks before.
    * - R1

@@ -5,9 +5,12 @@ One row per run that decided something. Slack is at the SS corner with 5%
 OCV and hold at the FF corner. Figures up to global route use placement or
 global-route parasitics, so they are estimates. Overflow is global routing's,
 DRC is detailed routing's own violation count. Figures of a row whose stage
-is "signoff" come from ``signoff run`` with extracted parasitics; the run's
-main figures are recorded in ``runs/signoff.csv``, which ``signoff run
---record`` writes, and which ``make signoff RECORD=1`` fills for a full run.
+is "signoff" come from ``signoff run`` with extracted parasitics. The main
+figures of the last recorded sign-off run of each level are kept in
+``runs/signoff.csv``, which ``signoff run --record`` writes and ``make
+signoff RECORD=1`` fills for a full run. It now holds r15 for the partition
+and r13 for the top. A count with a plus sign is the router's count at the
+iteration where the run's record ends.
 
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
 Run   Level       Change                      Stage reached        WNS (ps)   TNS    Hold (ps)  Overflow  DRC    Area (um2)    Record
@@ -27,6 +30,10 @@ r11   top         views with wire delay       GDS, signoff, flat   +177.6     0 
 r12   channel     chains by clock leaf        GDS, signoff PASS    +41.1      0      +7.1       0         0      6,172 die     r12
 r13   top         r12 views, band 22.14 um    GDS, ECO, signoff    +137.8     0      +12.7      0         0      61,975 die    r13
 r14   channel     clean make signoff          GDS, signoff FAIL    --         --     -48.5      0         0      6,053 die     r14
+r15   channel     clean make signoff, r14     GDS, signoff FAIL    +50.0      0      +7.5       0         0      6,053 die     r15
+                  fixes
+r15   top         on r15 views                detailed route       --         --     --         0         34+    --            r15
+r16   channel     clock-leaf ECO on r15       ECO route            --         --     --         --        725+   6,053 die     r15
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
 
 RTL freeze

@@ -2,18 +2,18 @@ name,figure,value
 mce_channel,bench_one_bank_requests_per_cycle,2
 mce_channel,bench_random_requests_per_cycle,1.1943
 mce_channel,bench_requests_per_cycle,2
-mce_channel,cell_area_um2,3496.93
-mce_channel,core_area_um2,5785.34
-mce_channel,die_area_um2,6172.59
+mce_channel,cell_area_um2,3456.82
+mce_channel,core_area_um2,5669.75
+mce_channel,die_area_um2,6053.15
 mce_channel,excepted_endpoints,0
 mce_channel,exceptions,4
-mce_channel,hold_slack_ns,0.007118
+mce_channel,hold_slack_ns,0.007014
 mce_channel,period_ns,1.25
-mce_channel,power_mw,3.25322
-mce_channel,setup_slack_ns,0.041074
+mce_channel,power_mw,3.45981
+mce_channel,setup_slack_ns,0.050009
 mce_channel,synth_cells,24426
 mce_channel,timed_endpoints,15724
-mce_channel,wire_length_um,175564
+mce_channel,wire_length_um,174709
 mce_top,bench_one_bank_requests_per_cycle,2
 mce_top,bench_random_requests_per_cycle,1.1943
 mce_top,bench_requests_per_cycle,2

@@ -1,0 +1,71 @@
+r15: make signoff from a clean checkout
+=======================================
+
+``make signoff NUM_CORES=15 RECORD=1`` ran on a clean clone of commit
+aba8073 (flow of commit a33842a, with the fixes that run r14 called for):
+the partition from synthesis to GDS, its views one corner a session, the
+partition's sign-off and scan flush beside the top's layout, then the top's
+sign-off and the project's own checks. The machine had been replaced since
+r14, so every stage ran from an empty build folder.
+
+Partition
+---------
+
+The outline is 44.928 by 134.73 um (6,053.1 um2), derived by
+``flow/floorplan.py`` for 62% after the layout's growth. Synthesis gave
+24,426 cells, as in r12.
+
+===========================================  ============  ============
+Figure                                       r12           r15
+===========================================  ============  ============
+hold buffers, routed                         998           236
+placed cells (taps and fill left out)        25,019        24,379
+cell area (um2)                              3,496.9       3,456.8
+utilization (cells and taps over the core)   61.1%         61.6%
+detailed-route violations by iteration       9,388 to 0    10,487, 1,659, 1,393, 65, 6, 5, 5, 0
+===========================================  ============  ============
+
+Hold repair took 184 buffers at the tree and 52 at global route. The
+command registers' D pins no longer take hold buffers in the flow (their
+hold is left to sign-off), and the scan chains are stitched in clock-tree
+order. Detailed routing took 131 minutes at 15 threads, against 76 minutes
+at 14 threads for r14 on the earlier machine.
+
+``signoff run signoff/mce_channel.toml --record`` (in
+``build/signoff_logs/mce_channel.out``)::
+
+    FAIL  clocks       14 of 16 items passed, 812 s
+            fail slew/func/TT: 108.22 ps (at most 60), u_bank_head.gen_bank[13].next_column_q[0]$_DFF_P_/CLK; 11 of 3861 pins over
+            fail slew/shift/TT: 108.22 ps (at most 60), u_bank_head.gen_bank[13].next_column_q[0]$_DFF_P_/CLK; 11 of 3861 pins over
+    SIGNOFF FAIL mce_channel (not signed off): 25 passed; failed: clocks
+
+Every other check passed, among them the three that failed in r14.
+
+=====================================  ============  ============
+Figure (sign-off)                      r14           r15
+=====================================  ============  ============
+hold at FF, func (ps)                  -48.5         +7.5
+hold at SS, func (ps)                  --            +7.0
+setup at SS, func (ps)                 --            +50.0
+port registers from their mean (ps)    66.0          15.6
+worst data slew at SS                  0.336 ns      passes
+register clock-pin slew at TT (ps)     --            108.2
+=====================================  ============  ============
+
+The 11 clock pins lie on two gated leaf nets of ``u_bank_head``. The leaf
+buffer of ``gen_bank[13].next_clk`` (a BUFx8 at 25.2, 76.7 um) drives 11
+sinks spread over 14 by 32 um with 19.5 fF of wire, and its four farthest
+sinks read 104.5 to 108.2 ps. Those of ``gen_bank[0].next_clk`` read 66.0
+to 74.1 ps. Both leaves come from the tree builder's own clusters, which
+r14 had chosen over clusters of 12 within 20 um for port skew, judged on
+global-route estimates that put the worst clock pin at 61.5 ps at SS.
+Extraction of the routed wires reads these nets far slower. The fix is a
+scripted ECO on the routed partition (run r16).
+
+Other figures of the sign-off run: IR drop 0.45%, power 3.46 mW on the
+workload, DRC 0, LVS clean (metal and vias traced to the cells' pins, no
+device extraction in this kit), mutants 29 of 30 and 19 of 20 in control,
+line and branch coverage 100%. Scan flush passed on all four chains (966,
+966, 966 and 963 flops). The mean clock arrival at SS is 301.8 ps for
+``clk_core``, 286.2 ps for ``clk_col`` and 283.9 ps for ``clk_row``. The
+column clock no longer comes later than ``clk_core`` as it did in r12.
