@@ -115,9 +115,10 @@ final-channel: $(CHANNEL_RESULTS)/6_final.gds
 # after density fill, with the typical corner loaded as well for its reports.
 # It writes 6_1_fill.odb; the final report and the GDS follow from that.
 # CHANNEL_ECO = clock runs the clock-leaf round (flow/channel/eco_clock.tcl)
-# at the typical corner, which gives far clock sinks a leaf buffer of their
-# own and routes only the nets it touched.
-CHANNEL_ECO ?= clock
+# at the typical corner, which gives slow clock sinks a leaf buffer of their
+# own and routes the nets it touched again. Its first run (r16) stopped in
+# detailed routing with DRT-1231, so it is not part of the default flow.
+CHANNEL_ECO ?= 0
 ifeq ($(CHANNEL_ECO),1)
 CHANNEL_FINAL_INPUTS = $(CHANNEL_STAMPS)/route flow/common/eco.tcl flow/common/via_rc.tcl
 CHANNEL_FILL_SETTINGS = CORNERS='slow typical fast' KEEP_VARS=1 POST_DENSITY_FILL_TCL=$(CURDIR)/flow/common/eco.tcl \

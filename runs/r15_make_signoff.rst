@@ -69,3 +69,25 @@ line and branch coverage 100%. Scan flush passed on all four chains (966,
 966, 966 and 963 flops). The mean clock arrival at SS is 301.8 ps for
 ``clk_core``, 286.2 ps for ``clk_col`` and 283.9 ps for ``clk_row``. The
 column clock no longer comes later than ``clk_core`` as it did in r12.
+
+Top
+---
+
+The top was built from synthesis on r15's partition views (12 threads).
+The partitions' ``clk_core`` pins hang on their own H-tree with one delay
+buffer, which brings the latest pin to 251.9 ps against a target of
+253.4 ps (the latest top flop less the view's 284.6 ps of partition
+latency at SS). Hold repair took 1,042 buffers at the tree and 117 at
+global route. Detailed routing reached 0 violations after 23 iterations
+(96 minutes). The final stage's slew ECO swapped one buffer to SLVT
+(``place3450``, 323.3 ps at SS).
+
+==============================  ============  ============  ============
+Flow report at SS               CTS           global route  final
+==============================  ============  ============  ============
+Setup WNS (ps)                  +123.2        +99.4         +108.4
+Hold WNS (ps)                   +40.0         +41.0         +38.0
+clk_core insertion (ps)         536.5         548.7         526.3
+Skew over flops, SRAM pins and  78.3          72.0          79.6
+partition flops (ps)
+==============================  ============  ============  ============

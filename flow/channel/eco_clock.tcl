@@ -1,12 +1,16 @@
 # Clock-leaf ECO on the routed partition (POST_DENSITY_FILL_TCL)
 #
-# The tree builder's own leaf clusters leave some gated leaf nets of
-# u_bank_head with sinks up to 30 um from their leaf buffer. After extraction
-# of run r15, two of them read 66 to 108 ps at TT on 11 register clock pins,
-# against signoff's 60 ps. Each group of slow sinks gets a leaf buffer of its
-# own beside it, driven from the net that feeds the original leaf buffer, so
-# the sinks keep the same number of stages. Only the nets of the new and
-# moved cells are routed again.
+# After extraction of run r15, two gated leaf nets of u_bank_head read 66 to
+# 108 ps at TT on 11 register clock pins, against signoff's 60 ps, although
+# their sinks spread no wider than on leaves that read 36 ps. Each group of
+# slow sinks gets a leaf buffer of its own beside it, driven from the net
+# that feeds the original leaf buffer, so the sinks keep the same number of
+# stages. Only the nets of the new and moved cells are routed again.
+#
+# Detailed routing still visits the whole die in every iteration, and in run
+# r16 it stopped after two hours with DRT-1231 on the SE pin of a flop beside
+# a new buffer, on a net this round had not touched. Those nets' wires must
+# go as well before the round can serve.
 #
 # Sourced by ORFS's density_fill.tcl after 5_route.odb is loaded with the
 # typical corner only (the Makefile sets CORNERS for this step), because the

@@ -17,10 +17,10 @@ clean checkout (commit aba8073), built the partition at its 62% outline with
 every timing, hold, slew and port-skew figure met, but `signoff run` failed
 it on register clock-pin slew: 11 pins on two gated leaf nets read up to
 108.2 ps at TT against 60. A scripted ECO stage that gives those sinks a leaf
-buffer of their own (`flow/channel/eco_clock.tcl`, now part of
-`make final-channel`) has been written and was still routing when these
-figures were written (run r16). The top of r15, built on r15's partition
-views, had not finished detailed routing either. The latest top sign-off is
+buffer of their own (`flow/channel/eco_clock.tcl`) stopped in detailed
+routing after two hours with DRT-1231 (run r16), so the miss stands. The top
+of r15, built on r15's partition views, routed to 0 violations, and its
+sign-off had not ended when these figures were written. The latest top sign-off is
 therefore run r13, on the views of the r12 partition (45.36 x 136.08 um),
 which ended SIGNOFF OPEN with only the two command-port 'tool:' rows open.
 
@@ -85,9 +85,11 @@ fail.
 Open (rows of `signoff/pending`):
 
 - The partition's register clock-pin slew (run r15), described above. The
-  clock-leaf ECO is the fix under trial. Its first run repeats detailed
-  routing over the whole die, about as long as the first routing, so the
-  next step is to split far leaf sinks when the tree is built.
+  two slow leaf nets span no wider than leaves that read 36 ps, so the cause
+  lies in their routed wire (19.5 fF on the worst), not in the clusters. The
+  clock-leaf ECO stopped with DRT-1231 on an untouched pin beside a new
+  buffer (run r16), after detailed routing had gone over the whole die
+  twice.
 - At the top, the partition views carry no arcs to the command ports and
   forwarded clocks, which leave registers on clocks generated inside the
   partition. Those ports stand as the two 'tool:' rows (400 ports in func
@@ -135,8 +137,9 @@ SPEF and SDC of both levels under `build/handoff/` (listed in
 
 Stage targets: `make synth-channel floorplan-channel place-channel
 cts-channel grt-channel route-channel final-channel abstract-channel
-check-floorplan-channel` (`final-channel` includes the clock-leaf ECO round
-of `flow/channel/eco_clock.tcl`; `CHANNEL_ECO=0` leaves it out),
+check-floorplan-channel` (`final-channel CHANNEL_ECO=clock` adds the
+clock-leaf ECO round of `flow/channel/eco_clock.tcl`, which has not yet
+routed clean, and `CHANNEL_ECO=1` the older full ECO round),
 `make synth-top floorplan-top place-top cts-top grt-top route-top final-top`,
 and `make model` (outside CI). The partition defaults to 10 threads and the
 top to 12 (`NUM_CORES`, `TOP_CORES`). Keep the count fixed between runs that
