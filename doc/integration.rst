@@ -275,13 +275,14 @@ with one pulse hidden from the design, and it must fail. CI runs the RTL part
 Run                                          Core cycles     Clock edges   Result
 ===========================================  ==============  ============  ==================================
 RTL                                          1,411           16,896        pass, 0 mismatches
-final netlists of runs r13 and r12           1,411           16,896        pass, 0 mismatches
+final netlists of run r15                    1,411           16,896        pass, 0 mismatches
 RTL with one pulse hidden (``drop-sync``)    1,407           16,848        fails with 2,060 mismatches, as it
                                                                            must
 ===========================================  ==============  ============  ==================================
 
-The netlists are those of the top's run r13 and the partition's run r12. The
-kit's cell models carry no delay, so the netlist run checks edges and
+The netlists are those of both levels of run r15 (``make signoff`` of
+commit aba8073). The run on the netlists of r13 and r12 gave the same
+figures. The kit's cell models carry no delay, so the netlist run checks edges and
 phase in whole core cycles only. The skew and insertion of ``make
 clock-report`` stand in for the timing of the divided clocks.
 

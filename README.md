@@ -12,62 +12,58 @@ placed eight times, and the top `mce_top`.
 <img src="runs/mce_top_route.png" width="160" alt="mce_top routed: eight partitions (grey) above and below the spine, queue SRAMs along the spine, top logic in the band between them">
 
 The block is **not signed off**, and release 1.0 is not tagged. Run r15,
-the first `make signoff` that has run to the partition's sign-off from a
-clean checkout (commit aba8073), built the partition at its 62% outline with
-every timing, hold, slew and port-skew figure met, but `signoff run` failed
-it on register clock-pin slew: 11 pins on two gated leaf nets read up to
-108.2 ps at TT against 60. A scripted ECO stage that gives those sinks a leaf
-buffer of their own (`flow/channel/eco_clock.tcl`) stopped in detailed
-routing after two hours with DRT-1231 (run r16), so the miss stands. The top
-of r15, built on r15's partition views, routed to 0 violations, and its
-sign-off had not ended when these figures were written. The latest top sign-off is
-therefore run r13, on the views of the r12 partition (45.36 x 136.08 um),
-which ended SIGNOFF OPEN with only the two command-port 'tool:' rows open.
+one `make signoff` from a clean checkout of commit aba8073, built both
+levels to GDS. The partition (44.928 x 134.73 um, 61.6% used) met every
+timing, hold, data-slew and port-skew figure, but `signoff run` failed it on
+register clock-pin slew: 11 pins on two gated leaf nets read up to 108.2 ps
+at TT against 60. The top, built on r15's partition views, ends SIGNOFF FAIL
+only because the levels check reads the partition's FAIL, with the two
+command-port 'tool:' rows open beside it. Every other check of the top
+passed. A scripted ECO for the slow leaves (`flow/channel/eco_clock.tcl`)
+stopped in detailed routing with DRT-1231 (run r16), so the miss stands.
 
 ## Targets and results
 
-Run records are in `runs/`. Partition figures come from `signoff run
-signoff/mce_channel.toml --record` in run r15 (`make signoff` of commit
-aba8073), top figures from `signoff run signoff/mce_top.toml --record` on run
-r13, and block figures from `make flat-timing`, `make clock-report`, `make
-measure`, `make scan-flush-top` and `make divider-phase` on the sign-off runs
-of r12 and r13 (flow of commit a948aa6). The two columns are therefore not
-one block. All figures are on extracted parasitics. The SRAM has a typical
+Run records are in `runs/`. Every figure below comes from run r15 (`make
+signoff NUM_CORES=15 RECORD=1` on a clean checkout of commit aba8073):
+`signoff run --record` at both levels and, where marked, the project's own
+checks that `make signoff` runs after it, and `make divider-phase` on its
+netlists. All figures are on extracted parasitics. The SRAM has a typical
 view only, so paths through it and the power and IR figures of the top are
 estimates. The IR split between the levels and the top's planned cells are
 the specification's own plan (sections "Power" and "Size of the top").
 
-| Target | Limit | Partition (r15) | Top and block (r13, on the r12 partition) |
+| Target | Limit | Partition | Top and block |
 |---|---|---|---|
 | clk_core | 800 MHz | met at SS, func and shift | met at SS, func and shift |
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +50.0 ps (func), +4,425.2 ps (shift), TNS 0 | top +137.8 ps (func), +1,191.5 ps (shift), TNS 0; flat +35.7 ps (func), +1,191.5 ps (shift) |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +7.5 ps at FF, +7.0 ps at SS (func); +7.5 and +7.2 ps (shift) | top +12.7 ps at FF, +30.0 ps at SS (both modes); flat +1.5 ps (func) and +1.3 ps (shift) at FF, +25.6 ps at SS |
-| Command ports | 1.0 ns column, 2.0 ns row | timed in the partition's run | flat: column setup +1,291.8 ps, hold +51.5 ps at FF; row setup +2,818.0 ps, hold +49.1 ps at FF |
-| Insertion delay | 600 ps core, 715 ps divided | mean 301.8 ps (clk_core), 286.2 (clk_col), 283.9 (clk_row) at SS | block clk_core 448.1 to 566.6 ps at SS, 267.5 to 366.6 ps at FF; divided up to 600.5 ps at SS |
-| Skew | 80 ps partition, 100 ps block | port registers within 15.6 ps of their mean at SS; the project's clock report not run on r15 | **fails (open)**: 88.0 ps in each partition at SS (42.5 to 43.0 ps at FF); block 152.5 ps at SS, 101.7 ps at FF |
-| Clock-pin slew | 60 ps at TT | **fails (open)**: 108.2 ps, 11 of 3,861 pins over | 31.2 ps |
-| Slew, capacitance | Liberty's | worst 0.289 ns at SS (limit 0.32), 21.1 fF at FF (limit 23.0) | worst 0.301 ns at SS, 11.9 fF |
-| Utilization | 62% in partitions | 61.6% (cells and taps over the core) | 39.8% of the core outside macros (keep-outs and channels included) |
-| Die area | 6,652 um2 partition, 68,000 um2 block | 44.928 x 134.73 um, 6,053.1 um2 | 193.21 x 320.76 um, 61,975 um2 |
-| Channels between partitions | <= 10 um | | 2.064 to 2.256 um |
-| SLVT share | <= 25% of cells | not measured on r15 (15.0% in r12) | top 6.9%, block 14.1% |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +50.0 ps (func), +4,425.2 ps (shift), TNS 0 | top +122.7 ps (func), +1,189.2 ps (shift), TNS 0; flat timing not finished when these figures were written |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +7.5 ps at FF, +7.0 ps at SS (func); +7.5 and +7.2 ps (shift) | top +10.3 ps at FF, +38.0 ps at SS (func), +10.3 and +37.7 ps (shift); flat timing not finished when these figures were written |
+| Command ports | 1.0 ns column, 2.0 ns row | timed in the partition's run | flat timing not finished when these figures were written |
+| Insertion delay | 600 ps core, 715 ps divided | mean 301.8 ps (clk_core), 286.2 (clk_col), 283.9 (clk_row) at SS | clock report not finished when these figures were written |
+| Skew | 80 ps partition, 100 ps block | port registers within 15.6 ps of their mean at SS | clock report not finished when these figures were written |
+| Clock-pin slew | 60 ps at TT | **fails (open)**: 108.2 ps, 11 of 3,861 pins over | 25.1 ps |
+| Slew, capacitance | Liberty's | worst 0.289 ns at SS (limit 0.32), 21.1 fF at FF (limit 23.0) | worst 0.308 ns at SS, 14.5 fF at FF |
+| Utilization | 62% in partitions | 61.6% (cells and taps over the core, `make measure`) | 39.8% of the core outside macros (keep-outs and channels included) |
+| Die area | 6,652 um2 partition, 68,000 um2 block | 44.928 x 134.73 um, 6,053.1 um2 | 191.43 x 318.60 um, 60,989.6 um2 |
+| Channels between partitions | <= 10 um | | 2.112 um (`make measure`) |
+| SLVT share | <= 25% of cells | 15.5% (`make measure`) | top 6.9%, block 14.5% (`make measure`) |
 | Layers | M1-M6 partition, M1-M7 top | M6 | M7 |
-| Static IR drop | 1% partition, 2% top | 0.45% (VDD), 0.27% (VSS) | 1.40% (VDD), 0.41% (VSS), estimate |
+| Static IR drop | 1% partition, 2% top | 0.45% (VDD), 0.27% (VSS) | 0.35% (VDD), 0.40% (VSS), estimate |
 | DRC and LVS | clean | 0 and clean | 0 and clean, the partitions traced to their pins |
-| Power (workload) | reported | 3.46 mW a partition | 55.36 mW for the block, estimate |
+| Power (workload) | reported | 3.46 mW a partition | 57.0 mW for the block, estimate |
 | Throughput | 2 requests per core cycle | | 2.0 (workload), 2.0 (one open row a channel) |
 | Random traffic (reported) | | | 1.19 requests per cycle |
-| Divider phase, 16 divided clocks | no lost or extra edge | | passes on RTL and on the final netlists of r13 and r12 (1,411 cycles, 16,896 edges, 0 mismatches); cell models carry no delay, so the clock report stands in for skew |
+| Divider phase, 16 divided clocks | no lost or extra edge | | passes on RTL and on the final netlists of both levels (1,411 cycles, 16,896 edges, 0 mismatches); cell models carry no delay, so the clock report stands in for skew |
 | Gate-level simulation | every run, 4 starts | 22 of 22 pass | 22 of 22 pass, `test=shift` included |
-| Scan shift | every chain | 4 chains of 966, 966, 966, 963 flops pass | all 34 chains of the block pass (34,675 flops, top chains 1,894 and 1,893) |
+| Scan shift | every chain | 4 chains of 966, 966, 966, 963 flops pass | top scan flush not finished when these figures were written |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 98.7% |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| Planned cells | 25,000 partition, 23,500 top | 24,426 synthesized | 23,056 synthesized |
+| Planned cells | 25,000 partition, 23,500 top | 24,426 synthesized, 24,379 placed | 23,056 synthesized, 25,125 placed |
 
-Sign-off's DRC deck ran its 258 rules on 36 of the die's 70 windows (its
-default draw), and its LVS traces metal and vias to the cells' pins without
-device extraction, because the kit has no LVS deck. The kit has no antenna
-rules, so the antenna check does not apply.
+Sign-off's DRC deck ran its 258 rules on 36 of the partition's 70 windows
+and 128 of the top's 640 (its default draw). Its LVS traces metal and vias
+to the cells' pins without device extraction, because the kit has no LVS
+deck. The kit has no antenna rules, so the antenna check does not apply.
 
 ## What is closed and what is open
 
@@ -76,7 +72,7 @@ Python reference model (`model/`), the RTL of both levels at 24 banks, frozen
 at commit 27d7854 with two changes since, each with its reason in
 `runs/runs.rst`; the self-checking testbench with its eleven runs, coverage
 in CI and its mutant score; the four-state reset check; the divider-phase
-check on RTL and on the final netlists of r13 and r12 (`make divider-phase`);
+check on RTL and on the final netlists of r15 (`make divider-phase`);
 constraints for the functional and scan-shift modes; both levels from
 synthesis to GDS; `make signoff` and `make handoff`. The divider-phase,
 four-state and floorplan checks each have a run on a bad input that must
@@ -92,16 +88,15 @@ Open (rows of `signoff/pending`):
   twice.
 - At the top, the partition views carry no arcs to the command ports and
   forwarded clocks, which leave registers on clocks generated inside the
-  partition. Those ports stand as the two 'tool:' rows (400 ports in func
-  mode and 416 in shift mode once every chain ends on a `clk_core` flop, as
-  it now does), and flat timing stands in for them. It passed on r13.
+  partition. Those ports stand as the two 'tool:' rows, which r15 read with
+  `signoff` 1.6d as 400 ports in func mode and 416 in shift mode, and flat
+  timing stands in for them.
 - The clock report failed on r13 (88.0 ps in each partition and 152.5 ps
   across the block at SS). Its causes were fixed in the flow (commit
-  6e1d14d). In r15's partition the divided clocks arrive within 18 ps of
-  the `clk_core` mean at SS, but the report has not yet run on a block
-  built with them.
+  6e1d14d), and in r15's partition the divided clocks arrive within 18 ps
+  of the `clk_core` mean at SS. The report on r15 is given in the table.
 - One `make signoff` from a clean checkout that passes at both levels, the
-  hand-off from it and release 1.0.
+  hand-off from it and release 1.0. `make handoff` last ran on r12 and r13.
 
 ## Using it
 
