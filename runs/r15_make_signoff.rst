@@ -91,3 +91,32 @@ clk_core insertion (ps)         536.5         548.7         526.3
 Skew over flops, SRAM pins and  78.3          72.0          79.6
 partition flops (ps)
 ==============================  ============  ============  ============
+
+``signoff run signoff/mce_top.toml --record`` (in
+``build/signoff_logs/mce_top.out``)::
+
+    OPEN  constrained  17 of 19 items passed, 831 s
+            fail endpoints/func: 400 endpoints are unconstrained: col_cmd_0[0], ...
+            fail endpoints/shift: 416 endpoints are unconstrained: col_clk_0, ...
+    FAIL  levels       mce_channel: build/signoff/mce_channel/report.json says FAIL
+    SIGNOFF FAIL mce_top (not signed off): 26 passed; failed: levels; open: constrained
+
+The two 'tool:' rows now count 400 and 416 ports, since no chain ends on a
+command register any more. Every other check passed: setup at SS +122.7 ps
+(func) and +1,189.2 ps (shift), hold +38.0 ps at SS and +10.3 ps at FF in
+both modes, data slew 0.308 ns at SS, clock pins 25.1 ps at TT, port
+registers within 15.3 ps of their mean, IR drop 0.35% on VDD and 0.40% on
+VSS, DRC 0 on 128 of 640 windows, LVS clean, mutants 30 of 30 and 19 of 20,
+gate-level simulation 22 of 22. The die is 191.43 by 318.60 um (60,989.6
+um2). The VDD drop of r13 (1.40%) is gone with this build; its cause was not
+read.
+
+Block checks
+------------
+
+``make measure``: partition utilization 61.6%, SLVT 15.5% of the
+partition's cells, 6.9% of the top's and 14.5% of the block's, channels
+2.112 um. ``make scan-flush-channel`` passed. ``make divider-phase`` on the
+final netlists of both levels passed (1,411 core cycles, 16,896 edges, 0
+mismatches), and its ``drop-sync`` fault failed as it must
+(``runs/divider_phase.txt``).

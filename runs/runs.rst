@@ -32,7 +32,7 @@ r13   top         r12 views, band 22.14 um    GDS, ECO, signoff    +137.8     0 
 r14   channel     clean make signoff          GDS, signoff FAIL    --         --     -48.5      0         0      6,053 die     r14
 r15   channel     clean make signoff, r14     GDS, signoff FAIL    +50.0      0      +7.5       0         0      6,053 die     r15
                   fixes
-r15   top         on r15 views                GDS                  --         --     --         0         0      --            r15
+r15   top         on r15 views                GDS, signoff FAIL    +122.7     0      +10.3      0         0      60,990 die    r15
 r16   channel     clock-leaf ECO on r15       ECO route, stopped   --         --     --         --        569+   6,053 die     r15
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
 
