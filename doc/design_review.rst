@@ -233,7 +233,10 @@ whose test has not been run says so.
        mean, each partition's skew is 88.0 ps at SS and the block's 152.5
        ps (open, run record r13). In the r15 partition the mean arrivals at
        SS are 301.8 ps (clk_core), 286.2 ps (clk_col) and 283.9 ps
-       (clk_row). The clock report has not run on a block built with it.
+       (clk_row). On the block of run r15 the clock report passes: skew
+       60.0 ps in each partition and 89.3 ps across the block at SS, and the
+       command registers -23.8 to +0.3 ps from their clk_core neighbours
+       (``runs/r15_block_reports.txt``).
    * - B5
      - The partition has no ``clk_shift`` port, so shift constraints that name
        the clock after port ``clk_core`` leave the limits' ``clk_shift`` entry

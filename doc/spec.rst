@@ -706,8 +706,9 @@ it holds two partitions, two port strips of four rows with their keep-outs
 and the spine, on the row grid. The spine holds two SRAM zones of 9.98 um
 (8.36 um of SRAM and three 0.54 um keep-outs) and a logic band of 22.14 um.
 With the partitions of 45.36 by 136.08 um of run r12, the die of run r13
-came to 193.21 by 320.76 um (61,975 um2), inside the 68,000 um2 that die
-cost allows.
+came to 193.21 by 320.76 um (61,975 um2). With the partitions of 44.928 by
+134.73 um, the die of run r15 is 191.43 by 318.60 um (60,989.6 um2). Both
+are inside the 68,000 um2 that die cost allows.
 
 The band is sized from the top's synthesized area (2,938 um2 for 23,056
 cells in run r13), grown by 19% for scan, port buffers, the tree, repair and

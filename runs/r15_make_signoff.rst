@@ -114,9 +114,30 @@ read.
 Block checks
 ------------
 
+``make flat-timing`` passed in both modes at SS and FF: setup +105.1 ps
+(func) and +1,189.2 ps (shift) at SS, hold +7.5 ps at FF in both modes, the
+same as the partition's own run, and the command ports' column setup
++1,287.1 ps and row setup +2,824.5 ps with hold +48.2 and +48.4 ps at FF.
+``make clock-report`` passed, where r13 had failed:
+
+=====================================  ============  ============
+Clock report at SS                     r13           r15
+=====================================  ============  ============
+skew in each partition (ps)            88.0          60.0
+skew across the block (ps)             152.5         89.3
+clk_core insertion (ps)                448.1-566.6   459.9-549.2
+divided insertion, latest (ps)         600.5         500.4
+clk_core to divided at the command     -31.7..+62.5  -23.8..+0.3
+registers (ps)
+=====================================  ============  ============
+
+At FF the skew is 40.3 ps in each partition and 69.4 ps across the block.
+Excerpts are in ``runs/r15_block_reports.txt``.
+
 ``make measure``: partition utilization 61.6%, SLVT 15.5% of the
 partition's cells, 6.9% of the top's and 14.5% of the block's, channels
-2.112 um. ``make scan-flush-channel`` passed. ``make divider-phase`` on the
+2.112 um. ``make scan-flush-channel`` and ``make scan-flush-top`` passed (all 34
+chains, 34,675 flops). The four-state check passed. ``make divider-phase`` on the
 final netlists of both levels passed (1,411 core cycles, 16,896 edges, 0
 mismatches), and its ``drop-sync`` fault failed as it must
 (``runs/divider_phase.txt``).

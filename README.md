@@ -13,14 +13,16 @@ placed eight times, and the top `mce_top`.
 
 The block is **not signed off**, and release 1.0 is not tagged. Run r15,
 one `make signoff` from a clean checkout of commit aba8073, built both
-levels to GDS. The partition (44.928 x 134.73 um, 61.6% used) met every
-timing, hold, data-slew and port-skew figure, but `signoff run` failed it on
-register clock-pin slew: 11 pins on two gated leaf nets read up to 108.2 ps
-at TT against 60. The top, built on r15's partition views, ends SIGNOFF FAIL
-only because the levels check reads the partition's FAIL, with the two
-command-port 'tool:' rows open beside it. Every other check of the top
-passed. A scripted ECO for the slow leaves (`flow/channel/eco_clock.tcl`)
-stopped in detailed routing with DRT-1231 (run r16), so the miss stands.
+levels to GDS and ran every check. The partition (44.928 x 134.73 um, 61.6%
+used) met every timing, hold, data-slew and port-skew figure, but `signoff
+run` failed it on register clock-pin slew: 11 pins on two gated leaf nets
+read up to 108.2 ps at TT against 60. The top, built on r15's partition
+views, ends SIGNOFF FAIL only because the levels check reads the
+partition's FAIL, with the two command-port 'tool:' rows open beside it.
+Every other check of the top passed, and so did all of the project's own
+checks, the clock report's skew among them. A scripted ECO for the slow
+leaves (`flow/channel/eco_clock.tcl`) stopped in detailed routing with
+DRT-1231 (run r16), so the miss stands.
 
 ## Targets and results
 
@@ -36,11 +38,11 @@ the specification's own plan (sections "Power" and "Size of the top").
 | Target | Limit | Partition | Top and block |
 |---|---|---|---|
 | clk_core | 800 MHz | met at SS, func and shift | met at SS, func and shift |
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +50.0 ps (func), +4,425.2 ps (shift), TNS 0 | top +122.7 ps (func), +1,189.2 ps (shift), TNS 0; flat timing not finished when these figures were written |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +7.5 ps at FF, +7.0 ps at SS (func); +7.5 and +7.2 ps (shift) | top +10.3 ps at FF, +38.0 ps at SS (func), +10.3 and +37.7 ps (shift); flat timing not finished when these figures were written |
-| Command ports | 1.0 ns column, 2.0 ns row | timed in the partition's run | flat timing not finished when these figures were written |
-| Insertion delay | 600 ps core, 715 ps divided | mean 301.8 ps (clk_core), 286.2 (clk_col), 283.9 (clk_row) at SS | clock report not finished when these figures were written |
-| Skew | 80 ps partition, 100 ps block | port registers within 15.6 ps of their mean at SS | clock report not finished when these figures were written |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +50.0 ps (func), +4,425.2 ps (shift), TNS 0 | top +122.7 ps (func), +1,189.2 ps (shift), TNS 0; flat +105.1 ps (func), +1,189.2 ps (shift) |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +7.5 ps at FF, +7.0 ps at SS (func); +7.5 and +7.2 ps (shift) | top +10.3 ps at FF, +38.0 ps at SS (func), +10.3 and +37.7 ps (shift); flat +7.5 ps at FF in both modes, +27.7 ps (func) and +23.4 ps (shift) at SS |
+| Command ports | 1.0 ns column, 2.0 ns row | timed in the partition's run | flat: column setup +1,287.1 ps, hold +48.2 ps at FF; row setup +2,824.5 ps, hold +48.4 ps at FF |
+| Insertion delay | 600 ps core, 715 ps divided | mean 301.8 ps (clk_core), 286.2 (clk_col), 283.9 (clk_row) at SS | block clk_core 459.9 to 549.2 ps at SS, 259.7 to 329.1 ps at FF; divided up to 500.4 ps at SS (`make clock-report`) |
+| Skew | 80 ps partition, 100 ps block | port registers within 15.6 ps of their mean at SS | 60.0 ps in each partition and 89.3 ps across the block at SS, 40.3 and 69.4 ps at FF; clk_core to divided at the command registers -23.8 to +0.3 ps at SS (`make clock-report`) |
 | Clock-pin slew | 60 ps at TT | **fails (open)**: 108.2 ps, 11 of 3,861 pins over | 25.1 ps |
 | Slew, capacitance | Liberty's | worst 0.289 ns at SS (limit 0.32), 21.1 fF at FF (limit 23.0) | worst 0.308 ns at SS, 14.5 fF at FF |
 | Utilization | 62% in partitions | 61.6% (cells and taps over the core, `make measure`) | 39.8% of the core outside macros (keep-outs and channels included) |
@@ -55,7 +57,7 @@ the specification's own plan (sections "Power" and "Size of the top").
 | Random traffic (reported) | | | 1.19 requests per cycle |
 | Divider phase, 16 divided clocks | no lost or extra edge | | passes on RTL and on the final netlists of both levels (1,411 cycles, 16,896 edges, 0 mismatches); cell models carry no delay, so the clock report stands in for skew |
 | Gate-level simulation | every run, 4 starts | 22 of 22 pass | 22 of 22 pass, `test=shift` included |
-| Scan shift | every chain | 4 chains of 966, 966, 966, 963 flops pass | top scan flush not finished when these figures were written |
+| Scan shift | every chain | 4 chains of 966, 966, 966, 963 flops pass | all 34 chains of the block pass (34,675 flops, top chains 1,894 and 1,893) |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 98.7% |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 |
 | Planned cells | 25,000 partition, 23,500 top | 24,426 synthesized, 24,379 placed | 23,056 synthesized, 25,125 placed |
@@ -74,7 +76,9 @@ at commit 27d7854 with two changes since, each with its reason in
 in CI and its mutant score; the four-state reset check; the divider-phase
 check on RTL and on the final netlists of r15 (`make divider-phase`);
 constraints for the functional and scan-shift modes; both levels from
-synthesis to GDS; `make signoff` and `make handoff`. The divider-phase,
+synthesis to GDS; flat timing and the clock report, both passing on r15
+(skew 60.0 ps in each partition and 89.3 ps across the block at SS, against
+88.0 and 152.5 ps in r13); `make signoff` and `make handoff`. The divider-phase,
 four-state and floorplan checks each have a run on a bad input that must
 fail.
 
@@ -91,10 +95,6 @@ Open (rows of `signoff/pending`):
   partition. Those ports stand as the two 'tool:' rows, which r15 read with
   `signoff` 1.6d as 400 ports in func mode and 416 in shift mode, and flat
   timing stands in for them.
-- The clock report failed on r13 (88.0 ps in each partition and 152.5 ps
-  across the block at SS). Its causes were fixed in the flow (commit
-  6e1d14d), and in r15's partition the divided clocks arrive within 18 ps
-  of the `clk_core` mean at SS. The report on r15 is given in the table.
 - One `make signoff` from a clean checkout that passes at both levels, the
   hand-off from it and release 1.0. `make handoff` last ran on r12 and r13.
 
