@@ -155,6 +155,93 @@ foreach mux {u_clock_divider.u_col_mux.u_ao u_clock_divider.u_row_mux.u_ao} {
   move_pin [[$block findInst $mux] findITerm A2] $shift_net
 }
 
+# Wide leaves
+# The global route keeps the clock layers (M4 and up) for the nets above the
+# leaves only; a leaf net takes the signal layers and, across the
+# partition's congested M3, detours. In run r15 the slowest leaf net of
+# u_bank_head spanned a 46 um box, ran 106 um, 45 um of it on M2 and M3 up
+# the partition's left edge, and read 108 ps at its register clock pins at
+# TT against sign-off's 60 ps; every leaf over 45 ps spanned 36 um or more.
+# So the sinks of a leaf whose registers spread more than leaf_split_um
+# (half perimeter of their box) are cut in two at the median of the box's
+# longer side, again until every group spans leaf_split_um or less. Each
+# group gets a buffer of the leaf's size at its centroid, driven from the
+# net that fed the leaf, so every sink keeps its number of stages and the
+# long wires move to the net above, which keeps the clock layers. On the
+# placement of run r15 this gives 187 buffers more on 129 leaves.
+set leaf_split_um 30.0
+set dbu [$block getDbUnitsPerMicron]
+
+proc leaf_span {sinks} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+               [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc leaf_groups {sinks limit} {
+  lassign [leaf_span $sinks] dx dy
+  if {[llength $sinks] < 2 || $dx + $dy <= $limit} {
+    return [list $sinks]
+  }
+  set sinks [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  return [concat [leaf_groups [lrange $sinks 0 [expr {$half - 1}]] $limit] \
+                 [leaf_groups [lrange $sinks $half end] $limit]]
+}
+
+set leaf_splits 0
+set leaf_buffers 0
+foreach net [$block getNets] {
+  if {![string match clknet_*leaf* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set leaf [$driver getInst]
+  if {![string match clkbuf_* [$leaf getName]]} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $sinks] < 4} continue
+  set groups [leaf_groups $sinks [expr {$leaf_split_um * $dbu}]]
+  if {[llength $groups] < 2} continue
+  set parent [[$leaf findITerm A] getNet]
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set buffer $leaf
+    } else {
+      set group_net [odb::dbNet_create $block [$net getName]_split$index]
+      $group_net setSigType CLOCK
+      set buffer [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_split$index]
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $group_net
+      incr leaf_buffers
+    }
+    set sx 0
+    set sy 0
+    foreach sink $group {
+      incr sx [lindex $sink 1]
+      incr sy [lindex $sink 2]
+      if {$index > 0} {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $group_net
+      }
+    }
+    $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  incr leaf_splits
+}
+utl::info FLW 937 "$leaf_splits leaf nets over [format %.0f $leaf_split_um] um split, $leaf_buffers leaf buffers added."
+
 # Scan chains by clock leaf
 # Slew and capacitance on the new links are repaired at global routing, since
 # repair_design in this session stops with a segmentation fault in
