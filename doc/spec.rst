@@ -35,7 +35,7 @@ placed eight times. The top holds everything that the channels share.
 =========  ===============  ==========================  =======  ===================  ========  ==========================
 Level      Module           Instances                   Planned  Synthesized          Layers    Sign-off configuration
 =========  ===============  ==========================  =======  ===================  ========  ==========================
-partition  ``mce_channel``  ``u_channel_0`` to ``_7``   25,000   24,574 (24 banks)    M1 to M6  ``signoff/mce_channel.toml``
+partition  ``mce_channel``  ``u_channel_0`` to ``_7``   25,000   24,426 (24 banks)    M1 to M6  ``signoff/mce_channel.toml``
 top        ``mce_top``      one                         23,500   23,056 (24 banks)    M1 to M7  ``signoff/mce_top.toml``
 =========  ===============  ==========================  =======  ===================  ========  ==========================
 
@@ -557,7 +557,7 @@ carries ``clk_shift``. The partition's shift constraints create the clock on
 port ``clk_core`` under the name ``clk_shift``, the specification's name for
 the shift clock. Every chain ends on a flop of the ``clk_core`` tree, never on
 a divider flop or a register on a divided clock, so each ``scan_out`` is
-launched by ``clk_core`` (``clk_shift`` in shift mode). With 3,860 flops a
+launched by ``clk_core`` (``clk_shift`` in shift mode). With 3,861 flops a
 partition chain holds about 965 flops. The top counted 3,849 scan flops in its
 32-bank run, about 1,925 a chain.
 
@@ -840,8 +840,8 @@ Cells, threshold voltages and layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 SLVT cells are used only where a path needs them, and may make up at most 25%
-of the cells at each level. The placed partition has 12.7%, and the top had
-9.5% in its 32-bank run. Partitions route on M1 to M6 and the top on M1 to
+of the cells at each level. In run r15 the routed partition had 15.5%, the
+top 6.9% and the block as a whole 14.5% (``make measure``). Partitions route on M1 to M6 and the top on M1 to
 M7, with its M7 straps above the partitions.
 
 Timing exceptions
