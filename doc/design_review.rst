@@ -236,7 +236,11 @@ whose test has not been run says so.
        (clk_row). On the block of run r15 the clock report passes: skew
        60.0 ps in each partition and 89.3 ps across the block at SS, and the
        command registers -23.8 to +0.3 ps from their clk_core neighbours
-       (``runs/r15_block_reports.txt``).
+       (``runs/r15_block_reports.txt``). With r17's partitions, whose
+       wide leaves are split, under r15's top it passes with up to 75.3 ps
+       in a partition and 95.6 ps across the block, and the command
+       registers -25.0 to -9.3 ps from their neighbours
+       (``runs/r17_block_reports.txt``).
    * - B5
      - The partition has no ``clk_shift`` port, so shift constraints that name
        the clock after port ``clk_core`` leave the limits' ``clk_shift`` entry
@@ -245,9 +249,9 @@ whose test has not been run says so.
      - The partition's shift clock is created on port ``clk_core`` under the
        name ``clk_shift``.
      - Partition run with ``--only timing`` in shift mode.
-     - passes: the partition's sign-off run r15 times shift mode against
+     - passes: the partition's sign-off run r17 times shift mode against
        ``clk_shift`` on port ``clk_core`` (setup +4.43 ns at SS, hold
-       +7.5 ps at FF, port skew 15.5 ps at SS against 500 ps). The
+       +5.1 ps at FF, port skew 20.2 ps at SS against 500 ps). The
        early run of the 32-bank partition had passed its shift-mode
        constraint checks before.
    * - R1

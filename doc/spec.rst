@@ -785,6 +785,18 @@ the block, counting ``clk_core`` against the divided clocks. The 100 ps
 applies to every path between the top and a partition (push notices, the
 grant loop, configuration and the SRAM read).
 
+A register's clock pin may see an edge of at most 60 ps at TT. The global
+router keeps the clock layers, M4 and up, for the nets above the leaves
+only, so a leaf net takes M2 to M6 like a signal and detours on the
+partition's busy M3. No leaf in the partition therefore spans more than
+30 um (half perimeter of its registers' box): the flow cuts a wider leaf at
+the median of its longer side until each group fits, and gives each group a
+buffer of the leaf's size at its centroid, fed from the net above, so that
+the long wires run on the clock layers. In run r15, without the cut, the
+worst leaf spanned 46 um, ran 106 um with 45 um on M2 and M3, and read
+108 ps. In run r17 the cut added 187 buffers on 129 leaves, the longest
+routed leaf ran 52 um and the worst clock pin read 44.0 ps.
+
 SRAM read path
 ~~~~~~~~~~~~~~
 

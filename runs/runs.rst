@@ -8,8 +8,8 @@ DRC is detailed routing's own violation count. Figures of a row whose stage
 is "signoff" come from ``signoff run`` with extracted parasitics. The main
 figures of the last recorded sign-off run of each level are kept in
 ``runs/signoff.csv``, which ``signoff run --record`` writes and ``make
-signoff RECORD=1`` fills for a full run. It now holds r15 for the partition
-and r13 for the top. A count with a plus sign is the router's count at the
+signoff RECORD=1`` fills for a full run. It now holds r17 for the partition
+and r15 for the top. A count with a plus sign is the router's count at the
 iteration where the run's record ends.
 
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
@@ -34,6 +34,8 @@ r15   channel     clean make signoff, r14     GDS, signoff FAIL    +50.0      0 
                   fixes
 r15   top         on r15 views                GDS, signoff FAIL    +122.7     0      +10.3      0         0      60,990 die    r15
 r16   channel     clock-leaf ECO on r15       ECO route, stopped   --         --     --         --        569+   6,053 die     r15
+r17   channel     leaves split at 30 um,      GDS, signoff PASS    +56.6      0      +5.1       0         0      6,053 die     r17
+                  on r15's placement
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
 
 RTL freeze
