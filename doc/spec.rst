@@ -558,16 +558,18 @@ port ``clk_core`` under the name ``clk_shift``, the specification's name for
 the shift clock. Every chain ends on a flop of the ``clk_core`` tree, never on
 a divider flop or a register on a divided clock, so each ``scan_out`` is
 launched by ``clk_core`` (``clk_shift`` in shift mode). With 3,861 flops a
-partition chain holds about 965 flops. The top counted 3,849 scan flops in its
-32-bank run, about 1,925 a chain.
+partition chain holds about 965 flops. The top's 3,787 flops form two chains
+of 1,894 and 1,893.
 
 Clock gating
 ------------
 
 Clock gates are ``ICGx1`` cells behind the ``clock_gate`` wrapper. Explicit
 gates are placed per bank (the ``bank_fsm`` state and counters), per head and
-next entry (48 in a partition) and per SRAM port (16 at the top). Synthesis
-adds gates on the remaining register enables. Every gate's SE pin follows
+next entry (48 in a partition), 72 in a partition, and per SRAM port (16
+at the top). Synthesis adds none, because ``ICG*`` is on the flow's
+don't-use list, so every other register that loads under an enable takes a
+feedback multiplexer (section "Size of the top"). Every gate's SE pin follows
 ``scan_enable``, and its enable is forced on during reset. The command
 registers on the divided clocks load on each divided edge, and the divided
 trees carry no gates. Gates are part of the clock tree and count towards its
@@ -615,8 +617,9 @@ towards its bond interface block. Request, clock, reset and test ports are on
 the west edge.
 
 Nothing of the top has to pass between two partitions, so a channel between
-neighbours holds no rows and is only the two 1.08 um keep-outs, 2.16 um in
-all. A strip of four rows along the north and south edges holds the command
+neighbours holds no rows and is only the two 1.08 um keep-outs, about
+2.16 um in all (2.112 um once the partitions are snapped to the 0.192 um
+macro grid, as ``make measure`` reads it). A strip of four rows along the north and south edges holds the command
 port buffers.
 
 Each SRAM is 8.36 by 33.6 um with all its pins on one long edge. It is turned
