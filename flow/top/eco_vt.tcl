@@ -1,4 +1,4 @@
-# Slew ECO on the routed top (POST_DENSITY_FILL_TCL)
+# Slew and clock-balance ECO on the routed top (POST_DENSITY_FILL_TCL)
 #
 # Run r13 routed with one pin over Liberty's 320 ps after extraction
 # (place3456/Y, 323 ps at SS, a BUFx3 on the configuration bus across the
@@ -47,6 +47,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   utl::info FLW 951 "[$inst getName]: [$master getName] to [$faster getName], Y at [format %.1f $slew] ps."
 }
 utl::info FLW 952 "$swapped drivers swapped to SLVT."
+
+# The partitions' clock against the top's, on the same extraction
+source [file join [file dirname [info script]] eco_clock_balance.tcl]
 
 # Figures after the swap, on the same parasitics
 foreach scene {slow fast} {

@@ -29,7 +29,7 @@ TOP_PLACE_INPUTS = $(TOP_ROOT)/flow/common/scan_stitch.tcl $(TOP_FLOW)/place_rep
 TOP_CTS_INPUTS = $(TOP_FLOW)/route.mk $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts_post.tcl $(TOP_FLOW)/layout_report.tcl \
                  $(TOP_ROOT)/flow/common/scan_restitch.tcl
 TOP_GRT_INPUTS = $(TOP_FLOW)/grt_pre.tcl
-TOP_FINAL_INPUTS = $(TOP_FLOW)/eco_vt.tcl $(TOP_FLOW)/eco_extract.tcl \
+TOP_FINAL_INPUTS = $(TOP_FLOW)/eco_vt.tcl $(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/eco_clock_balance.tcl \
   $(wildcard $(TOP_ROOT)/build/channel/results/asap7/mce_channel/base/6_final.gds)
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top top-stamps-force
@@ -111,7 +111,9 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
 # Final database, netlist, SPEF and GDS
 # The GDS comes last, so that the figures are written even where the partition's GDS is missing.
 # Drivers within 5% of Liberty's slew limit on the final extraction take the SLVT cell of the
-# same footprint (eco_vt.tcl): one pin of run r13 read 323 ps at SS against 320.
+# same footprint (eco_vt.tcl): one pin of run r13 read 323 ps at SS against 320. The same
+# session then balances the partitions' clock pins against the top's flops on that extraction
+# (eco_clock_balance.tcl): in run r18 the partitions' latest leaves came 35.5 ps late.
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.hash
 	$(TOP_ORFS) POST_DENSITY_FILL_TCL=$(TOP_FLOW)/eco_vt.tcl do-finish
 	$(call TOP_REPORT,6_final)
