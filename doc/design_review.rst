@@ -7,10 +7,10 @@ reason for none, and the test or run that holds it. Rows O1 to B5 were found
 on the plan before design work began. Rows R1 to R4 came later, when the
 architecture changed. Row R5 was found by
 the reference model. The result column gives what the named logs show.
-Testbench logs are those of the top's sign-off run r13,
-``build/signoff/mce_top/bench/run.test=NAME,seed=K.log``, all from one
-build of the 24-bank RTL of commit 628eb74, which is unchanged since. A row
-whose test has not been run says so.
+Testbench logs are those of the top's sign-off run r18 (``make signoff`` of
+commit b2c175f), ``build/signoff/mce_top/bench/run.test=NAME,seed=K.log``,
+all from one build of the 24-bank RTL of commit 628eb74, which is unchanged
+since. A row whose test has not been run says so.
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +109,8 @@ whose test has not been run says so.
        samples, 15,912 unknown) and then passes on the RTL (662 samples, none
        unknown, ``build/bench/xcheck/xcheck.log``). The four-state script is
        not run on the netlists. Sign-off's gate-level simulation passes on the
-       synthesized and routed netlists of the top in run r13 and of the
-       partition in run r15, from random and all-ones starts. The reset with an ACT and a RD in the output
+       synthesized and routed netlists of the top in run r19 and of the
+       partition in run r18, from random and all-ones starts. The reset with an ACT and a RD in the output
        registers passes in the testbench run test=reset (``run.test=reset``).
    * - E2
      - A ``div_sync`` pulse moves the next row edge from 104 to 106 while an
@@ -174,10 +174,9 @@ whose test has not been run says so.
      - The partition view searched for arcs on ``row_cmd``. ``report_checks``
        to ``row_cmd_0[0]`` in the flat run shows a 5.0 ns relation with
        positive slack.
-     - passes on routed data (run r13 on the r12 partition, ``make
-       flat-timing`` on both levels' sign-off extraction): column commands
-       setup +1,291.8 ps and hold +51.5 ps at FF, row commands setup
-       +2,818.0 ps and hold +49.1 ps, shift mode +5,753.9 ps. The top's own
+     - passes on routed data (run r19 on the r18 partition, ``make
+       flat-timing`` on both levels' sign-off extraction): column commands setup +1,285.6 ps and hold +48.3 ps at FF, row commands
+       setup +2,825.4 ps and hold +48.1 ps, shift mode +5,785.0 ps. The top's own
        run keeps the 'tool:' rows for these ports. Flat timing of r10 had
        found a 24.2 ps hold miss from the top into the partitions, because
        the views carried no wire delay; r11 and r13 were built on corrected
@@ -240,7 +239,13 @@ whose test has not been run says so.
        wide leaves are split, under r15's top it passes with up to 75.3 ps
        in a partition and 95.6 ps across the block, and the command
        registers -25.0 to -9.3 ps from their neighbours
-       (``runs/r17_block_reports.txt``).
+       (``runs/r17_block_reports.txt``). The clean run r18 fails it on
+       the block: 103.1 ps at SS, the partitions' latest leaves 37.8 ps
+       after the top's latest flop (record r18). With the top's final
+       stage balancing the partitions' H-tree on the routed wires (run
+       r19) it passes: 75.3 ps in a partition and 80.5 ps across the block
+       at SS, 58.6 and 74.1 ps at FF, the command registers -25.0 to -9.4
+       ps from their neighbours (``runs/r19_block_reports.txt``).
    * - B5
      - The partition has no ``clk_shift`` port, so shift constraints that name
        the clock after port ``clk_core`` leave the limits' ``clk_shift`` entry
@@ -249,7 +254,7 @@ whose test has not been run says so.
      - The partition's shift clock is created on port ``clk_core`` under the
        name ``clk_shift``.
      - Partition run with ``--only timing`` in shift mode.
-     - passes: the partition's sign-off run r17 times shift mode against
+     - passes: the partition's sign-off run r18 times shift mode against
        ``clk_shift`` on port ``clk_core`` (setup +4.43 ns at SS, hold
        +5.1 ps at FF, port skew 20.2 ps at SS against 500 ps). The
        early run of the 32-bank partition had passed its shift-mode

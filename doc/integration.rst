@@ -30,69 +30,73 @@ are the ones that the top was built and signed off with.
      - ``mce_top/mce_top.gds``
      - ORFS stage 6_final of the top, with the partition's GDS merged into
        the eight partition cells
-     - r13
+     - r19
    * - GDS
      - ``mce_channel/mce_channel.gds``
      - ORFS stage 6_final of the partition
-     - r12
+     - r18
    * - LEF
      - ``mce_top/mce_top.lef``
      - ``flow/common/block_views.tcl`` on the top's 6_final database, in its
        slow-corner session
-     - r13
+     - r19
    * - LEF
      - ``mce_channel/mce_channel.lef``
      - ``flow/channel/abstract.tcl`` on the routed partition, in its
        slow-corner session
-     - r12
+     - r18
    * - Liberty
      - ``mce_top/mce_top_slow.lib``, ``mce_top_typical.lib``,
        ``mce_top_fast.lib``
      - ``flow/common/block_views.tcl``, one corner a session
-     - r13
+     - r19
    * - Liberty
      - ``mce_channel/mce_channel_slow.lib``, ``mce_channel_typical.lib``,
        ``mce_channel_fast.lib``
      - ``flow/channel/abstract.tcl``, one corner a session
-     - r12
+     - r18
    * - netlist
      - ``mce_top/mce_top.v``
      - ORFS stage 6_final, with scan chains, clock tree and repair buffers,
        partitions and SRAMs as instances
-     - r13
+     - r19
    * - netlist
      - ``mce_channel/mce_channel.v``
      - ORFS stage 6_final
-     - r12
+     - r18
    * - netlist
      - ``mce_top/mce_top_synth.v``
      - ORFS synthesis (``1_2_yosys.v``), before the scan flops and chains
-     - r13
+     - r19
    * - netlist
      - ``mce_channel/mce_channel_synth.v``
      - ORFS synthesis (``1_2_yosys.v``), before the scan flops and chains
-     - r12
+     - r18
    * - SPEF
      - ``mce_top/mce_top_SS.spef``, ``mce_top_TT.spef``, ``mce_top_FF.spef``
      - the extraction of the top's sign-off run, one file per corner
-     - r13
+     - r19
    * - SPEF
      - ``mce_channel/mce_channel_SS.spef``, ``mce_channel_TT.spef``,
        ``mce_channel_FF.spef``
      - the extraction of the partition's sign-off run, one file per corner
-     - r12
+     - r18
    * - SDC
      - ``mce_top/mce_top.func.sdc``, ``mce_top.shift.sdc``
      - ``flow/top/``, the top with its partitions as Liberty views
-     - r13
+     - r19
    * - SDC
      - ``mce_channel/mce_channel.func.sdc``, ``mce_channel.shift.sdc``
      - ``flow/channel/``
-     - r12
+     - r18
    * - SDC
      - ``flat/mce_block.func.sdc``, ``mce_block.shift.sdc``
      - ``flow/flat/``, the top with its partitions as netlists
-     - r13 with r12
+     - r19 with r18
+
+Run r19 took the partition over from r18 unchanged, and its sign-off run,
+which wrote the partition's SPEF files, ran again in r19 on r18's layout.
+``make handoff`` ran after r19.
 
 The Liberty views of each level are written one corner a session, because
 with two corners loaded the fast view took the slow clock-to-output. Each
@@ -117,7 +121,7 @@ The partition's outline is derived by ``flow/floorplan.py`` from its
 synthesized netlist, and the top's die by ``flow/top/floorplan_top.py`` from
 the partition LEF, the SRAM LEF and the top's synthesized area. The outline of
 the block is therefore the one in ``mce_top.lef`` as the flow writes it. The
-die of run r13 is given in the README.
+die of run r19 is given in the README.
 
 The block is placed with its west edge towards the memory NoC and its north
 and south edges towards the bond interface blocks. Channels 0 to 3 leave on
@@ -275,14 +279,14 @@ with one pulse hidden from the design, and it must fail. CI runs the RTL part
 Run                                          Core cycles     Clock edges   Result
 ===========================================  ==============  ============  ==================================
 RTL                                          1,411           16,896        pass, 0 mismatches
-final netlists of run r15                    1,411           16,896        pass, 0 mismatches
+final netlists of run r19                    1,411           16,896        pass, 0 mismatches
 RTL with one pulse hidden (``drop-sync``)    1,407           16,848        fails with 2,060 mismatches, as it
                                                                            must
 ===========================================  ==============  ============  ==================================
 
-The netlists are those of both levels of run r15 (``make signoff`` of
-commit aba8073). The run on the netlists of r13 and r12 gave the same
-figures. The kit's cell models carry no delay, so the netlist run checks edges and
+The netlists are those of run r19: the top's of r19 and the partition's of
+r18, which r19 took over unchanged. The runs on the netlists of r18, of r15
+and of r13 with r12 gave the same figures. The kit's cell models carry no delay, so the netlist run checks edges and
 phase in whole core cycles only. The skew and insertion of ``make
 clock-report`` stand in for the timing of the divided clocks.
 
@@ -415,8 +419,8 @@ up to the block's pins comes on top of this and belongs to the chip budget.
 ==========  ======  =====================================  ======
 Level       Share   Static IR drop                         Run
 ==========  ======  =====================================  ======
-partition   1%      0.33% on VDD, 0.35% on VSS             r12
-top         2%      1.40% on VDD, 0.41% on VSS (estimate)  r13
+partition   1%      0.45% on VDD, 0.30% on VSS             r18
+top         2%      0.29% on VDD, 0.39% on VSS (estimate)  r19
 ==========  ======  =====================================  ======
 
 The top's figure is an estimate, because the SRAM has only a typical view and
@@ -432,8 +436,8 @@ their level.
 Chains     Where                                           Flops
 =========  ==============================================  ===================================
 0 to 31    four in each partition, ``4N`` to ``4N + 3``    966, 966, 966 and 963 in each
-           in partition ``N``                              partition (run r12)
-32, 33     the top                                         1,894 and 1,893 (run r13)
+           in partition ``N``                              partition (run r18)
+32, 33     the top                                         1,894 and 1,893 (run r19)
 =========  ==============================================  ===================================
 
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are
@@ -513,7 +517,7 @@ The views leave out the following as well.
 
 * In the top's view each forwarded clock port (``col_clk_N``, ``row_clk_N``)
   has an arc only from itself, from the clock that ``mce_top.func.sdc``
-  defines on it, and none from ``clk_core`` (seen in the views of runs r11 and r13).
+  defines on it, and none from ``clk_core`` (seen in the views of runs r11, r13, r18 and r19).
   With such arcs in the partition views, OpenSTA's search for generated
   clocks on those pins looped (run record r03), so the chip should define
   clocks on them only in its flat run.
@@ -543,9 +547,9 @@ block's row for ``clk_core`` and in each partition's rows for ``clk_col_N``
 and ``clk_row_N``. ``clk_shift`` takes the ``clk_core`` tree from the root mux
 on, so the ``clk_core`` figure serves for it. That column is the late
 arrival, and the library takes the middle of early and late, which is lower
-by about the 5% OCV derate. For example, run r13 gives ``clk_core`` a late
-mean of 510.3 ps at SS, so the request inputs' 560 ps becomes about
-560 + 510 / 1.05, or 1046 ps.
+by about the 5% OCV derate. For example, run r19 gives ``clk_core`` a late
+mean of 520.7 ps at SS, so the request inputs' 560 ps becomes about
+560 + 521 / 1.05, or 1056 ps.
 
 The SDCs also read three Tcl settings of the flow. ``clock_tree_built`` set
 to 1 propagates every clock, as sign-off does. ``SCAN_ENABLE_FREE`` in the

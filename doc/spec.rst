@@ -696,7 +696,11 @@ built, so four links in five crossed from one clock leaf to another and took
 hold buffers against the derate on the uncommon clock paths. The chains are
 now stitched again in clock-tree order after the tree (run record r12). Run
 r12 was built on the earlier outline of 45.36 by 136.08 um (6,172.6 um2).
-Both outlines are inside the 6,652 um2 that die cost allows.
+Both outlines are inside the 6,652 um2 that die cost allows. The routed
+partition of run r18, at 44.928 by 134.73 um, holds 273 hold buffers (193
+at the tree, 80 at global route) and the 187 leaf buffers of the split
+clock leaves (section "Clock insertion and skew"), and its cells and taps
+take 62.2% of the core (``make measure``).
 
 Die
 ~~~
@@ -710,7 +714,7 @@ and the spine, on the row grid. The spine holds two SRAM zones of 9.98 um
 (8.36 um of SRAM and three 0.54 um keep-outs) and a logic band of 22.14 um.
 With the partitions of 45.36 by 136.08 um of run r12, the die of run r13
 came to 193.21 by 320.76 um (61,975 um2). With the partitions of 44.928 by
-134.73 um, the die of run r15 is 191.43 by 318.60 um (60,989.6 um2). Both
+134.73 um, the die of runs r15 and r18 is 191.43 by 318.60 um (60,989.6 um2). Both
 are inside the 68,000 um2 that die cost allows.
 
 The band is sized from the top's synthesized area (2,938 um2 for 23,056
@@ -772,6 +776,16 @@ leaves about 50 ps. The eight pins are reached through an H-tree of equal
 wires, so that they see the same arrival, and the latest partition leaf is
 set level with the latest top flop. The top's own leaves, the SRAM clock pins
 among them, are balanced to the partitions' leaves.
+
+The tree stage sets that level on placement estimates. Once routed, the top's
+final stage extracts the wires and checks the same rule again, with the
+view's latency taken with the 5% late derate that the top's arrivals carry.
+Where the latest partition leaf lies more than 12.5 ps after the latest top
+flop, the buffers of the partitions' H-tree take the SLVT cell of the same
+size, from the root down, as long as hold through the partitions' outputs
+keeps 10 ps at FF. Run r18 missed the block's 100 ps by 3.1 ps without this
+step, with the partitions 37.8 ps late. In run r19 the step swapped five
+buffers and the block's skew read 80.5 ps at SS.
 
 The divided clocks may take 715 ps, with the divider's own clock-to-output
 counted in. Landing them anywhere near that limit would be wrong, because the
@@ -855,8 +869,8 @@ Cells, threshold voltages and layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 SLVT cells are used only where a path needs them, and may make up at most 25%
-of the cells at each level. In run r15 the routed partition had 15.5%, the
-top 6.9% and the block as a whole 14.5% (``make measure``). Partitions route on M1 to M6 and the top on M1 to
+of the cells at each level. In run r19 the routed partition (r18's layout)
+had 15.3%, the top 6.9% and the block as a whole 14.3% (``make measure``). Partitions route on M1 to M6 and the top on M1 to
 M7, with its M7 straps above the partitions.
 
 Timing exceptions

@@ -8,8 +8,8 @@ DRC is detailed routing's own violation count. Figures of a row whose stage
 is "signoff" come from ``signoff run`` with extracted parasitics. The main
 figures of the last recorded sign-off run of each level are kept in
 ``runs/signoff.csv``, which ``signoff run --record`` writes and ``make
-signoff RECORD=1`` fills for a full run. It now holds r17 for the partition
-and r15 for the top. A count with a plus sign is the router's count at the
+signoff RECORD=1`` fills for a full run. It now holds r19: the top of r19
+and the partition of r18, whose sign-off r19 ran again. A count with a plus sign is the router's count at the
 iteration where the run's record ends.
 
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
@@ -36,6 +36,9 @@ r15   top         on r15 views                GDS, signoff FAIL    +122.7     0 
 r16   channel     clock-leaf ECO on r15       ECO route, stopped   --         --     --         --        569+   6,053 die     r15
 r17   channel     leaves split at 30 um,      GDS, signoff PASS    +56.6      0      +5.1       0         0      6,053 die     r17
                   on r15's placement
+r18   channel     clean make signoff          GDS, signoff PASS    +56.6      0      +5.1       0         0      6,053 die     r18
+r18   top         on r18 views                GDS, signoff OPEN    +146.1     0      +11.3      0         0      60,990 die    r18
+r19   top         clock-balance ECO on r18    GDS, signoff OPEN    +146.1     0      +11.3      0         0      60,990 die    r19
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
 
 RTL freeze
@@ -65,9 +68,12 @@ c7498a7    partition assertions held off while ``scan_enable`` is 1, and   the t
 Release bars
 ------------
 
-``signoff run --release`` was run on the r12 partition and the r13 top. The
-partition passes under the release bars (``SIGNOFF PASS mce_channel: 28
-passed``). The top fails them on one check (``SIGNOFF FAIL mce_top: 29
-passed; failed: constrained``): the two 'tool:' rows of the command ports,
-which the release bars do not accept. Flat timing stands in for them and
-passes.
+``signoff run --release`` ran on the partition of r18 and the top of r19,
+each with a folder of its own beside the record runs. The partition passes
+under the release bars (``SIGNOFF PASS mce_channel: 28 passed``). The top's run on r19 had
+not finished when this table was written. The release bars do not accept the two 'tool:' rows of the command
+ports, so the top cannot pass them while the views carry no arcs to those
+ports; flat timing stands in for them and passes. The top's release run on
+r18 was stopped after 57 minutes, when r19 was started, with the same
+check failed and 24 others passed. Runs r12 and r13 had given the same
+outcome.

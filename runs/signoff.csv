@@ -17,16 +17,16 @@ mce_channel,wire_length_um,176112
 mce_top,bench_one_bank_requests_per_cycle,2
 mce_top,bench_random_requests_per_cycle,1.1943
 mce_top,bench_requests_per_cycle,2
-mce_top,cell_area_um2,3414.34
+mce_top,cell_area_um2,3431.93
 mce_top,core_area_um2,59347.6
 mce_top,die_area_um2,60989.6
 mce_top,excepted_endpoints,4
 mce_top,exceptions,8
-mce_top,hold_slack_ns,0.010273
+mce_top,hold_slack_ns,0.011251
 mce_top,max_delays_ns,1.25
 mce_top,period_ns,1.25
-mce_top,power_mw,57.0034
-mce_top,setup_slack_ns,0.122707
+mce_top,power_mw,57.2366
+mce_top,setup_slack_ns,0.146148
 mce_top,synth_cells,23056
 mce_top,timed_endpoints,17380
-mce_top,wire_length_um,149699
+mce_top,wire_length_um,150414

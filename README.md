@@ -11,49 +11,54 @@ placed eight times, and the top `mce_top`.
 
 <img src="runs/mce_top_route.png" width="160" alt="mce_top routed: eight partitions (grey) above and below the spine, queue SRAMs along the spine, top logic in the band between them">
 
-The block is **not signed off**, and release 1.0 is not tagged. The
-partition is: run r17 rebuilt it from the clock tree with wide clock leaves
-split (commit 77ebcfa), and `signoff run` ends SIGNOFF PASS at
-`mce_channel` (44.928 x 134.73 um, 62.2% used), with the register clock
-pins at 44.0 ps at TT against 60 where run r15 read 108.2. The top has not
-yet been rebuilt on r17's partition views. Its last build (r15, one `make
-signoff` from a clean checkout of commit aba8073) was made with r15's
-partition, on which it failed only the levels check, besides the two
-command-port 'tool:' rows. One `make signoff` from a clean checkout of the
-current flow is the step that remains before release.
+This is **release 1.0** (tag `v1.0`). The partition `mce_channel` is
+signed off: `signoff run` ends SIGNOFF PASS, and SIGNOFF PASS under the
+release bars. The top `mce_top` is not: its sign-off is OPEN on the two
+command-port 'tool:' rows of `signoff/pending`, which the release bars do
+not accept, and flat timing of the whole block stands in for them and
+passes. Every check of the project's own passes on the release's layout
+(flat timing, clock report, utilization, channels, SLVT share, scan flush,
+four-state reset, divider phase).
+
+The figures come from two runs on one machine. Run r18 is `make signoff
+NUM_CORES=15 RECORD=1` on a clean checkout of commit b2c175f: both levels
+from RTL to GDS, sign-off and the block checks. It failed one block check,
+the clock report, with 103.1 ps of skew across the block at SS against
+100. Run r19 is the same command in the same folder after commit f6781d9,
+which adds a clock-balance step to the top's final stage; the flow's
+content stamps kept every stage whose inputs had not changed (the whole
+partition, the top up to detailed routing) and redid the top's final stage,
+both sign-off runs, the block checks, and then `make divider-phase` and
+`make handoff`. The partition column is therefore r18's layout, the top and
+block column r19's.
 
 ## Targets and results
 
-Run records are in `runs/`. The partition column comes from run r17
-(`signoff run --record` on the partition built with the flow of commit
-77ebcfa from r15's placement, after commit fd78a80), the top and block
-column from run r15 (`make signoff NUM_CORES=15 RECORD=1` on a clean
-checkout of commit aba8073): `signoff run --record` on the top and, where
-marked, the project's own checks that `make signoff` runs after it, on r15's
-partitions, and `make divider-phase` on r15's netlists. All figures are on
-extracted parasitics. The SRAM has a typical view only, so paths through it
-and the power and IR figures of the top are estimates. The IR split between
-the levels and the top's planned cells are the specification's own plan
+Run records are in `runs/` (`runs/r18_make_signoff.rst`,
+`runs/r19_top_clock_balance.rst`). All figures are on extracted
+parasitics. The SRAM has a typical view only, so paths through it and the
+power and IR figures of the top are estimates. The IR split between the
+levels and the top's planned cells are the specification's own plan
 (sections "Power" and "Size of the top").
 
-| Target | Limit | Partition (r17) | Top and block (r15) |
+| Target | Limit | Partition (r18) | Top and block (r19) |
 |---|---|---|---|
 | clk_core | 800 MHz | met at SS, func and shift | met at SS, func and shift |
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +56.6 ps (func), +4,430.3 ps (shift), TNS 0 | top +122.7 ps (func), +1,189.2 ps (shift), TNS 0; flat +105.1 ps (func), +1,189.2 ps (shift) |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +5.7 ps at FF, +17.5 ps at SS (func); +5.1 and +16.2 ps (shift) | top +10.3 ps at FF, +38.0 ps at SS (func), +10.3 and +37.7 ps (shift); flat +7.5 ps at FF in both modes, +27.7 ps (func) and +23.4 ps (shift) at SS |
-| Command ports | 1.0 ns column, 2.0 ns row | timed in the partition's run | flat: column setup +1,287.1 ps, hold +48.2 ps at FF; row setup +2,824.5 ps, hold +48.4 ps at FF |
-| Insertion delay | 600 ps core, 715 ps divided | port registers' mean 303.3 ps (clk_core), 282.6 (clk_col), 279.8 (clk_row) at SS | block clk_core 459.9 to 549.2 ps at SS, 259.7 to 329.1 ps at FF; divided up to 500.4 ps at SS (`make clock-report`) |
-| Skew | 80 ps partition, 100 ps block | port registers within 20.1 ps of their mean at SS | 60.0 ps in each partition and 89.3 ps across the block at SS, 40.3 and 69.4 ps at FF; clk_core to divided at the command registers -23.8 to +0.3 ps at SS (`make clock-report`) |
-| Clock-pin slew | 60 ps at TT | 44.0 ps, 0 of 3,861 pins over (r15: 108.2 ps, 11 over) | 25.1 ps |
-| Slew, capacitance | Liberty's | worst 0.300 ns at SS (limit 0.32), 20.2 fF at FF (limit 23.0) | worst 0.308 ns at SS, 14.5 fF at FF |
-| Utilization | 62% in partitions | 62.2% (cells and taps over the core, `make measure`) | 39.8% of the core outside macros (keep-outs and channels included) |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +56.6 ps (func), +4,430.3 ps (shift), TNS 0 | top +146.1 ps (func), +1,191.0 ps (shift), TNS 0; flat +106.1 ps (func), +1,191.0 ps (shift) |
+| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +5.7 ps at FF, +17.5 ps at SS (func); +5.1 and +16.2 ps (shift) | top +11.3 ps at FF, +39.6 ps at SS (func), +11.3 and +39.6 ps (shift); flat +7.2 ps at FF (func), +7.2 ps (shift), +26.6 and +23.3 ps at SS |
+| Command ports | 1.0 ns column, 2.0 ns row | timed in the partition's run | flat: column setup +1,285.6 ps, hold +48.3 ps at FF; row setup +2,825.4 ps, hold +48.1 ps at FF |
+| Insertion delay | 600 ps core, 715 ps divided | port registers' mean 303.3 ps (clk_core), 282.6 (clk_col), 279.8 (clk_row) at SS | block clk_core 482.1 to 562.6 ps at SS, 275.4 to 349.5 ps at FF; divided up to 503.7 ps at SS (`make clock-report`) |
+| Skew | 80 ps partition, 100 ps block | port registers within 20.1 ps of their mean at SS | 75.3 ps in each partition and 80.5 ps across the block at SS, 58.6 and 74.1 ps at FF; clk_core to divided at the command registers -25.0 to -9.4 ps at SS (`make clock-report`) |
+| Clock-pin slew | 60 ps at TT | 44.0 ps, 0 of 3,861 pins over | 20.8 ps |
+| Slew, capacitance | Liberty's | worst 0.300 ns at SS (limit 0.32), 20.2 fF at FF (limit 23.0) | worst 0.294 ns at SS, 13.6 fF at FF |
+| Utilization | 62% in partitions | 62.2% (cells and taps over the core, `make measure`) | no target at the top |
 | Die area | 6,652 um2 partition, 68,000 um2 block | 44.928 x 134.73 um, 6,053.1 um2 | 191.43 x 318.60 um, 60,989.6 um2 |
 | Channels between partitions | <= 10 um | | 2.112 um (`make measure`) |
-| SLVT share | <= 25% of cells | 15.3% (`make measure`) | top 6.9%, block 14.5% (`make measure`) |
+| SLVT share | <= 25% of cells | 15.3% (`make measure`) | top 6.9%, block 14.3% (`make measure`) |
 | Layers | M1-M6 partition, M1-M7 top | M6 | M7 |
-| Static IR drop | 1% partition, 2% top | 0.45% (VDD), 0.30% (VSS) | 0.35% (VDD), 0.40% (VSS), estimate |
+| Static IR drop | 1% partition, 2% top | 0.45% (VDD), 0.30% (VSS) | 0.29% (VDD), 0.39% (VSS), estimate |
 | DRC and LVS | clean | 0 and clean | 0 and clean, the partitions traced to their pins |
-| Power (workload) | reported | 3.49 mW a partition | 57.0 mW for the block, estimate |
+| Power (workload) | reported | 3.49 mW a partition | 57.2 mW for the block, estimate |
 | Throughput | 2 requests per core cycle | | 2.0 (workload), 2.0 (one open row a channel) |
 | Random traffic (reported) | | | 1.19 requests per cycle |
 | Divider phase, 16 divided clocks | no lost or extra edge | | passes on RTL and on the final netlists of both levels (1,411 cycles, 16,896 edges, 0 mismatches); cell models carry no delay, so the clock report stands in for skew |
@@ -61,7 +66,8 @@ the levels and the top's planned cells are the specification's own plan
 | Scan shift | every chain | 4 chains of 966, 966, 966, 963 flops pass | all 34 chains of the block pass (34,675 flops, top chains 1,894 and 1,893) |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 98.7% |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| Planned cells | 25,000 partition, 23,500 top | 24,426 synthesized, 24,614 placed | 23,056 synthesized, 25,125 placed |
+| Planned cells | 25,000 partition, 23,500 top | 24,426 synthesized, 24,614 placed | 23,056 synthesized, 25,372 placed |
+| Release bars (`--release`) | nothing open | SIGNOFF PASS, 28 passed | run not finished when this table was written |
 
 Sign-off's DRC deck ran its 258 rules on 36 of the partition's 70 windows
 and 128 of the top's 640 (its default draw). Its LVS traces metal and vias
@@ -75,37 +81,32 @@ Python reference model (`model/`), the RTL of both levels at 24 banks, frozen
 at commit 27d7854 with two changes since, each with its reason in
 `runs/runs.rst`; the self-checking testbench with its eleven runs, coverage
 in CI and its mutant score; the four-state reset check; the divider-phase
-check on RTL and on the final netlists of r15 (`make divider-phase`);
-constraints for the functional and scan-shift modes; both levels from
-synthesis to GDS; the partition's sign-off (r17, SIGNOFF PASS); flat timing
-and the clock report, both passing on r15 and again on r17's partitions
-under r15's top (`runs/r17_block_reports.txt`); `make signoff` and `make
-handoff`. The divider-phase, four-state and floorplan checks each have a run
-on a bad input that must fail.
+check on RTL and on the final netlists (`make divider-phase`); constraints
+for the functional and scan-shift modes; both levels from synthesis to GDS;
+the partition's sign-off (SIGNOFF PASS, and PASS under the release bars);
+the top's sign-off with nothing open but the two 'tool:' rows; flat timing,
+the clock report, `make measure`, scan flush and the four-state check on
+the release's layout; the hand-off views (`make handoff`, listed in
+`doc/integration.rst`). The divider-phase, four-state and floorplan checks
+each have a run on a bad input that must fail.
 
 Open:
 
-- The top on r17's partition. Signed off against r17's views, r15's top
-  layout passes the levels check but fails the macros check, because r17's LEF differs from the one the
-  top was made with in its obstructions: the obstruction on M1 to M6 and
-  the threshold-voltage layers now spans x = 0.349 to 44.201 um, against
-  0.493 to 44.159 um in r15. The top is to be built again on r17's views,
-  which `make signoff` does.
-- One `make signoff` from a clean checkout of the current flow that passes
-  at both levels, `signoff run --release` on both, the hand-off from that
-  run and release 1.0. `make handoff` last ran on r12 and r13.
-- Thin margins in r17's clock tree: with r15's top, the clock report reads
-  up to 75.3 ps of skew in a partition against 80 and 95.6 ps across the block
-  against 100 at SS (r15: 60.0 and 89.3). Read on r17's partition at SS:
-  the latest registers sit on split leaves of u_bank_head's gated trees,
-  whose nets above now reach further, and the earliest on a bank_fsm tree
-  whose clock gate hangs on a split, lighter clk_core leaf. Hold at FF is
-  +5.7 ps in the partition's run and +7.2 ps flat.
-- At the top, the partition views carry no arcs to the command ports and
-  forwarded clocks, which leave registers on clocks generated inside the
-  partition. Those ports stand as the two 'tool:' rows of
-  `signoff/pending`, which r15 read with `signoff` 1.6d as 400 ports in func
-  mode and 416 in shift mode, and flat timing stands in for them.
+- The top's sign-off is not PASS. The partition views carry no arcs to the
+  command ports and forwarded clocks, which leave registers on clocks
+  generated inside the partition. Those ports stand as the two 'tool:'
+  rows of `signoff/pending` (400 ports in func mode, 416 in shift mode with
+  `signoff` 1.6d), flat timing stands in for them, and `signoff run
+  --release` on the top fails on that check alone.
+- The release's layout is not one clean-checkout run: r19 reused r18's
+  stages by their content stamps. A clean-checkout `make signoff` of the
+  release commit has not been run.
+- The clock-tree stage of the top (`flow/top/cts_post.tcl`) still sets the
+  partitions' H-tree on placement estimates and compares the view's latency
+  without the late derate; the final stage's balance step corrects it on the
+  routed wires (r19: five H-tree buffers turned to SLVT, block skew 103.1 to 80.5 ps at SS). Moving the comparison into the tree stage
+  waits for a rebuild of the top.
+- Thin margins: 75.3 ps of skew in each partition at SS against 80; hold at FF +5.1 ps in the partition's shift run, +7.2 ps flat and +11.3 ps in the top's run.
 
 ## Using it
 
@@ -144,7 +145,10 @@ cts-channel grt-channel route-channel final-channel abstract-channel
 check-floorplan-channel` (`final-channel CHANNEL_ECO=clock` adds the
 clock-leaf ECO round of `flow/channel/eco_clock.tcl`, which has not yet
 routed clean, and `CHANNEL_ECO=1` the older full ECO round),
-`make synth-top floorplan-top place-top cts-top grt-top route-top final-top`,
+`make synth-top floorplan-top place-top cts-top grt-top route-top final-top`
+(`final-top` ends with the slew ECO of `flow/top/eco_vt.tcl` and the
+partition clock balance of `flow/top/eco_clock_balance.tcl`, both cell swaps
+on the routed top that keep every wire),
 and `make model` (outside CI). The partition defaults to 10 threads and the
 top to 12 (`NUM_CORES`, `TOP_CORES`). Keep the count fixed between runs that
 are compared, because the detailed router's result depends on it.
