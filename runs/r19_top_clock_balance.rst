@@ -92,4 +92,5 @@ passed (1,411 core cycles, 16,896 edges, 0 mismatches), and its
 (``runs/divider_phase.txt``). ``make handoff`` then built every view of
 both levels from r19 (``doc/integration.rst``).
 
-``signoff run signoff/mce_top.toml --release`` (own ``--out``): not finished when this record was written (started beside the block checks).
+``signoff run signoff/mce_top.toml --release`` (own ``--out``): ``SIGNOFF FAIL mce_top (not signed off): 29 passed; failed:
+constrained``, the two 'tool:' rows, which the release bars do not accept.

@@ -70,8 +70,10 @@ Release bars
 
 ``signoff run --release`` ran on the partition of r18 and the top of r19,
 each with a folder of its own beside the record runs. The partition passes
-under the release bars (``SIGNOFF PASS mce_channel: 28 passed``). The top's run on r19 had
-not finished when this table was written. The release bars do not accept the two 'tool:' rows of the command
+under the release bars (``SIGNOFF PASS mce_channel: 28 passed``). The top fails
+them on one check (``SIGNOFF FAIL mce_top: 29 passed; failed:
+constrained``), the two 'tool:' rows, and passes every other, the record
+check against r19's figures among them. The release bars do not accept the two 'tool:' rows of the command
 ports, so the top cannot pass them while the views carry no arcs to those
 ports; flat timing stands in for them and passes. The top's release run on
 r18 was stopped after 57 minutes, when r19 was started, with the same

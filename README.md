@@ -67,7 +67,7 @@ levels and the top's planned cells are the specification's own plan
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 98.7% |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 |
 | Planned cells | 25,000 partition, 23,500 top | 24,426 synthesized, 24,614 placed | 23,056 synthesized, 25,372 placed |
-| Release bars (`--release`) | nothing open | SIGNOFF PASS, 28 passed | run not finished when this table was written |
+| Release bars (`--release`) | nothing open | SIGNOFF PASS, 28 passed | SIGNOFF FAIL, 29 passed, failed: constrained (the two 'tool:' rows) |
 
 Sign-off's DRC deck ran its 258 rules on 36 of the partition's 70 windows
 and 128 of the top's 640 (its default draw). Its LVS traces metal and vias
