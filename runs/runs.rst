@@ -8,8 +8,8 @@ DRC is detailed routing's own violation count. Figures of a row whose stage
 is "signoff" come from ``signoff run`` with extracted parasitics. The main
 figures of the last recorded sign-off run of each level are kept in
 ``runs/signoff.csv``, which ``signoff run --record`` writes and ``make
-signoff RECORD=1`` fills for a full run. It now holds r19: the top of r19
-and the partition of r18, whose sign-off r19 ran again. A count with a plus sign is the router's count at the
+signoff RECORD=1`` fills for a full run. It now holds r20, the clean-checkout
+run of the release commit, whose figures equal r19's. A count with a plus sign is the router's count at the
 iteration where the run's record ends.
 
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
@@ -39,6 +39,8 @@ r17   channel     leaves split at 30 um,      GDS, signoff PASS    +56.6      0 
 r18   channel     clean make signoff          GDS, signoff PASS    +56.6      0      +5.1       0         0      6,053 die     r18
 r18   top         on r18 views                GDS, signoff OPEN    +146.1     0      +11.3      0         0      60,990 die    r18
 r19   top         clock-balance ECO on r18    GDS, signoff OPEN    +146.1     0      +11.3      0         0      60,990 die    r19
+r20   channel     clean checkout of a0125c3   GDS, signoff PASS    +56.6      0      +5.1       0         0      6,053 die     r20
+r20   top         clean checkout of a0125c3   GDS, signoff OPEN    +146.1     0      +11.3      0         0      60,990 die    r20
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
 
 RTL freeze
@@ -68,12 +70,14 @@ c7498a7    partition assertions held off while ``scan_enable`` is 1, and   the t
 Release bars
 ------------
 
-``signoff run --release`` ran on the partition of r18 and the top of r19,
-each with a folder of its own beside the record runs. The partition passes
+``signoff run --release`` ran on the partition and the top of r20, the
+clean-checkout run of the release commit, each with a folder of its own
+beside the record runs, with the same outcome as on r18's partition and
+r19's top before it. The partition passes
 under the release bars (``SIGNOFF PASS mce_channel: 28 passed``). The top fails
 them on one check (``SIGNOFF FAIL mce_top: 29 passed; failed:
 constrained``), the two 'tool:' rows, and passes every other, the record
-check against r19's figures among them. The release bars do not accept the two 'tool:' rows of the command
+check against the figures of ``runs/signoff.csv`` (r20's, equal to r19's) among them. The release bars do not accept the two 'tool:' rows of the command
 ports, so the top cannot pass them while the views carry no arcs to those
 ports; flat timing stands in for them and passes. The top's release run on
 r18 was stopped after 57 minutes, when r19 was started, with the same

@@ -20,28 +20,25 @@ passes. Every check of the project's own passes on the release's layout
 (flat timing, clock report, utilization, channels, SLVT share, scan flush,
 four-state reset, divider phase).
 
-The figures come from two runs on one machine. Run r18 is `make signoff
-NUM_CORES=15 RECORD=1` on a clean checkout of commit b2c175f: both levels
-from RTL to GDS, sign-off and the block checks. It failed one block check,
-the clock report, with 103.1 ps of skew across the block at SS against
-100. Run r19 is the same command in the same folder after commit f6781d9,
-which adds a clock-balance step to the top's final stage; the flow's
-content stamps kept every stage whose inputs had not changed (the whole
-partition, the top up to detailed routing) and redid the top's final stage,
-both sign-off runs, the block checks, and then `make divider-phase` and
-`make handoff`. The partition column is therefore r18's layout, the top and
-block column r19's.
+The figures come from run r20: `make signoff NUM_CORES=15 RECORD=1` on a
+clean checkout of the release commit a0125c3 in an empty build folder, both
+levels from RTL to GDS, sign-off and the block checks, then `make
+divider-phase`. Its final netlists of both levels are identical (SHA-256)
+to those of runs r18 and r19, from which the table's figures were first
+taken, and every figure below is repeated by r20 (`runs/r20_make_signoff.rst`).
+`make handoff` was last run on r19, whose netlists are the same.
 
 ## Targets and results
 
-Run records are in `runs/` (`runs/r18_make_signoff.rst`,
-`runs/r19_top_clock_balance.rst`). All figures are on extracted
+Run records are in `runs/` (`runs/r20_make_signoff.rst`, and
+`runs/r18_make_signoff.rst`, `runs/r19_top_clock_balance.rst` for the runs
+that first gave these figures). All figures are on extracted
 parasitics. The SRAM has a typical view only, so paths through it and the
 power and IR figures of the top are estimates. The IR split between the
 levels and the top's planned cells are the specification's own plan
 (sections "Power" and "Size of the top").
 
-| Target | Limit | Partition (r18) | Top and block (r19) |
+| Target | Limit | Partition (r20; r18) | Top and block (r20; r19) |
 |---|---|---|---|
 | clk_core | 800 MHz | met at SS, func and shift | met at SS, func and shift |
 | Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +56.6 ps (func), +4,430.3 ps (shift), TNS 0 | top +146.1 ps (func), +1,191.0 ps (shift), TNS 0; flat +106.1 ps (func), +1,191.0 ps (shift) |
@@ -98,9 +95,6 @@ Open:
   rows of `signoff/pending` (400 ports in func mode, 416 in shift mode with
   `signoff` 1.6d), flat timing stands in for them, and `signoff run
   --release` on the top fails on that check alone.
-- The release's layout is not one clean-checkout run: r19 reused r18's
-  stages by their content stamps. A clean-checkout `make signoff` of the
-  release commit has not been run.
 - The clock-tree stage of the top (`flow/top/cts_post.tcl`) still sets the
   partitions' H-tree on placement estimates and compares the view's latency
   without the late derate; the final stage's balance step corrects it on the
