@@ -11,6 +11,7 @@ module address_mapper
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic [CHANNELS-1:0]        lane_rst_n,
+  input  logic                       scan_enable,
 
   input  logic                       arriving_0,
   input  logic                       arriving_1,
@@ -47,11 +48,19 @@ module address_mapper
   // ahead of an older one, so the numbers in use span fewer than eight
   // and a four-bit count compares safely.
   logic [3:0] arrival_q;
+  logic arrival_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_arrival_gate (
+    .clk(clk),
+    .enable(arriving_0 || arriving_1 || !rst_n),
+    .scan_enable(scan_enable),
+    .gated_clk(arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk) begin
     if (!rst_n) begin
       arrival_q <= '0;
-    end else if (arriving_0 || arriving_1) begin
+    end else begin
       arrival_q <= arrival_q + 1'b1;
     end
   end
@@ -174,6 +183,7 @@ module address_mapper
     mapper_lane u_lane (
       .clk(clk),
       .rst_n(lane_rst_n[channel]),
+      .scan_enable(scan_enable),
       .push_0(staged_first_q && first_channel_q == CHAN_W'(channel)),
       .bank_0(first_bank_q),
       .payload_0(first_payload_q),

@@ -5,6 +5,7 @@
 module config_unit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
 
   input  logic        cfg_valid_0,
   input  logic [3:0]  cfg_index_0,
@@ -63,15 +64,33 @@ module config_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pending_q || cfg_valid_0 || cfg_valid_1) begin
-      bus_addr_q <= pick_index;
-      bus_data_q <= pick_value;
-    end
-    if (park) begin
-      pending_index_q <= cfg_index_1;
-      pending_value_q <= cfg_value_1;
-    end
+  logic bus_clk;
+
+  clock_gate u_bus_gate (
+    .clk(clk),
+    .enable(pending_q || cfg_valid_0 || cfg_valid_1 || !rst_n),
+    .scan_enable(scan_enable),
+    .gated_clk(bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    bus_addr_q <= pick_index;
+    bus_data_q <= pick_value;
+  end
+
+  // Pending register
+  logic pending_clk;
+
+  clock_gate u_pending_gate (
+    .clk(clk),
+    .enable(park || !rst_n),
+    .scan_enable(scan_enable),
+    .gated_clk(pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_index_q <= cfg_index_1;
+    pending_value_q <= cfg_value_1;
   end
 
   assign cfg_valid = bus_valid_q;

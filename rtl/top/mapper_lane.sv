@@ -3,12 +3,14 @@
 // first. The head is picked when its bank has a credit and the partition
 // does not hold stamping. On the following edge it takes its credit, ring
 // slot and arrival stamp and is set up on the SRAM write port together with
-// the push notice.
+// the push notice. Each staging slot, each bank's credits and ring pointer,
+// and the write-side registers sit behind their own clock gates.
 module mapper_lane
   import mce_pkg::*;
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_enable,
 
   input  logic               push_0,
   input  logic [$clog2(BANKS)-1:0] bank_0,
@@ -55,8 +57,8 @@ module mapper_lane
   end
 
   // Staging FIFO
-  logic [ENT_SEQ_LSB-1:ENT_COL_LSB] payload_q [DEPTH];
-  logic [INDEX_W-1:0] index_q [DEPTH];
+  logic [DEPTH-1:0][ENT_SEQ_LSB-1:ENT_COL_LSB] slot_payload;
+  logic [DEPTH-1:0][INDEX_W-1:0] slot_index;
   logic [1:0] head_q;
   logic [1:0] tail_q;
   logic [1:0] tail_1;
@@ -65,22 +67,38 @@ module mapper_lane
   assign tail_1 = tail_q + 2'(push_0);
   assign pushes = 2'(push_0) + 2'(push_1);
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      if (push_0 && tail_q == 2'(slot)) begin
-        payload_q[slot] <= payload_0;
-        index_q[slot] <= bank_0;
-      end else if (push_1 && tail_1 == 2'(slot)) begin
-        payload_q[slot] <= payload_1;
-        index_q[slot] <= bank_1;
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : gen_slot
+    logic slot_clk;
+    logic write_first;
+    logic write_second;
+    logic [ENT_SEQ_LSB-1:ENT_COL_LSB] payload_q;
+    logic [INDEX_W-1:0] index_q;
+
+    assign write_first = push_0 && tail_q == 2'(slot);
+    assign write_second = push_1 && tail_1 == 2'(slot);
+
+    clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(write_first || write_second || !rst_n),
+      .scan_enable(scan_enable),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (write_first) begin
+        payload_q <= payload_0;
+        index_q <= bank_0;
+      end else begin
+        payload_q <= payload_1;
+        index_q <= bank_1;
       end
     end
+
+    assign slot_payload[slot] = payload_q;
+    assign slot_index[slot] = index_q;
   end
 
   // Head pick
-  // A pick is only charged on the next edge, so a bank picked on the last
-  // edge is usable again only while it holds a second credit.
-  logic [EPB-1:0] credit_q [BANKS];
   logic [BANKS-1:0] taken;
   logic [BANKS-1:0] usable;
   logic [BANKS-1:0] has_credit;
@@ -94,67 +112,108 @@ module mapper_lane
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       taken[bank] = pick_q && pick_index_q == INDEX_W'(bank);
-      has_credit[bank] = credit_q[bank][0];
-      usable[bank] = credit_q[bank][0] && (credit_q[bank][1] || !taken[bank]);
     end
   end
 
-  assign head_index = index_q[head_q];
+  assign head_index = slot_index[head_q];
   assign pick = waiting_q != 3'd0 && usable[head_index] && !hold_q;
   assign fill = fill_q + 3'(pushes);
 
-  always_ff @(posedge clk) begin
+  // FIFO pointers and counts
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk(clk),
+    .enable(push_0 || push_1 || pick || pick_q || !rst_n),
+    .scan_enable(scan_enable),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       head_q <= 2'd0;
       tail_q <= 2'd0;
       waiting_q <= 3'd0;
       fill_q <= 3'd0;
-      pick_q <= 1'b0;
     end else begin
       head_q <= head_q + 2'(pick);
       tail_q <= tail_q + pushes;
       waiting_q <= waiting_q + 3'(pushes) - 3'(pick);
       fill_q <= fill_q + 3'(pushes) - 3'(pick_q);
-      pick_q <= pick;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pick) begin
-      pick_index_q <= head_index;
+    if (!rst_n) begin
+      pick_q <= 1'b0;
+    end else begin
+      pick_q <= pick;
     end
+  end
+
+  // Picked bank
+  logic pick_clk;
+
+  clock_gate u_pick_gate (
+    .clk(clk),
+    .enable(pick || !rst_n),
+    .scan_enable(scan_enable),
+    .gated_clk(pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    pick_index_q <= head_index;
   end
 
   // Bank credits and ring pointers
   // Credits are a thermometer code per bank, bit k set while more than k
   // entries of the bank are free.
-  logic [POINTER_W-1:0] write_pointer_q [BANKS];
+  logic [BANKS-1:0][POINTER_W-1:0] write_pointer;
   logic [BANKS-1:0] returned;
   logic [BANKS-1:0] all_free;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       returned[bank] = pop_valid_q && pop_index_q == INDEX_W'(bank);
-      all_free[bank] = credit_q[bank][EPB-1];
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < BANKS; bank++) begin
+  for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
+    logic bank_clk;
+    logic [EPB-1:0] credit_q;
+    logic [POINTER_W-1:0] write_pointer_q;
+
+    clock_gate u_bank_gate (
+      .clk(clk),
+      .enable(returned[bank] || taken[bank] || !rst_n),
+      .scan_enable(scan_enable),
+      .gated_clk(bank_clk)
+    );
+
+    // A return and a take on the same edge leave the credits as they are
+    always_ff @(posedge bank_clk) begin
       if (!rst_n) begin
-        credit_q[bank] <= '1;
-        write_pointer_q[bank] <= '0;
+        credit_q <= '1;
+        write_pointer_q <= '0;
       end else begin
         if (returned[bank] && !taken[bank]) begin
-          credit_q[bank] <= {credit_q[bank][EPB-2:0], 1'b1};
+          credit_q <= {credit_q[EPB-2:0], 1'b1};
         end else if (taken[bank] && !returned[bank]) begin
-          credit_q[bank] <= {1'b0, credit_q[bank][EPB-1:1]};
+          credit_q <= {1'b0, credit_q[EPB-1:1]};
         end
         if (taken[bank]) begin
-          write_pointer_q[bank] <= write_pointer_q[bank] == POINTER_W'(EPB - 1) ? '0 : write_pointer_q[bank] + 1'b1;
+          write_pointer_q <= write_pointer_q == POINTER_W'(EPB - 1) ? '0 : write_pointer_q + 1'b1;
         end
       end
     end
+
+    assign has_credit[bank] = credit_q[0];
+    assign all_free[bank] = credit_q[EPB-1];
+    assign write_pointer[bank] = write_pointer_q;
+
+    // A pick is only charged on the next edge, so a bank picked on the last
+    // edge is usable again only while it holds a second credit.
+    assign usable[bank] = credit_q[0] && (credit_q[1] || !taken[bank]);
   end
 
   // SRAM write and push notice
@@ -172,24 +231,48 @@ module mapper_lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wen_q <= 1'b0;
-      stamp_q <= '0;
     end else begin
       wen_q <= pick_q;
-      stamp_q <= stamp_q + SEQ_W'(wen_q);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pick_q) begin
-      waddr_q <= QADDR_W'(pick_index_q * EPB) + QADDR_W'(write_pointer_q[pick_index_q]);
-      push_index_q <= pick_index_q;
+  // Write address and push index
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(pick_q || !rst_n),
+    .scan_enable(scan_enable),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    waddr_q <= QADDR_W'(pick_index_q * EPB) + QADDR_W'(write_pointer[pick_index_q]);
+    push_index_q <= pick_index_q;
+  end
+
+  // Arrival stamp
+  logic stamp_clk;
+
+  clock_gate u_stamp_gate (
+    .clk(clk),
+    .enable(wen_q || !rst_n),
+    .scan_enable(scan_enable),
+    .gated_clk(stamp_clk)
+  );
+
+  always_ff @(posedge stamp_clk) begin
+    if (!rst_n) begin
+      stamp_q <= '0;
+    end else begin
+      stamp_q <= stamp_q + 1'b1;
     end
   end
 
   assign written_slot = head_q - 2'd1 - 2'(pick_q);
   assign sram_wen = wen_q;
   assign sram_waddr = waddr_q;
-  assign sram_wdata = {{(64 - DATA_W){1'b0}}, stamp_q, payload_q[written_slot], 1'b1};
+  assign sram_wdata = {{(64 - DATA_W){1'b0}}, stamp_q, slot_payload[written_slot], 1'b1};
   assign push_valid = wen_q;
   assign push_bank = BANK_W'(push_index_q);
 

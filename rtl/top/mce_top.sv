@@ -133,6 +133,7 @@ module mce_top
   stream_port u_stream_port_0 (
     .clk(core_clk),
     .rst_n(top_rst_n[RESET_STREAM_0]),
+    .scan_enable(scan_enable),
     .open_port(ports_open),
     .req_valid(req0_valid),
     .req_ready(req0_ready),
@@ -153,6 +154,7 @@ module mce_top
   stream_port u_stream_port_1 (
     .clk(core_clk),
     .rst_n(top_rst_n[RESET_STREAM_1]),
+    .scan_enable(scan_enable),
     .open_port(ports_open),
     .req_valid(req1_valid),
     .req_ready(req1_ready),
@@ -178,6 +180,7 @@ module mce_top
   config_unit u_config_unit (
     .clk(core_clk),
     .rst_n(top_rst_n[RESET_CONFIG]),
+    .scan_enable(scan_enable),
     .cfg_valid_0(stream_cfg_valid_0),
     .cfg_index_0(stream_cfg_index_0),
     .cfg_value_0(stream_cfg_value_0),
@@ -206,6 +209,7 @@ module mce_top
     .clk(core_clk),
     .rst_n(top_rst_n[RESET_MAPPER]),
     .lane_rst_n(top_rst_n[RESET_CHANNEL +: CHANNELS]),
+    .scan_enable(scan_enable),
     .arriving_0(arriving_0),
     .arriving_1(arriving_1),
     .arrival(arrival),
@@ -238,6 +242,7 @@ module mce_top
   power_arbiter u_power_arbiter (
     .clk(core_clk),
     .rst_n(top_rst_n[RESET_ARBITER]),
+    .scan_enable(scan_enable),
     .sync_notice(arbiter_sync),
     .freeze(arbiter_freeze),
     .cfg_valid(cfg_valid),

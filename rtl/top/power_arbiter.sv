@@ -10,6 +10,7 @@ module power_arbiter
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_enable,
   input  logic                sync_notice,
   input  logic                freeze,
   input  logic                cfg_valid,
@@ -85,17 +86,36 @@ module power_arbiter
     cfg_value_q <= cfg_data[6:0];
   end
 
-  always_ff @(posedge clk) begin
+  logic budget_clk;
+  logic window_clk;
+
+  clock_gate u_budget_gate (
+    .clk(clk),
+    .enable((cfg_valid_q && cfg_addr_q == 4'(CFG_ACT_BUDGET)) || !rst_n),
+    .scan_enable(scan_enable),
+    .gated_clk(budget_clk)
+  );
+
+  clock_gate u_window_gate (
+    .clk(clk),
+    .enable((cfg_valid_q && cfg_addr_q == 4'(CFG_ACT_WINDOW)) || !rst_n),
+    .scan_enable(scan_enable),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge budget_clk) begin
     if (!rst_n) begin
       budget_q <= 7'(RST_ACT_BUDGET);
+    end else begin
+      budget_q <= cfg_value_q;
+    end
+  end
+
+  always_ff @(posedge window_clk) begin
+    if (!rst_n) begin
       window_q <= 5'(RST_ACT_WINDOW);
     end else begin
-      if (cfg_valid_q && cfg_addr_q == 4'(CFG_ACT_BUDGET)) begin
-        budget_q <= cfg_value_q;
-      end
-      if (cfg_valid_q && cfg_addr_q == 4'(CFG_ACT_WINDOW)) begin
-        window_q <= cfg_value_q[4:0];
-      end
+      window_q <= cfg_value_q[4:0];
     end
   end
 
@@ -188,17 +208,31 @@ module power_arbiter
     if (!rst_n) begin
       grant_q <= '0;
       pointer_q <= '0;
-      startup_q <= 5'(STARTUP_SLOTS);
       charge_q <= 1'b0;
     end else begin
       grant_q <= grant_next;
       if (charge_q && grant_q != '0) begin
         pointer_q <= pointer_q + last_rotated + 1'b1;
       end
-      if (open && startup_q != '0) begin
-        startup_q <= startup_q - 1'b1;
-      end
       charge_q <= open;
+    end
+  end
+
+  // Startup count
+  logic startup_clk;
+
+  clock_gate u_startup_gate (
+    .clk(clk),
+    .enable((open && startup_q != '0) || !rst_n),
+    .scan_enable(scan_enable),
+    .gated_clk(startup_clk)
+  );
+
+  always_ff @(posedge startup_clk) begin
+    if (!rst_n) begin
+      startup_q <= 5'(STARTUP_SLOTS);
+    end else begin
+      startup_q <= startup_q - 1'b1;
     end
   end
 
@@ -216,12 +250,21 @@ module power_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic history_clk;
+
+  clock_gate u_history_gate (
+    .clk(clk),
+    .enable(charge_q || !rst_n),
+    .scan_enable(scan_enable),
+    .gated_clk(history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
     if (!rst_n) begin
       for (int slot = 0; slot < HISTORY; slot++) begin
         history_q[slot] <= '0;
       end
-    end else if (charge_q) begin
+    end else begin
       history_q[0] <= granted_count;
       for (int slot = 1; slot < HISTORY; slot++) begin
         history_q[slot] <= history_q[slot - 1];

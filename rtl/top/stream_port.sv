@@ -9,6 +9,7 @@ module stream_port
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic        open_port,
 
   input  logic        req_valid,
@@ -61,11 +62,18 @@ module stream_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (transfer) begin
-      in_high_q <= req_data[63:PKT_CFG_INDEX_LSB];
-      in_low_q <= req_data[LOW_W-1:0];
-    end
+  logic in_clk;
+
+  clock_gate u_in_gate (
+    .clk(clk),
+    .enable(transfer || !rst_n),
+    .scan_enable(scan_enable),
+    .gated_clk(in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_high_q <= req_data[63:PKT_CFG_INDEX_LSB];
+    in_low_q <= req_data[LOW_W-1:0];
   end
 
   // Request and configuration split
@@ -83,7 +91,7 @@ module stream_port
   assign cfg_value = in_low_q[15:0];
 
   // Skid buffer
-  logic [SLOT_W-1:0] slot_q [2];
+  logic [1:0][SLOT_W-1:0] slot;
   logic read_pointer_q;
   logic write_pointer_q;
   logic [1:0] count_q;
@@ -93,7 +101,7 @@ module stream_port
   logic [SLOT_W-1:0] head_slot;
 
   assign head_valid = count_q != 2'd0 || in_request;
-  assign head_slot = count_q != 2'd0 ? slot_q[read_pointer_q] : in_slot;
+  assign head_slot = count_q != 2'd0 ? slot[read_pointer_q] : in_slot;
   assign store = in_request && !(count_q == 2'd0 && head_take);
   assign unload = head_take && count_q != 2'd0;
   assign count_next = count_q + 2'(store) - 2'(unload);
@@ -101,10 +109,22 @@ module stream_port
   // Every request is written into the free slot under the write pointer,
   // and is only counted there when the mapper did not take it on the way
   // past, so the slot enables do not wait for the mapper.
-  always_ff @(posedge clk) begin
-    if (in_request) begin
-      slot_q[write_pointer_q] <= in_slot;
+  for (genvar index = 0; index < 2; index++) begin : gen_slot
+    logic slot_clk;
+    logic [SLOT_W-1:0] slot_q;
+
+    clock_gate u_slot_gate (
+      .clk(clk),
+      .enable((in_request && write_pointer_q == 1'(index)) || !rst_n),
+      .scan_enable(scan_enable),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_q <= in_slot;
     end
+
+    assign slot[index] = slot_q;
   end
 
   always_ff @(posedge clk) begin
@@ -129,9 +149,11 @@ module stream_port
   assign head_arrival = head_slot[SLOT_W-1:KEPT_W];
 
   // Request behind the head
+  logic [SLOT_W-1:0] second_slot;
   logic [3:0] second_arrival;
 
-  assign second_arrival = slot_q[!read_pointer_q][SLOT_W-1:KEPT_W];
+  assign second_slot = slot[!read_pointer_q];
+  assign second_arrival = second_slot[SLOT_W-1:KEPT_W];
   assign next_valid = count_q == 2'd2 || (count_q == 2'd1 && in_request);
   assign next_arrival = count_q == 2'd2 ? second_arrival : arrival;
 
