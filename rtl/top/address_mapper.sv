@@ -48,19 +48,11 @@ module address_mapper
   // ahead of an older one, so the numbers in use span fewer than eight
   // and a four-bit count compares safely.
   logic [3:0] arrival_q;
-  logic arrival_clk;
 
-  clock_gate u_arrival_gate (
-    .clk(clk),
-    .enable(arriving_0 || arriving_1 || !rst_n),
-    .scan_enable(scan_enable),
-    .gated_clk(arrival_clk)
-  );
-
-  always_ff @(posedge arrival_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrival_q <= '0;
-    end else begin
+    end else if (arriving_0 || arriving_1) begin
       arrival_q <= arrival_q + 1'b1;
     end
   end

@@ -62,18 +62,13 @@ module stream_port
     end
   end
 
-  logic in_clk;
-
-  clock_gate u_in_gate (
-    .clk(clk),
-    .enable(transfer || !rst_n),
-    .scan_enable(scan_enable),
-    .gated_clk(in_clk)
-  );
-
-  always_ff @(posedge in_clk) begin
-    in_high_q <= req_data[63:PKT_CFG_INDEX_LSB];
-    in_low_q <= req_data[LOW_W-1:0];
+  // The input register takes a packet on nearly every edge of the workload
+  // and its enable comes from the port, so it stays on the free clock.
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      in_high_q <= req_data[63:PKT_CFG_INDEX_LSB];
+      in_low_q <= req_data[LOW_W-1:0];
+    end
   end
 
   // Request and configuration split
