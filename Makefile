@@ -276,3 +276,52 @@ handoff: $(CHANNEL_RESULTS)/6_final.gds $(TOP_STAMPS)/final.done $(CHANNEL_ABSTR
 	  done; \
 	done
 	ls -R $(HANDOFF)
+
+# Share of flops behind a clock gate in each unit, on the final netlists. The
+# handmade cases go first, and each bad one must fail.
+GATE_SHARE_CASES := tests/cases/gate_share
+NETLIST ?= $(CHANNEL_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
+
+.PHONY: gate-share unit-power
+gate-share:
+	@mkdir -p build/measure
+	@$(PYTHON) scripts/gate_share.py $(GATE_SHARE_CASES)/good.v | diff -u $(GATE_SHARE_CASES)/good.rst -
+	@for bad in undriven statement; do \
+	  if $(PYTHON) scripts/gate_share.py $(GATE_SHARE_CASES)/bad_$$bad.v > /dev/null 2> build/measure/gate_share_bad.log; then \
+	    echo "gate_share passed bad_$$bad.v, and must fail"; exit 1; fi; \
+	  echo "bad_$$bad.v fails, as required: $$(cat build/measure/gate_share_bad.log)"; \
+	done
+	@for netlist in $(NETLIST); do \
+	  test -f $$netlist || { echo "$$netlist not found"; exit 1; }; \
+	  echo; $(PYTHON) scripts/gate_share.py $$netlist || exit 1; \
+	done
+
+# Power of each unit by class of cell, from the instance table of each level's
+# sign-off run
+UNIT_POWER_CASES := tests/cases/unit_power
+
+unit-power:
+	@mkdir -p build/measure
+	@$(PYTHON) scripts/unit_power.py $(UNIT_POWER_CASES)/good.tsv --clock-log $(UNIT_POWER_CASES)/good.clocks.log \
+	  --report $(UNIT_POWER_CASES)/good.report.json | diff -u $(UNIT_POWER_CASES)/good.rst -
+	@if $(PYTHON) scripts/unit_power.py $(UNIT_POWER_CASES)/bad_header.tsv > /dev/null 2> build/measure/unit_power_bad.log; then \
+	  echo "unit_power passed bad_header.tsv, and must fail"; exit 1; fi
+	@echo "bad_header.tsv fails, as required: $$(head -n 1 build/measure/unit_power_bad.log)"
+	@for level in $(SIGNOFF_CHANNEL) $(SIGNOFF_TOP); do \
+	  for input in power/instances.tsv report.json; do \
+	    test -f $$level/$$input || { echo "$$level/$$input not found; run signoff on that level first"; exit 1; }; \
+	  done; \
+	  echo; $(PYTHON) scripts/unit_power.py $$level/power/instances.tsv --report $$level/report.json || exit 1; \
+	done
+
+# Layout pictures of both levels, over 1,000 pixels on the long side: cells by
+# kind, and each gate's flops in a colour of their own with the gates in black
+PICTURES := build/pictures
+
+.PHONY: pictures
+pictures: $(CHANNEL_RESULTS)/6_final.odb $(TOP_STAMPS)/final.done
+	@mkdir -p $(PICTURES)
+	$(OPENROAD) -python -exit scripts/placement_picture.py $(CHANNEL_RESULTS)/6_final.odb $(PICTURES)/mce_channel_route.png 7.5
+	$(OPENROAD) -python -exit scripts/placement_picture.py $(CHANNEL_RESULTS)/6_final.odb $(PICTURES)/mce_channel_gates.png 7.5 --gates
+	$(OPENROAD) -python -exit scripts/placement_picture.py $(TOP_RESULTS)/6_final.odb $(PICTURES)/mce_top_route.png 3.2
+	$(OPENROAD) -python -exit scripts/placement_picture.py $(TOP_RESULTS)/6_final.odb $(PICTURES)/mce_top_gates.png 3.2 --gates

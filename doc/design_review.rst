@@ -202,13 +202,17 @@ since. A row whose test has not been run says so.
        1.2 mW each on the workload, instead of the required 1.5 mW.
      - minor
      - The top's limits add 1.5 mW to each ``fakeregfile_128x64``.
+       Sign-off adds it to the Liberty's own figure, so power and IR drop
+       are judged at about 2.66 mW a SRAM, above the requirement. The
+       block's power is also given with the SRAMs at 1.5 mW each.
      - Top run with power and IR, where ``power/instances.tsv`` shows at
        least 1.5 mW per SRAM.
-     - passes (top sign-off runs r10 and r11): ``power/instances.tsv``
+     - passes (top sign-off runs r10 and r11, and r21): ``power/instances.tsv``
        gives 1.16 mW per SRAM from its Liberty, and the block total holds
        12.0 mW beyond the instances and partitions, the 1.5 mW that the
-       limits add to each of the eight SRAMs. Estimate, since the SRAM
-       view is typical only
+       limits add to each of the eight SRAMs, so each SRAM is counted at
+       2.66 mW. In r21 the block reads 57.24 mW, and 47.96 mW with the
+       SRAMs at 1.5 mW. Estimate, since the SRAM view is typical only
    * - B4
      - ``clk_core`` lands near 550 ps, and a divided tree built up to its
        715 ps limit leaves 165 ps against the 80 ps skew in a partition. The
@@ -325,3 +329,28 @@ since. A row whose test has not been run says so.
      - The testbench's refresh checks (REF spacing per channel and an eighth
        of tREFI between neighbouring channels) in the run test=workload.
      - passes in the testbench run test=workload (``run.test=workload``)
+
+Surviving mutants of release 1.1
+--------------------------------
+
+Sign-off draws its mutants afresh on each run. The function runs of the 1.1
+RTL (``signoff run ... --only lock,design,bench,coverage,mutants``, one for
+each level, on the RTL of this release) caught 28 of 30 mutants and 20 of 20
+control mutants in the partition, and 30 of 30 and 19 of 20 in the top. The
+testbench is locked for this release, so the survivors are listed here and
+not yet answered by new tests.
+
+=====  ===========================================  ====================================================
+Level  Mutant                                       Why the testbench does not see it
+=====  ===========================================  ====================================================
+part.  ``act_request.sv`` line 96:                  The arbiter grants only a channel that asked, and a
+       ``held_valid_q & held_staged_q`` stuck at 1  channel asks only for a held, staged ACT, so inside
+       in ``granted``                               the block a grant never arrives otherwise. A bench
+                                                    at the partition's ports could send one.
+part.  ``channel_timer.sv`` line 70:                The due point of each channel's refresh moves by
+       ``refresh_point_q[0]`` inverted              one cycle. The refresh checks allow that, since
+                                                    they check spacing and stagger, not the exact edge.
+top    ``channel_timer.sv`` line 122 (control):     The tRRD counter leaves reset at 1 in place of 0
+       reset value of ``rrd_wait_q`` bit 0          and runs out on the next edge, 480 cycles before
+       inverted                                     the first ACT can follow the reset wait.
+=====  ===========================================  ====================================================

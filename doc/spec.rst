@@ -564,16 +564,80 @@ of 1,894 and 1,893.
 Clock gating
 ------------
 
-Clock gates are ``ICGx1`` cells behind the ``clock_gate`` wrapper. Explicit
-gates are placed per bank (the ``bank_fsm`` state and counters), per head and
-next entry (48 in a partition), 72 in a partition, and per SRAM port (16
-at the top). Synthesis adds none, because ``ICG*`` is on the flow's
-don't-use list, so every other register that loads under an enable takes a
-feedback multiplexer (section "Size of the top"). Every gate's SE pin follows
-``scan_enable``, and its enable is forced on during reset. The command
-registers on the divided clocks load on each divided edge, and the divided
-trees carry no gates. Gates are part of the clock tree and count towards its
-insertion delay and skew.
+Every register group that loads under a shared enable sits behind a clock
+gate, at both levels. Gates are ``ICGx1`` cells behind the ``clock_gate``
+wrapper, written into the RTL next to the registers they clock. We chose the
+wrapper over a synthesis pass (Yosys ``clockgate``) for three reasons. The
+gates get stable names that the flow scripts and the records can follow, the
+enable of each group is written once and read by the RTL testbench as well as
+at gate level, and the flow's synthesis script has no step between flop
+inference and mapping where such a pass could run without replacing it.
+``ICG*`` stays on the don't-use list, so synthesis adds no gate of its own.
+
+Every gate's SE pin follows ``scan_enable``, so shift mode clocks every flop,
+and its enable is forced on while the group's reset is held, so a register
+with a synchronous reset loads its reset value. Where the enable is exactly
+the load condition, the register has no hold multiplexer. Where it is wider
+(the bank credits of a mapper lane, the pair flops of the age matrix) the hold
+logic stays and the gate only removes the idle edges.
+
+A gate costs about as much clock power as one flop. At TT its closed clock pin
+takes 0.34 fJ a cycle and presents 2.2 fF to the tree, against 1.21 fJ and
+0.47 fF for a scan flop that holds its value. A group of two flops that idles
+half the time therefore pays for its gate, and we gate groups of four flops or
+more, which leaves room for the enable logic.
+
+=========================  ======  =================================================================
+Gated group                Gates   Enable
+=========================  ======  =================================================================
+``bank_fsm``                   24  bank command or timer running (one gate per bank)
+``bank_head``                  48  head or next entry written (two per bank)
+``queue_refill``               27  push, pick or landing refill of the bank (one per bank), pick,
+                                   read request, read data
+``age_matrix``                 21  refill landing or promotion at a head of the row or below (one
+                                   per row, the last four rows share one), promotion
+``channel_timer``               8  load or count running: tREFI changing, column gaps, ACT and
+                                   REF gaps, each four-activate slot, wait after reset
+``config_regs``                 1  configuration write
+``act_request``                 2  row decision, decided command
+``sequence_hold``               1  push notice
+``mapper_lane`` (top)          32  each staging slot, each bank's credits and ring pointer, FIFO
+                                   pointers, pick, write address, stamp (per lane)
+``stream_port`` (top)           2  each skid slot (per port)
+``config_unit`` (top)           2  broadcast data, pending packet
+``power_arbiter`` (top)         4  budget, window, startup count, window history
+``queue_sram`` (top)            2  SRAM read and write port (per SRAM)
+=========================  ======  =================================================================
+
+A partition has 132 gates and the top 282, counting the 16 SRAM port gates.
+These registers stay on the free clock:
+
+=======================================  ======================================================
+Registers                                Reason
+=======================================  ======================================================
+``issue_select`` ready bits              loaded on every edge
+``command_out`` staging on ``clk_core``  launch into the divided-clock registers, whose
+                                         crossing is balanced against the ungated tree
+command registers on ``clk_col`` and     loaded on every divided edge, and the divided trees
+``clk_row``                              carry no gates
+``clock_divider``, sync pipeline,        the dividers and their sync logic
+``clock_reset``
+reset copies and synchronizers           loaded on every edge
+port input registers (``cfg_*``,         sample a port on every edge, so an enable would come
+push notice, grant, stream input)        straight from the port; the stream input register
+                                         also takes a packet on nearly every workload edge
+refresh counter, ``refresh_due``         counts on every edge
+``mapper_lane`` ``hold_q``, ``pick_q``,  loaded on every edge, or single flops
+``wen_q``, pop notice
+arrival count of ``address_mapper``      advances on nearly every workload edge
+pipeline and stage registers of          loaded on every edge
+``power_arbiter``, its 3-bit pointer
+=======================================  ======================================================
+
+Gates are part of the clock tree and count towards its insertion delay and
+skew. The tree builder treats each gate as a sink of the ``clk_core`` tree and
+builds a subtree behind it, so a gated flop sees one ``ICGx1`` stage more than
+an ungated one, and the tree balances the two.
 
 Power
 -----
@@ -584,8 +648,12 @@ two levels add, we give 1% to a partition and 2% to the top (about 7 mV and
 and its supply pins are on M6. The top adds M7 straps, which join the
 partitions' pins through a macro grid and cross the SRAMs. The SRAMs block M1
 to M4 only and have their supply pins on M4. The top's limits add 1.5 mW to
-each queue SRAM (12 mW for the eight) in place of the figure from the SRAM
-Liberty. Logic power is taken from the activity of the workload run.
+each queue SRAM (12 mW for the eight). Sign-off adds this on top of the SRAM
+Liberty's own figure, about 1.16 mW each on the workload, so the top's IR drop
+is judged at about 2.66 mW a SRAM, above the required 1.5 mW. The block's
+power is therefore also given with the SRAMs at 1.5 mW each, which is the
+reported figure less the Liberty's share. Logic power is taken from the
+activity of the workload run.
 
 Floorplan
 ---------

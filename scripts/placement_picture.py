@@ -1,5 +1,5 @@
 # Placement picture of one level, cells coloured by kind, macros grey
-# openroad -python -exit scripts/placement_picture.py DB.odb OUT.png [PIXELS_PER_UM]
+# openroad -python -exit scripts/placement_picture.py DB.odb OUT.png [PIXELS_PER_UM] [--gates]
 import struct
 import sys
 import zlib
@@ -7,8 +7,10 @@ import zlib
 import odb
 from openroad import Design, Tech
 
-database, out_path = sys.argv[1], sys.argv[2]
-scale = float(sys.argv[3]) if len(sys.argv) > 3 else 2.0
+arguments = [argument for argument in sys.argv[1:] if argument != "--gates"]
+gate_view = "--gates" in sys.argv[1:]
+database, out_path = arguments[0], arguments[1]
+scale = float(arguments[2]) if len(arguments) > 2 else 2.0
 
 tech = Tech()
 design = Design(tech)
@@ -54,14 +56,63 @@ for inst in block.getInsts():
         inner = odb.Rect(box.xMin() + dbu, box.yMin() + dbu, box.xMax() - dbu, box.yMax() - dbu)
         paint(inner, (200, 200, 200))
 
-# Standard cells by kind, taps and fill left out
-for inst in block.getInsts():
-    master = inst.getMaster()
-    if master.isBlock() or master.getName().startswith(("TAPCELL", "FILLER", "DECAP")):
-        continue
-    kind = kind_of(master.getName())
-    counts[kind] += 1
-    paint(inst.getBBox(), colours[kind])
+# Flops behind each clock gate, through the tree buffers after it
+def gated_sinks(gate):
+    sinks = []
+    pending = [gate.findITerm("GCLK").getNet()]
+    while pending:
+        net = pending.pop()
+        if net is None:
+            continue
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            name = inst.getMaster().getName()
+            if kind_of(name) == "flop":
+                sinks.append(inst)
+            elif kind_of(name) == "buffer":
+                pending.append(inst.findITerm("Y").getNet())
+    return sinks
+
+
+# Standard cells by kind, taps and fill left out. In the gate view every
+# gate's flops take one colour of a cycle, ungated flops and other cells are
+# pale, and each gate is a black box with a margin of 1 um.
+cells = [inst for inst in block.getInsts()
+         if not inst.getMaster().isBlock()
+         and not inst.getMaster().getName().startswith(("TAPCELL", "FILLER", "DECAP"))]
+if not gate_view:
+    for inst in cells:
+        kind = kind_of(inst.getMaster().getName())
+        counts[kind] += 1
+        paint(inst.getBBox(), colours[kind])
+else:
+    cycle = [(31, 119, 180), (214, 39, 40), (44, 160, 44), (148, 103, 189), (255, 127, 14),
+             (140, 86, 75), (227, 119, 194), (23, 190, 207), (188, 189, 34)]
+    gates = [inst for inst in cells if kind_of(inst.getMaster().getName()) == "clock gate"]
+    owner = {}
+    for index, gate in enumerate(gates):
+        for sink in gated_sinks(gate):
+            owner[sink.getName()] = cycle[index % len(cycle)]
+    colours = {"gated flop": None, "ungated flop": (120, 120, 120), "clock gate": (0, 0, 0),
+               "other cell": (225, 225, 225)}
+    counts = {kind: 0 for kind in colours}
+    for inst in cells:
+        kind = kind_of(inst.getMaster().getName())
+        if kind == "flop" and inst.getName() in owner:
+            counts["gated flop"] += 1
+            paint(inst.getBBox(), owner[inst.getName()])
+        elif kind == "flop":
+            counts["ungated flop"] += 1
+            paint(inst.getBBox(), colours["ungated flop"])
+        elif kind != "clock gate":
+            counts["other cell"] += 1
+            paint(inst.getBBox(), colours["other cell"])
+    for gate in gates:
+        counts["clock gate"] += 1
+        box = gate.getBBox()
+        paint(odb.Rect(box.xMin() - dbu, box.yMin() - dbu, box.xMax() + dbu, box.yMax() + dbu), (0, 0, 0))
 
 
 def chunk(kind, data):

@@ -45,8 +45,11 @@ source [file join [file dirname [info script]] .. common clock_wires.tcl]
 estimate_parasitics -placement
 
 set flop_box [[lindex $::divider_flops 0] getBBox]
+# The insertion delay is the mean arrival at the clk_core registers. The leaf
+# buffers alone no longer give it, because the leaves that drive clock gates
+# arrive a gated subtree early.
 set leaf_arrivals {}
-foreach pin [get_pins -of_objects [get_cells clkbuf_leaf_*_clk_core*] -filter "direction == output"] {
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
   lappend leaf_arrivals [get_property $pin arrival_max_rise]
 }
 set leaf_mean [expr {[tcl::mathop::+ {*}$leaf_arrivals] / [llength $leaf_arrivals]}]
@@ -65,7 +68,7 @@ if {$best eq ""} {
   utl::error FLW 933 "No clk_core trunk buffer within 40% of the leaf arrival."
 }
 lassign $best trunk_buffer distance arrival
-utl::info FLW 934 "Divider tap on [$trunk_buffer getName], [format %.1f [expr {double($distance) / [$block getDbUnitsPerMicron]}]] um from the divider flops, arrival [format %.1f $arrival] ps, leaf mean [format %.1f $leaf_mean] ps."
+utl::info FLW 934 "Divider tap on [$trunk_buffer getName], [format %.1f [expr {double($distance) / [$block getDbUnitsPerMicron]}]] um from the divider flops, arrival [format %.1f $arrival] ps, register mean [format %.1f $leaf_mean] ps."
 set tap_net [tap_buffer clk_core_divider_tap BUFx6f_ASAP7_75t_L [[$trunk_buffer findITerm Y] getNet] \
   [$flop_box xMin] [$flop_box yMin]]
 foreach flop $::divider_flops {
@@ -168,7 +171,10 @@ foreach mux {u_clock_divider.u_col_mux.u_ao u_clock_divider.u_row_mux.u_ao} {
 # group gets a buffer of the leaf's size at its centroid, driven from the
 # net that fed the leaf, so every sink keeps its number of stages and the
 # long wires move to the net above, which keeps the clock layers. On the
-# placement of run r15 this gives 187 buffers more on 129 leaves.
+# placement of run r15 this gives 187 buffers more on 129 leaves. Behind the
+# clock gates of release 1.1 the tree builder also hangs registers on nets
+# above its leaf level (clknet_2_2_0 of a bank head gate in run r22, 87.6 ps
+# at TT), so every tree net with registers on it is split the same way.
 set leaf_split_um 30.0
 set dbu [$block getDbUnitsPerMicron]
 
@@ -197,7 +203,7 @@ proc leaf_groups {sinks limit} {
 set leaf_splits 0
 set leaf_buffers 0
 foreach net [$block getNets] {
-  if {![string match clknet_*leaf* [$net getName]]} continue
+  if {![string match clknet_* [$net getName]]} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   set leaf [$driver getInst]

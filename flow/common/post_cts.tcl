@@ -4,6 +4,15 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source [file join [file dirname [info script]] clock_wires.tcl]
+
+# Core to divided-clock hold
+# The divided clocks leave a tap on the clk_core trunk through a wire that
+# scales less from SS to FF than the buffered clk_core tree. In run r22 the
+# command registers read hold 8 to 11 ps short at sign-off on paths the flow
+# had repaired, so the flow repairs these crossings with 16 ps more.
+if {[llength [get_clocks -quiet {clk_col clk_row}]] == 2} {
+  set_clock_uncertainty -hold 26 -from [get_clocks clk_core] -to [get_clocks {clk_col clk_row}]
+}
 estimate_parasitics -placement
 
 # Clock arrivals before repair

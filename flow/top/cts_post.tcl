@@ -27,8 +27,26 @@ foreach net [$block getNets] {
     lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
+
+# Only leaves of the free clock qualify. A leaf behind a register group's clock gate is
+# clocked only while that group loads, so an SRAM gate hung there would stop with it.
+proc tree_source {parents net_name} {
+  while {[dict exists $parents $net_name]} {
+    set net_name [dict get $parents $net_name]
+  }
+  return $net_name
+}
+set free_leaves {}
+foreach leaf $leaves {
+  set source [[ord::get_db_block] findNet [tree_source $parents [[lindex $leaf 0] getName]]]
+  set driver [$source getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+  lappend free_leaves $leaf
+}
+utl::info FLW 939 "[llength $free_leaves] of [llength $leaves] register leaves are on the free clock."
+set leaves $free_leaves
 if {[llength $leaves] == 0} {
-  utl::error FLW 933 "No register leaf in the clock tree."
+  utl::error FLW 933 "No register leaf on the free clock."
 }
 
 # Timing with the tree
@@ -127,6 +145,13 @@ estimate_parasitics -placement
 # halfway between the column's two pins, so that every pin sees the same wire. Delay
 # buffers at its root then bring the latest partition leaf level with the latest top flop,
 # the partition's latest leaf being its Liberty view's max_clock_tree_path behind the pin.
+#
+# The comparison is made as the routed top will read it. The view's latency is written
+# without the OCV derates, so it takes the SDC's late derate here, as the top's own arrivals
+# do. The placement estimate also puts the top's flops later than the routed wires do: in
+# run r18 it read the latest top flop at 566.4 ps at SS against 547.3 ps after routing, and
+# the partitions' leaves, judged on the estimate alone, landed 37.8 ps after the latest top
+# flop. The target is therefore taken that 19.1 ps earlier.
 proc partition_tree_buffer {name input x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
@@ -196,6 +221,14 @@ close $lib
 if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> channel_latency]} {
   utl::error FLW 947 "No max_clock_tree_path on clk_core in the partition's slow view."
 }
+set sdc [open $::env(TOP_SDC_FILE)]
+set text [read $sdc]
+close $sdc
+if {![regexp -line {^set_timing_derate -late ([0-9.]+) -cell_delay$} $text -> late_derate]} {
+  utl::error FLW 950 "No late cell derate in $::env(TOP_SDC_FILE)."
+}
+set channel_latency [expr {$channel_latency * $late_derate}]
+set flop_estimate_bias 19.1
 proc latest_flop {} {
   set latest 0
   foreach pin [get_pins -hierarchical */CLK] {
@@ -212,7 +245,7 @@ proc latest_partition_pin {} {
   return $latest
 }
 estimate_parasitics -placement
-set target [expr {[latest_flop] - $channel_latency}]
+set target [expr {[latest_flop] - $flop_estimate_bias - $channel_latency}]
 set delay_count 0
 set feed_net $root_net
 set root_box [[$block findInst clk_core_root_buffer] getBBox]
@@ -225,8 +258,8 @@ while {[latest_partition_pin] < $target - 12.5 && $delay_count < 8} {
   incr delay_count
   estimate_parasitics -placement
 }
-utl::info FLW 948 [format "Partition pins by H-tree with %d delay buffers: latest pin %.1f ps, target %.1f ps (latest flop less %.1f ps)" \
-  $delay_count [latest_partition_pin] $target $channel_latency]
+utl::info FLW 948 [format "Partition pins by H-tree with %d delay buffers: latest pin %.1f ps, target %.1f ps (latest flop less %.1f ps estimate bias and %.1f ps derated view latency)" \
+  $delay_count [latest_partition_pin] $target $flop_estimate_bias $channel_latency]
 
 # Scan chains by clock leaf
 source [file join [file dirname [info script]] .. common scan_restitch.tcl]

@@ -11,8 +11,9 @@
 #
 # Part of that is the comparison itself: the view's latency is written without the OCV
 # derates (block_views.tcl, abstract.tcl), while the top's arrivals carry the late derate of
-# 1.05, so the view's 290.6 ps stood for 305.1 ps. cts_post.tcl still compares them that
-# way; here the view's latency takes the SDC's late derate first.
+# 1.05, so the view's 290.6 ps stood for 305.1 ps. Since release 1.1, cts_post.tcl applies
+# the derate and the estimate bias that r18 showed, and this step only trims what remains.
+# Here too the view's latency takes the SDC's late derate first.
 #
 # The same rule is applied here on the extracted wires. While the latest partition leaf is
 # more than 12.5 ps after the latest top flop, the H-tree's buffers take the SLVT cell of

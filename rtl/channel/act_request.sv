@@ -157,7 +157,15 @@ module act_request
   end
 
   // A cancelled ACT keeps its bank and window slot here for the edge after
-  always_ff @(posedge clk_core) begin
+  // Held choice
+  clock_gate u_choice_gate (
+    .clk(clk_core),
+    .enable(in_reset | deciding),
+    .scan_enable(scan_enable),
+    .gated_clk(choice_clk)
+  );
+
+  always_ff @(posedge choice_clk) begin
     if (deciding) begin
       held_op_q <= choice_op;
       held_onehot_q <= cancelling ? held_onehot_q : choice_onehot;
@@ -188,7 +196,15 @@ module act_request
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // Held bank and row
+  clock_gate u_target_gate (
+    .clk(clk_core),
+    .enable(in_reset | decided_q),
+    .scan_enable(scan_enable),
+    .gated_clk(target_clk)
+  );
+
+  always_ff @(posedge target_clk) begin
     if (decided_q) begin
       held_bank_q <= held_bank;
       held_row_q <= held_act ? held_row : '0;

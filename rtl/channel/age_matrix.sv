@@ -13,6 +13,9 @@ module age_matrix
   input  logic [BANKS-1:0][SEQ_W-1:0] next_seq,
   input  logic [SEQ_W-1:0]            refill_seq,
   input  logic [BANKS-1:0]            refill_head,
+  input  logic                        refill_valid,
+  input  logic [BANKS-1:0]            refill_bank,
+  input  logic                        column_valid,
   input  logic [BANKS-1:0]            consume,
   input  logic [BANKS-1:0]            promote,
   output logic [BANKS-1:0][BANKS-1:0] older
@@ -34,6 +37,9 @@ module age_matrix
   logic [SEQ_W-1:0]   promote_seq;
   logic [BANKS-1:0]   refill_older;
   logic [BANKS-1:0]   promote_older;
+  logic [BANKS-1:0]   event_q;
+  logic [BANKS-1:0]   event_from;
+  logic               promote_clk;
 
   // Stamp a is older than b when (b - a) mod 512 lies in 1 to 255. Stamps of
   // live heads are distinct, so the sign of the difference is enough.
@@ -50,7 +56,18 @@ module age_matrix
       promote_seq = promote_seq | (next_seq[b] & {SEQ_W{consume[b]}});
   end
 
-  always_ff @(posedge clk_core) begin
+  // The promoted stamp is read only while promote_q is set, so its register
+  // may hold a stale stamp on the edges this gate skips. The enables are
+  // taken from flops ahead of the choice, which keeps them off the column
+  // issue path.
+  clock_gate u_promote_gate (
+    .clk(clk_core),
+    .enable(in_reset | column_valid | (|promote_q)),
+    .scan_enable(scan_enable),
+    .gated_clk(promote_clk)
+  );
+
+  always_ff @(posedge promote_clk) begin
     promote_q <= promote;
     promote_seq_q <= promote_seq;
   end
@@ -63,14 +80,42 @@ module age_matrix
     end
   end
 
+  // Row events. A pair loads only when one of its two heads takes a refill
+  // or a promotion, so row i of the matrix is gated by the events of heads
+  // i and above. A landing refill stands in for the head refill it may
+  // become.
+  assign event_q = ({BANKS{refill_valid}} & refill_bank) | promote_q;
+
+  always_comb begin
+    event_from[BANKS-1] = event_q[BANKS-1];
+    for (int b = BANKS - 2; b >= 0; b--)
+      event_from[b] = event_q[b] | event_from[b + 1];
+  end
+
   // Pair flops. pair_q of (i, j), i < j, is 1 when head j is older than head
   // i. A refill wins over a late promotion update, because on a shared edge
-  // only the refill compared against the promoted stamp.
+  // only the refill compared against the promoted stamp. The last rows are
+  // too short for a gate of their own and share the gate of row LAST_ROW.
+  localparam int LAST_ROW = BANKS - 5;
+
   for (genvar i = 0; i < BANKS; i++) begin : gen_row
+    logic row_clk;
+
+    if (i <= LAST_ROW) begin : gen_gate
+      clock_gate u_row_gate (
+        .clk(clk_core),
+        .enable(in_reset | event_from[i]),
+        .scan_enable(scan_enable),
+        .gated_clk(row_clk)
+      );
+    end else begin : gen_shared
+      assign row_clk = gen_row[LAST_ROW].row_clk;
+    end
+
     for (genvar j = i + 1; j < BANKS; j++) begin : gen_pair
       logic pair_q;
 
-      always_ff @(posedge clk_core) begin
+      always_ff @(posedge row_clk) begin
         if (refill_head[j])
           pair_q <= refill_older[i];
         else if (refill_head[i])

@@ -4,6 +4,7 @@ module channel_timer
   import mce_pkg::*;
 (
   input  logic              clk_core,
+  input  logic              scan_enable,
   input  logic              in_reset,
   input  logic [CHAN_W-1:0] channel_id,
   input  logic [3:0]        ccd_load,
@@ -49,12 +50,24 @@ module channel_timer
   logic [3:0]       window_free;
   logic             ccd_long;
   logic             wtr_long;
+  logic             interval_clk;
+  logic             column_clk;
+  logic             row_clk;
+  logic             init_clk;
 
   // Refresh interval and due point. tREFI passes two more registers here, so a
   // change is in force from the same edge as in the arbiter, and the due point
   // N * floor(tREFI / 8) is computed on the way. These registers are flushed with
-  // the reset value of tREFI while reset is held.
-  always_ff @(posedge clk_core) begin
+  // the reset value of tREFI while reset is held. They are clocked only while
+  // a new tREFI moves through them.
+  clock_gate u_interval_gate (
+    .clk(clk_core),
+    .enable(in_reset | (refi_load != refi_stage_q) | (refi_stage_q != refresh_interval_q)),
+    .scan_enable(scan_enable),
+    .gated_clk(interval_clk)
+  );
+
+  always_ff @(posedge interval_clk) begin
     refi_stage_q <= refi_load;
     refresh_interval_q <= refi_stage_q;
     refresh_point_q <= 13'(channel_id) * 13'(refi_stage_q[12:3]);
@@ -73,52 +86,109 @@ module channel_timer
       refresh_count_q <= refresh_count_q + 13'd1;
   end
 
-  // Counters
-  always_ff @(posedge clk_core) begin
+  // Column gap counters
+  clock_gate u_column_gate (
+    .clk(clk_core),
+    .enable(in_reset | column_leaving | (ccd_wait_q != '0) | (wtr_wait_q != '0)),
+    .scan_enable(scan_enable),
+    .gated_clk(column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
     if (in_reset) begin
       ccd_wait_q <= '0;
       wtr_wait_q <= '0;
-      rrd_wait_q <= '0;
-      faw_wait_q <= '0;
-      rfc_wait_q <= '0;
-      refresh_due_q <= 1'b0;
-      reset_wait_q <= 9'(RESET_WAIT);
-      init_pending_q <= 1'b1;
     end else begin
       ccd_wait_q <= ccd_wait_q - 4'(ccd_wait_q != '0);
       wtr_wait_q <= wtr_wait_q - 5'(wtr_wait_q != '0);
-      rrd_wait_q <= rrd_wait_q - 6'(rrd_wait_q != '0);
-      for (int slot = 0; slot < 4; slot++)
-        faw_wait_q[slot] <= faw_wait_q[slot] - 8'(faw_wait_q[slot] != '0);
-      rfc_wait_q <= rfc_wait_q - 10'(rfc_wait_q != '0);
-      reset_wait_q <= reset_wait_q - 9'(reset_wait_q != '0);
 
       if (column_leaving)
         ccd_wait_q <= ccd_load;
 
       if (column_leaving && column_leaving_write)
         wtr_wait_q <= wtr_load;
+    end
+  end
 
-      if (activate) begin
+  // Activate and refresh gap counters
+  clock_gate u_row_gate (
+    .clk(clk_core),
+    .enable(in_reset | activate | refresh | (rrd_wait_q != '0) | (rfc_wait_q != '0)),
+    .scan_enable(scan_enable),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    if (in_reset) begin
+      rrd_wait_q <= '0;
+      rfc_wait_q <= '0;
+    end else begin
+      rrd_wait_q <= rrd_wait_q - 6'(rrd_wait_q != '0);
+      rfc_wait_q <= rfc_wait_q - 10'(rfc_wait_q != '0);
+
+      if (activate)
         rrd_wait_q <= rrd_load;
-        faw_wait_q[window_slot] <= faw_load;
-      end
-
-      if (cancel)
-        faw_wait_q[window_slot] <= '0;
 
       if (refresh)
         rfc_wait_q <= rfc_load;
+    end
+  end
 
-      // A due point on the edge a REF is applied starts the next refresh
-      if (refresh_count_q == refresh_point_q)
-        refresh_due_q <= 1'b1;
-      else if (refresh)
-        refresh_due_q <= 1'b0;
+  // Four-activate window, one gate per slot
+  for (genvar slot = 0; slot < 4; slot++) begin : gen_window
+    logic window_clk;
+    logic window_here;
+
+    assign window_here = (activate | cancel) & (window_slot == 2'(slot));
+
+    clock_gate u_window_gate (
+      .clk(clk_core),
+      .enable(in_reset | window_here | (faw_wait_q[slot] != '0)),
+      .scan_enable(scan_enable),
+      .gated_clk(window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+      if (in_reset)
+        faw_wait_q[slot] <= '0;
+      else if (cancel && window_slot == 2'(slot))
+        faw_wait_q[slot] <= '0;
+      else if (activate && window_slot == 2'(slot))
+        faw_wait_q[slot] <= faw_load;
+      else
+        faw_wait_q[slot] <= faw_wait_q[slot] - 8'(faw_wait_q[slot] != '0);
+    end
+  end
+
+  // Wait after reset
+  clock_gate u_init_gate (
+    .clk(clk_core),
+    .enable(in_reset | (reset_wait_q != '0) | precharge_initial),
+    .scan_enable(scan_enable),
+    .gated_clk(init_clk)
+  );
+
+  always_ff @(posedge init_clk) begin
+    if (in_reset) begin
+      reset_wait_q <= 9'(RESET_WAIT);
+      init_pending_q <= 1'b1;
+    end else begin
+      reset_wait_q <= reset_wait_q - 9'(reset_wait_q != '0);
 
       if (precharge_initial)
         init_pending_q <= 1'b0;
     end
+  end
+
+  // Refresh due. A due point on the edge a REF is applied starts the next
+  // refresh.
+  always_ff @(posedge clk_core) begin
+    if (in_reset)
+      refresh_due_q <= 1'b0;
+    else if (refresh_count_q == refresh_point_q)
+      refresh_due_q <= 1'b1;
+    else if (refresh)
+      refresh_due_q <= 1'b0;
   end
 
   // Column gaps. A column staged on the last edge is not in the counters yet,

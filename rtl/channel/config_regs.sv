@@ -3,6 +3,7 @@ module config_regs
   import mce_pkg::*;
 (
   input  logic        clk_core,
+  input  logic        scan_enable,
   input  logic        in_reset,
   input  logic        cfg_valid,
   input  logic [3:0]  cfg_addr,
@@ -26,6 +27,7 @@ module config_regs
   logic        cfg_valid_in_q;
   logic [3:0]  cfg_addr_in_q;
   logic [12:0] cfg_data_in_q;
+  logic        load_clk;
 
   // Input registers. No field is wider than 13 bits.
   always_ff @(posedge clk_core) begin
@@ -34,11 +36,19 @@ module config_regs
     cfg_data_in_q <= cfg_data[12:0];
   end
 
+  // Load registers
+  clock_gate u_load_gate (
+    .clk(clk_core),
+    .enable(in_reset | cfg_valid_in_q),
+    .scan_enable(scan_enable),
+    .gated_clk(load_clk)
+  );
+
   // Row command loads carry 3 extra cycles because a row command is applied to
   // the timers three edges before it leaves. Column loads are applied on the
   // edge the column leaves, so they carry none. act_budget and act_window
   // belong to the arbiter and are not kept here.
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge load_clk) begin
     if (in_reset) begin
       rcd_load <= 7'(RST_TRCD + 3);
       rp_load <= 7'(RST_TRP + 3);

@@ -166,6 +166,7 @@ module mce_channel
   // Configuration
   config_regs u_config_regs (
     .clk_core(clk_core),
+    .scan_enable(scan_enable),
     .in_reset(config_reset_q),
     .cfg_valid(cfg_valid),
     .cfg_addr(cfg_addr),
@@ -244,6 +245,9 @@ module mce_channel
     .next_seq(next_seq),
     .refill_seq(refill_seq),
     .refill_head(refill_head),
+    .refill_valid(refill_valid),
+    .refill_bank(refill_bank),
+    .column_valid(column_valid),
     .consume(consume),
     .promote(promote),
     .older(older)
@@ -251,6 +255,7 @@ module mce_channel
 
   sequence_hold u_sequence_hold (
     .clk_core(clk_core),
+    .scan_enable(scan_enable),
     .in_reset(hold_reset_q),
     .push(push_seen),
     .head_valid(head_valid),
@@ -286,6 +291,7 @@ module mce_channel
   // Channel timers
   channel_timer u_channel_timer (
     .clk_core(clk_core),
+    .scan_enable(scan_enable),
     .in_reset(timer_reset_q),
     .channel_id(channel_id),
     .ccd_load(ccd_load),

@@ -70,6 +70,9 @@ module queue_refill
   logic [BANKS-1:0]              above_pick;
   logic [BANK_W-1:0]             pick_bank;
   logic [PTR_W-1:0]              pick_pointer;
+  logic                          pick_clk;
+  logic                          read_clk;
+  logic                          refill_clk;
 
   // Lowest set bit, through a log-depth prefix OR
   function automatic logic [BANKS-1:0] lowest_one(input logic [BANKS-1:0] request);
@@ -126,16 +129,23 @@ module queue_refill
     end
   end
 
-  // Bank counters
-  always_ff @(posedge clk_core) begin
-    if (in_reset) begin
-      occupancy_q <= '0;
-      read_pointer_q <= '0;
-      in_flight_q <= '0;
-      candidate_q <= '0;
-      priority_q <= '1;
-    end else begin
-      for (int b = 0; b < BANKS; b++) begin
+  // Bank counters, one gate per bank
+  for (genvar b = 0; b < BANKS; b++) begin : gen_bank
+    logic bank_clk;
+
+    clock_gate u_bank_gate (
+      .clk(clk_core),
+      .enable(in_reset | pushed[b] | pick[b] | writing[b]),
+      .scan_enable(scan_enable),
+      .gated_clk(bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      if (in_reset) begin
+        occupancy_q[b] <= '0;
+        read_pointer_q[b] <= '0;
+        in_flight_q[b] <= 1'b0;
+      end else begin
         occupancy_q[b] <= occupancy_q[b] + OCC_W'(pushed[b]) - OCC_W'(pick[b]);
 
         if (pick[b])
@@ -146,11 +156,33 @@ module queue_refill
         else if (writing[b])
           in_flight_q[b] <= 1'b0;
       end
+    end
+  end
 
+  always_ff @(posedge clk_core) begin
+    if (in_reset)
+      candidate_q <= '0;
+    else
       candidate_q <= candidate & ~pick;
+  end
 
-      if (|pick)
-        priority_q <= above_pick;
+  // Pick registers
+  clock_gate u_pick_gate (
+    .clk(clk_core),
+    .enable(in_reset | (|pick)),
+    .scan_enable(scan_enable),
+    .gated_clk(pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    if (in_reset) begin
+      priority_q <= '1;
+      rd_addr_out_q <= '0;
+      pop_bank_out_q <= '0;
+    end else begin
+      priority_q <= above_pick;
+      rd_addr_out_q <= QADDR_W'(32'(pick_bank) * EPB + 32'(pick_pointer));
+      pop_bank_out_q <= pick_bank;
     end
   end
 
@@ -158,16 +190,10 @@ module queue_refill
   always_ff @(posedge clk_core) begin
     if (in_reset) begin
       rd_en_out_q <= 1'b0;
-      rd_addr_out_q <= '0;
       pop_valid_out_q <= 1'b0;
-      pop_bank_out_q <= '0;
     end else begin
       rd_en_out_q <= |pick;
       pop_valid_out_q <= |pick;
-      if (|pick) begin
-        rd_addr_out_q <= QADDR_W'(32'(pick_bank) * EPB + 32'(pick_pointer));
-        pop_bank_out_q <= pick_bank;
-      end
     end
   end
 
@@ -188,21 +214,33 @@ module queue_refill
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (rd_en_out_q)
-      read_bank_q <= pop_bank_out_q;
+  // Read bank and refill data
+  clock_gate u_read_gate (
+    .clk(clk_core),
+    .enable(in_reset | rd_en_out_q),
+    .scan_enable(scan_enable),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_bank_q <= pop_bank_out_q;
   end
 
-  always_ff @(posedge clk_core) begin
-    if (read_valid_q) begin
-      for (int b = 0; b < BANKS; b++)
-        refill_bank_q[b] <= read_bank_q == BANK_W'(b);
-      refill_seq_q <= q_rd_data[ENT_SEQ_LSB +: SEQ_W];
-      refill_write_q <= q_rd_data[ENT_WRITE];
-      refill_tag_q <= q_rd_data[ENT_TAG_LSB +: TAG_W];
-      refill_row_q <= q_rd_data[ENT_ROW_LSB +: ROW_W];
-      refill_column_q <= q_rd_data[ENT_COL_LSB +: COL_W];
-    end
+  clock_gate u_refill_gate (
+    .clk(clk_core),
+    .enable(in_reset | read_valid_q),
+    .scan_enable(scan_enable),
+    .gated_clk(refill_clk)
+  );
+
+  always_ff @(posedge refill_clk) begin
+    for (int b = 0; b < BANKS; b++)
+      refill_bank_q[b] <= read_bank_q == BANK_W'(b);
+    refill_seq_q <= q_rd_data[ENT_SEQ_LSB +: SEQ_W];
+    refill_write_q <= q_rd_data[ENT_WRITE];
+    refill_tag_q <= q_rd_data[ENT_TAG_LSB +: TAG_W];
+    refill_row_q <= q_rd_data[ENT_ROW_LSB +: ROW_W];
+    refill_column_q <= q_rd_data[ENT_COL_LSB +: COL_W];
   end
 
   assign refill_valid = refill_valid_q;

@@ -6,6 +6,7 @@ module sequence_hold
   import mce_pkg::*;
 (
   input  logic                        clk_core,
+  input  logic                        scan_enable,
   input  logic                        in_reset,
   input  logic                        push,
   input  logic [BANKS-1:0]            head_valid,
@@ -16,12 +17,21 @@ module sequence_hold
   logic [SEQ_W-1:0] mirror_q;
   logic             seq_hold_out_q;
   logic [BANKS-1:0] trailing;
+  logic             mirror_clk;
 
   // Stamp mirror
-  always_ff @(posedge clk_core) begin
+  // Stamp mirror
+  clock_gate u_mirror_gate (
+    .clk(clk_core),
+    .enable(in_reset | push),
+    .scan_enable(scan_enable),
+    .gated_clk(mirror_clk)
+  );
+
+  always_ff @(posedge mirror_clk) begin
     if (in_reset)
       mirror_q <= '0;
-    else if (push)
+    else
       mirror_q <= mirror_q + 1'b1;
   end
 
