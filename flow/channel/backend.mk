@@ -19,14 +19,6 @@ export CTS_BUF_LIST           = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASA
 # Routing
 export SKIP_REPORT_METRICS = 1
 
-# Setup margin
-# The enables of clock gates are timed against the gate's clock pin, which
-# sits a gated subtree ahead of the registers. In run r22 the bank head gate
-# enables, driven from the ready bits through the column choice, read 26 ps
-# short at sign-off where the flow's estimates had met them, so setup is
-# repaired to 30 ps.
-export SETUP_SLACK_MARGIN = 30
-
 # Hold margin
 # Most hold repairs here are scan paths between neighbouring flops. Flat
 # timing reads a block's hold 4 to 6 ps worse than its own run, and 8 ps

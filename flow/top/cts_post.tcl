@@ -55,6 +55,64 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 
+# Free-clock trunk
+# The tree builder brings the register tree level with its latest macro sink, the
+# partitions' pins with their view latency, and the gated flops behind their gates to
+# the level of the gates. In run r22 the 268 flops on the free clock then sat 120 ps
+# after the gated ones (630 against 510 ps at SS), behind 13 delay buffers, over the
+# 600 ps insertion limit. Delay buffers are taken out of that trunk, nearest the root
+# first, while the free flops' mean arrival is over 12.5 ps after the gated flops'.
+set free_pins {}
+set gated_pins {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set source [$block findNet [tree_source $parents [[[$inst findITerm CLK] getNet] getName]]]
+  set driver [$source getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    lappend gated_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == CLK"]
+  } else {
+    lappend free_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == CLK"]
+  }
+}
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set trunk {}
+set net [[[$block findInst clkbuf_regs_0_clk_core] findITerm A] getNet]
+while {1} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} break
+  set trunk [linsert $trunk 0 [$driver getInst]]
+  set net [[[$driver getInst] findITerm A] getNet]
+}
+set removed 0
+set free_mean [mean_arrival $free_pins]
+set gated_mean [mean_arrival $gated_pins]
+utl::info FLW 940 [format "Free flops %d at %.1f ps, gated flops %d at %.1f ps, %d delay buffers on the free trunk" \
+  [llength $free_pins] $free_mean [llength $gated_pins] $gated_mean [llength $trunk]]
+foreach buffer $trunk {
+  if {$free_mean - $gated_mean <= 12.5} break
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  incr removed
+  estimate_parasitics -placement
+  set free_mean [mean_arrival $free_pins]
+  set gated_mean [mean_arrival $gated_pins]
+}
+utl::info FLW 941 [format "%d delay buffers taken out of the free trunk: free flops at %.1f ps, gated at %.1f ps" \
+  $removed $free_mean $gated_mean]
+
 # SRAM gates onto the register tree
 # Each gate first joins the net that feeds the leaf buffer nearest to it, which measures the
 # gate's own delay to the SRAM pin. It then may move one or more levels up that leaf's branch,
