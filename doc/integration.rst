@@ -423,8 +423,41 @@ partition   1%      0.45% on VDD, 0.30% on VSS             r18
 top         2%      0.29% on VDD, 0.39% on VSS (estimate)  r19
 ==========  ======  =====================================  ======
 
-The top's figure is an estimate, because the SRAM has only a typical view and
-is taken at 1.5 mW each.
+The top's figure is an estimate, because the SRAM has only a typical view.
+Sign-off adds the 1.5 mW a SRAM of the top's limits to the SRAM Liberty's
+own 1.16 mW, so the drop is judged at about 2.66 mW a SRAM.
+
+Power and clock gating
+----------------------
+
+Power is that of the workload run of sign-off at TT, with parasitics
+extracted from the final layout. Release 1.0 (run r21, the same netlists
+as r20) reads:
+
+============================  ==========  =================================
+Level                         Power       Of which
+============================  ==========  =================================
+partition (each)              3.485 mW    clock tree 1.40, flops 1.39,
+                                          logic 0.67 mW
+top's own logic               8.075 mW    flops 3.82, clock tree 3.11,
+                                          logic 1.09 mW
+SRAMs (eight)                 21.28 mW    9.28 mW from their Liberty and
+                                          12.0 mW that the limits add
+block                         57.24 mW    47.96 mW with the SRAMs at 1.5 mW
+============================  ==========  =================================
+
+Release 1.1, in progress, gates every register group that loads under a
+shared enable (*Brocket-MCE specification*, section "Clock gating"). Gates
+are ``ICGx1`` cells inside the trees of both levels: the tree builder takes
+each gate as a sink of the ``clk_core`` tree and builds a subtree behind it,
+so a gated flop sees one gate stage more than a free one and the tree
+balances the two. Every gate opens in shift mode and while reset is held, so
+scan and reset behave as in release 1.0. In the partition 91.9% of the flops
+sit behind a gate (70.2% in 1.0), at the top 90.2% (none in 1.0). The gated
+partition of run r22 reads 2.498 mW; its sign-off and the top's layout with
+the gates are not finished, so 1.1 has no block figure yet. The views of a
+1.1 partition, once released, carry the gates inside their clock latency
+like any other tree cell.
 
 Scan and test modes
 -------------------

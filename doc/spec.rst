@@ -108,7 +108,8 @@ Size of the top
 ~~~~~~~~~~~~~~~
 
 The table gives the cells of each top unit from the hierarchical synthesis of
-the top at commit 628eb74, made and summed by ``scripts/unit_counts.py``.
+the top with the clock gates of release 1.1, made and summed by
+``scripts/unit_counts.py``.
 The script runs the flow's own synthesis target (``make synth-top``) in a
 build folder of its own with every module kept (``SYNTH_HIERARCHICAL=1``,
 ``SYNTH_MINIMUM_KEEP_SIZE=0``), so the Liberty files, the don't-use list and
@@ -123,42 +124,44 @@ swapped for scan flops. To regenerate the table::
 ==================  =========  ======  =====  ==========  =====================================================================
 Unit                Instances  Cells   Flops  Area (um2)  Contents
 ==================  =========  ======  =====  ==========  =====================================================================
-``stream_port``             2   1,666    298       203.8  input register, two-entry skid buffer, ready
-``address_mapper``          1     527     90        62.5  channel and bank decode, arrival order, lane input registers
-``mapper_lane``             8  19,439  3,184     2,500.8  staging FIFO, bank credits and ring pointers, stamp, SRAM write
-``power_arbiter``           1   1,365    146       169.3  window history and sum, rotating grant
-``config_unit``             1     207     42        28.0  broadcast bus and pending packet
+``stream_port``             2   1,236    296       163.4  input register, two-entry skid buffer, ready
+``address_mapper``          1     526     90        62.4  channel and bank decode, arrival order, lane input registers
+``mapper_lane``             8  18,926  3,144     2,409.6  staging FIFO, bank credits and ring pointers, stamp, SRAM write
+``power_arbiter``           1   1,327    146       168.6  window history and sum, rotating grant
+``config_unit``             1     162     42        22.8  broadcast bus and pending packet
 ``clock_reset``             1      73     27        11.0  root clock mux, reset synchronizer, stretch and copies, sync pipeline
 ``queue_sram``              8      56      0         7.8  two SRAM port clock gates and their enables
 top level                   1       4      0         0.2  tie cells and buffers outside the units
-total                          23,337  3,787     2,983.5  partitions and SRAMs left out
-flat synthesis                 23,056  3,787              the flow's own (``make synth-top``)
+total                          22,310  3,745     2,845.8  partitions and SRAMs left out
+flat synthesis                 21,753  3,745              the flow's own (``make synth-top``)
 ==================  =========  ======  =====  ==========  =====================================================================
 
 The flat row is the flow's own synthesis of the same RTL. The hierarchical
-total is 281 cells (1.2%) above it with the same 3,787 flops and 16 clock
+total is 557 cells (2.6%) above it with the same 3,745 flops and 282 clock
 gates, so the difference is all in the logic. ABC maps each module on its own,
 with no optimization across module ports, and each module gets its own tie
 cells and buffers. For the same reason the eight lanes, which are identical,
-differ by up to 22 cells.
+differ by a few cells.
 
-The mapper lanes hold 83% of the top. Each lane has 398 flops: a five-bit
+The mapper lanes hold 85% of the top. Each lane has 393 flops: a five-bit
 credit thermometer and a three-bit ring write pointer for each of its 24
 banks (192), a staging FIFO of four places with 34 payload and 5 bank bits
-each (156), and 50 for the FIFO pointers, the pick, the stamp and the SRAM
+each (156), and 45 for the FIFO pointers, the pick, the stamp and the SRAM
 write registers. Scan adds no cells at this stage, because the flops are
 swapped for scan flops after the floorplan. The kit has no flop with a load
-enable, and the synthesis script inserts no clock gates (``ICG*`` is on the
-don't-use list). Every flop that loads under an enable, which is most of the
-3,787, therefore gets a feedback multiplexer in front of it. Most of the other
-cells are buffers that ABC adds for fanout, and inverters, because the kit's
-flops have only an inverted output.
+enable. Behind their clock gates most register groups need no feedback
+multiplexer, because the gate opens exactly when they load (section "Clock
+gating"). The bank credits and the FIFO counts keep theirs, since their gates
+open for more cases than those in which they change. Most of the other cells
+are buffers that ABC adds for fanout, and inverters, because the kit's flops
+have only an inverted output. Release 1.0, without the gates, had 3,787
+flops and 23,056 cells in the flat synthesis; the gated lanes also lost a
+duplicate of the pick index that synthesis had kept behind its multiplexer.
 
-We now plan the top at 23,500 cells. The first plan of 15,000 was low
-because the mapper lanes alone come to 19,439 cells. They hold the credits and
-ring pointers of all 192 banks of the block (1,536 flops with their update
-logic) and eight staging FIFOs (1,248 flops), and in this kit every flop that
-loads under an enable needs a multiplexer of its own.
+We plan the top at 23,500 cells. The first plan of 15,000 was low because
+the mapper lanes alone come to 18,926 cells. They hold the credits and ring
+pointers of all 192 banks of the block (1,536 flops with their update logic)
+and eight staging FIFOs (1,248 flops).
 
 Clocks and modes
 ----------------
@@ -558,8 +561,8 @@ port ``clk_core`` under the name ``clk_shift``, the specification's name for
 the shift clock. Every chain ends on a flop of the ``clk_core`` tree, never on
 a divider flop or a register on a divided clock, so each ``scan_out`` is
 launched by ``clk_core`` (``clk_shift`` in shift mode). With 3,861 flops a
-partition chain holds about 965 flops. The top's 3,787 flops form two chains
-of 1,894 and 1,893.
+partition chain holds about 965 flops. The top's 3,745 flops form two chains
+of 1,873 and 1,872.
 
 Clock gating
 ------------
@@ -842,10 +845,19 @@ Clock insertion and skew
 partitions' ``clk_core`` pins) and about 300 ps inside a partition, which
 leaves about 50 ps. The eight pins are reached through an H-tree of equal
 wires, so that they see the same arrival, and the latest partition leaf is
-set level with the latest top flop. The top's own leaves, the SRAM clock pins
-among them, are balanced to the partitions' leaves.
+set level with the latest top flop. The top's own leaves are balanced to the
+partitions' leaves.
 
-The tree stage sets that level on placement estimates. Once routed, the top's
+The SRAM port gates have a branch of their own from the root buffer, a
+buffer in the middle of the spine and one for each group of four gates, with
+delay buffers at its root until the SRAM clock pins lead the earliest
+mapper-lane flop by 20 ps. The lead covers part of the SRAM's 50 ps write
+hold, because the write data come straight from the lanes' staging slots,
+which sit behind gates and are clocked up to 37 ps before the mean flop.
+
+The tree stage sets the partitions' level on placement estimates, taking the
+view's latency with the 5% late derate and the latest top flop 19.1 ps
+earlier than the estimate reads, as the routed top of run r18 did. Once routed, the top's
 final stage extracts the wires and checks the same rule again, with the
 view's latency taken with the 5% late derate that the top's arrivals carry.
 Where the latest partition leaf lies more than 12.5 ps after the latest top

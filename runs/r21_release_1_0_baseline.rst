@@ -103,6 +103,8 @@ In the partition every ``bank_fsm`` flop and all but the 24 row-hit bits of
 clocks) are not. The top's 16 gates clock only the SRAM ports, and all 3,787
 flops hang on the root clock mux.
 
-Not done here: the project's own block checks of this rebuild ran after this
-record was written; their results are those of r20 for identical netlists and
-are not repeated.
+The rest of ``make signoff`` ran as in r20: ``SIGNOFF SCRIPT: 1 of 11 steps
+failed``, the top's sign-off, OPEN on its 'tool:' rows only; flat timing,
+the clock report, ``make measure``, the scan flush of both levels and the
+four-state check passed. Their figures were not compared line by line with
+r20's; the netlists they read are the same.

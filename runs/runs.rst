@@ -41,6 +41,10 @@ r18   top         on r18 views                GDS, signoff OPEN    +146.1     0 
 r19   top         clock-balance ECO on r18    GDS, signoff OPEN    +146.1     0      +11.3      0         0      60,990 die    r19
 r20   channel     clean checkout of a0125c3   GDS, signoff PASS    +56.6      0      +5.1       0         0      6,053 die     r20
 r20   top         clean checkout of a0125c3   GDS, signoff OPEN    +146.1     0      +11.3      0         0      60,990 die    r20
+r21   channel     v1.0 rebuilt, baseline      GDS, signoff PASS    +56.6      0      +5.1       0         0      6,053 die     r21
+r21   top         v1.0 rebuilt, baseline      GDS, signoff OPEN    +146.1     0      +11.3      0         0      60,990 die    r21
+r22   channel     1.1 gated RTL, 132 gates    GDS, signoff FAIL    -26.1      -0.03  -11.2      0         0      6,053 die     r22
+r22   top         1.1 gated RTL, 282 gates    clock tree, stopped  --         --     --         --        --     60,990 die    r22
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
 
 RTL freeze
@@ -65,6 +69,11 @@ c7498a7    partition assertions held off while ``scan_enable`` is 1, and   the t
                                                                            mutants pass on the new lane (run r13). No
                                                                            equivalence proof of old against new lane
                                                                            is kept in the repository
+4e05bfc    clock gates on every register group that loads under a          release 1.1: the requirements ask for clock
+           shared enable, at both levels (132 in a partition, 282 at the   gating throughout, and most registers of both
+           top with the SRAM port gates), through the ``clock_gate``       levels ran on a free clock (run r21: flops
+           wrapper; hold logic removed where the gate's enable equals the  1.39 mW of the partition's 3.49, 3.82 mW of the
+           load condition. Testbench unchanged and passing                 top's own 8.07)
 =========  ==============================================================  ==============================================
 
 Release bars

@@ -1,52 +1,22 @@
 # After the clock tree of the top
 
-# Register tree
-# A register leaf is a tree net whose sinks are all flops. Each leaf buffer is kept with its
-# position, and each tree net with the tree net that feeds its driver.
+# Tree nets
+# Each tree net is kept with the tree net that feeds its driver, so that a flop's clock can be
+# followed back to a gate or to the root.
 set block [ord::get_db_block]
-set leaves {}
 set parents {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [[$driver getInst] getSourceType] ne "TIMING"} continue
-  set buffer [$driver getInst]
-  dict set parents [$net getName] [[[$buffer findITerm A] getNet] getName]
-  set flops 0
-  set others 0
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $driver || ![$iterm isInputSignal]} continue
-    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      incr flops
-    } else {
-      incr others
-    }
-  }
-  if {$flops > 0 && $others == 0} {
-    set box [$buffer getBBox]
-    lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
+  dict set parents [$net getName] [[[[$driver getInst] findITerm A] getNet] getName]
 }
 
-# Only leaves of the free clock qualify. A leaf behind a register group's clock gate is
-# clocked only while that group loads, so an SRAM gate hung there would stop with it.
 proc tree_source {parents net_name} {
   while {[dict exists $parents $net_name]} {
     set net_name [dict get $parents $net_name]
   }
   return $net_name
-}
-set free_leaves {}
-foreach leaf $leaves {
-  set source [[ord::get_db_block] findNet [tree_source $parents [[lindex $leaf 0] getName]]]
-  set driver [$source getFirstOutput]
-  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
-  lappend free_leaves $leaf
-}
-utl::info FLW 939 "[llength $free_leaves] of [llength $leaves] register leaves are on the free clock."
-set leaves $free_leaves
-if {[llength $leaves] == 0} {
-  utl::error FLW 933 "No register leaf on the free clock."
 }
 
 # Timing with the tree
@@ -112,88 +82,6 @@ foreach buffer $trunk {
 }
 utl::info FLW 941 [format "%d delay buffers taken out of the free trunk: free flops at %.1f ps, gated at %.1f ps" \
   $removed $free_mean $gated_mean]
-
-# SRAM gates onto the register tree
-# Each gate first joins the net that feeds the leaf buffer nearest to it, which measures the
-# gate's own delay to the SRAM pin. It then may move one or more levels up that leaf's branch,
-# to the net from which the SRAM pin is clocked closest to 20 ps ahead of the mean flop. The
-# lead takes part of the SRAM's 50 ps write hold time, which would otherwise be met with a
-# chain of hold buffers on every write pin, and costs the read path nothing, since the SRAM's
-# read data has a whole cycle to reach the partition. The climb stops below any net that
-# drives more than four tree cells, because those nets spread over a wide area and a branch
-# to a gate would slow their whole subtree.
-set lead 20.0
-set gates {}
-foreach entry $::sram_gates {
-  lassign $entry gate_name root_name
-  set gate [$block findInst $gate_name]
-  set box [$gate getBBox]
-  set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net x y
-    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  set feed [$block findNet [dict get $parents [$best getName]]]
-  [$gate findITerm CLK] connect $feed
-  lappend gates [list $gate $feed]
-}
-estimate_parasitics -placement
-
-set sum 0.0
-set count 0
-foreach pin [get_pins -hierarchical */CLK] {
-  if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-  set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  incr count
-}
-set target [expr {$sum / $count - $lead}]
-utl::info FLW 938 [format "Mean flop clock arrival %.1f ps over %d flops, SRAM target %.1f ps" \
-  [expr {$sum / $count}] $count $target]
-
-proc arrival_at {net} {
-  set driver [$net getFirstOutput]
-  return [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-}
-proc tree_sinks {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      incr count
-    }
-  }
-  return $count
-}
-foreach entry $gates {
-  lassign $entry gate feed
-  set gate_name [$gate getName]
-  set sram_pin [get_pins -of_objects [get_nets -of_objects [get_pins $gate_name/GCLK]] -filter "direction == input"]
-  set gate_delay [expr {[get_property $sram_pin arrival_max_rise] - [arrival_at $feed]}]
-  set chosen $feed
-  set chosen_miss [expr {abs([arrival_at $feed] + $gate_delay - $target)}]
-  set net $feed
-  while {[dict exists $parents [$net getName]]} {
-    set net [$block findNet [dict get $parents [$net getName]]]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[$driver getInst] getSourceType] ne "TIMING" || [tree_sinks $net] > 4} break
-    set miss [expr {abs([arrival_at $net] + $gate_delay - $target)}]
-    if {$miss < $chosen_miss} {
-      set chosen $net
-      set chosen_miss $miss
-    }
-  }
-  [$gate findITerm CLK] disconnect
-  [$gate findITerm CLK] connect $chosen
-  utl::info FLW 934 [format "%s on %s, gate and wire %.1f ps, SRAM pin %.1f ps from the target" $gate_name \
-    [$chosen getName] $gate_delay $chosen_miss]
-}
-estimate_parasitics -placement
 
 # Partition clock tree
 # The tree builder drives the eight partition pins from two buffers, each with four pins
@@ -318,6 +206,80 @@ while {[latest_partition_pin] < $target - 12.5 && $delay_count < 8} {
 }
 utl::info FLW 948 [format "Partition pins by H-tree with %d delay buffers: latest pin %.1f ps, target %.1f ps (latest flop less %.1f ps estimate bias and %.1f ps derated view latency)" \
   $delay_count [latest_partition_pin] $target $flop_estimate_bias $channel_latency]
+
+# SRAM clock branch
+# The SRAM port gates get a branch of their own from the root buffer: one buffer at the
+# middle of the gates and one at each group of four gates along the spine, with delay
+# buffers at the branch's root until the SRAM pins are clocked 20 ps ahead of the earliest
+# lane flop. The lead takes part of the SRAM's 50 ps write hold time, and costs the read
+# path nothing, since the SRAM's read data has a whole cycle to reach the partition. In
+# release 1.0 the gates hung on leaves of the register tree, 20 ps ahead of the mean flop.
+# Behind their gates the lanes' staging slots, which drive the write data, are clocked up
+# to 37 ps before the mean, and in run r22 the gates, climbing towards that target, all
+# landed on the root net of the free register tree, which then trailed by 85 ps.
+set lead 20.0
+set lane_earliest ""
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  if {![string match *g_lane* [get_full_name $pin]]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {$lane_earliest eq "" || $arrival < $lane_earliest} {
+    set lane_earliest $arrival
+  }
+}
+set sram_target [expr {$lane_earliest - $lead}]
+
+set gate_points {}
+foreach entry $::sram_gates {
+  set gate [$block findInst [lindex $entry 0]]
+  set box [$gate getBBox]
+  lappend gate_points [list $gate [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc centre {points} {
+  set sx 0
+  set sy 0
+  foreach point $points {
+    incr sx [lindex $point 1]
+    incr sy [lindex $point 2]
+  }
+  return [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+}
+set gate_points [lsort -integer -index 1 $gate_points]
+lassign [centre $gate_points] x y
+set sram_net [partition_tree_buffer clk_core_sram_tree $root_net $x $y]
+for {set group 0} {$group < [llength $gate_points]} {incr group 4} {
+  set members [lrange $gate_points $group [expr {$group + 3}]]
+  lassign [centre $members] x y
+  set group_net [partition_tree_buffer clk_core_sram_tree_group_[expr {$group / 4}] $sram_net $x $y]
+  foreach member $members {
+    [[lindex $member 0] findITerm CLK] connect $group_net
+  }
+}
+proc sram_pin_mean {} {
+  set sum 0.0
+  set count 0
+  foreach entry $::sram_gates {
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $entry 0]/GCLK]] -filter "direction == input"] {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+estimate_parasitics -placement
+set sram_delays 0
+set sram_feed $root_net
+while {[sram_pin_mean] < $sram_target - 12.5 && $sram_delays < 16} {
+  set delay_net [partition_tree_buffer clk_core_sram_delay_$sram_delays $sram_feed \
+    [expr {[$root_box xMax] + $sram_delays * 2000}] [expr {[$root_box yMin] + 2000}]]
+  [[$block findInst clk_core_sram_tree] findITerm A] disconnect
+  [[$block findInst clk_core_sram_tree] findITerm A] connect $delay_net
+  set sram_feed $delay_net
+  incr sram_delays
+  estimate_parasitics -placement
+}
+utl::info FLW 934 [format "SRAM branch with %d delay buffers: mean SRAM pin %.1f ps, target %.1f ps (earliest lane flop %.1f ps less %.1f ps)" \
+  $sram_delays [sram_pin_mean] $sram_target $lane_earliest $lead]
 
 # Scan chains by clock leaf
 source [file join [file dirname [info script]] .. common scan_restitch.tcl]

@@ -9,9 +9,14 @@ channel partition from the 800 MHz clk_core. The kit is ASAP7. The block is
 built in two levels: the channel partition `mce_channel`, hardened once and
 placed eight times, and the top `mce_top`.
 
-<img src="runs/mce_top_route.png" width="160" alt="mce_top routed: eight partitions (grey) above and below the spine, queue SRAMs along the spine, top logic in the band between them">
+<img src="runs/mce_top_route.png" width="240" alt="mce_top routed: eight partitions (grey) above and below the spine, queue SRAMs along the spine, top logic in the band between them">
 
-This is **release 1.0** (tag `v1.0`). The partition `mce_channel` is
+The current release is **release 1.0** (tag `v1.0`, commit a0125c3). The
+main branch now carries the work towards release 1.1, which gates the clocks
+of both levels and is not yet signed off (section "Release 1.1" below). The
+table of targets is release 1.0's.
+
+In release 1.0 the partition `mce_channel` is
 signed off: `signoff run` ends SIGNOFF PASS, and SIGNOFF PASS under the
 release bars. The top `mce_top` is not: its sign-off is OPEN on the two
 command-port 'tool:' rows of `signoff/pending`, which the release bars do
@@ -28,7 +33,57 @@ to those of runs r18 and r19, from which the table's figures were first
 taken, and every figure below is repeated by r20 (`runs/r20_make_signoff.rst`).
 `make handoff` was last run on r19, whose netlists are the same.
 
-## Targets and results
+## Release 1.1 (clock gating, in progress)
+
+Every register group that loads under a shared enable now sits behind an
+`ICGx1` gate through the `clock_gate` wrapper: 132 gates in the partition and
+282 at the top, the 16 SRAM port gates included (specification, section
+"Clock gating", which also lists what stays on the free clock and why). The
+testbench is the released one, locked, and passes unchanged on the gated
+RTL and at gate level. The baseline is run r21, release 1.0 built again from
+its tag with identical netlists (`runs/r21_release_1_0_baseline.rst`).
+
+| Figure | 1.0 (r21) | 1.1 |
+|---|---|---|
+| Partition flops behind a gate | 2,712 of 3,861 (70.2%) | 3,551 of 3,863 (91.9%), synthesis and r22 |
+| Top flops behind a gate | 0 of 3,787 | 3,377 of 3,745 (90.2%), tree stage of the top |
+| Partition power, workload (target <= 3.14 mW) | 3.485 mW | 2.498 mW (r22, not signed off) |
+| Partition clock, sequential, combinational power | 1.424, 1.392, 0.670 mW | 1.153, 0.734, 0.612 mW (r22) |
+| Top's own power (target <= 5.2 mW) | 8.075 mW (57.237 less 49.162 of macros) | not measured: the top's tree stage does not complete |
+| Block power | 57.24 mW, 47.96 mW with the SRAMs at 1.5 mW | not measured |
+| Mutants | partition 29 of 30, 19 of 20; top 30 of 30, 19 of 20 | partition 28 of 30, 20 of 20; top 30 of 30, 19 of 20 (function runs of the 1.1 RTL) |
+| Coverage, lines and branches | 100%, 100% and 100%, 98.7% | 100%, 99.5% and 100%, 98.3% |
+
+Closed in 1.1 so far: the gated RTL of both levels with its list of ungated
+groups and the gate's break-even size; the baseline; the partition through
+GDS with the gates (r22); `scripts/gate_share.py` and
+`scripts/unit_power.py` (`make gate-share`, `make unit-power`), each seen to
+fail on bad inputs; layout pictures of 1,000 pixels and more, and with the
+gates and their flops marked (`make pictures`); the top's H-tree target with
+the late derate; the SRAM power sentence of the specification.
+
+Open in 1.1:
+
+- Partition sign-off. r22 failed setup at a gate enable (-26.1 ps at SS),
+  hold on the core-to-divided crossings (-7.8 ps at FF, -11.2 ps in shift)
+  and the clock-pin slew of 4 pins (87.6 ps at TT). The fixes are in the
+  flow (`runs/r22_gated_first_pass.rst`); their run is r23.
+- The top's tree stage stops in hold repair (RSZ-0060, 1,836 endpoints at
+  up to -121 ps on placement estimates): the lanes' staging slots against
+  the SRAM write pins, the stream ports' input registers against their port
+  budgets, the partitions' outputs against the SRAM read pins. The latest
+  top flop reads 664 ps on the estimate, over the 600 ps insertion limit.
+- Hence no top layout, no block power, no flat timing or clock report of
+  1.1, no clean-checkout `make signoff` and no tag v1.1.
+- The surviving mutants of the 1.1 RTL are named in
+  `doc/design_review.rst`; new tests for them wait until the testbench is
+  opened again.
+
+Release 1.0 stays buildable from its own commit: `git checkout v1.0` and
+`make signoff NUM_CORES=15` in an empty build folder. Run r21 did exactly
+that on this machine and reproduced r20's netlists bit for bit.
+
+## Targets and results (release 1.0)
 
 Run records are in `runs/` (`runs/r20_make_signoff.rst`, and
 `runs/r18_make_signoff.rst`, `runs/r19_top_clock_balance.rst` for the runs
@@ -95,11 +150,12 @@ Open:
   rows of `signoff/pending` (400 ports in func mode, 416 in shift mode with
   `signoff` 1.6d), flat timing stands in for them, and `signoff run
   --release` on the top fails on that check alone.
-- The clock-tree stage of the top (`flow/top/cts_post.tcl`) still sets the
-  partitions' H-tree on placement estimates and compares the view's latency
-  without the late derate; the final stage's balance step corrects it on the
-  routed wires (r19: five H-tree buffers turned to SLVT, block skew 103.1 to 80.5 ps at SS). Moving the comparison into the tree stage
-  waits for a rebuild of the top.
+- In release 1.0 the clock-tree stage of the top (`flow/top/cts_post.tcl`)
+  sets the partitions' H-tree on placement estimates and compares the view's
+  latency without the late derate; the final stage's balance step corrects
+  it on the routed wires (r19: five H-tree buffers turned to SLVT, block
+  skew 103.1 to 80.5 ps at SS). The 1.1 flow applies the derate and the
+  estimate bias in the tree stage, which has not yet reached a routed top.
 - Thin margins: 75.3 ps of skew in each partition at SS against 80; hold at FF +5.1 ps in the partition's shift run, +7.2 ps flat and +11.3 ps in the top's run.
 
 ## Using it
@@ -143,7 +199,11 @@ routed clean, and `CHANNEL_ECO=1` the older full ECO round),
 (`final-top` ends with the slew ECO of `flow/top/eco_vt.tcl` and the
 partition clock balance of `flow/top/eco_clock_balance.tcl`, both cell swaps
 on the routed top that keep every wire),
-and `make model` (outside CI). The partition defaults to 10 threads and the
+`make gate-share` (flops behind a clock gate per unit, on the final
+netlists), `make unit-power` (power of each unit's flops, gates and clock
+tree from the sign-off runs' instance tables), `make pictures` (layout
+pictures of both levels, plain and with the gates marked), and `make model`
+(outside CI). The partition defaults to 10 threads and the
 top to 12 (`NUM_CORES`, `TOP_CORES`). Keep the count fixed between runs that
 are compared, because the detailed router's result depends on it.
 
