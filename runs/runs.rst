@@ -45,6 +45,8 @@ r21   channel     v1.0 rebuilt, baseline      GDS, signoff PASS    +56.6      0 
 r21   top         v1.0 rebuilt, baseline      GDS, signoff OPEN    +146.1     0      +11.3      0         0      60,990 die    r21
 r22   channel     1.1 gated RTL, 132 gates    GDS, signoff FAIL    -26.1      -0.03  -11.2      0         0      6,053 die     r22
 r22   top         1.1 gated RTL, 282 gates    clock tree, stopped  --         --     --         --        --     60,990 die    r22
+r23   channel     gate uncertainty, splits    GDS, signoff FAIL    +54.5      0      -5.1       0         0      6,053 die     r23
+r23   top         SRAM branch, on r22 views   global route, cut    +184.2     0      +14.4      0         --     60,783 die    r23
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
 
 RTL freeze

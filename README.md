@@ -45,36 +45,40 @@ its tag with identical netlists (`runs/r21_release_1_0_baseline.rst`).
 
 | Figure | 1.0 (r21) | 1.1 |
 |---|---|---|
-| Partition flops behind a gate | 2,712 of 3,861 (70.2%) | 3,551 of 3,863 (91.9%), synthesis and r22 |
-| Top flops behind a gate | 0 of 3,787 | 3,377 of 3,745 (90.2%), tree stage of the top |
-| Partition power, workload (target <= 3.14 mW) | 3.485 mW | 2.498 mW (r22, not signed off) |
-| Partition clock, sequential, combinational power | 1.424, 1.392, 0.670 mW | 1.153, 0.734, 0.612 mW (r22) |
-| Top's own power (target <= 5.2 mW) | 8.075 mW (57.237 less 49.162 of macros) | not measured: the top's tree stage does not complete |
+| Partition flops behind a gate | 2,712 of 3,861 (70.2%) | 3,551 of 3,863 (91.9%, r23 final netlist) |
+| Top flops behind a gate | 0 of 3,787 | 3,377 of 3,745 (90.2%, r23 tree stage) |
+| Partition power, workload (target <= 3.14 mW) | 3.485 mW | 2.501 mW (r23, not signed off) |
+| Partition clock, sequential, combinational power | 1.424, 1.392, 0.670 mW | 1.157, 0.734, 0.611 mW (r23) |
+| Partition setup at SS, hold worst | +56.6 ps, +5.1 ps | +54.5 ps, -5.1 ps (r23) |
+| Top's own power (target <= 5.2 mW) | 8.075 mW (57.237 less 49.162 of macros) | not measured: no routed top yet |
+| Top at global route (r23, estimates) | | setup +184.2 ps, hold +14.4 ps at FF, insertion 637.9 ps and skew 95.7 ps at SS |
 | Block power | 57.24 mW, 47.96 mW with the SRAMs at 1.5 mW | not measured |
 | Mutants | partition 29 of 30, 19 of 20; top 30 of 30, 19 of 20 | partition 28 of 30, 20 of 20; top 30 of 30, 19 of 20 (function runs of the 1.1 RTL) |
 | Coverage, lines and branches | 100%, 100% and 100%, 98.7% | 100%, 99.5% and 100%, 98.3% |
 
 Closed in 1.1 so far: the gated RTL of both levels with its list of ungated
-groups and the gate's break-even size; the baseline; the partition through
-GDS with the gates (r22); `scripts/gate_share.py` and
-`scripts/unit_power.py` (`make gate-share`, `make unit-power`), each seen to
-fail on bad inputs; layout pictures of 1,000 pixels and more, and with the
-gates and their flops marked (`make pictures`); the top's H-tree target with
-the late derate; the SRAM power sentence of the specification.
+groups and the gate's break-even size; the baseline (r21); the partition
+through GDS with the gates, its gate enables, clock-pin slew, DRC, LVS,
+equivalence, gate-level simulation, IR and scan flush passing (r23);
+`scripts/gate_share.py` and `scripts/unit_power.py` (`make gate-share`,
+`make unit-power`), each seen to fail on bad inputs; layout pictures of
+1,000 pixels and more, and with the gates and their flops marked (`make
+pictures`; `runs/mce_channel_gates_r23.png`, `runs/mce_top_gates_r23.png`);
+the top's tree stage with the gates (SRAM port gates on their own branch,
+H-tree target with the late derate); the SRAM power sentence of the
+specification.
 
 Open in 1.1:
 
-- Partition sign-off. r22 failed setup at a gate enable (-26.1 ps at SS),
-  hold on the core-to-divided crossings (-7.8 ps at FF, -11.2 ps in shift)
-  and the clock-pin slew of 4 pins (87.6 ps at TT). The fixes are in the
-  flow (`runs/r22_gated_first_pass.rst`); their run is r23.
-- The top's tree stage stops in hold repair (RSZ-0060, 1,836 endpoints at
-  up to -121 ps on placement estimates): the lanes' staging slots against
-  the SRAM write pins, the stream ports' input registers against their port
-  budgets, the partitions' outputs against the SRAM read pins. The latest
-  top flop reads 664 ps on the estimate, over the 600 ps insertion limit.
-- Hence no top layout, no block power, no flat timing or clock report of
-  1.1, no clean-checkout `make signoff` and no tag v1.1.
+- Partition sign-off (r23, `runs/r23_gated_second_pass.rst`): hold on the
+  core-to-divided crossings (-3.1 ps at SS, -5.1 ps at FF in shift), hold
+  from the SRAM read data into the gated refill registers (-3.5 ps at FF),
+  and slew on the scan-enable net at 3 gate pins (0.329 ns against 0.32).
+- The top: routed only to global route. Its insertion reads 637.9 ps at SS
+  on the estimate, over the 600 ps limit, and its skew 95.7 ps of 100; the
+  gated lanes' subtrees make the tree about 60 ps deeper than in 1.0.
+- Hence no top power, block power, flat timing or clock report of 1.1, no
+  clean-checkout `make signoff` and no tag v1.1.
 - The surviving mutants of the 1.1 RTL are named in
   `doc/design_review.rst`; new tests for them wait until the testbench is
   opened again.
