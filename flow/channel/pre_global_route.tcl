@@ -5,3 +5,11 @@
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4-M6 0.20
+
+# Slew margin of the repair at global route
+# In run r23 the scan_enable tree's last branch (49 pins over about 50 um)
+# passed this repair with the flow's 15% slew margin and came out of routing
+# at 0.329 ns at three clock-gate SE pins at SS, over the 0.32 ns limit. The
+# repair on global-route parasitics works to 30% below the limit; placement
+# keeps the 15% of SLEW_MARGIN.
+set ::env(SLEW_MARGIN) 30

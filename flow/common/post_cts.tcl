@@ -9,10 +9,54 @@ source [file join [file dirname [info script]] clock_wires.tcl]
 # The divided clocks leave a tap on the clk_core trunk through a wire that
 # scales less from SS to FF than the buffered clk_core tree. In run r22 the
 # command registers read hold 8 to 11 ps short at sign-off on paths the flow
-# had repaired, so the flow repairs these crossings with 16 ps more.
+# had repaired with the SDC's 10 ps; with 26 ps (run r23) they still read 1 to
+# 5 ps short, the worst in shift mode at FF, where the bypassed divided
+# clocks take the test multiplexers' delay in place of the tap's. The flow
+# repairs these crossings with 45 ps, so that sign-off keeps at least the
+# 5 ps of release 1.0 at FF.
 if {[llength [get_clocks -quiet {clk_col clk_row}]] == 2} {
-  set_clock_uncertainty -hold 26 -from [get_clocks clk_core] -to [get_clocks {clk_col clk_row}]
+  set_clock_uncertainty -hold 45 -from [get_clocks clk_core] -to [get_clocks {clk_col clk_row}]
 }
+
+# SRAM read data into gated registers
+# The refill registers that capture q_rd_data sit behind a clock gate, so
+# they are clocked a gate later than the mean register arrival from which
+# the input's budget counts. In run r23 sign-off read their hold 1 to 4 ps
+# short at FF on paths the flow had repaired. The flow repairs every
+# register that q_rd_data reaches with 20 ps more hold uncertainty.
+set read_clock_pins {}
+set block [ord::get_db_block]
+set frontier {}
+foreach bterm [$block getBTerms] {
+  if {[string match {q_rd_data*} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    lappend frontier [$bterm getNet]
+  }
+}
+set seen {}
+while {[llength $frontier] > 0} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm ne "NULL"} {
+      lappend read_clock_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == CLK"]
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend frontier [$out getNet]
+      }
+    }
+  }
+}
+if {[llength $read_clock_pins] > 0} {
+  set_clock_uncertainty -hold 30 $read_clock_pins
+}
+utl::info FLW 954 "Hold uncertainty of 30 ps on [llength $read_clock_pins] registers that q_rd_data reaches."
 
 # Clock gate enables
 # A gate's enable is timed against the gate's own clock pin, a gated subtree

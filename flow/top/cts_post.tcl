@@ -190,6 +190,182 @@ proc latest_partition_pin {} {
   }
   return $latest
 }
+# Delay chains above the gates
+# The tree builder brings its register sinks level with its latest macro sink, the
+# partitions' pins with their view latency. The clock gates are register sinks to it, so
+# the flops behind them, a gate and a two-level subtree further on, came out about 90 ps
+# after the macro level: in run r23 the latest top flop read 637.9 ps at SS on the global-
+# route estimate, over the 600 ps insertion limit, behind up to nine delay buffers
+# above its gate. The partitions' leaves now set the level instead: with the H-tree at its
+# natural depth, a partition's latest leaf is its pin's arrival and the derated view
+# latency. Delay buffers on single-load links of the tree builder's chains are taken out,
+# nearest the root first, while every register below stays at or after a floor 45 ps ahead
+# of that level. The floor leads because the top's flops then spread over some 65 ps above
+# it (the chains' steps of about 24 ps and each leaf's own spread, on the tree of run r23)
+# and the estimate reads them about 19 ps late (run r18): the routed top flops then lie
+# around the partitions' leaves, and the latest of them no later than the latest leaf. The delay loop that follows brings the partitions level
+# with the latest top flop if they still trail it.
+set register_lead 45.0
+estimate_parasitics -placement
+set register_floor [expr {[latest_partition_pin] + $channel_latency - $register_lead}]
+proc pin_arrival {inst pin} {
+  set sta_pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == $pin"]
+  if {[llength $sta_pin] != 1} {
+    utl::error FLW 975 "No timing pin $pin on [$inst getName]."
+  }
+  return [get_property $sta_pin arrival_max_rise]
+}
+array unset ::earliest_below
+proc earliest_below {net} {
+  if {$net eq "NULL"} {
+    return inf
+  }
+  set name [$net getName]
+  if {[info exists ::earliest_below($name)]} {
+    return $::earliest_below($name)
+  }
+  set earliest inf
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      set earliest [expr {min($earliest, [pin_arrival $inst CLK])}]
+    } elseif {[string match ICG* $master]} {
+      set earliest [expr {min($earliest, [earliest_below [[$inst findITerm GCLK] getNet]])}]
+    } elseif {[string match BUF* $master]} {
+      set earliest [expr {min($earliest, [earliest_below [[$inst findITerm Y] getNet]])}]
+    }
+  }
+  set ::earliest_below($name) $earliest
+  return $earliest
+}
+set links {}
+set register_before {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend register_before [pin_arrival $inst CLK]
+  }
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  if {[llength [$input getITerms]] != 2 || [llength [$input getBTerms]] != 0} continue
+  set ancestors {}
+  set net $input
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
+    lappend ancestors [[$driver getInst] getName]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set arrival [pin_arrival $inst A]
+  lappend links [list $inst $arrival [expr {[pin_arrival $inst Y] - $arrival}] \
+    [earliest_below [[$inst findITerm Y] getNet]] $ancestors]
+}
+set removed_delay {}
+foreach link [lsort -real -index 1 $links] {
+  lassign $link buffer arrival delay earliest ancestors
+  if {$earliest eq "inf"} continue
+  set shift 0.0
+  foreach ancestor $ancestors {
+    if {[dict exists $removed_delay $ancestor]} {
+      set shift [expr {$shift + [dict get $removed_delay $ancestor]}]
+    }
+  }
+  if {$earliest - $shift - $delay < $register_floor} continue
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  dict set removed_delay [$buffer getName] $delay
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# Small gated branches at the late end
+# Below each gate the tree builder puts two levels of buffers, even for a gate of eight
+# flops, about 55 ps from the gate's output to the flops at SS. Where a gate's branch is no
+# more than 16 flops and still lands over 40 ps after the floor once the chains are
+# trimmed, its buffers are taken out and the gate, one size up (x2 for 8 flops, x3 for 16),
+# drives the flops itself: about 40 ps earlier.
+estimate_parasitics -placement
+set collapse_after [expr {$register_floor + 40.0}]
+set collapsed 0
+set collapsed_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICGx1_* $master]} continue
+  set gate_net [[$inst findITerm GCLK] getNet]
+  if {$gate_net eq "NULL"} continue
+  set flops {}
+  set buffers {}
+  set branch_nets {}
+  set frontier [list $gate_net]
+  set plain 1
+  while {$plain && [llength $frontier] > 0} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set sink [$iterm getInst]
+      set sink_master [[$sink getMaster] getName]
+      if {[string match SDFH* $sink_master]} {
+        lappend flops $iterm
+      } elseif {[string match BUF* $sink_master] && [[$sink findITerm Y] getNet] ne "NULL"} {
+        lappend buffers $sink
+        lappend branch_nets [[$sink findITerm Y] getNet]
+        lappend frontier [[$sink findITerm Y] getNet]
+      } else {
+        set plain 0
+        break
+      }
+    }
+  }
+  if {!$plain || [llength $buffers] == 0 || [llength $flops] == 0 || [llength $flops] > 16} continue
+  set latest 0.0
+  foreach iterm $flops {
+    set latest [expr {max($latest, [pin_arrival [$iterm getInst] CLK])}]
+  }
+  if {$latest <= $collapse_after} continue
+  foreach iterm $flops {
+    $iterm disconnect
+    $iterm connect $gate_net
+  }
+  foreach buffer $buffers {
+    odb::dbInst_destroy $buffer
+  }
+  foreach net $branch_nets {
+    odb::dbNet_destroy $net
+  }
+  set size [expr {[llength $flops] <= 8 ? "ICGx2_" : "ICGx3_"}]
+  $inst swapMaster [[ord::get_db] findMaster [string map [list ICGx1_ $size] $master]]
+  incr collapsed
+  incr collapsed_flops [llength $flops]
+}
+utl::info FLW 976 [format "%d gates of %d flops in all drive their flops directly (latest flop over %.1f ps)" \
+  $collapsed $collapsed_flops $collapse_after]
+
+estimate_parasitics -placement
+set register_after {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend register_after [pin_arrival $inst CLK]
+  }
+}
+proc spread {values} {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [format "%.1f to %.1f ps, mean %.1f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+    [expr {$sum / [llength $values]}]]
+}
+utl::info FLW 973 [format "Register floor %.1f ps (natural partition pin and derated view latency less %.1f ps); %d of %d chain links taken out" \
+  $register_floor $register_lead [dict size $removed_delay] [llength $links]]
+utl::info FLW 974 "Top flops before [spread $register_before], after [spread $register_after]"
+
 estimate_parasitics -placement
 set target [expr {[latest_flop] - $flop_estimate_bias - $channel_latency}]
 set delay_count 0
@@ -283,6 +459,10 @@ utl::info FLW 934 [format "SRAM branch with %d delay buffers: mean SRAM pin %.1f
 
 # Scan chains by clock leaf
 source [file join [file dirname [info script]] .. common scan_restitch.tcl]
+
+# The port budgets count from the mean register arrival, which the steps above moved, so the
+# SDC is read again before the repair.
+read_sdc $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
 
 # Repair
