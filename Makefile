@@ -118,8 +118,16 @@ final-channel: $(CHANNEL_RESULTS)/6_final.gds
 # at the typical corner, which gives slow clock sinks a leaf buffer of their
 # own and routes the nets it touched again. Its first run (r16) stopped in
 # detailed routing with DRT-1231, so it is not part of the default flow.
-CHANNEL_ECO ?= 0
-ifeq ($(CHANNEL_ECO),1)
+# CHANNEL_ECO = hold, the default, runs the hold round (flow/common/eco_hold.tcl)
+# on the routed partition with its own extraction, and routes the nets it
+# touched again.
+CHANNEL_ECO ?= hold
+ifeq ($(CHANNEL_ECO),hold)
+CHANNEL_FINAL_INPUTS = $(CHANNEL_STAMPS)/route flow/common/eco_hold.tcl flow/common/via_rc.tcl \
+  flow/common/clock_wires.tcl
+CHANNEL_FILL_SETTINGS = CORNERS='slow fast' KEEP_VARS=1 POST_DENSITY_FILL_TCL=$(CURDIR)/flow/common/eco_hold.tcl \
+  ECO_SDC=$(CURDIR)/flow/channel/mce_channel.func.sdc ECO_GRT_TCL=$(CURDIR)/flow/channel/pre_global_route.tcl
+else ifeq ($(CHANNEL_ECO),1)
 CHANNEL_FINAL_INPUTS = $(CHANNEL_STAMPS)/route flow/common/eco.tcl flow/common/via_rc.tcl
 CHANNEL_FILL_SETTINGS = CORNERS='slow typical fast' KEEP_VARS=1 POST_DENSITY_FILL_TCL=$(CURDIR)/flow/common/eco.tcl \
   ECO_SDC=$(CURDIR)/flow/channel/mce_channel.func.sdc ECO_GRT_TCL=$(CURDIR)/flow/channel/pre_global_route.tcl

@@ -22,12 +22,13 @@ export SKIP_REPORT_METRICS = 1
 # Hold margin
 # Most hold repairs here are scan paths between neighbouring flops. Flat
 # timing reads a block's hold 4 to 6 ps worse than its own run, and 8 ps
-# covered that without a buffer on every chain link while the registers ran
-# on one free tree. With the clock gates (run r23), paths between registers
-# behind two different gates, and scan links between them, read up to 2.3 ps
-# short at FF in shift mode with 8 ps: the gated branches spread more from
-# SS to FF than the free tree's leaves. 12 ps.
-export HOLD_SLACK_MARGIN = 12
+# covers that without a buffer on every chain link. With the clock gates,
+# paths between registers behind two different gates can read 2 to 18 ps
+# short at sign-off where the flow's estimate read them met (runs r23 and
+# r24); 12 ps here (r24) did not prevent that and cost 200 hold buffers, so
+# the margin stays at 8 ps and the hold round on the routed partition
+# (flow/common/eco_hold.tcl) repairs what the estimate misses.
+export HOLD_SLACK_MARGIN = 8
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/pre_global_route.tcl

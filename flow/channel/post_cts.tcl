@@ -289,6 +289,60 @@ foreach flop $::divider_flops {
 }
 estimate_parasitics -placement
 
+# Data into the divided-clock registers
+# The flow's sessions find no timing path into the command registers on
+# clk_col and clk_row (report_checks on 5_1_grt.odb of run r24: "No paths
+# found"), so its repair never sees their hold. Sign-off times them from the
+# clk_core staging registers, and read them 1 to 11 ps short at SS and FF in
+# runs r22 to r24, whatever hold margin the flow was given. Each of these
+# registers' D input therefore takes two BUFx2 in a row, about 20 ps at FF
+# and 40 ps at SS; the paths have a whole clk_core cycle or more of setup.
+set divided_flops {}
+foreach mux {u_clock_divider.u_col_mux.u_ao u_clock_divider.u_row_mux.u_ao} {
+  set frontier [list [[[$block findInst $mux] findITerm Y] getNet]]
+  while {[llength $frontier] > 0} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        lappend divided_flops $inst
+      } elseif {[string match BUF* $master] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm A]} {
+        lappend frontier [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+}
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delayed 0
+foreach flop $divided_flops {
+  set d_iterm [$flop findITerm D]
+  set feed [$d_iterm getNet]
+  if {$feed eq "NULL"} continue
+  $d_iterm disconnect
+  set location [$flop getLocation]
+  foreach stage {0 1} {
+    set name "hold_[string map {. _ \[ _ \] _ \\ _ \$ _} [$flop getName]]_$stage"
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    set feed $out
+  }
+  $d_iterm connect $feed
+  incr delayed
+}
+if {$delayed < 40} {
+  utl::error FLW 977 "Only $delayed registers found on the divided clocks, expected the command registers."
+}
+utl::info FLW 978 "$delayed divided-clock registers take two BUFx2 at their D input."
+global_connect
+estimate_parasitics -placement
+
 global_connect
 detailed_placement
 
