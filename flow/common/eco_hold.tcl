@@ -8,7 +8,7 @@
 # flow's global-route view, after its own repair to a 12 ps margin, read
 # them met. This round works on the routed database with its extracted
 # wires: hold repair to a margin, placement of the new cells only, and
-# detailed routing of the nets that changed. It writes 6_1_fill.odb, which
+# detailed routing of every signal net again. It writes 6_1_fill.odb, which
 # the final report then reads.
 #
 # Sourced by ORFS's density_fill.tcl after 5_route.odb is loaded with the
@@ -112,34 +112,36 @@ foreach inst $relock {
 check_placement -verbose
 puts "ECO hold: $changed new or changed cells"
 
-# The signal nets of every new, resized or moved cell are routed again.
-set final [eco_hold_state]
-set touched [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $final $name]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
+# Every signal wire is routed again
+# global_route -start_incremental on a database read from disk guides every
+# net afresh. Detailed routing that kept the old wires beside those guides
+# stood at 436,448 violations a third of the way through its first pass on
+# run r24 (966,250 after the first pass of run r09), against 11,865 for the
+# whole partition routed from nothing, so the old wires go and only the
+# placement is kept. The new routes differ from those the repair worked on;
+# the margin above covers that.
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr unrouted
   }
 }
-puts "ECO hold: [dict size $touched] nets to route again"
+puts "ECO hold: $unrouted signal wires removed"
 global_route -end_incremental
-set drt_args [list -output_drc $::env(REPORTS_DIR)/6_eco_hold_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$drt_args
+# The same detailed-routing settings as the flow's routing stage.
+set drt_args ""
+append_env_var drt_args dbProcessNode -db_process_node 1
+append_env_var drt_args OR_SEED -or_seed 1
+append_env_var drt_args OR_K -or_k 1
+append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_hold_drc.rpt -verbose 1 {*}$drt_args
 
 filler_placement $::env(FILL_CELLS)
 check_placement
