@@ -330,6 +330,77 @@ since. A row whose test has not been run says so.
        of tREFI between neighbouring channels) in the run test=workload.
      - passes in the testbench run test=workload (``run.test=workload``)
 
+Clock gating hazards of release 1.1
+-----------------------------------
+
+Rows G1 to G5 are the ways the clock gates of release 1.1 can break a
+design that passed in release 1.0, with the run that holds each. Figures
+come from run r25, ``make signoff NUM_CORES=15 RECORD=1`` on a clean
+checkout of commit 4a81873 (``runs/r25_make_signoff.rst``), unless another
+run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 24 20 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - G1
+     - A gate's enable is timed against the gate's own clock pin, which sits
+       a gated subtree ahead of its registers, and the enable comes from the
+       ready bits through the column choice. In run r22 the worst enable
+       missed setup by 26.1 ps at SS.
+     - serious
+     - The partition's tree stage repairs the gate enables against 80 ps
+       more setup uncertainty at the gates' clock pins.
+     - Sign-off's setup at SS, which times the ``ENA`` pins of the gates.
+     - G1_RESULT
+   * - G2
+     - A register with a synchronous reset behind a closed gate would never
+       see the edge that loads its reset value.
+     - serious
+     - Every gate's enable is forced on while its group's reset is held
+       (``rtl/lib/clock_gate.sv`` and each group's enable).
+     - The four-state reset check (``make xcheck``) and the locked
+       testbench, on RTL and at gate level.
+     - G2_RESULT
+   * - G3
+     - Shift mode must clock every flop; a gate closed during shift would
+       drop the flops behind it from their chain.
+     - serious
+     - Every gate's SE pin follows ``scan_enable``.
+     - Scan flush of every chain on the final netlists (``make
+       scan-flush``), and the testbench run ``test=shift`` at gate level.
+     - G3_RESULT
+   * - G4
+     - The SRAM write data come straight from the lanes' staging slots,
+       which sit behind gates. With the SRAM port gates hung on register
+       leaves, the tree builder lifted them onto the free tree's root and
+       1,836 endpoints failed hold on the estimate (run r22).
+     - serious
+     - The SRAM port gates get a branch of their own from the root buffer,
+       led 20 ps ahead of the earliest lane flop.
+     - The top's hold at FF in sign-off and flat timing.
+     - G4_RESULT
+   * - G5
+     - A gated group can spread over most of a partition, so the routed
+       wires below two different gates differ from the estimate: bank 8's
+       next-to-head copy paths missed hold by 17.8 ps at FF in run r24
+       after the flow had repaired them. The hold into the divided-clock
+       command registers, left to sign-off by the flow's constraints, missed
+       by up to 6.3 ps at SS.
+     - serious
+     - A hold round on the routed partition's own extraction
+       (``flow/common/eco_hold.tcl``); two ``BUFx2`` at the D input of each
+       divided-clock register.
+     - The partition's hold at SS, TT and FF in both modes in sign-off, and
+       flat timing of the block.
+     - G5_RESULT
+
 Surviving mutants of release 1.1
 --------------------------------
 

@@ -640,7 +640,19 @@ pipeline and stage registers of          loaded on every edge
 Gates are part of the clock tree and count towards its insertion delay and
 skew. The tree builder treats each gate as a sink of the ``clk_core`` tree and
 builds a subtree behind it, so a gated flop sees one ``ICGx1`` stage more than
-an ungated one, and the tree balances the two.
+an ungated one, and the tree balances the two. At the top, the tree stage
+raises the gates of small groups at the late end of the tree to ``ICGx2`` or
+``ICGx3`` and lets them drive their flops directly (section "Clock
+insertion and skew").
+
+A gated group can spread over much of a partition, since its registers sit
+with the logic they feed, and the wires below its gate are then long. The
+routed wires below two gates can differ enough from the estimates that a
+short path between the two groups (a bank's next entry copied into its
+head) misses hold at FF after the flow had repaired it on its estimate, as
+in run r24. The partition's final stage therefore repairs hold once more on
+its own extraction of the routed layout (``flow/common/eco_hold.tcl``) and
+routes it again.
 
 Power
 -----
@@ -848,6 +860,21 @@ wires, so that they see the same arrival, and the latest partition leaf is
 set level with the latest top flop. The top's own leaves are balanced to the
 partitions' leaves.
 
+The tree builder balances each clock gate as a sink of its own and leaves
+the subtree behind the gate out of the balance, and it brings its register
+sinks level with its latest macro sink. With the gates of release 1.1 this
+put the flops behind the gates about 90 ps after the partitions' level, and
+the top's tree stage corrects it in two steps. It takes delay buffers out
+of the tree builder's chains, nearest the root first, while every register
+below a link stays at or after a floor 45 ps ahead of the partitions' latest
+leaf with the H-tree at its natural depth; the lead allows for the spread
+that is left (about 65 ps) and for the placement estimate, which reads the
+top's flops about 19 ps late. A gate of up to 16 flops that still lands more
+than 40 ps after the floor then drives its flops itself, one size up
+(``ICGx2`` for 8 flops, ``ICGx3`` for 16), in place of the two buffer levels
+that the tree builder put below it. In run r24 this took the top's
+insertion on the global-route estimate from 637.9 to 577.2 ps at SS.
+
 The SRAM port gates have a branch of their own from the root buffer, a
 buffer in the middle of the spine and one for each group of four gates, with
 delay buffers at its root until the SRAM clock pins lead the earliest
@@ -972,7 +999,11 @@ clocks above. The exceptions that the constraints carry are these.
   divided clocks the slow corner's latency up to the divider at the fast
   corner too, and would pad these ``clk_core`` to divided-clock paths that
   sign-off, one corner at a time, does not read as short. Sign-off and
-  ``make flat-timing`` time their hold at FF in both modes.
+  ``make flat-timing`` time their hold at FF in both modes. With the gated
+  trees of release 1.1 sign-off read these paths 1 to 11 ps short (runs r22
+  to r24), so the tree stage gives each of the 48 D pins a fixed pad of two
+  ``BUFx2`` (about 20 ps at FF, 40 ps at SS), where the paths have a whole
+  core cycle or more of setup.
 
 An exception that later proves necessary will come with a written reason and
 a proof or a testbench assertion.

@@ -41,7 +41,13 @@ margin in the flow does not reach:
   buffer at all: the staging flop's QN drives one inverter into the D pin.
   A session of the flow on ``5_1_grt.odb`` (both corners loaded, as the
   flow loads them) answers ``report_checks -path_delay min -to`` any of
-  these D pins with "No paths found", so the flow's repair never saw them.
+  these D pins with "No paths found": the flow's own constraints leave hold
+  into these 48 D pins to sign-off (``mce_channel.func.sdc``, flow only,
+  specification section "Timing exceptions"), because with both corners
+  loaded the flow would pad them by about 100 ps. The 16 ps of extra
+  crossing uncertainty in ``flow/common/post_cts.tcl`` (26 ps in r23, 45 ps
+  here) therefore acts on no path; it stays in this release's flow without
+  effect.
 - Bank 8's copy paths from the next entry to the head entry, behind two
   different gates. The head group's 64 flops spread from y = 34 to 129 um,
   and the branch to ``head_row_q[13]`` took 62.5 ps at FF from the gated

@@ -147,6 +147,10 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# extract_parasitics drops the router's patches (minimum-area and end-of-line
+# fills) from the wires it reads, so the database is written first: written
+# after the extraction in run r25, it lost them, and sign-off's routing check
+# read 6,302 minimum-area marks on M2 alone.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 eco_hold_extract after
 eco_hold_summary after
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
