@@ -358,7 +358,8 @@ run is named.
      - The partition's tree stage repairs the gate enables against 80 ps
        more setup uncertainty at the gates' clock pins.
      - Sign-off's setup at SS, which times the ``ENA`` pins of the gates.
-     - G1_RESULT
+     - passes in run r25: setup +58.7 ps at SS, the worst path of the
+       partition ending at bank 19's head gate enable (r22: -26.1 ps)
    * - G2
      - A register with a synchronous reset behind a closed gate would never
        see the edge that loads its reset value.
@@ -367,7 +368,9 @@ run is named.
        (``rtl/lib/clock_gate.sv`` and each group's enable).
      - The four-state reset check (``make xcheck``) and the locked
        testbench, on RTL and at gate level.
-     - G2_RESULT
+     - passes: ``make xcheck`` in the CI dry run of commit e8992a4, and
+       sign-off's bench (14 of 14) and gate-level runs (22 of 22) of the
+       partition in run r25
    * - G3
      - Shift mode must clock every flop; a gate closed during shift would
        drop the flops behind it from their chain.
@@ -375,7 +378,10 @@ run is named.
      - Every gate's SE pin follows ``scan_enable``.
      - Scan flush of every chain on the final netlists (``make
        scan-flush``), and the testbench run ``test=shift`` at gate level.
-     - G3_RESULT
+     - partition passes in run r25 (``make scan-flush-channel``: four
+       chains of 966, 966, 966 and 965 flops). The top's chains have not
+       been flushed on a final netlist of 1.1, since no routed top exists
+       yet
    * - G4
      - The SRAM write data come straight from the lanes' staging slots,
        which sit behind gates. With the SRAM port gates hung on register
@@ -385,7 +391,10 @@ run is named.
      - The SRAM port gates get a branch of their own from the root buffer,
        led 20 ps ahead of the earliest lane flop.
      - The top's hold at FF in sign-off and flat timing.
-     - G4_RESULT
+     - open: the top of run r25 reads +15.0 ps of hold at FF on the
+       global-route estimate (SRAM pins 20 ps ahead of the earliest lane
+       flop by construction); it was cut in detailed routing, so neither
+       sign-off nor flat timing has judged it
    * - G5
      - A gated group can spread over most of a partition, so the routed
        wires below two different gates differ from the estimate: bank 8's
@@ -399,7 +408,9 @@ run is named.
        divided-clock register.
      - The partition's hold at SS, TT and FF in both modes in sign-off, and
        flat timing of the block.
-     - G5_RESULT
+     - partition passes in run r25: hold +22.8 ps at SS, +12.5 ps at TT,
+       +4.9 ps at FF in both modes (r24: -6.3 and -17.8 ps). Flat timing of
+       the gated block has not run
 
 Surviving mutants of release 1.1
 --------------------------------

@@ -451,13 +451,23 @@ shared enable (*Brocket-MCE specification*, section "Clock gating"). Gates
 are ``ICGx1`` cells inside the trees of both levels: the tree builder takes
 each gate as a sink of the ``clk_core`` tree and builds a subtree behind it,
 so a gated flop sees one gate stage more than a free one and the tree
-balances the two. Every gate opens in shift mode and while reset is held, so
-scan and reset behave as in release 1.0. In the partition 91.9% of the flops
-sit behind a gate (70.2% in 1.0), at the top 90.2% (none in 1.0). The gated
-partition of run r22 reads 2.498 mW; its sign-off and the top's layout with
-the gates are not finished, so 1.1 has no block figure yet. The views of a
-1.1 partition, once released, carry the gates inside their clock latency
-like any other tree cell.
+balances the two. At the top, the tree stage then trims the tree builder's
+delay chains and lets the gates of small, late groups (53 in run r25, raised
+to ``ICGx2`` or ``ICGx3``) drive their flops directly; the SRAM port gates
+hang on a branch of their own from the root buffer. Every gate opens in
+shift mode and while reset is held, so scan and reset behave as in release
+1.0. In the partition 91.9% of the flops sit behind a gate (70.2% in 1.0),
+at the top 90.2% (none in 1.0).
+
+The gated partition of run r25 reads 2.528 mW on the workload (clock tree
+1.167, flops 0.733, logic 0.628, leakage 0.054 mW), 27% under 1.0's
+3.485 mW, with every timing and clock check of sign-off passing; its
+routing, DRC and LVS checks failed in that run for a flow error since
+mended (run records r25 and r26). The top with the gates has been routed
+only to global route, so 1.1 has no top or block power yet. The views of a
+1.1 partition carry the gates inside their clock latency like any other
+tree cell: the slow view's ``max_clock_tree_path`` of r25 is 310.6 ps
+(326.2 ps with the 5% late derate that the top's tree stage applies).
 
 Scan and test modes
 -------------------

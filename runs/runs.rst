@@ -47,6 +47,10 @@ r22   channel     1.1 gated RTL, 132 gates    GDS, signoff FAIL    -26.1      -0
 r22   top         1.1 gated RTL, 282 gates    clock tree, stopped  --         --     --         --        --     60,990 die    r22
 r23   channel     gate uncertainty, splits    GDS, signoff FAIL    +54.5      0      -5.1       0         0      6,053 die     r23
 r23   top         SRAM branch, on r22 views   global route, cut    +184.2     0      +14.4      0         --     60,783 die    r23
+r24   channel     crossing, refill, slew      GDS, signoff FAIL    +57.6      0      -17.8      0         0      6,053 die     r24
+r24   top         chain trim, on r23 place    global route, cut    +161.8     0      +14.5      0         --     60,783 die    r24
+r25   channel     clean checkout of 4a81873   GDS, signoff FAIL    +58.7      0      +4.9       0         0      6,053 die     r25
+r25   top         clean checkout of 4a81873   detailed route, cut  +165.8     0      +15.0      0         --     60,783 die    r25
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
 
 RTL freeze

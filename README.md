@@ -43,45 +43,74 @@ testbench is the released one, locked, and passes unchanged on the gated
 RTL and at gate level. The baseline is run r21, release 1.0 built again from
 its tag with identical netlists (`runs/r21_release_1_0_baseline.rst`).
 
+Release 1.1 is not yet signed off and not tagged. Run r25 was `make signoff
+NUM_CORES=15 RECORD=1` on a clean checkout of commit 4a81873
+(`runs/r25_make_signoff.rst`). Its partition passed every timing, clock,
+power, IR, bench, gate-level and equivalence check, and failed sign-off's
+routing, DRC and LVS checks only because the final stage's hold round wrote
+its database after an extraction that drops the router's patches. Commit
+e8992a4 writes it first. Run r26 ran the partition's final stage again with
+that fix on r25's routed partition (`make final-channel NUM_CORES=8`, then
+`signoff run`); it is a development run, not a clean-checkout run.
+
 | Figure | 1.0 (r21) | 1.1 |
 |---|---|---|
-| Partition flops behind a gate | 2,712 of 3,861 (70.2%) | 3,551 of 3,863 (91.9%, r23 final netlist) |
-| Top flops behind a gate | 0 of 3,787 | 3,377 of 3,745 (90.2%, r23 tree stage) |
-| Partition power, workload (target <= 3.14 mW) | 3.485 mW | 2.501 mW (r23, not signed off) |
-| Partition clock, sequential, combinational power | 1.424, 1.392, 0.670 mW | 1.157, 0.734, 0.611 mW (r23) |
-| Partition setup at SS, hold worst | +56.6 ps, +5.1 ps | +54.5 ps, -5.1 ps (r23) |
+| Partition flops behind a gate | 2,712 of 3,861 (70.2%) | 3,551 of 3,863 (91.9%, r25 final netlist) |
+| Top flops behind a gate | 0 of 3,787 | 3,377 of 3,745 (90.2%, r23 tree stage; same RTL since) |
+| Partition power, workload (target <= 3.14 mW) | 3.485 mW | 2.528 mW (r25), 27% less |
+| Partition clock, sequential, combinational, leakage power | 1.424, 1.392, 0.670, 0.064 mW | 1.167, 0.733, 0.628, 0.054 mW (r25) |
+| Partition setup at SS, func | +56.6 ps, TNS 0 | +58.7 ps, TNS 0 (r25) |
+| Partition hold at SS, TT, FF (func and shift alike in 1.1) | +17.5, --, +5.7 ps func; +16.2, --, +5.1 ps shift | +22.8, +12.5, +4.9 ps (r25) |
+| Partition clock-pin slew at TT, port skew at SS | 44.0 ps, 20.1 ps of the mean | 45.1 ps, 32.2 ps (r25) |
+| Partition IR drop | 0.45% VDD, 0.30% VSS | 0.17% VDD, 0.15% VSS (r25) |
+| Partition cells, die | 24,426 synthesized, 6,053.1 um2 | 24,476 synthesized, 25,374 placed, 6,053.1 um2 (r25) |
+| Partition sign-off | SIGNOFF PASS | r25: SIGNOFF FAIL on routing, DRC and LVS only (database written without patches); r26 with the fix not finished |
 | Top's own power (target <= 5.2 mW) | 8.075 mW (57.237 less 49.162 of macros) | not measured: no routed top yet |
-| Top at global route (r23, estimates) | | setup +184.2 ps, hold +14.4 ps at FF, insertion 637.9 ps and skew 95.7 ps at SS |
+| Top at global route (r25, estimates) | | setup +165.8 ps, hold +33.0 ps at SS and +15.0 ps at FF, clk_core insertion 584.8 ps and skew 87.9 ps at SS (r23: 637.9 and 95.7 ps) |
 | Block power | 57.24 mW, 47.96 mW with the SRAMs at 1.5 mW | not measured |
-| Mutants | partition 29 of 30, 19 of 20; top 30 of 30, 19 of 20 | partition 28 of 30, 20 of 20; top 30 of 30, 19 of 20 (function runs of the 1.1 RTL) |
-| Coverage, lines and branches | 100%, 100% and 100%, 98.7% | 100%, 99.5% and 100%, 98.3% |
+| Mutants | partition 29 of 30, 19 of 20; top 30 of 30, 19 of 20 | partition 28 of 30, 20 of 20 (r25); top 30 of 30, 19 of 20 (function run of the 1.1 RTL) |
+| Coverage, lines and branches | 100%, 100% and 100%, 98.7% | 100%, 99.5% (r25) and 100%, 98.3% |
 
-Closed in 1.1 so far: the gated RTL of both levels with its list of ungated
-groups and the gate's break-even size; the baseline (r21); the partition
-through GDS with the gates, its gate enables, clock-pin slew, DRC, LVS,
-equivalence, gate-level simulation, IR and scan flush passing (r23);
-`scripts/gate_share.py` and `scripts/unit_power.py` (`make gate-share`,
-`make unit-power`), each seen to fail on bad inputs; layout pictures of
-1,000 pixels and more, and with the gates and their flops marked (`make
-pictures`; `runs/mce_channel_gates_r23.png`, `runs/mce_top_gates_r23.png`);
-the top's tree stage with the gates (SRAM port gates on their own branch,
-H-tree target with the late derate); the SRAM power sentence of the
-specification.
+Closed in 1.1: the gated RTL of both levels with its list of ungated groups
+and the gate's break-even size; the baseline (r21); the partition's timing
+with the gates (setup and hold at SS, TT and FF in both modes, r25), its
+clock-pin slew, port skew, electrical limits, IR, power (2.528 mW against
+the 3.14 mW target), gate-level simulation and scan flush; the top's
+insertion on the global-route estimate back under 600 ps (584.8 ps in r25,
+637.9 ps in r23); `scripts/gate_share.py` and `scripts/unit_power.py`
+(`make gate-share`, `make unit-power`), each seen to fail on bad inputs;
+layout pictures of 1,000 pixels and more, with the gates and their flops
+marked (`make pictures`); the SRAM power sentence of the specification; the
+design review's rows for the gating hazards (G1 to G5) and the surviving
+mutants of the 1.1 RTL.
 
 Open in 1.1:
 
-- Partition sign-off (r23, `runs/r23_gated_second_pass.rst`): hold on the
-  core-to-divided crossings (-3.1 ps at SS, -5.1 ps at FF in shift), hold
-  from the SRAM read data into the gated refill registers (-3.5 ps at FF),
-  and slew on the scan-enable net at 3 gate pins (0.329 ns against 0.32).
-- The top: routed only to global route. Its insertion reads 637.9 ps at SS
-  on the estimate, over the 600 ps limit, and its skew 95.7 ps of 100; the
-  gated lanes' subtrees make the tree about 60 ps deeper than in 1.0.
-- Hence no top power, block power, flat timing or clock report of 1.1, no
-  clean-checkout `make signoff` and no tag v1.1.
-- The surviving mutants of the 1.1 RTL are named in
-  `doc/design_review.rst`; new tests for them wait until the testbench is
-  opened again.
+- Partition sign-off: not yet signed off in 1.1. Run r25 failed sign-off only on routing, DRC and LVS (patches lost by the hold round); run r26, the final stage again with the fix, had not finished when this was written.
+- Partition hold at FF is 4.9 ps (r25), 0.2 ps thinner than 1.0's 5.1 ps:
+  the hold round repairs to about 6 ps of sign-off's slack and its new
+  route moves the worst path by a picosecond or so.
+- Partition utilization: sign-off reads 64.1% (cells over the core,
+  r25), and `make measure` has not been run on a final partition of 1.1, against 62% +/- 2. The gated
+  partition carries 362 hold buffers from the tree stage, 175 from the
+  hold round and 96 pad buffers at the divided-clock D pins.
+- The top: run r25 was cut in detailed routing (iteration 2, 3,316
+  violations) so that the partition's rerun and a CI dry run could finish.
+  No routed top with the gates exists yet, hence no top sign-off, top or
+  block power (target: top's own power at most 5.2 mW), flat timing, clock
+  report, top scan flush, `make measure` of the block or divider phase on
+  the final netlists of 1.1.
+- No clean-checkout `make signoff` of a commit with the hold round's fix,
+  no tag v1.1, no `make handoff` of 1.1.
+- In the partition flow, the extra core-to-divided hold uncertainty of
+  `flow/common/post_cts.tcl` acts on no path, since the flow's constraints
+  leave those paths' hold to sign-off (run record r24); the D pads cover
+  them. It is to be taken out with the next change to the tree stage.
+- The hold round's session reads setup at a gate enable 20.3 ps short where
+  sign-off reads +58.7 ps (r25); the round repairs hold only, and the
+  cause of the difference has not been found.
+- The surviving mutants of the 1.1 RTL are named in `doc/design_review.rst`;
+  new tests for them wait until the testbench is opened again.
 
 Release 1.0 stays buildable from its own commit: `git checkout v1.0` and
 `make signoff NUM_CORES=15` in an empty build folder. Run r21 did exactly
