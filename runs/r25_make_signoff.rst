@@ -86,3 +86,27 @@ the four-state check of the run were not reached. The script's last lines::
    FAIL  top-gds  (3741 s)          (stopped)
    PASS  scan-channel  (15 s)
    FAIL  signoff-channel  (566 s)
+
+Run r26: the partition's final stage with the fix
+--------------------------------------------------
+
+A clone of commit e8992a4 with r25's partition build folder copied in;
+``make final-channel NUM_CORES=8`` reran only the final stage (the hold
+round and the GDS), then ``signoff run signoff/mce_channel.toml --out
+build/so_r26 -j 15`` (``runs/r26_signoff_channel.out.txt``). The hold
+round's routing repeated r25's (12353, 1921, 1694, 34, 8, 8, 0 violations
+by iteration, 175 hold buffers).
+
+::
+
+   PASS  lvs, routing, drc (36 of 70 windows), slack 30 of 30, clocks, electrical,
+         gatesim 22 of 22, bench, coverage, mutants, power, ir
+   FAIL  record  cell_area_um2 3596.3, power_mw 2.5281, wire_length_um 1.8681e+05
+         against release 1.0's recorded 3491.9, 3.4852, 1.7611e+05
+   SIGNOFF FAIL mce_channel (not signed off): 27 passed; failed: record
+
+Every figure equals r25's. The record check compares with
+``runs/signoff.csv``, which holds release 1.0's run r20; a run of record
+with ``--record`` writes 1.1's. ``scripts/measure_layout.py`` on the final
+database reads 64.1% utilization (over 62% +/- 2 by 0.1 point) and 10.9%
+SLVT.

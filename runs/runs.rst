@@ -51,6 +51,7 @@ r24   channel     crossing, refill, slew      GDS, signoff FAIL    +57.6      0 
 r24   top         chain trim, on r23 place    global route, cut    +161.8     0      +14.5      0         --     60,783 die    r24
 r25   channel     clean checkout of 4a81873   GDS, signoff FAIL    +58.7      0      +4.9       0         0      6,053 die     r25
 r25   top         clean checkout of 4a81873   detailed route, cut  +165.8     0      +15.0      0         --     60,783 die    r25
+r26   channel     r25 final stage, e8992a4    GDS, record fails    +58.7      0      +4.9       0         0      6,053 die     r25
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
 
 RTL freeze

@@ -64,7 +64,7 @@ that fix on r25's routed partition (`make final-channel NUM_CORES=8`, then
 | Partition clock-pin slew at TT, port skew at SS | 44.0 ps, 20.1 ps of the mean | 45.1 ps, 32.2 ps (r25) |
 | Partition IR drop | 0.45% VDD, 0.30% VSS | 0.17% VDD, 0.15% VSS (r25) |
 | Partition cells, die | 24,426 synthesized, 6,053.1 um2 | 24,476 synthesized, 25,374 placed, 6,053.1 um2 (r25) |
-| Partition sign-off | SIGNOFF PASS | r25: SIGNOFF FAIL on routing, DRC and LVS only (database written without patches); r26 with the fix not finished |
+| Partition sign-off | SIGNOFF PASS | r26: every check passes but `record`, whose figures are still release 1.0's (power, cell area and wire length differ, as gating means); r25 failed routing, DRC and LVS (patches lost) |
 | Top's own power (target <= 5.2 mW) | 8.075 mW (57.237 less 49.162 of macros) | not measured: no routed top yet |
 | Top at global route (r25, estimates) | | setup +165.8 ps, hold +33.0 ps at SS and +15.0 ps at FF, clk_core insertion 584.8 ps and skew 87.9 ps at SS (r23: 637.9 and 95.7 ps) |
 | Block power | 57.24 mW, 47.96 mW with the SRAMs at 1.5 mW | not measured |
@@ -86,12 +86,12 @@ mutants of the 1.1 RTL.
 
 Open in 1.1:
 
-- Partition sign-off: not yet signed off in 1.1. Run r25 failed sign-off only on routing, DRC and LVS (patches lost by the hold round); run r26, the final stage again with the fix, had not finished when this was written.
+- Partition sign-off: run r26 (final stage again with the fix, on r25's routed partition, `make final-channel NUM_CORES=8` and `signoff run signoff/mce_channel.toml --out build/so_r26`) ends SIGNOFF FAIL with 27 checks passing and only `record` failing, since `runs/signoff.csv` still holds release 1.0's figures; its timing, power and slack figures equal r25's. It is a development run, not the clean-checkout run of record, which must come from a commit with the fix and be made with `--record`.
 - Partition hold at FF is 4.9 ps (r25), 0.2 ps thinner than 1.0's 5.1 ps:
   the hold round repairs to about 6 ps of sign-off's slack and its new
   route moves the worst path by a picosecond or so.
 - Partition utilization: sign-off reads 64.1% (cells over the core,
-  r25), and `make measure` has not been run on a final partition of 1.1, against 62% +/- 2. The gated
+  r25), and `scripts/measure_layout.py` 64.1% on r26's final database: over the 62% +/- 2 window by 0.1 point, so `make measure` fails on the partition. SLVT share 10.9% (r26). The gated
   partition carries 362 hold buffers from the tree stage, 175 from the
   hold round and 96 pad buffers at the divided-clock D pins.
 - The top: run r25 was cut in detailed routing (iteration 2, 3,316
