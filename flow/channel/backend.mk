@@ -8,6 +8,20 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(CHANNEL_FLOW)/post_cts.tcl
 export FLOW_SDC               = $(CHANNEL_FLOW)/mce_channel.func.sdc
 export CTS_BUF_LIST           = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The tree builder's arguments, the flow's own two (sink clustering, clock
+# net repair) and two more. Behind the 132 clock gates of release 1.1 the
+# tree builder hung 273 dummy loads (25.9 um2, 0.46 points of utilization)
+# on its H-tree levels, and the routed partition of run r26 stood at 64.1%
+# utilization against the 62 +/- 2% window. Judged at global route on run
+# r25's placement (run r27): without dummy loads and with BUFx4f as the
+# sink-cluster buffer, utilization 63.19% in place of 63.84%, register clock
+# latency at SS mean 387.1 ps (391.5), latest 438.5 ps (446.1), clk_core
+# setup skew 30.8 ps (30.9), worst clock-pin slew 50.5 ps (52.0). Smaller
+# H-tree buffers as well (-tree_buf BUFx4f) cost 18 ps of mean latency,
+# which the top's insertion limit cannot spare, and are not used.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_buffer BUFx4f_ASAP7_75t_L -dont_use_dummy_load
 # The tree builder chooses its own leaf clusters (10 sinks within 50 um on
 # the placement of run r14). With 12 sinks within 20 um, set from run r07's
 # clock-pin slew, run r14 came out of routing with the q_rd_data capture

@@ -6,17 +6,11 @@ read_sdc $::env(FLOW_SDC)
 source [file join [file dirname [info script]] clock_wires.tcl]
 
 # Core to divided-clock hold
-# The divided clocks leave a tap on the clk_core trunk through a wire that
-# scales less from SS to FF than the buffered clk_core tree. In run r22 the
-# command registers read hold 8 to 11 ps short at sign-off on paths the flow
-# had repaired with the SDC's 10 ps; with 26 ps (run r23) they still read 1 to
-# 5 ps short, the worst in shift mode at FF, where the bypassed divided
-# clocks take the test multiplexers' delay in place of the tap's. The flow
-# repairs these crossings with 45 ps, so that sign-off keeps at least the
-# 5 ps of release 1.0 at FF.
-if {[llength [get_clocks -quiet {clk_col clk_row}]] == 2} {
-  set_clock_uncertainty -hold 45 -from [get_clocks clk_core] -to [get_clocks {clk_col clk_row}]
-}
+# The core-to-divided-clock paths end at the command registers' D inputs,
+# whose hold the flow's constraints leave to sign-off; the partition pads
+# them with two BUFx2 (flow/channel/post_cts.tcl, FLW 978). A hold
+# uncertainty of 45 ps on these crossings (runs r24 to r26) changed 3 of
+# 344 hold buffers at the tree stage (run r27) and is no longer set.
 
 # SRAM read data into gated registers
 # The refill registers that capture q_rd_data sit behind a clock gate, so
