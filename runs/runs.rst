@@ -52,6 +52,11 @@ r24   top         chain trim, on r23 place    global route, cut    +161.8     0 
 r25   channel     clean checkout of 4a81873   GDS, signoff FAIL    +58.7      0      +4.9       0         0      6,053 die     r25
 r25   top         clean checkout of 4a81873   detailed route, cut  +165.8     0      +15.0      0         --     60,783 die    r25
 r26   channel     r25 final stage, e8992a4    GDS, record fails    +58.7      0      +4.9       0         0      6,053 die     r25
+r27a  channel     sink buffer BUFx4f          global route         +11.1      0      +8.5       0         --     6,053 die     r27
+r27b  channel     and no dummy loads          global route         +35.1      0      +7.9       0         --     6,053 die     r27
+r27c  channel     r27a, GRT slew 20%          global route         +11.1      0      +8.2       0         --     6,053 die     r27
+r27d  channel     r27b, BUFx4f tree, 25%      global route         +1.0       0      +6.4       0         --     6,053 die     r27
+r27e  channel     r27b, no crossing, 25%      global route         +25.4      0      +3.2       0         --     6,053 die     r27
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
 
 RTL freeze
