@@ -333,10 +333,10 @@ since. A row whose test has not been run says so.
 Clock gating hazards of release 1.1
 -----------------------------------
 
-Rows G1 to G5 are the ways the clock gates of release 1.1 can break a
+Rows G1 to G7 are the ways the clock gates of release 1.1 can break a
 design that passed in release 1.0, with the run that holds each. Figures
-come from run r25, ``make signoff NUM_CORES=15 RECORD=1`` on a clean
-checkout of commit 4a81873 (``runs/r25_make_signoff.rst``), unless another
+come from run r28, ``make signoff NUM_CORES=15 RECORD=1`` on a clean
+checkout of commit 3f51afb (``runs/r28_make_signoff.rst``), unless another
 run is named.
 
 .. list-table::
@@ -378,10 +378,9 @@ run is named.
      - Every gate's SE pin follows ``scan_enable``.
      - Scan flush of every chain on the final netlists (``make
        scan-flush``), and the testbench run ``test=shift`` at gate level.
-     - partition passes in run r25 (``make scan-flush-channel``: four
-       chains of 966, 966, 966 and 965 flops). The top's chains have not
-       been flushed on a final netlist of 1.1, since no routed top exists
-       yet
+     - passes at both levels in run r28 (``make scan-flush-channel``:
+       four chains of 966, 966, 966 and 965 flops; ``make scan-flush-top``
+       on the final netlists of the block)
    * - G4
      - The SRAM write data come straight from the lanes' staging slots,
        which sit behind gates. With the SRAM port gates hung on register
@@ -391,10 +390,8 @@ run is named.
      - The SRAM port gates get a branch of their own from the root buffer,
        led 20 ps ahead of the earliest lane flop.
      - The top's hold at FF in sign-off and flat timing.
-     - open: the top of run r25 reads +15.0 ps of hold at FF on the
-       global-route estimate (SRAM pins 20 ps ahead of the earliest lane
-       flop by construction); it was cut in detailed routing, so neither
-       sign-off nor flat timing has judged it
+     - passes in run r28: the top's hold +3.6 ps at FF and +39.2 ps at SS
+       in both modes in sign-off; flat timing in func mode +3.6 ps at FF
    * - G5
      - A gated group can spread over most of a partition, so the routed
        wires below two different gates differ from the estimate: bank 8's
@@ -408,9 +405,35 @@ run is named.
        divided-clock register.
      - The partition's hold at SS, TT and FF in both modes in sign-off, and
        flat timing of the block.
-     - partition passes in run r25: hold +22.8 ps at SS, +12.5 ps at TT,
-       +4.9 ps at FF in both modes (r24: -6.3 and -17.8 ps). Flat timing of
-       the gated block has not run
+     - open: in run r28 the partition's func-mode hold passes (+22.0,
+       +12.7, +5.2 ps at SS, TT, FF) and its shift-mode hold misses by
+       2.1 ps at FF at ``col_cmd[0]``'s D input, behind the two pads (r25:
+       +4.9 ps; the tree without dummy loads moved that register's clock
+       against its staging flop's). Flat timing reads the same path at
+       -1.3 ps in shift mode at FF
+   * - G6
+     - The tree builder balances a clock gate as a sink of its own and
+       leaves the subtree behind it out of the balance, so the flops behind
+       a gate land later or earlier than the free leaves.
+     - serious
+     - At the top, the chain trim and the small-gate collapse of the tree
+       stage (specification, "Clock insertion and skew"). The partition has
+       no such step yet.
+     - The clock report (``make clock-report``): leaf spread at most 80 ps
+       in a partition and 100 ps across the block.
+     - open: 92.7 ps in each partition and 103.8 ps across the block at SS
+       in run r28 (66.4 and 76.0 ps at FF); 94.6 and 97.5 ps at SS on run
+       r26's partition (run r28d). Release 1.0: 75.3 and 80.5 ps
+   * - G7
+     - The delay chains that bring the gated top flops level with the
+       partitions' leaves are ``BUFx12`` links toggling every cycle, placed
+       close together in the spine.
+     - moderate
+     - None yet; smaller tree buffers at the top (run record r29) would
+       lower both their power and their current.
+     - Sign-off's IR check of the top.
+     - open: VSS drop 2.48% at ``delaybuf_189_clk_core`` in run r28 (at
+       most 2%); the dev top of run r28d passed
 
 Surviving mutants of release 1.1
 --------------------------------

@@ -450,24 +450,27 @@ Release 1.1, in progress, gates every register group that loads under a
 shared enable (*Brocket-MCE specification*, section "Clock gating"). Gates
 are ``ICGx1`` cells inside the trees of both levels: the tree builder takes
 each gate as a sink of the ``clk_core`` tree and builds a subtree behind it,
-so a gated flop sees one gate stage more than a free one and the tree
-balances the two. At the top, the tree stage then trims the tree builder's
-delay chains and lets the gates of small, late groups (53 in run r25, raised
-to ``ICGx2`` or ``ICGx3``) drive their flops directly; the SRAM port gates
-hang on a branch of their own from the root buffer. Every gate opens in
-shift mode and while reset is held, so scan and reset behave as in release
-1.0. In the partition 91.9% of the flops sit behind a gate (70.2% in 1.0),
-at the top 90.2% (none in 1.0).
+so a gated flop sees one gate stage more than a free one. The tree builder
+balances the gate as a sink and leaves the subtree behind it out of the
+balance. At the top, the tree stage then trims the tree builder's delay
+chains and lets the gates of small, late groups (71 in run r28, raised to
+``ICGx2`` or ``ICGx3``) drive their flops directly; the SRAM port gates
+hang on a branch of their own from the root buffer. The partition has no
+such step yet, and its leaves spread over 92.7 ps at SS in run r28, over
+the 80 ps that a partition may take (the block 103.8 ps, at most 100).
+Every gate opens in shift mode and while reset is held, so scan and reset
+behave as in release 1.0. In the partition 91.9% of the flops sit behind a
+gate (70.2% in 1.0), at the top 90.2% (none in 1.0).
 
-The gated partition of run r25 reads 2.528 mW on the workload (clock tree
-1.167, flops 0.733, logic 0.628, leakage 0.054 mW), 27% under 1.0's
-3.485 mW, with every timing and clock check of sign-off passing; its
-routing, DRC and LVS checks failed in that run for a flow error since
-mended (run records r25 and r26). The top with the gates has been routed
-only to global route, so 1.1 has no top or block power yet. The views of a
-1.1 partition carry the gates inside their clock latency like any other
-tree cell: the slow view's ``max_clock_tree_path`` of r25 is 310.6 ps
-(326.2 ps with the 5% late derate that the top's tree stage applies).
+Run r28 (a clean-checkout run of release 1.1's flow, not signed off) reads
+the partition at 2.334 mW on the workload (clock tree 0.973, flops 0.733,
+logic 0.628, leakage 0.052 mW), 33% under 1.0's 3.485 mW; the top's own
+logic at 5.353 mW (8.075 mW in 1.0); and the block at 45.30 mW (57.24 mW in
+1.0), 36.02 mW with the SRAMs at the required 1.5 mW each. The SRAM figures
+rest on the typical-only SRAM view and the limits' added power, so the
+block figures are estimates. The views of a 1.1 partition carry the gates
+inside their clock latency like any other tree cell; sign-off's clock
+latency of the partition reads 314.1 ps in r28 (310.6 ps in run r25).
 
 Scan and test modes
 -------------------

@@ -785,6 +785,14 @@ at the tree, 80 at global route) and the 187 leaf buffers of the split
 clock leaves (section "Clock insertion and skew"), and its cells and taps
 take 62.2% of the core (``make measure``).
 
+The gated partition of release 1.1 adds 132 clock gates (34.6 um2) and more
+hold buffers (655 in run r26, 47.8 um2, against 295), and at 64.1% it went
+over the window (run r26). The tree builder now runs without its dummy
+loads (273 of them, 25.9 um2) and with ``BUFx4f`` as the sink-cluster
+buffer, and the repair at global route works to 25% below the slew limit in
+place of 30% (run record r27). Run r28's routed partition holds its cells
+and taps in 63.5% of the core.
+
 Die
 ~~~
 

@@ -57,6 +57,12 @@ r27b  channel     and no dummy loads          global route         +35.1      0 
 r27c  channel     r27a, GRT slew 20%          global route         +11.1      0      +8.2       0         --     6,053 die     r27
 r27d  channel     r27b, BUFx4f tree, 25%      global route         +1.0       0      +6.4       0         --     6,053 die     r27
 r27e  channel     r27b, no crossing, 25%      global route         +25.4      0      +3.2       0         --     6,053 die     r27
+r28   channel     clean checkout of 3f51afb   GDS, signoff FAIL    +83.7      0      -2.1       0         0      6,053 die     r28
+r28   top         clean checkout of 3f51afb   GDS, signoff FAIL    +160.4     0      +3.6       0         0      60,783 die    r28
+r28d  top         1.1 top on r26 partition    GDS, signoff FAIL    +145.3     0      +6.7       0         0      60,783 die    r28
+r29a  top         chain links BUFx4           global route         +170.6     0      +15.0      0         --     60,783 die    r29
+r29b  top         CTS buffers BUFx4f-x12      global route         +152.9     0      +15.0      0         --     60,783 die    r29
+r29c  top         r29b and links BUFx4f       global route         +163.4     0      +15.0      0         --     60,783 die    r29
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
 
 RTL freeze

@@ -43,72 +43,76 @@ testbench is the released one, locked, and passes unchanged on the gated
 RTL and at gate level. The baseline is run r21, release 1.0 built again from
 its tag with identical netlists (`runs/r21_release_1_0_baseline.rst`).
 
-Release 1.1 is not yet signed off and not tagged. Run r25 was `make signoff
-NUM_CORES=15 RECORD=1` on a clean checkout of commit 4a81873
-(`runs/r25_make_signoff.rst`). Its partition passed every timing, clock,
-power, IR, bench, gate-level and equivalence check, and failed sign-off's
-routing, DRC and LVS checks only because the final stage's hold round wrote
-its database after an extraction that drops the router's patches. Commit
-e8992a4 writes it first. Run r26 ran the partition's final stage again with
-that fix on r25's routed partition (`make final-channel NUM_CORES=8`, then
-`signoff run`); it is a development run, not a clean-checkout run.
+Release 1.1 is not yet signed off and not tagged. The latest
+clean-checkout run is r28, `make signoff NUM_CORES=15 RECORD=1` on a fresh
+clone of commit 3f51afb in an empty build folder (`runs/r28_make_signoff.rst`):
+4 of its 11 steps fail. Its partition misses one hold figure (shift mode at
+FF, -2.1 ps at the column command register's D input), its top fails IR
+(VSS 2.48% at a clock delay buffer, at most 2%), and the clock report finds
+the gated partition's leaves spread over 92.7 ps at SS (at most 80) and the
+block's over 103.8 ps (at most 100). Every other check of both levels passes,
+`make measure` included. The 1.1 column below is r28 unless another run is
+named; r28d is the development top of 1.1 on run r26's partition.
 
-| Figure | 1.0 (r21) | 1.1 |
+| Figure | 1.0 (r21) | 1.1 (r28) |
 |---|---|---|
-| Partition flops behind a gate | 2,712 of 3,861 (70.2%) | 3,551 of 3,863 (91.9%, r25 final netlist) |
-| Top flops behind a gate | 0 of 3,787 | 3,377 of 3,745 (90.2%, r23 tree stage; same RTL since) |
-| Partition power, workload (target <= 3.14 mW) | 3.485 mW | 2.528 mW (r25), 27% less |
-| Partition clock, sequential, combinational, leakage power | 1.424, 1.392, 0.670, 0.064 mW | 1.167, 0.733, 0.628, 0.054 mW (r25) |
-| Partition setup at SS, func | +56.6 ps, TNS 0 | +58.7 ps, TNS 0 (r25) |
-| Partition hold at SS, TT, FF (func and shift alike in 1.1) | +17.5, --, +5.7 ps func; +16.2, --, +5.1 ps shift | +22.8, +12.5, +4.9 ps (r25) |
-| Partition clock-pin slew at TT, port skew at SS | 44.0 ps, 20.1 ps of the mean | 45.1 ps, 32.2 ps (r25) |
-| Partition IR drop | 0.45% VDD, 0.30% VSS | 0.17% VDD, 0.15% VSS (r25) |
-| Partition cells, die | 24,426 synthesized, 6,053.1 um2 | 24,476 synthesized, 25,374 placed, 6,053.1 um2 (r25) |
-| Partition sign-off | SIGNOFF PASS | r26: every check passes but `record`, whose figures are still release 1.0's (power, cell area and wire length differ, as gating means); r25 failed routing, DRC and LVS (patches lost) |
-| Top's own power (target <= 5.2 mW) | 8.075 mW (57.237 less 49.162 of macros) | not measured: no routed top yet |
-| Top at global route (r25, estimates) | | setup +165.8 ps, hold +33.0 ps at SS and +15.0 ps at FF, clk_core insertion 584.8 ps and skew 87.9 ps at SS (r23: 637.9 and 95.7 ps) |
-| Block power | 57.24 mW, 47.96 mW with the SRAMs at 1.5 mW | not measured |
-| Mutants | partition 29 of 30, 19 of 20; top 30 of 30, 19 of 20 | partition 28 of 30, 20 of 20 (r25); top 30 of 30, 19 of 20 (function run of the 1.1 RTL) |
-| Coverage, lines and branches | 100%, 100% and 100%, 98.7% | 100%, 99.5% (r25) and 100%, 98.3% |
+| Partition flops behind a gate | 2,712 of 3,861 (70.2%) | 3,551 of 3,863 (91.9%) |
+| Top flops behind a gate | 0 of 3,787 | 3,377 of 3,745 (90.2%) |
+| Partition power, workload (target <= 3.14 mW) | 3.485 mW | 2.334 mW, 33% less |
+| Partition clock, sequential, combinational, leakage power | 1.424, 1.392, 0.670, 0.064 mW | 0.973, 0.733, 0.628, 0.052 mW |
+| Top's own power, workload (target <= 5.2 mW) | 8.075 mW (57.237 less 49.162 of macros) | 5.353 mW (45.304 less 39.951), 33.7% less: misses by 0.15 mW |
+| Top's own power by kind | flops 3.82, clock tree 3.11, other logic 1.09 mW (by unit, r21) | clock 3.384, sequential 0.933, combinational 1.036 mW (sign-off's classes; their sum is the top's own power) |
+| Block power | 57.24 mW, 47.96 mW with the SRAMs at 1.5 mW | 45.30 mW, 36.02 mW with the SRAMs at 1.5 mW |
+| Partition setup at SS, func / shift | +56.6 / +4,430.3 ps, TNS 0 | +83.7 / +4,475.0 ps, TNS 0 |
+| Partition hold func SS, TT, FF | +17.5, --, +5.7 ps | +22.0, +12.7, +5.2 ps |
+| Partition hold shift SS, TT, FF | +16.2, --, +5.1 ps | +15.8, +4.6, -2.1 ps (fails) |
+| Top setup at SS, func / shift | +146.1 / +1,191.0 ps | +160.4 / +1,187.8 ps |
+| Top hold SS, TT, FF (both modes) | FF +11.3 ps | +39.2, +22.9, +3.6 ps |
+| Flat hold at FF, func / shift | +7.2 / +7.2 ps | +3.6 / -1.3 ps (fails, the partition's path) |
+| Insertion at SS, clk_core / divided | 482.1-562.6 / up to 503.7 ps | 459.2-563.1 / up to 506.9 ps |
+| Skew at SS, partition / block | 75.3 / 80.5 ps | 92.7 / 103.8 ps (both fail; FF 66.4 / 76.0) |
+| Partition clock-pin slew at TT, port skew at SS | 44.0 ps, 20.1 ps of the mean | 44.3 ps, 36.1 ps |
+| IR drop | partition 0.45% VDD, 0.30% VSS | partition 0.19%; top VSS 2.48% (fails) |
+| Utilization, SLVT share | 62.2%; 15.3 / 6.9 / 14.3% | 63.5%; partition 10.7%, top 5.8% |
+| Cells, die | partition 24,426 synthesized, 6,053.1 um2 | partition 24,476 synthesized, 25,143 placed, 6,053.1 um2; top 21,753 synthesized, 25,954 placed, 60,782.9 um2 |
+| Mutants | partition 29 of 30, 19 of 20; top 30 of 30, 19 of 20 | partition 28 of 30, 20 of 20; top 30 of 30, 19 of 20 |
+| Coverage, lines and branches | 100%, 100% and 100%, 98.7% | 100%, 99.5% and 100%, 98.3% |
 
 Closed in 1.1: the gated RTL of both levels with its list of ungated groups
-and the gate's break-even size; the baseline (r21); the partition's timing
-with the gates (setup and hold at SS, TT and FF in both modes, r25), its
-clock-pin slew, port skew, electrical limits, IR, power (2.528 mW against
-the 3.14 mW target), gate-level simulation and scan flush; the top's
-insertion on the global-route estimate back under 600 ps (584.8 ps in r25,
-637.9 ps in r23); `scripts/gate_share.py` and `scripts/unit_power.py`
-(`make gate-share`, `make unit-power`), each seen to fail on bad inputs;
-layout pictures of 1,000 pixels and more, with the gates and their flops
-marked (`make pictures`); the SRAM power sentence of the specification; the
-design review's rows for the gating hazards (G1 to G5) and the surviving
-mutants of the 1.1 RTL.
+and the gate's break-even size; the baseline (r21); the partition's power
+(2.334 mW against the 3.14 mW target) and utilization (63.5%, after the
+tree-stage trials of run r27); both levels routed with DRC and LVS clean;
+the partition's setup and func-mode hold at SS, TT and FF; the top's setup
+and hold in both modes; insertion delay at both levels; scan flush of every
+chain at both levels; the four-state check; `scripts/gate_share.py` and
+`scripts/unit_power.py` (`make gate-share`, `make unit-power`), each seen to
+fail on bad inputs; layout pictures of 1,000 pixels and more with the gates
+and their flops marked (`runs/*_r28.png`, `make pictures`); the SRAM power
+sentence of the specification; the design review's rows for the gating
+hazards (G1 to G7) and the surviving mutants of the 1.1 RTL.
 
 Open in 1.1:
 
-- Partition sign-off: run r26 (final stage again with the fix, on r25's routed partition, `make final-channel NUM_CORES=8` and `signoff run signoff/mce_channel.toml --out build/so_r26`) ends SIGNOFF FAIL with 27 checks passing and only `record` failing, since `runs/signoff.csv` still holds release 1.0's figures; its timing, power and slack figures equal r25's. It is a development run, not the clean-checkout run of record, which must come from a commit with the fix and be made with `--record`.
-- Partition hold at FF is 4.9 ps (r25), 0.2 ps thinner than 1.0's 5.1 ps:
-  the hold round repairs to about 6 ps of sign-off's slack and its new
-  route moves the worst path by a picosecond or so.
-- Partition utilization: sign-off reads 64.1% (cells over the core,
-  r25), and `scripts/measure_layout.py` 64.1% on r26's final database: over the 62% +/- 2 window by 0.1 point, so `make measure` fails on the partition. SLVT share 10.9% (r26). The gated
-  partition carries 362 hold buffers from the tree stage, 175 from the
-  hold round and 96 pad buffers at the divided-clock D pins.
-- The top: run r25 was cut in detailed routing (iteration 2, 3,316
-  violations) so that the partition's rerun and a CI dry run could finish.
-  No routed top with the gates exists yet, hence no top sign-off, top or
-  block power (target: top's own power at most 5.2 mW), flat timing, clock
-  report, top scan flush, `make measure` of the block or divider phase on
-  the final netlists of 1.1.
-- No clean-checkout `make signoff` of a commit with the hold round's fix,
-  no tag v1.1, no `make handoff` of 1.1.
-- In the partition flow, the extra core-to-divided hold uncertainty of
-  `flow/common/post_cts.tcl` acts on no path, since the flow's constraints
-  leave those paths' hold to sign-off (run record r24); the D pads cover
-  them. It is to be taken out with the next change to the tree stage.
+- Clock skew: the tree builder balances each clock gate as a sink and
+  leaves the subtree behind it out, so the gated partition's leaves spread
+  over 92.7 ps at SS (r28; 94.6 ps on r26's partition), against 80 ps in a
+  partition and 100 ps across the block. The partition needs a levelling
+  step like the top's (specification, "Clock insertion and skew").
+- Partition hold in shift mode at FF: -2.1 ps at `col_cmd[0]`'s D input
+  (r28), whose hold the flow leaves to sign-off behind two `BUFx2` pads;
+  1.0 read +5.1 ps. Flat timing reads the same path at -1.3 ps.
+- Top's own power 5.353 mW against 5.2 mW: one attempt (the gates
+  themselves) so far; the top's clock tree is all `BUFx12`. Run record r29
+  judges smaller tree buffers at global route (about 23% less clock power
+  on the estimate) as the next attempt.
+- Top IR: VSS 2.48% at a clock delay buffer in the spine (r28); the dev
+  top of r28d passed.
+- No tag v1.1, no `make handoff` of 1.1, no `make divider-phase` on 1.1's
+  final netlists; `runs/signoff.csv` still holds release 1.0's figures,
+  since no 1.1 run has signed off.
 - The hold round's session reads setup at a gate enable 20.3 ps short where
-  sign-off reads +58.7 ps (r25); the round repairs hold only, and the
-  cause of the difference has not been found.
+  sign-off reads it met (r25); the round repairs hold only, and the cause of
+  the difference has not been found.
 - The surviving mutants of the 1.1 RTL are named in `doc/design_review.rst`;
   new tests for them wait until the testbench is opened again.
 
