@@ -79,6 +79,9 @@ foreach flop $::divider_flops {
 # Each divided clock has about 25 registers in a row under the command pins.
 # The tree builder gives them three levels of buffers; one strong buffer
 # drives them all with less delay, which keeps them level with clk_core.
+# The buffers removed are the builder's own, clkbuf_ and delaybuf_ cells;
+# with delay buffers among them a walk over clkbuf_ cells alone found no
+# registers (run r30, trial at 60 um).
 proc collapse_tree {mux_name} {
   set block [ord::get_db_block]
   set root_net [[[$block findInst $mux_name] findITerm Y] getNet]
@@ -96,7 +99,7 @@ proc collapse_tree {mux_name} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master]} {
         lappend sinks $term
-      } elseif {[string match clkbuf_* [$inst getName]]} {
+      } elseif {[regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
         lappend buffers $inst
         lappend pending [[$inst findITerm Y] getNet]
       } elseif {[string match clkload* [$inst getName]]} {
@@ -127,6 +130,9 @@ proc collapse_tree {mux_name} {
     if {[llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
       odb::dbNet_destroy $out
     }
+  }
+  if {[llength $sinks] == 0} {
+    utl::error FLW 980 "No registers found under $mux_name."
   }
   set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
   set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
@@ -295,8 +301,10 @@ estimate_parasitics -placement
 # found"), so its repair never sees their hold. Sign-off times them from the
 # clk_core staging registers, and read them 1 to 11 ps short at SS and FF in
 # runs r22 to r24, whatever hold margin the flow was given. Each of these
-# registers' D input therefore takes two BUFx2 in a row, about 20 ps at FF
-# and 40 ps at SS; the paths have a whole clk_core cycle or more of setup.
+# registers' D input therefore takes three BUFx2 in a row, about 30 ps at FF
+# and 60 ps at SS; the paths have a whole clk_core cycle or more of setup.
+# Two, as in run r28, left u_command_out.col_cmd[0] 2.1 ps short at FF in
+# shift mode.
 set divided_flops {}
 foreach mux {u_clock_divider.u_col_mux.u_ao u_clock_divider.u_row_mux.u_ao} {
   set frontier [list [[[$block findInst $mux] findITerm Y] getNet]]
@@ -323,7 +331,7 @@ foreach flop $divided_flops {
   if {$feed eq "NULL"} continue
   $d_iterm disconnect
   set location [$flop getLocation]
-  foreach stage {0 1} {
+  foreach stage {0 1 2} {
     set name "hold_[string map {. _ \[ _ \] _ \\ _ \$ _} [$flop getName]]_$stage"
     set buffer [odb::dbInst_create $block $delay_master $name]
     set out [odb::dbNet_create $block ${name}_net]
@@ -339,7 +347,7 @@ foreach flop $divided_flops {
 if {$delayed < 40} {
   utl::error FLW 977 "Only $delayed registers found on the divided clocks, expected the command registers."
 }
-utl::info FLW 978 "$delayed divided-clock registers take two BUFx2 at their D input."
+utl::info FLW 978 "$delayed divided-clock registers take three BUFx2 at their D input."
 global_connect
 estimate_parasitics -placement
 

@@ -98,4 +98,104 @@ set test_y [expr {min(max([$test_pin_box yMin], [$core yMin]), [$core yMax] - $s
 $test_buffer setLocation $test_x $test_y
 $test_buffer setPlacementStatus PLACED
 
+# Clock gate clones
+# A gate is placed by the global placer among its enable logic, and its
+# registers may lie across the partition: in run r28 the 44 registers of
+# u_bank_head.gen_bank[8].u_head_gate spanned 18.7 x 92.9 um, and the tree
+# builder drove them through one BUFx8 across that span and then a leaf
+# level, 124 ps from the gate's output to the latest register at SS against
+# 66 ps under the configuration registers' gate. Those subtrees set the
+# partition's latest leaves (384.5 ps against 292.7 ps for the earliest
+# gated one), and the leaf spread was 92.7 ps against the 80 ps limit.
+# So the registers of a gate whose sinks span more than gate_clone_um (half
+# perimeter of their box) are cut in two at the median of the box's longer
+# side, again until every group spans gate_clone_um or less, while each
+# group keeps gate_clone_min registers or more (a gate pays for itself from
+# four, specification "Clock gating"). Each group gets its own copy of the
+# gate at its centroid, on the same clock, enable and scan enable, so every
+# register keeps its enable and the tree builder sees short gated nets.
+# On r28's placement at global route (run r30, SS, the partition's leaves
+# from its clock port without the divider flops): no copies 106.9 ps of
+# leaf spread and 63.2% utilization; 40 um 149 copies, 78.5 ps, 64.9%;
+# 60 um 87 copies, 65.6 ps, 64.0%; 80 um 57 copies, 66.0 ps, 63.8%.
+set gate_clone_um 80.0
+set gate_clone_min 8
+set dbu [$block getDbUnitsPerMicron]
+
+proc clone_span {sinks} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+               [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc clone_groups {sinks limit minimum} {
+  lassign [clone_span $sinks] dx dy
+  if {[llength $sinks] < 2 * $minimum || $dx + $dy <= $limit} {
+    return [list $sinks]
+  }
+  set sinks [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  return [concat [clone_groups [lrange $sinks 0 [expr {$half - 1}]] $limit $minimum] \
+                 [clone_groups [lrange $sinks $half end] $limit $minimum]]
+}
+
+set cloned_gates 0
+set gate_clones 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gclk [[$gate findITerm GCLK] getNet]
+  if {$gclk eq "NULL" || [llength [$gclk getBTerms]] > 0} continue
+  set sinks {}
+  set plain 1
+  foreach iterm [$gclk getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} {
+      set plain 0
+      break
+    }
+    set box [$inst getBBox]
+    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {!$plain || [llength $sinks] < 2 * $gate_clone_min} continue
+  set groups [clone_groups $sinks [expr {$gate_clone_um * $dbu}] $gate_clone_min]
+  if {[llength $groups] < 2} continue
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone$index]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block [$gclk getName]_clone$index]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $copy_net
+      }
+      incr gate_clones
+    }
+    set sx 0
+    set sy 0
+    foreach sink $group {
+      incr sx [lindex $sink 1]
+      incr sy [lindex $sink 2]
+    }
+    $copy setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+  incr cloned_gates
+}
+utl::info FLW 979 "$cloned_gates clock gates over [format %.0f $gate_clone_um] um cloned, $gate_clones copies added."
+global_connect
+
 detailed_placement

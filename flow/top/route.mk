@@ -4,7 +4,12 @@
 # Timing repair after the tree runs in the hook, once the SDC has been read again with the
 # tree in place, because the port budgets follow the mean clock arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
+# The tree builder sizes its buffers from three strengths. With BUFx12 alone
+# (run r28) the tree drew 3.38 mW of the top's own 5.35 mW on the workload,
+# and the drop peaked at 2.48% of VSS over a cluster of delay buffers; on
+# r28's placement the three sizes cut the tree's power by 23% at global
+# route for 8.5 ps more latency to the latest register (run r29, trial b).
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx8_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
 export PRE_CTS_TCL  = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 # SDC_FILE is cleared before the tree stage, so the hook takes the SDC under this name.
