@@ -646,7 +646,19 @@ raises the gates of small groups at the late end of the tree to ``ICGx2`` or
 insertion and skew").
 
 A gated group can spread over much of a partition, since its registers sit
-with the logic they feed, and the wires below its gate are then long. The
+with the logic they feed, and the wires below its gate are then long. In
+run r28 the 44 registers of one bank's head gate spanned 18.7 x 92.9 um;
+the subtrees of the bank heads' gates ended up to 124 ps after their gates'
+outputs, against 53 to 66 ps under compact groups, and set the partition's
+leaf spread at 92.7 ps against the 80 ps limit. Before the tree, the
+partition's flow therefore gives a gate whose registers span more than
+80 um (half perimeter of their box) one copy for each group of registers
+within 80 um, cut at the median of the longer side and never under 8
+registers a group; each copy sits at its group's centroid on the gate's
+clock, enable and scan enable. On r28's placement this made 57 copies of
+43 gates and took the spread on the global-route estimate from 106.9 to
+66.0 ps (run r30). Every register keeps its enable, and the gated share is
+unchanged. The
 routed wires below two gates can differ enough from the estimates that a
 short path between the two groups (a bank's next entry copied into its
 head) misses hold at FF after the flow had repaired it on its estimate, as
@@ -881,7 +893,11 @@ top's flops about 19 ps late. A gate of up to 16 flops that still lands more
 than 40 ps after the floor then drives its flops itself, one size up
 (``ICGx2`` for 8 flops, ``ICGx3`` for 16), in place of the two buffer levels
 that the tree builder put below it. In run r24 this took the top's
-insertion on the global-route estimate from 637.9 to 577.2 ps at SS.
+insertion on the global-route estimate from 637.9 to 577.2 ps at SS. The
+tree builder sizes the top's buffers from ``BUFx4f``, ``BUFx8`` and
+``BUFx12``; with ``BUFx12`` alone (run r28) the tree drew 3.38 mW of the
+top's own 5.35 mW on the workload, and the three sizes cut the tree's power
+by 23% on the global-route estimate of run r29 for 8.5 ps more latency.
 
 The SRAM port gates have a branch of their own from the root buffer, a
 buffer in the middle of the spine and one for each group of four gates, with
@@ -1009,9 +1025,10 @@ clocks above. The exceptions that the constraints carry are these.
   sign-off, one corner at a time, does not read as short. Sign-off and
   ``make flat-timing`` time their hold at FF in both modes. With the gated
   trees of release 1.1 sign-off read these paths 1 to 11 ps short (runs r22
-  to r24), so the tree stage gives each of the 48 D pins a fixed pad of two
-  ``BUFx2`` (about 20 ps at FF, 40 ps at SS), where the paths have a whole
-  core cycle or more of setup.
+  to r24), so the tree stage gives each of the 48 D pins a fixed pad of
+  three ``BUFx2`` (about 30 ps at FF, 60 ps at SS), where the paths have a
+  whole core cycle or more of setup. Two, as in run r28, left the column
+  command register's D pin 2.1 ps short in shift mode at FF.
 
 An exception that later proves necessary will come with a written reason and
 a proof or a testbench assertion.

@@ -63,6 +63,9 @@ r28d  top         1.1 top on r26 partition    GDS, signoff FAIL    +145.3     0 
 r29a  top         chain links BUFx4           global route         +170.6     0      +15.0      0         --     60,783 die    r29
 r29b  top         CTS buffers BUFx4f-x12      global route         +152.9     0      +15.0      0         --     60,783 die    r29
 r29c  top         r29b and links BUFx4f       global route         +163.4     0      +15.0      0         --     60,783 die    r29
+r30a  channel     gate clones over 40 um      global route         +0.4       0      +8.0       0         --     6,053 die     r30
+r30b  channel     gate clones over 60 um      global route         +2.8       0      +8.2       0         --     6,053 die     r30
+r30c  channel     gate clones over 80 um      global route         +13.8      0      +3.2       0         --     6,053 die     r30
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
 
 RTL freeze
