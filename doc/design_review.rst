@@ -335,8 +335,8 @@ Clock gating hazards of release 1.1
 
 Rows G1 to G7 are the ways the clock gates of release 1.1 can break a
 design that passed in release 1.0, with the run that holds each. Figures
-come from run r28, ``make signoff NUM_CORES=15 RECORD=1`` on a clean
-checkout of commit 3f51afb (``runs/r28_make_signoff.rst``), unless another
+come from run r31, ``make signoff NUM_CORES=15 RECORD=1`` on a clean
+checkout of commit ca46d6b (``runs/r31_make_signoff.rst``), unless another
 run is named.
 
 .. list-table::
@@ -401,39 +401,41 @@ run is named.
        by up to 6.3 ps at SS.
      - serious
      - A hold round on the routed partition's own extraction
-       (``flow/common/eco_hold.tcl``); two ``BUFx2`` at the D input of each
-       divided-clock register.
+       (``flow/common/eco_hold.tcl``); three ``BUFx2`` at the D input of
+       each divided-clock register (two until run r28).
      - The partition's hold at SS, TT and FF in both modes in sign-off, and
        flat timing of the block.
-     - open: in run r28 the partition's func-mode hold passes (+22.0,
-       +12.7, +5.2 ps at SS, TT, FF) and its shift-mode hold misses by
-       2.1 ps at FF at ``col_cmd[0]``'s D input, behind the two pads (r25:
-       +4.9 ps; the tree without dummy loads moved that register's clock
-       against its staging flop's). Flat timing reads the same path at
-       -1.3 ps in shift mode at FF
+     - passes in run r31: the partition's hold +23.5, +11.0, +3.9 ps at SS,
+       TT, FF in func mode and +23.5, +11.1, +4.1 ps in shift mode, the
+       worst at FF at the scan input ``scan_in[3]`` (r28: -2.1 ps at
+       ``col_cmd[0]``'s D input behind two pads); flat timing +6.8 ps at FF
+       in both modes. Thinner than 1.0's +5.7 and +5.1 ps
    * - G6
      - The tree builder balances a clock gate as a sink of its own and
        leaves the subtree behind it out of the balance, so the flops behind
        a gate land later or earlier than the free leaves.
      - serious
      - At the top, the chain trim and the small-gate collapse of the tree
-       stage (specification, "Clock insertion and skew"). The partition has
-       no such step yet.
+       stage (specification, "Clock insertion and skew"). In the partition,
+       a copy of each gate whose registers span more than 80 um, at each
+       group's centroid (specification, "Clock gating"; run r30).
      - The clock report (``make clock-report``): leaf spread at most 80 ps
        in a partition and 100 ps across the block.
-     - open: 92.7 ps in each partition and 103.8 ps across the block at SS
-       in run r28 (66.4 and 76.0 ps at FF); 94.6 and 97.5 ps at SS on run
-       r26's partition (run r28d). Release 1.0: 75.3 and 80.5 ps
+     - open: each partition passes with 60.4 ps at SS in run r31 (r28:
+       92.7 ps); the block fails with 110.5 ps at SS (80.8 ps at FF), all of
+       it the top's own flops (422.5 to 533.0 ps against the partitions'
+       456.9 to 525.2). Release 1.0: 75.3 and 80.5 ps
    * - G7
      - The delay chains that bring the gated top flops level with the
        partitions' leaves are ``BUFx12`` links toggling every cycle, placed
        close together in the spine.
      - moderate
-     - None yet; smaller tree buffers at the top (run record r29) would
-       lower both their power and their current.
+     - The top's tree builder sizes its buffers from ``BUFx4f``, ``BUFx8``
+       and ``BUFx12`` (run record r29, trial b), in place of ``BUFx12``
+       alone.
      - Sign-off's IR check of the top.
-     - open: VSS drop 2.48% at ``delaybuf_189_clk_core`` in run r28 (at
-       most 2%); the dev top of run r28d passed
+     - passes in run r31: VSS drop 1.84% at ``delaybuf_142_clk_core`` (at
+       most 2%; r28 2.48%), VDD 0.30%
 
 Surviving mutants of release 1.1
 --------------------------------

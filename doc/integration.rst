@@ -453,24 +453,30 @@ each gate as a sink of the ``clk_core`` tree and builds a subtree behind it,
 so a gated flop sees one gate stage more than a free one. The tree builder
 balances the gate as a sink and leaves the subtree behind it out of the
 balance. At the top, the tree stage then trims the tree builder's delay
-chains and lets the gates of small, late groups (71 in run r28, raised to
+chains and lets the gates of small, late groups (122 in run r31, raised to
 ``ICGx2`` or ``ICGx3``) drive their flops directly; the SRAM port gates
-hang on a branch of their own from the root buffer. The partition has no
-such step yet, and its leaves spread over 92.7 ps at SS in run r28, over
-the 80 ps that a partition may take (the block 103.8 ps, at most 100).
-Every gate opens in shift mode and while reset is held, so scan and reset
-behave as in release 1.0. In the partition 91.9% of the flops sit behind a
-gate (70.2% in 1.0), at the top 90.2% (none in 1.0).
+hang on a branch of their own from the root buffer. In the partition, a
+gate whose registers spread over more than 80 um gets a copy at each group
+of registers (57 copies of 43 gates, 189 gates in all), so that no gated
+subtree crosses the partition; its leaves spread over 60.4 ps at SS in run
+r31 (at most 80). The block's leaves spread over 110.5 ps at SS in r31,
+over the 100 ps limit, because of the top's own flops (422.5 to 533.0 ps
+against the partitions' 456.9 to 525.2); this is open. Every gate opens in
+shift mode and while reset is held, so scan and reset behave as in release
+1.0. In the partition 91.9% of the flops sit behind a gate (70.2% in 1.0),
+at the top 90.2% (none in 1.0).
 
-Run r28 (a clean-checkout run of release 1.1's flow, not signed off) reads
-the partition at 2.334 mW on the workload (clock tree 0.973, flops 0.733,
-logic 0.628, leakage 0.052 mW), 33% under 1.0's 3.485 mW; the top's own
-logic at 5.353 mW (8.075 mW in 1.0); and the block at 45.30 mW (57.24 mW in
-1.0), 36.02 mW with the SRAMs at the required 1.5 mW each. The SRAM figures
-rest on the typical-only SRAM view and the limits' added power, so the
-block figures are estimates. The views of a 1.1 partition carry the gates
-inside their clock latency like any other tree cell; sign-off's clock
-latency of the partition reads 314.1 ps in r28 (310.6 ps in run r25).
+Run r31 (a clean-checkout run of release 1.1's flow, commit ca46d6b; the
+partition signed off, the top OPEN on the two 'tool:' rows) reads the
+partition at 2.410 mW on the workload (clock tree 1.042, flops 0.733,
+logic 0.635, leakage 0.052 mW), 30.9% under 1.0's 3.485 mW; the top's own
+logic at 4.554 mW (clock 2.609, flops 0.935, logic 1.010 mW; 8.075 mW in
+1.0); and the block at 45.11 mW (57.24 mW in 1.0), 35.83 mW with the SRAMs
+at the required 1.5 mW each. The SRAM figures rest on the typical-only SRAM
+view and the limits' added power, so the block figures are estimates. The
+views of a 1.1 partition carry the gates inside their clock latency like
+any other tree cell; sign-off's clock latency of the partition reads
+307.1 ps in r31 (314.1 ps in r28).
 
 Scan and test modes
 -------------------

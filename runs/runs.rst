@@ -8,8 +8,9 @@ DRC is detailed routing's own violation count. Figures of a row whose stage
 is "signoff" come from ``signoff run`` with extracted parasitics. The main
 figures of the last recorded sign-off run of each level are kept in
 ``runs/signoff.csv``, which ``signoff run --record`` writes and ``make
-signoff RECORD=1`` fills for a full run. It now holds r20, the clean-checkout
-run of the release commit, whose figures equal r19's. A count with a plus sign is the router's count at the
+signoff RECORD=1`` fills for a full run. It now holds r31, the clean-checkout
+run of commit ca46d6b (release 1.1's flow, partition SIGNOFF PASS, top OPEN on
+the two 'tool:' rows); release 1.0's figures (r20) are in the file at tag v1.0. A count with a plus sign is the router's count at the
 iteration where the run's record ends.
 
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
@@ -66,6 +67,8 @@ r29c  top         r29b and links BUFx4f       global route         +163.4     0 
 r30a  channel     gate clones over 40 um      global route         +0.4       0      +8.0       0         --     6,053 die     r30
 r30b  channel     gate clones over 60 um      global route         +2.8       0      +8.2       0         --     6,053 die     r30
 r30c  channel     gate clones over 80 um      global route         +13.8      0      +3.2       0         --     6,053 die     r30
+r31   channel     clean checkout of ca46d6b   GDS, signoff PASS    +35.8      0      +3.9       0         0      6,053 die     r31
+r31   top         clean checkout of ca46d6b   GDS, signoff OPEN    +165.2     0      +11.4      0         0      60,783 die    r31
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
 
 RTL freeze

@@ -9,7 +9,7 @@ channel partition from the 800 MHz clk_core. The kit is ASAP7. The block is
 built in two levels: the channel partition `mce_channel`, hardened once and
 placed eight times, and the top `mce_top`.
 
-<img src="runs/mce_top_route.png" width="240" alt="mce_top routed: eight partitions (grey) above and below the spine, queue SRAMs along the spine, top logic in the band between them">
+<img src="runs/mce_top_route_r31.png" width="240" alt="mce_top routed: eight partitions (grey) above and below the spine, queue SRAMs along the spine, top logic in the band between them">
 
 The current release is **release 1.0** (tag `v1.0`, commit a0125c3). The
 main branch now carries the work towards release 1.1, which gates the clocks
@@ -43,73 +43,83 @@ testbench is the released one, locked, and passes unchanged on the gated
 RTL and at gate level. The baseline is run r21, release 1.0 built again from
 its tag with identical netlists (`runs/r21_release_1_0_baseline.rst`).
 
-Release 1.1 is not yet signed off and not tagged. The latest
-clean-checkout run is r28, `make signoff NUM_CORES=15 RECORD=1` on a fresh
-clone of commit 3f51afb in an empty build folder (`runs/r28_make_signoff.rst`):
-4 of its 11 steps fail. Its partition misses one hold figure (shift mode at
-FF, -2.1 ps at the column command register's D input), its top fails IR
-(VSS 2.48% at a clock delay buffer, at most 2%), and the clock report finds
-the gated partition's leaves spread over 92.7 ps at SS (at most 80) and the
-block's over 103.8 ps (at most 100). Every other check of both levels passes,
-`make measure` included. The 1.1 column below is r28 unless another run is
-named; r28d is the development top of 1.1 on run r26's partition.
+Release 1.1 is not yet released and not tagged. The latest clean-checkout
+run is r31, `make signoff NUM_CORES=15 RECORD=1` on a fresh clone of commit
+ca46d6b in an empty build folder, then `make divider-phase`
+(`runs/r31_make_signoff.rst`). Its partition is signed off (SIGNOFF PASS,
+27 checks), its top is OPEN on nothing but the two command-port 'tool:'
+rows, as in 1.0, and flat timing, scan flush, the four-state check and the
+divider-phase check pass. Two of the project's own checks fail: the clock
+report finds the block's leaves spread over 110.5 ps at SS (at most 100;
+each partition 60.4 ps, at most 80), and `make measure` reads the
+partition's utilization at 64.4% (62 +/- 2). The 1.1 column below is r31;
+r28 was the run before it (`runs/r28_make_signoff.rst`), and the tree-stage
+trials that led from r28 to r31 are run records r29 and r30. These figures
+come from commit ca46d6b; later commits change only records and documents.
 
-| Figure | 1.0 (r21) | 1.1 (r28) |
+| Figure | 1.0 (r21) | 1.1 (r31) |
 |---|---|---|
-| Partition flops behind a gate | 2,712 of 3,861 (70.2%) | 3,551 of 3,863 (91.9%) |
-| Top flops behind a gate | 0 of 3,787 | 3,377 of 3,745 (90.2%) |
-| Partition power, workload (target <= 3.14 mW) | 3.485 mW | 2.334 mW, 33% less |
-| Partition clock, sequential, combinational, leakage power | 1.424, 1.392, 0.670, 0.064 mW | 0.973, 0.733, 0.628, 0.052 mW |
-| Top's own power, workload (target <= 5.2 mW) | 8.075 mW (57.237 less 49.162 of macros) | 5.353 mW (45.304 less 39.951), 33.7% less: misses by 0.15 mW |
-| Top's own power by kind | flops 3.82, clock tree 3.11, other logic 1.09 mW (by unit, r21) | clock 3.384, sequential 0.933, combinational 1.036 mW (sign-off's classes; their sum is the top's own power) |
-| Block power | 57.24 mW, 47.96 mW with the SRAMs at 1.5 mW | 45.30 mW, 36.02 mW with the SRAMs at 1.5 mW |
-| Partition setup at SS, func / shift | +56.6 / +4,430.3 ps, TNS 0 | +83.7 / +4,475.0 ps, TNS 0 |
-| Partition hold func SS, TT, FF | +17.5, --, +5.7 ps | +22.0, +12.7, +5.2 ps |
-| Partition hold shift SS, TT, FF | +16.2, --, +5.1 ps | +15.8, +4.6, -2.1 ps (fails) |
-| Top setup at SS, func / shift | +146.1 / +1,191.0 ps | +160.4 / +1,187.8 ps |
-| Top hold SS, TT, FF (both modes) | FF +11.3 ps | +39.2, +22.9, +3.6 ps |
-| Flat hold at FF, func / shift | +7.2 / +7.2 ps | +3.6 / -1.3 ps (fails, the partition's path) |
-| Insertion at SS, clk_core / divided | 482.1-562.6 / up to 503.7 ps | 459.2-563.1 / up to 506.9 ps |
-| Skew at SS, partition / block | 75.3 / 80.5 ps | 92.7 / 103.8 ps (both fail; FF 66.4 / 76.0) |
-| Partition clock-pin slew at TT, port skew at SS | 44.0 ps, 20.1 ps of the mean | 44.3 ps, 36.1 ps |
-| IR drop | partition 0.45% VDD, 0.30% VSS | partition 0.19%; top VSS 2.48% (fails) |
-| Utilization, SLVT share | 62.2%; 15.3 / 6.9 / 14.3% | 63.5%; partition 10.7%, top 5.8% |
-| Cells, die | partition 24,426 synthesized, 6,053.1 um2 | partition 24,476 synthesized, 25,143 placed, 6,053.1 um2; top 21,753 synthesized, 25,954 placed, 60,782.9 um2 |
+| Partition flops behind a gate | 2,712 of 3,861 (70.2%) | 3,551 of 3,863 (91.9%), 189 gates (132 and 57 copies) |
+| Top flops behind a gate | 0 of 3,787 | 3,377 of 3,745 (90.2%), 282 gates |
+| Partition power, workload (target <= 3.14 mW) | 3.485 mW | 2.410 mW, 30.9% less |
+| Partition clock, sequential, combinational, leakage power | 1.424, 1.392, 0.670, 0.064 mW | 1.042, 0.733, 0.635, 0.052 mW |
+| Top's own power, workload (target <= 5.2 mW) | 8.075 mW (57.237 less 49.162 of macros) | 4.554 mW (45.111 less 40.557), 43.6% less |
+| Top's own power by kind | flops 3.82, clock tree 3.11, other logic 1.09 mW (by unit, r21) | clock 2.609, sequential 0.935, combinational 1.010 mW (sign-off's classes; their sum is the top's own power) |
+| Block power | 57.24 mW, 47.96 mW with the SRAMs at 1.5 mW | 45.11 mW, 35.83 mW with the SRAMs at 1.5 mW (estimates: typical-only SRAM view) |
+| Partition setup at SS, func / shift | +56.6 / +4,430.3 ps, TNS 0 | +35.8 / +4,483.8 ps, TNS 0 |
+| Partition hold func SS, TT, FF | +17.5, --, +5.7 ps | +23.5, +11.0, +3.9 ps |
+| Partition hold shift SS, TT, FF | +16.2, --, +5.1 ps | +23.5, +11.1, +4.1 ps |
+| Top setup at SS, func / shift | +146.1 / +1,191.0 ps | +165.2 / +1,191.1 ps, TNS 0 |
+| Top hold SS, TT, FF (both modes) | +39.6, --, +11.3 ps | +37.4, +22.4, +11.4 ps |
+| Flat setup at SS, func / shift | +106.1 / +1,191.0 ps | +42.0 / +1,191.1 ps |
+| Flat hold at FF, func / shift | +7.2 / +7.2 ps | +6.8 / +6.8 ps |
+| Insertion at SS, clk_core / divided | 482.1-562.6 / up to 503.7 ps | 422.5-533.0 / up to 508.0 ps |
+| Skew at SS, partition / block | 75.3 / 80.5 ps | 60.4 / 110.5 ps (block fails; FF 38.1 / 80.8) |
+| Clock-pin slew at TT, partition / top | 44.0 / 20.8 ps | 32.3 / 32.9 ps |
+| Partition port skew at SS | 20.1 ps of the mean | 29.1 ps |
+| IR drop | partition 0.45% VDD, 0.30% VSS; top 0.29%, 0.39% | partition 0.20%, 0.19%; top 0.30%, 1.84% |
+| Utilization, SLVT share | 62.2%; 15.3 / 6.9 / 14.3% | 64.4% (fails); partition 10.4%, top 5.8%, block 9.9% |
+| Cells, die | partition 24,426 synthesized, 6,053.1 um2; top 23,056 synthesized | partition 24,476 synthesized, 25,629 placed, 6,053.1 um2; top 21,753 synthesized, 25,361 placed, 60,782.9 um2 |
 | Mutants | partition 29 of 30, 19 of 20; top 30 of 30, 19 of 20 | partition 28 of 30, 20 of 20; top 30 of 30, 19 of 20 |
 | Coverage, lines and branches | 100%, 100% and 100%, 98.7% | 100%, 99.5% and 100%, 98.3% |
+| Throughput, workload | 2.0 | 2.0 |
 
 Closed in 1.1: the gated RTL of both levels with its list of ungated groups
-and the gate's break-even size; the baseline (r21); the partition's power
-(2.334 mW against the 3.14 mW target) and utilization (63.5%, after the
-tree-stage trials of run r27); both levels routed with DRC and LVS clean;
-the partition's setup and func-mode hold at SS, TT and FF; the top's setup
-and hold in both modes; insertion delay at both levels; scan flush of every
-chain at both levels; the four-state check; `scripts/gate_share.py` and
-`scripts/unit_power.py` (`make gate-share`, `make unit-power`), each seen to
-fail on bad inputs; layout pictures of 1,000 pixels and more with the gates
-and their flops marked (`runs/*_r28.png`, `make pictures`); the SRAM power
-sentence of the specification; the design review's rows for the gating
-hazards (G1 to G7) and the surviving mutants of the 1.1 RTL.
+and the gate's break-even size; the baseline (r21); the partition's sign-off
+(SIGNOFF PASS in r31) with its power (2.410 mW against 3.14), its leaf
+spread (60.4 ps, by the clock gate copies of the tree stage, run r30) and
+the divided-clock D pads (shift hold +4.1 ps at FF); the top's sign-off
+OPEN on the two 'tool:' rows alone, with its own power (4.554 mW against
+5.2, by the tree's three buffer sizes, run r29) and IR (1.84% VSS); both
+levels routed with DRC and LVS clean; flat timing in both modes at SS and
+FF; insertion delay at both levels; scan flush of every chain at both
+levels; the four-state check; `make divider-phase` on RTL and the final
+netlists of r31; the top's final balance step, which found nothing to do
+in r31 (latest partition leaf 16.0 ps ahead of the latest top flop);
+`scripts/gate_share.py`, `scripts/unit_power.py`,
+`scripts/clock_leaf_groups.tcl` and `clock_leaf_tree.py`; layout pictures
+of 1,000 pixels and more with the gates and their flops marked
+(`runs/*_r31.png`, `make pictures`); the SRAM power sentence of the
+specification; the design review's rows for the gating hazards (G1 to G7)
+and the surviving mutants of the 1.1 RTL.
 
 Open in 1.1:
 
-- Clock skew: the tree builder balances each clock gate as a sink and
-  leaves the subtree behind it out, so the gated partition's leaves spread
-  over 92.7 ps at SS (r28; 94.6 ps on r26's partition), against 80 ps in a
-  partition and 100 ps across the block. The partition needs a levelling
-  step like the top's (specification, "Clock insertion and skew").
-- Partition hold in shift mode at FF: -2.1 ps at `col_cmd[0]`'s D input
-  (r28), whose hold the flow leaves to sign-off behind two `BUFx2` pads;
-  1.0 read +5.1 ps. Flat timing reads the same path at -1.3 ps.
-- Top's own power 5.353 mW against 5.2 mW: one attempt (the gates
-  themselves) so far; the top's clock tree is all `BUFx12`. Run record r29
-  judges smaller tree buffers at global route (about 23% less clock power
-  on the estimate) as the next attempt.
-- Top IR: VSS 2.48% at a clock delay buffer in the spine (r28); the dev
-  top of r28d passed.
-- No tag v1.1, no `make handoff` of 1.1, no `make divider-phase` on 1.1's
-  final netlists; `runs/signoff.csv` still holds release 1.0's figures,
-  since no 1.1 run has signed off.
+- Block skew 110.5 ps at SS (at most 100; r28 103.8 ps): the top's own
+  flops spread from 422.5 to 533.0 ps, while the tree stage's estimate put
+  them at 466.6 to 545.1 ps. Which top flops come early, and why, has not
+  yet been read from r31's layout. Attempts so far: r28 (BUFx12 tree), r31
+  (three buffer sizes).
+- Partition utilization 64.4% against 62 +/- 2 (r28 63.5%): the 57 gate
+  copies, the hold buffers the tree stage adds beside them and the hold
+  round's 474 buffers (r28: 262).
+- Margins thinner than 1.0's: partition hold at FF +3.9 ps func (1.0 +5.7)
+  and +4.1 ps shift (1.0 +5.1), both at the scan input `scan_in[3]` into
+  chain 3's first flop, whose input delay sits at the mean clock arrival;
+  flat hold at FF +6.8 ps (1.0 +7.2); partition setup +35.8 ps at a gate
+  copy's enable (1.0 +56.6), and flat setup +42.0 ps (1.0 +106.1).
+- No tag v1.1 and no `make handoff` of 1.1, since the release needs the
+  two checks above.
 - The hold round's session reads setup at a gate enable 20.3 ps short where
   sign-off reads it met (r25); the round repairs hold only, and the cause of
   the difference has not been found.
