@@ -423,8 +423,10 @@ run is named.
        in a partition and 100 ps across the block.
      - open: each partition passes with 60.4 ps at SS in run r31 (r28:
        92.7 ps); the block fails with 110.5 ps at SS (80.8 ps at FF), all of
-       it the top's own flops (422.5 to 533.0 ps against the partitions'
-       456.9 to 525.2). Release 1.0: 75.3 and 80.5 ps
+       it the top's leaves (422.5 to 533.0 ps against the partitions'
+       456.9 to 525.2), the earliest being the SRAM read clock pins, led
+       20 ps ahead of one early group of lane flops. Release 1.0: 75.3 and
+       80.5 ps
    * - G7
      - The delay chains that bring the gated top flops level with the
        partitions' leaves are ``BUFx12`` links toggling every cycle, placed

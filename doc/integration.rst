@@ -460,8 +460,9 @@ gate whose registers spread over more than 80 um gets a copy at each group
 of registers (57 copies of 43 gates, 189 gates in all), so that no gated
 subtree crosses the partition; its leaves spread over 60.4 ps at SS in run
 r31 (at most 80). The block's leaves spread over 110.5 ps at SS in r31,
-over the 100 ps limit, because of the top's own flops (422.5 to 533.0 ps
-against the partitions' 456.9 to 525.2); this is open. Every gate opens in
+over the 100 ps limit: the top's leaves span 422.5 to 533.0 ps against the
+partitions' 456.9 to 525.2, the earliest being the SRAM read clock pins;
+this is open. Every gate opens in
 shift mode and while reset is held, so scan and reset behave as in release
 1.0. In the partition 91.9% of the flops sit behind a gate (70.2% in 1.0),
 at the top 90.2% (none in 1.0).

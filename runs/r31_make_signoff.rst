@@ -148,9 +148,19 @@ Block
   divided at the command registers 16.4 to 34.7 ps. The block spreads over
   110.5 ps at SS (at most 100; 80.8 ps at FF), and all of it is the top's
   own flops: 422.5 to 533.0 ps, against the partitions' 456.9 to 525.2.
-  The tree stage's estimate put the top's flops at 466.6 to 545.1 ps, so
-  the earliest routed top flops come 44 ps before the earliest estimate;
-  which flops these are, and why, has not yet been read from the layout.
+  The earliest of the top's leaves are not flops but the eight SRAMs'
+  read clock pins: a session of the flow on the top's ``6_final.odb`` with
+  sign-off's SS extraction and the SS corner alone (after the run, in a
+  folder of its own) reads them at 425.4 to 431.4 ps, behind the read
+  gates' ``ICGx4``. The tree stage leads the SRAM branch 20 ps ahead of the
+  earliest lane flop (specification, "Clock insertion and skew"), and the
+  earliest lane flops, the 8 registers of lane 7's bank 11 behind a gate
+  raised to ``ICGx2`` that drives them directly, read 453.9 to 455.3 ps;
+  the next flops read 461.0 ps. Without the SRAM pins the top's leaves
+  span 453.9 to 533.0 ps and the block about 79 ps (this session against
+  the clock report's flat figures, which read 2 to 3 ps apart). The SRAM lead follows
+  the earliest lane flop, so that one small collapsed gate 12 ps early on
+  the estimate pulled all eight SRAM pins along.
 - ``make measure``: FAIL on the partition's utilization, 64.4% (window
   62 +/- 2; r28 63.5%). SLVT 10.4% partition, 5.8% top, 9.9% block;
   channels 2.112 um; rows of 4 and 4: PASS.
@@ -164,9 +174,10 @@ Block
 What follows
 ------------
 
-- Block skew: read which top flops arrive before 456 ps at SS in r31's
-  routed top and why the tree stage's estimate placed them 44 ps later,
-  then bring them up to the partitions' earliest leaf in the tree stage.
+- Block skew: set the SRAM branch's lead from the lane flops' mass (or a
+  floor tied to the partitions' earliest leaf) rather than from the single
+  earliest lane flop, and keep collapsed gates from landing ahead of the
+  floor; judge the SRAM write hold (50 ps) at FF with it.
 - Partition utilization 64.4%: the hold round's 474 buffers (r28: 262)
   and the copies' own hold buffers; the hold round repairs to a 16 ps
   margin, which the worst sign-off hold (+3.9 ps at a scan input) does not

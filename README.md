@@ -105,11 +105,12 @@ and the surviving mutants of the 1.1 RTL.
 
 Open in 1.1:
 
-- Block skew 110.5 ps at SS (at most 100; r28 103.8 ps): the top's own
-  flops spread from 422.5 to 533.0 ps, while the tree stage's estimate put
-  them at 466.6 to 545.1 ps. Which top flops come early, and why, has not
-  yet been read from r31's layout. Attempts so far: r28 (BUFx12 tree), r31
-  (three buffer sizes).
+- Block skew 110.5 ps at SS (at most 100; r28 103.8 ps). The earliest
+  leaves are the eight SRAMs' read clock pins (about 425 to 431 ps), which
+  the tree stage leads 20 ps ahead of the earliest lane flop; that flop is
+  one of 8 behind a small collapsed gate at 454 ps. Without the SRAM pins
+  the block spans about 79 ps (`runs/r31_make_signoff.rst`). Attempts so far:
+  r28 (BUFx12 tree), r31 (three buffer sizes, partition gate copies).
 - Partition utilization 64.4% against 62 +/- 2 (r28 63.5%): the 57 gate
   copies, the hold buffers the tree stage adds beside them and the hold
   round's 474 buffers (r28: 262).
