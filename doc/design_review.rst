@@ -30,8 +30,8 @@ since. A row whose test has not been run says so.
        the block settles near 1.33 requests per cycle.
      - serious
      - Each bank holds a head and a next entry, and the next is refilled as
-       soon as it is promoted. A bank can then issue every 4 core cycles or
-       better.
+       soon as it is promoted. A bank then issues on average one column
+       command every 4 core cycles (a single gap can be 2 to 6).
      - Workload variant with every channel in one open row of one bank and
        both streams busy on every edge. Rate at least 2.0, and column spacing
        within the bank checked.
@@ -460,6 +460,6 @@ part.  ``channel_timer.sv`` line 70:                The due point of each channe
        ``refresh_point_q[0]`` inverted              one cycle. The refresh checks allow that, since
                                                     they check spacing and stagger, not the exact edge.
 top    ``channel_timer.sv`` line 122 (control):     The tRRD counter leaves reset at 1 in place of 0
-       reset value of ``rrd_wait_q`` bit 0          and runs out on the next edge, 480 cycles before
-       inverted                                     the first ACT can follow the reset wait.
+       reset value of ``rrd_wait_q`` bit 0          and runs out on the next edge, more than 500 cycles
+       inverted                                     before the first ACT can follow the reset wait.
 =====  ===========================================  ====================================================

@@ -312,10 +312,11 @@ commands leaves after it.
 
 After the release each partition waits ``RESET_WAIT`` (480) core cycles,
 which cover the slowest legal tRAS, tRC, tWR, tRTP and tRFC from a command
-that left just before the reset. It then sends PREA on the next row slot and
-its first ACT no earlier than tRP after that, so DRAM traffic starts again
-about 600 ns after the release. Requests accepted meanwhile wait in the
-queues. The arbiter grants no ACT for the first 16 row slots.
+that left just before the reset. It then sends PREA on the first row slot at
+or after release + ``RESET_WAIT`` + 5 and its first ACT no earlier than tRP
+after that, so DRAM traffic starts again about 650 ns after the release.
+Requests accepted meanwhile wait in the queues. The arbiter grants no ACT for
+the first 16 row slots.
 
 At power-up the divided clocks are undefined until the first ``div_sync``.
 The sequence is:
@@ -329,13 +330,14 @@ Step   Action                                           Rule
                                                         before step 3, and taken by the bond-side
                                                         dividers on the same edge
 3      ``rst_n`` released
-4      ``req0_ready`` and ``req1_ready`` rise           once the queues and credits are
-                                                        initialized
+4      ``req0_ready`` and ``req1_ready`` rise           1 from edge ``Y + 13``, where ``Y`` is
+                                                        the first edge at which ``rst_n`` is
+                                                        sampled high (the release is ``Y + 11``)
 5      configuration packets on the streams             in force as section "Request streams" of
                                                         the interface states
 6      first PREA on every channel                      on the first row edge at or after
-                                                        ``RESET_WAIT`` cycles from the release,
-                                                        first ACT tRP later
+                                                        release + ``RESET_WAIT`` + 5, that is
+                                                        ``Y + 496``, first ACT tRP later
 =====  ===============================================  ==========================================
 
 ================================  ===============================  =========================================

@@ -22,7 +22,7 @@ Name               Value    Meaning
 ``SEQ_W``          9        width of the per-channel arrival stamp
 ``SEQ_HOLD``       224      stamp distance that stalls stamping
 ``SYNC_LAT``       10       core cycles from ``div_sync`` to the realigned edge
-``RESET_WAIT``     480      core cycles from reset release to precharge-all
+``RESET_WAIT``     480      length of the wait after reset release
 =================  =======  ===============================================
 
 Top-level ports
@@ -59,7 +59,8 @@ Request streams
 A transfer takes place on every core edge at which ``reqK_valid`` and
 ``reqK_ready`` are both 1. ``reqK_ready`` comes straight from a register and
 does not depend on ``reqK_valid`` in the same cycle. The sender holds
-``reqK_data`` while ``reqK_valid`` is 1 and ``reqK_ready`` is 0.
+``reqK_data`` while ``reqK_valid`` is 1 and ``reqK_ready`` is 0. The sender
+may lower ``reqK_valid`` without a transfer.
 
 Bit 63 of the packet tells requests from configuration packets.
 
@@ -91,8 +92,9 @@ Bits      Field     Meaning
 ========  ========  =======================================================
 
 The parameters are in core cycles. The reset value of each is the slowest
-legal one. A value outside the legal range gives undefined DRAM timing but
-never a lost request. Indexes 14 and 15 are ignored.
+legal one. A value outside the legal range gives undefined DRAM timing. No
+request is lost, except that an illegal tREFI or tRFC can stop every channel
+and both streams until a reset. Indexes 14 and 15 are ignored.
 
 =====  ==============  ====  ===========  =====  =========================================
 Index  Name            Bits  Legal        Reset  Rule enforced
@@ -100,7 +102,7 @@ Index  Name            Bits  Legal        Reset  Rule enforced
 0      ``tRCD``        6     4 to 32      32     ACT to RD or WR, same bank
 1      ``tRP``         6     4 to 32      32     PRE to ACT, same bank, and PREA to ACT or REF
 2      ``tRAS``        7     8 to 64      64     ACT to PRE, same bank
-3      ``tRC``         7     12 to 96     96     ACT to ACT, same bank
+3      ``tRC``         7     12 to 96     96     ACT to ACT, same bank, and ACT to REF
 4      ``tRRD``        5     4 to 16      16     ACT to ACT, any two banks
 5      ``tFAW``        7     16 to 64     64     at most four ACTs in any tFAW cycles
 6      ``tCCD``        4     2 to 8       8      column command to column command
@@ -113,6 +115,9 @@ Index  Name            Bits  Legal        Reset  Rule enforced
 13     ``act_window``  5     1 to 16      16     window length in row slots
 =====  ==============  ====  ===========  =====  =========================================
 
+tREFI must also be at least twice the sum of tRP and tRFC, to leave time for
+traffic between refreshes.
+
 A constraint "A to B is at least T" holds between the launch edges of the two
 commands at the channel's command ports. It is checked at every channel,
 across resets and sync pulses, because the DRAM die keeps its state through
@@ -120,9 +125,10 @@ both. PREA counts as a PRE to every bank.
 
 A configuration packet accepted at edge ``a`` is in force in the arbiter from
 edge ``a + 6``, and in every partition for each command launched from edge
-``a + 8`` on. A command launched in between may follow either value. A timer
-that was started before then runs out with the old value, and later ones use
-the new value. Checking a pair of commands across a change, the smaller of
+``a + 8`` on. A command launched in between may follow either value. The
+timers of a command launched before ``a + 8`` run out with the value that it
+followed, and every command launched from ``a + 8`` on uses the new value for
+its own timers. Checking a pair of commands across a change, the smaller of
 the old and the new value applies.
 When both streams carry a configuration packet on one edge, stream 0's is
 applied first, and stream 1's one cycle later. The order of a configuration
@@ -149,8 +155,10 @@ in that order. The orders that the block keeps are these.
   column and direction, and no other command carries its tag.
 
 Each bank keeps two entries in its partition, the head and the next. Only the
-head can issue. A head written at edge ``e`` is eligible for the column slot
-``c`` when ``e <= c - 3``, and for the row slot ``r`` when ``e <= r - 6``.
+head can issue. A request accepted at edge ``a`` into a channel that holds no
+other request is written into its bank's head at edge ``a + 11``. A head
+written at edge ``e`` is eligible for the column slot ``c`` when
+``e <= c - 3``, and for the row slot ``r`` when ``e <= r - 6``.
 When a head's column command is chosen, the next entry becomes the head on
 the same edge, and is eligible for the following column slot. A head is
 ready for a column command when its bank is open on its row, tRCD
@@ -244,8 +252,9 @@ sync has become due.
 
 The arbiter grants at most ``act_budget`` ACTs over all eight channels in any
 ``act_window`` consecutive row slots. When more channels ask than the budget
-allows, it grants them in rotating order, starting after the channel granted
-last. After reset it grants nothing for the first 16 row slots, because the
+allows, it grants them in rotating order, starting after the last channel
+granted in the previous granting slot's scan, and at channel 0 after reset.
+After reset it grants nothing for the first 16 row slots, because the
 window could have been full before the reset.
 
 Refresh
@@ -254,14 +263,17 @@ Refresh
 Refresh is all-bank. Every partition counts core cycles from reset release in
 a refresh counter that returns to 0 after ``tREFI - 1`` (or on any edge where
 it is at or above the ``tREFI`` in force, after a change). Channel ``N``
-becomes due each time its counter equals ``N * floor(tREFI / 8)``. The
-counters of all eight partitions run in step and see every change of tREFI on
-the same edge, so the eight channels stay an eighth of tREFI apart whatever
-tREFI is set to. Once due, the channel raises no new ACT and
+becomes due each time its counter equals ``N * floor(tREFI / 8)``. A due that
+comes up to the edge on which the channel's pending REF is decided (four edges
+before it leaves) is served by that REF, and a later one gets a REF of its
+own. The counters of all eight partitions run in step and see every change of
+tREFI on the same edge, so the eight channels stay an eighth of tREFI apart
+whatever tREFI is set to. Once due, the channel raises no new ACT and
 chooses no further column command. An ACT already in the loop finishes or is
 denied. When its bank timings allow, the channel sends PREA if any bank is
-open, then REF after tRP, and resumes tRFC after the REF. Heads waiting for
-an ACT keep their order through the refresh.
+open, then REF once tRP after the PREA and tRC after the last ACT have
+passed, and resumes tRFC after the REF. Heads waiting for an ACT keep their
+order through the refresh.
 
 Normally REF follows REF within ``tREFI + 160`` cycles. Across a reset the
 gap can reach twice tREFI plus the reset's length, which DDR devices allow as
@@ -277,17 +289,19 @@ loads its idle value (NOP, tag 0) while reset is held, because the dividers
 keep running. There is one reset. The divided clock domains have no reset of
 their own, and cannot be reset apart from the core domain.
 
-While reset is held and on the first edge after its release, ``req0_ready``
-and ``req1_ready`` are 0. A command launched more than 12 core cycles after
-``rst_n`` is first sampled low is NOP, and the ports keep NOP until the first
-command after the release. A request offered in the first cycle after
+While reset is held, ``req0_ready`` and ``req1_ready`` are 0. The release is
+edge ``Y + 11``, where ``Y`` is the first edge at which ``rst_n`` is sampled
+high, and ``reqK_ready`` is 1 from edge ``Y + 13``. A command launched more
+than 12 core cycles after ``rst_n`` is first sampled low is NOP, and the ports
+keep NOP until the first command after the release. A request offered in the first cycle after
 ``reqK_ready`` returns to 1 is accepted as in any other cycle.
 
 The DRAM die is not reset. After the release each partition waits
 ``RESET_WAIT`` cycles, which cover the slowest legal tRAS, tRC, tWR, tRTP and
 tRFC from a command that left just before the reset, then sends PREA on the
-next row slot, and sends nothing else before it. Its first ACT follows tRP
-(reset value) after the PREA. Requests accepted meanwhile wait in the queues.
+first row slot at or after release + ``RESET_WAIT`` + 5, and sends nothing
+else before it. Its first ACT or REF follows tRP (reset value) after the
+PREA. Requests accepted meanwhile wait in the queues.
 A request accepted before the reset and not yet issued is lost, and none of
 its commands leaves after the reset. Because ``rst_n`` passes a synchronizer,
 the reset takes hold three edges after ``rst_n`` is first sampled low at edge

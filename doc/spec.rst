@@ -221,11 +221,15 @@ channel's 9-bit sequence number and is written to the SRAM in the layout of
 section "Queue entries", and a registered push notice (``q_push_valid``,
 ``q_push_bank``) goes to the partition.
 
-A request whose bank has no credit left, or whose staging FIFO is full, waits
-in its stream port, and that stream stops until it moves. For example, six
-requests in a row on stream 0 to bank 7 of channel 3 take the bank's five
-credits, and the sixth holds stream 0 until the partition reads one of the
-five from the SRAM and returns a pop credit.
+A request whose bank has no credit left waits at the head of its channel's
+staging FIFO, and the requests behind it in that FIFO wait too. A stream
+stops when its next request is for a channel whose FIFO is full. For example,
+while bank 7 of channel 3 waits for its ACT, twenty requests in a row on
+stream 0 to that bank are taken 13 at a time. Seven fill the bank (five SRAM
+entries, head and next), the eighth waits at the head of the staging FIFO
+with three more behind it, and two wait in stream 0's port. Stream 0 then
+stops until the bank issues and the partition reads its next entry from the
+SRAM, which returns a pop credit.
 
 ``config_unit`` keeps the parameters of section "Request streams" and sends
 every change on a registered bus (``cfg_valid``, ``cfg_addr``, ``cfg_data``)
@@ -252,9 +256,10 @@ Murphi models found this hazard, as described under model checking below.
 Each bank holds two entries, the head and the next. Only the head can issue.
 When the head's column command is chosen, the next entry becomes the head on
 the same edge and a refill of the next starts at once. A bank that streams one
-open row can therefore issue a column command every four core cycles or
-better. The refill decides where its data goes from the entries as they stand
-after the promotion of the same edge. It fills the head when the promotion
+open row with requests waiting therefore issues on average one column
+command every four core cycles (a single gap can be two to six). The refill
+decides where its data goes from the entries as they stand after the
+promotion of the same edge. It fills the head when the promotion
 has left the head empty, and the next entry otherwise. Had it decided from the
 state before the edge, an empty head could sit behind a full next entry, and
 that bank would never issue again.
@@ -424,15 +429,18 @@ The reference model predicts the following for this workload and for the
 testbench's one-bank and random runs (``python3 model/predict.py``, at 24
 banks, with the testbench's timing sets and windows).
 
-==========================  ====================  ======================
-Workload                    Condition             Predicted requests
-                                                  per cycle
-==========================  ====================  ======================
-sustained                   tCCD 2                2.000
-sustained                   tCCD 4                1.616
-one bank per channel        tCCD 2                2.000
-random, three seeds         3,000 cycles          1.20 to 1.23
-==========================  ====================  ======================
+==========================  ==========================================  ======================
+Workload                    Condition                                   Predicted requests
+                                                                        per cycle
+==========================  ==========================================  ======================
+sustained                   tCCD 2                                      2.000
+sustained                   tCCD 4                                      1.616
+one bank per channel        tCCD 2, tREFI 6240, tRFC 160, other values  2.000
+                            as in the workload, three 380-cycle
+                            windows clear of refresh, as in run
+                            ``one_bank``
+random, three seeds         3,000 cycles                                1.20 to 1.23
+==========================  ==========================================  ======================
 
 Random traffic is run beside the workload (``+test=random``) and its rate is
 reported but not held to 2.0. A stream repeats its last channel with a
@@ -540,12 +548,16 @@ from the first divided edge of the reset on.
 
 The DRAM die keeps its open rows and its timers through our reset. After
 release a partition therefore waits ``RESET_WAIT`` (480) cycles, sends PREA
-on the next row slot and nothing before it, and sends its first ACT no
-earlier than tRP after the PREA. The wait is the slowest legal tRFC, because a
-REF may have left just before the reset and the die takes no command for tRFC
-after it (design review row R2). It also covers the slowest tRAS, tRC, tWR and
-tRTP. For example, a reset released at edge 1000 gives a PREA on the first row
-edge at or after 1480 and a first ACT no earlier than 32 cycles after that.
+on the first row slot at or after release + ``RESET_WAIT`` + 5 and nothing
+before it, and sends its first ACT or REF no earlier than tRP after the
+PREA. The five extra cycles are there because the wait must have run out
+before the PREA's decision edge ``r - 4``. The wait is the slowest legal
+tRFC, because a REF may have left just before the reset and the die takes no
+command for tRFC after it (design review row R2). It also covers the slowest
+tRAS, tRC, tWR and tRTP. For example, ``rst_n`` first sampled high at edge
+989 releases the reset at edge 1000 and opens the stream ports from 1002. The
+PREA leaves on the first row edge at or after 1485, and the first ACT no
+earlier than 32 cycles after that.
 Requests accepted during the wait are held in the queues.
 
 Test and scan
