@@ -9,6 +9,7 @@ package mce_pkg;
   localparam int QADDR_W = 7;
   localparam int SEQ_W = 9;
   localparam int SEQ_HOLD = 224;
+  localparam int HOLD_LIMIT = 1024;
   localparam int SYNC_LAT = 10;
   localparam int RESET_WAIT = 480;
   localparam int SCAN_CHAINS = 4;

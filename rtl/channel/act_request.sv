@@ -22,6 +22,8 @@ module act_request
   input  logic [BANKS-1:0][ROW_W-1:0] head_row,
   input  logic                        prea_ready,
   input  logic                        ref_ready,
+  input  logic                        prea_ready_cancel,
+  input  logic                        ref_ready_cancel,
   input  logic                        refresh_due,
   input  logic                        init_pending,
   input  logic                        init_ready,
@@ -100,7 +102,8 @@ module act_request
   // Choice, in order: the held command again, the precharge-all after reset,
   // refresh, then the oldest head that needs a row command. A PREA waits one
   // slot when a column is leaving, because that column is not in the bank
-  // timers yet.
+  // timers yet. On the edge that cancels an ACT for a refresh, the refresh is
+  // judged without that ACT's bank, whose timers are cleared on the next edge.
   always_comb begin
     choice_valid = 1'b0;
     choice_op = ROW_NOP;
@@ -108,14 +111,12 @@ module act_request
     choice_initial = 1'b0;
     choice_slot = free_slot;
 
-    if (retry) begin
-      if (!cancelling) begin
-        choice_valid = 1'b1;
-        choice_op = held_op_q;
-        choice_onehot = held_onehot_q;
-        choice_initial = held_initial_q;
-        choice_slot = held_slot_q;
-      end
+    if (retry && !cancelling) begin
+      choice_valid = 1'b1;
+      choice_op = held_op_q;
+      choice_onehot = held_onehot_q;
+      choice_initial = held_initial_q;
+      choice_slot = held_slot_q;
     end else if (init_pending) begin
       if (init_ready) begin
         choice_valid = 1'b1;
@@ -123,10 +124,10 @@ module act_request
         choice_initial = 1'b1;
       end
     end else if (refresh_due) begin
-      if (prea_ready && !column_leaving) begin
+      if ((cancelling ? prea_ready_cancel : prea_ready) && !column_leaving) begin
         choice_valid = 1'b1;
         choice_op = ROW_PREA;
-      end else if (ref_ready) begin
+      end else if (cancelling ? ref_ready_cancel : ref_ready) begin
         choice_valid = 1'b1;
         choice_op = ROW_REF;
       end
@@ -204,9 +205,11 @@ module act_request
     .gated_clk(target_clk)
   );
 
+  // After a cancel the one-hot still names the cancelled bank, so a PREA or
+  // REF chosen on that edge must not take it.
   always_ff @(posedge target_clk) begin
     if (decided_q) begin
-      held_bank_q <= held_bank;
+      held_bank_q <= (held_act || held_op_q == ROW_PRE) ? held_bank : '0;
       held_row_q <= held_act ? held_row : '0;
     end
   end

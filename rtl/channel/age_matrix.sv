@@ -18,6 +18,9 @@ module age_matrix
   input  logic                        column_valid,
   input  logic [BANKS-1:0]            consume,
   input  logic [BANKS-1:0]            promote,
+  input  logic [SEQ_W-1:0]            mirror,
+  input  logic [BANKS-1:0]            trailing,
+  input  logic [BANKS-1:0]            starved,
   output logic [BANKS-1:0][BANKS-1:0] older
 );
 
@@ -73,10 +76,19 @@ module age_matrix
   end
 
   // Stamp compares
+  // A starved head is older than any new head. A new head that already
+  // trails the mirror by SEQ_HOLD is older than every head that does not, and
+  // the stamps decide the rest, which all lie inside the compare window.
+  logic refill_trailing;
+  logic promote_trailing;
+
+  assign refill_trailing = SEQ_W'(mirror - refill_seq) >= SEQ_W'(SEQ_HOLD);
+  assign promote_trailing = SEQ_W'(mirror - promote_seq_q) >= SEQ_W'(SEQ_HOLD);
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      refill_older[b] = stamp_older(refill_seq, head_seq[b]);
-      promote_older[b] = stamp_older(promote_seq_q, head_seq[b]);
+      refill_older[b] = ~starved[b] & ((refill_trailing & ~trailing[b]) | stamp_older(refill_seq, head_seq[b]));
+      promote_older[b] = ~starved[b] & ((promote_trailing & ~trailing[b]) | stamp_older(promote_seq_q, head_seq[b]));
     end
   end
 

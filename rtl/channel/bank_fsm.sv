@@ -95,8 +95,14 @@ module bank_fsm
         act_wait_q <= (act_wait_step > rp_value) ? act_wait_step : rp_value;
       end
 
-      if (cancel)
+      // A cancelled ACT never left, so its timings go with it. The bank's own
+      // waits from before it had run out when the ACT was chosen.
+      if (cancel) begin
         open_q <= 1'b0;
+        act_wait_q <= precharge ? rp_value : '0;
+        pre_wait_q <= '0;
+        col_wait_q <= '0;
+      end
 
       if (column)
         pre_wait_q <= (pre_wait_step > column_value) ? pre_wait_step : column_value;

@@ -128,6 +128,8 @@ module channel_timer
 
       if (activate)
         rrd_wait_q <= rrd_load;
+      else if (cancel)
+        rrd_wait_q <= '0;
 
       if (refresh)
         rfc_wait_q <= rfc_load;

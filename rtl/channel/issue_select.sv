@@ -38,7 +38,9 @@ module issue_select
   output logic                        row_activate,
   output logic [BANKS-1:0]            row_pick,
   output logic                        prea_ready,
-  output logic                        ref_ready
+  output logic                        ref_ready,
+  output logic                        prea_ready_cancel,
+  output logic                        ref_ready_cancel
 );
 
   // Checks start after eight cycles of reset, because the power-up state is random.
@@ -84,6 +86,23 @@ module issue_select
 
   assign prea_ready = prea_ready_q;
   assign ref_ready = ref_ready_q;
+
+  // Refresh readiness without the bank of a held ACT, for the decision edge
+  // on which that ACT is cancelled
+  logic prea_ready_cancel_q;
+  logic ref_ready_cancel_q;
+  logic [BANKS-1:0] open_kept;
+
+  assign open_kept = bank_open & ~activate_unconfirmed;
+
+  always_ff @(posedge clk_core) begin
+    prea_ready_cancel_q <= refresh_due & (|open_kept) & (&(~open_kept | precharge_allowed)) & ~in_reset;
+    ref_ready_cancel_q <= refresh_due & ~(|open_kept) & (&(activate_allowed | activate_unconfirmed)) & refresh_allowed
+                        & ~in_reset;
+  end
+
+  assign prea_ready_cancel = prea_ready_cancel_q;
+  assign ref_ready_cancel = ref_ready_cancel_q;
 
   // Column choice
   assign column_edge = odd_edge & ~frozen & ~in_reset;

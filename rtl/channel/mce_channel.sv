@@ -99,6 +99,9 @@ module mce_channel
   logic                        init_ready;
 
   logic [BANKS-1:0]            consume;
+  logic [SEQ_W-1:0]            stamp_mirror;
+  logic [BANKS-1:0]            head_trailing;
+  logic [BANKS-1:0]            head_starved;
   logic                        column_valid;
   logic                        column_write;
   logic [BANK_W-1:0]           column_bank;
@@ -109,6 +112,8 @@ module mce_channel
   logic [BANKS-1:0]            row_pick;
   logic                        prea_ready;
   logic                        ref_ready;
+  logic                        prea_ready_cancel;
+  logic                        ref_ready_cancel;
 
   logic                        grant;
   logic [23:0]                 row_stage;
@@ -250,6 +255,9 @@ module mce_channel
     .column_valid(column_valid),
     .consume(consume),
     .promote(promote),
+    .mirror(stamp_mirror),
+    .trailing(head_trailing),
+    .starved(head_starved),
     .older(older)
   );
 
@@ -260,6 +268,10 @@ module mce_channel
     .push(push_seen),
     .head_valid(head_valid),
     .head_seq(head_seq),
+    .consume(consume),
+    .mirror(stamp_mirror),
+    .trailing(head_trailing),
+    .starved(head_starved),
     .seq_hold(seq_hold)
   );
 
@@ -352,7 +364,9 @@ module mce_channel
     .row_activate(row_activate),
     .row_pick(row_pick),
     .prea_ready(prea_ready),
-    .ref_ready(ref_ready)
+    .ref_ready(ref_ready),
+    .prea_ready_cancel(prea_ready_cancel),
+    .ref_ready_cancel(ref_ready_cancel)
   );
 
   // Row decision and activate loop
@@ -371,6 +385,8 @@ module mce_channel
     .head_row(head_row),
     .prea_ready(prea_ready),
     .ref_ready(ref_ready),
+    .prea_ready_cancel(prea_ready_cancel),
+    .ref_ready_cancel(ref_ready_cancel),
     .refresh_due(refresh_due),
     .init_pending(init_pending),
     .init_ready(init_ready),

@@ -1,7 +1,9 @@
 // We mirror the mapper's stamp counter from the push notices and raise seq_hold
-// while the oldest head trails it by SEQ_HOLD or more. Instead of finding the
-// oldest head, we compare every valid head with the mirror and OR the results,
-// which is the same test because the oldest head trails by the most.
+// while a head trails it by SEQ_HOLD or more, which keeps every stamp compare
+// inside its window. A hold that lasts HOLD_LIMIT cycles marks the trailing
+// heads starved and ends. A starved head counts as older than any later head
+// (age_matrix), so it keeps its place without a compare, and a head starved
+// by a zero activate budget cannot stop the channel for good.
 module sequence_hold
   import mce_pkg::*;
 (
@@ -11,15 +13,18 @@ module sequence_hold
   input  logic                        push,
   input  logic [BANKS-1:0]            head_valid,
   input  logic [BANKS-1:0][SEQ_W-1:0] head_seq,
+  input  logic [BANKS-1:0]            consume,
+  output logic [SEQ_W-1:0]            mirror,
+  output logic [BANKS-1:0]            trailing,
+  output logic [BANKS-1:0]            starved,
   output logic                        seq_hold
 );
 
   logic [SEQ_W-1:0] mirror_q;
   logic             seq_hold_out_q;
-  logic [BANKS-1:0] trailing;
+  logic [BANKS-1:0] starved_q;
   logic             mirror_clk;
 
-  // Stamp mirror
   // Stamp mirror
   clock_gate u_mirror_gate (
     .clk(clk_core),
@@ -35,11 +40,39 @@ module sequence_hold
       mirror_q <= mirror_q + 1'b1;
   end
 
+  assign mirror = mirror_q;
+
   // Distance of each head
   always_comb begin
     for (int b = 0; b < BANKS; b++)
-      trailing[b] = head_valid[b] & (SEQ_W'(mirror_q - head_seq[b]) >= SEQ_W'(SEQ_HOLD));
+      trailing[b] = head_valid[b] & ~starved_q[b] & (SEQ_W'(mirror_q - head_seq[b]) >= SEQ_W'(SEQ_HOLD));
   end
+
+  // Hold limit
+  // HOLD_LIMIT is longer than an ACT can wait for a grant while the budget is
+  // not zero (eight channels in turn, each window up to 64 cycles, and a
+  // refresh), so only a starved head outlasts it.
+  logic [$clog2(HOLD_LIMIT)-1:0] hold_cycles_q;
+  logic                          hold_expired;
+
+  assign hold_expired = seq_hold_out_q & (&hold_cycles_q);
+
+  always_ff @(posedge clk_core) begin
+    if (in_reset || !seq_hold_out_q)
+      hold_cycles_q <= '0;
+    else
+      hold_cycles_q <= hold_cycles_q + 1'b1;
+  end
+
+  // Starved heads
+  always_ff @(posedge clk_core) begin
+    if (in_reset)
+      starved_q <= '0;
+    else
+      starved_q <= (starved_q | (trailing & {BANKS{hold_expired}})) & ~consume;
+  end
+
+  assign starved = starved_q;
 
   // Output register
   always_ff @(posedge clk_core) begin

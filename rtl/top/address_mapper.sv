@@ -1,10 +1,10 @@
-// Request decode and arrival order across the two streams, feeding one lane per channel.
-// Each request leaving a stream port's input register gets the number of
-// the edge it arrived on, and requests enter the lanes only in that order,
-// stream 0 first on a tie. Both stream heads can go on one edge when the
-// younger one is next in line, so the streams keep two a cycle even when
-// their arrivals interleave. A lane judges room on a fill that already
-// counts the requests in our lane input registers.
+// Request decode and take decision for the two streams, feeding one lane per channel.
+// Arrival order is kept within each channel only. A stream head is taken
+// when its channel has room and no older request of the other stream for
+// the same channel is left behind, so a stream whose head waits for a full
+// channel never stops the other stream's requests for other channels. A lane
+// judges room on a fill that already counts the requests in our lane input
+// registers.
 module address_mapper
   import mce_pkg::*;
 (
@@ -13,21 +13,25 @@ module address_mapper
   input  logic [CHANNELS-1:0]        lane_rst_n,
   input  logic                       scan_enable,
 
+  input  logic [1:0]                 stored_0,
   input  logic                       arriving_0,
-  input  logic                       arriving_1,
-  output logic [3:0]                 arrival,
-
+  output logic [1:0]                 older_waiting_0,
   input  logic                       head_valid_0,
-  input  logic [3:0]                 head_arrival_0,
-  input  logic                       next_valid_0,
-  input  logic [3:0]                 next_arrival_0,
+  input  logic [1:0]                 head_older_0,
   input  logic [63:0]                head_packet_0,
+  input  logic [2:0]                 entry_valid_0,
+  input  logic [2:0][CHAN_W-1:0]     entry_channel_0,
   output logic                       head_take_0,
+  input  logic [1:0]                 stored_1,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                       arriving_1,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [1:0]                 older_waiting_1,
   input  logic                       head_valid_1,
-  input  logic [3:0]                 head_arrival_1,
-  input  logic                       next_valid_1,
-  input  logic [3:0]                 next_arrival_1,
+  input  logic [1:0]                 head_older_1,
   input  logic [63:0]                head_packet_1,
+  input  logic [2:0]                 entry_valid_1,
+  input  logic [2:0][CHAN_W-1:0]     entry_channel_1,
   output logic                       head_take_1,
 
   input  logic [CHANNELS-1:0]        seq_hold,
@@ -43,21 +47,12 @@ module address_mapper
 
   localparam int INDEX_W = $clog2(BANKS);
 
-  // Arrival numbers
-  // At most six requests wait in the two stream ports, and none leaves
-  // ahead of an older one, so the numbers in use span fewer than eight
-  // and a four-bit count compares safely.
-  logic [3:0] arrival_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      arrival_q <= '0;
-    end else if (arriving_0 || arriving_1) begin
-      arrival_q <= arrival_q + 1'b1;
-    end
-  end
-
-  assign arrival = arrival_q;
+  // Older requests of the other stream
+  // A request in a port's input register was accepted on the last edge. The
+  // other stream's stored requests came before it, and so does stream 0's
+  // request of the same edge for stream 1.
+  assign older_waiting_0 = stored_1;
+  assign older_waiting_1 = stored_0 + 2'(arriving_0);
 
   // Decode
   logic [CHAN_W-1:0] channel_0;
@@ -88,42 +83,45 @@ module address_mapper
     end
   end
 
-  // Arrival order between the heads
-  // The younger head may go on the same edge as the older one only when the
-  // older one's port holds nothing else that is due first. On a tie, stream
-  // 0's request is due first.
-  logic [3:0] head_gap;
-  logic [3:0] follow_gap_1;
-  logic [3:0] follow_gap_0;
-  logic first_0;
-  logic follow_1;
-  logic follow_0;
-
-  assign head_gap = head_arrival_1 - head_arrival_0;
-  assign first_0 = head_gap < 4'd8;
-  assign follow_gap_1 = next_arrival_0 - head_arrival_1;
-  assign follow_gap_0 = next_arrival_1 - head_arrival_0;
-  assign follow_1 = !next_valid_0 || (follow_gap_1 != 4'd0 && follow_gap_1 < 4'd8);
-  assign follow_0 = !next_valid_1 || follow_gap_0 < 4'd8;
-
-  // Take decision
-  logic same_channel;
+  // Order within a channel
+  // The older head is the one with no older request in the other stream.
+  // The younger head waits only for an older request of the other stream to
+  // its own channel, unless that request is the older head and goes too. The
+  // older head goes whenever its channel has room, which the blocking terms
+  // read directly to keep the decision free of loops.
   logic lead_0;
+  logic same_channel;
+  logic blocked_0;
+  logic blocked_1;
   logic take_0;
   logic take_1;
 
+  assign lead_0 = head_valid_0 && head_older_0 == 2'd0;
   assign same_channel = channel_1 == channel_0;
-  assign lead_0 = head_valid_0 && (!head_valid_1 || first_0);
 
+  always_comb begin
+    blocked_0 = 1'b0;
+    blocked_1 = 1'b0;
+    for (int entry = 0; entry < 3; entry++) begin
+      if (2'(entry) < head_older_0 && entry_valid_1[entry] && entry_channel_1[entry] == channel_0
+          && !(entry == 0 && room_one[channel_1]))
+        blocked_0 = 1'b1;
+      if (2'(entry) < head_older_1 && entry_valid_0[entry] && entry_channel_0[entry] == channel_1
+          && !(entry == 0 && room_one[channel_0]))
+        blocked_1 = 1'b1;
+    end
+  end
+
+  // Take decision
   always_comb begin
     take_0 = 1'b0;
     take_1 = 1'b0;
     if (lead_0) begin
       take_0 = room_one[channel_0];
-      take_1 = head_valid_1 && take_0 && follow_1 && (same_channel ? room_two[channel_1] : room_one[channel_1]);
+      take_1 = head_valid_1 && !blocked_1 && (take_0 && same_channel ? room_two[channel_1] : room_one[channel_1]);
     end else if (head_valid_1) begin
       take_1 = room_one[channel_1];
-      take_0 = head_valid_0 && take_1 && follow_0 && (same_channel ? room_two[channel_0] : room_one[channel_0]);
+      take_0 = head_valid_0 && !blocked_0 && (take_1 && same_channel ? room_two[channel_0] : room_one[channel_0]);
     end
   end
 
@@ -131,6 +129,7 @@ module address_mapper
   assign head_take_1 = take_1;
 
   // Lane input registers, the older request first
+  // Either may be empty, and a lane writes a lone second request like a first.
   logic staged_first_q;
   logic staged_second_q;
   logic [CHAN_W-1:0] first_channel_q;
@@ -145,8 +144,8 @@ module address_mapper
       staged_first_q <= 1'b0;
       staged_second_q <= 1'b0;
     end else begin
-      staged_first_q <= take_0 || take_1;
-      staged_second_q <= take_0 && take_1;
+      staged_first_q <= lead_0 ? take_0 : take_1;
+      staged_second_q <= lead_0 ? take_1 : take_0;
     end
   end
 

@@ -108,17 +108,20 @@ module mce_top
   assign scan_out[33:32] = 2'b00;
 
   // Request streams
-  logic [3:0] arrival;
+  logic [1:0] stored_0;
+  logic [1:0] stored_1;
   logic arriving_0;
   logic arriving_1;
+  logic [1:0] older_waiting_0;
+  logic [1:0] older_waiting_1;
   logic head_valid_0;
   logic head_valid_1;
-  logic [3:0] head_arrival_0;
-  logic next_valid_0;
-  logic [3:0] next_arrival_0;
-  logic [3:0] head_arrival_1;
-  logic next_valid_1;
-  logic [3:0] next_arrival_1;
+  logic [1:0] head_older_0;
+  logic [1:0] head_older_1;
+  logic [2:0] entry_valid_0;
+  logic [2:0] entry_valid_1;
+  logic [2:0][CHAN_W-1:0] entry_channel_0;
+  logic [2:0][CHAN_W-1:0] entry_channel_1;
   logic [63:0] head_packet_0;
   logic [63:0] head_packet_1;
   logic head_take_0;
@@ -138,13 +141,15 @@ module mce_top
     .req_valid(req0_valid),
     .req_ready(req0_ready),
     .req_data(req0_data),
-    .arrival(arrival),
+    .older_waiting(older_waiting_0),
+    .other_take(head_take_1),
+    .stored(stored_0),
     .arriving(arriving_0),
     .head_valid(head_valid_0),
-    .head_arrival(head_arrival_0),
+    .head_older(head_older_0),
     .head_packet(head_packet_0),
-    .next_valid(next_valid_0),
-    .next_arrival(next_arrival_0),
+    .entry_valid(entry_valid_0),
+    .entry_channel(entry_channel_0),
     .head_take(head_take_0),
     .cfg_valid(stream_cfg_valid_0),
     .cfg_index(stream_cfg_index_0),
@@ -159,13 +164,15 @@ module mce_top
     .req_valid(req1_valid),
     .req_ready(req1_ready),
     .req_data(req1_data),
-    .arrival(arrival),
+    .older_waiting(older_waiting_1),
+    .other_take(head_take_0),
+    .stored(stored_1),
     .arriving(arriving_1),
     .head_valid(head_valid_1),
-    .head_arrival(head_arrival_1),
+    .head_older(head_older_1),
     .head_packet(head_packet_1),
-    .next_valid(next_valid_1),
-    .next_arrival(next_arrival_1),
+    .entry_valid(entry_valid_1),
+    .entry_channel(entry_channel_1),
     .head_take(head_take_1),
     .cfg_valid(stream_cfg_valid_1),
     .cfg_index(stream_cfg_index_1),
@@ -210,20 +217,23 @@ module mce_top
     .rst_n(top_rst_n[RESET_MAPPER]),
     .lane_rst_n(top_rst_n[RESET_CHANNEL +: CHANNELS]),
     .scan_enable(scan_enable),
+    .stored_0(stored_0),
     .arriving_0(arriving_0),
-    .arriving_1(arriving_1),
-    .arrival(arrival),
+    .older_waiting_0(older_waiting_0),
     .head_valid_0(head_valid_0),
-    .head_arrival_0(head_arrival_0),
-    .next_valid_0(next_valid_0),
-    .next_arrival_0(next_arrival_0),
+    .head_older_0(head_older_0),
     .head_packet_0(head_packet_0),
+    .entry_valid_0(entry_valid_0),
+    .entry_channel_0(entry_channel_0),
     .head_take_0(head_take_0),
+    .stored_1(stored_1),
+    .arriving_1(arriving_1),
+    .older_waiting_1(older_waiting_1),
     .head_valid_1(head_valid_1),
-    .head_arrival_1(head_arrival_1),
-    .next_valid_1(next_valid_1),
-    .next_arrival_1(next_arrival_1),
+    .head_older_1(head_older_1),
     .head_packet_1(head_packet_1),
+    .entry_valid_1(entry_valid_1),
+    .entry_channel_1(entry_channel_1),
     .head_take_1(head_take_1),
     .seq_hold(seq_hold),
     .pop_valid(q_pop_valid),

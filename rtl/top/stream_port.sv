@@ -16,13 +16,15 @@ module stream_port
   output logic        req_ready,
   input  logic [63:0] req_data,
 
-  input  logic [3:0]  arrival,
+  input  logic [1:0]  older_waiting,
+  input  logic        other_take,
+  output logic [1:0]  stored,
   output logic        arriving,
   output logic        head_valid,
-  output logic [3:0]  head_arrival,
+  output logic [1:0]  head_older,
   output logic [63:0] head_packet,
-  output logic        next_valid,
-  output logic [3:0]  next_arrival,
+  output logic [2:0]  entry_valid,
+  output logic [2:0][CHAN_W-1:0] entry_channel,
   input  logic        head_take,
 
   output logic        cfg_valid,
@@ -41,7 +43,7 @@ module stream_port
   localparam int HIGH_W = 64 - PKT_CFG_INDEX_LSB;
   localparam int LOW_W = 32;
   localparam int KEPT_W = PKT_KIND - PKT_TAG_LSB + LOW_W;
-  localparam int SLOT_W = 4 + KEPT_W;
+  localparam int SLOT_W = KEPT_W;
 
   logic transfer;
   logic ready_q;
@@ -78,9 +80,7 @@ module stream_port
 
   assign in_config = in_high_q[HIGH_W-1];
   assign in_request = in_valid_q && !in_config;
-  assign in_slot = {arrival, in_high_q[HIGH_W-2:PKT_TAG_LSB-PKT_CFG_INDEX_LSB], in_low_q};
-
-  assign arriving = in_request;
+  assign in_slot = {in_high_q[HIGH_W-2:PKT_TAG_LSB-PKT_CFG_INDEX_LSB], in_low_q};
   assign cfg_valid = in_valid_q && in_config;
   assign cfg_index = in_high_q[3:0];
   assign cfg_value = in_low_q[15:0];
@@ -141,16 +141,40 @@ module stream_port
     head_packet[LOW_W-1:0] = head_slot[LOW_W-1:0];
   end
 
-  assign head_arrival = head_slot[SLOT_W-1:KEPT_W];
+  // Order against the other stream
+  // Each request keeps the number of the other stream's requests that are
+  // older than it, which only falls as the other stream's head is taken.
+  // The mapper needs no arrival numbers then, and the count never wraps
+  // however long one stream waits while the other moves.
+  logic [1:0][1:0] older_q;
+  logic [1:0] in_older;
 
-  // Request behind the head
+  assign in_older = older_waiting - 2'(other_take && older_waiting != 2'd0);
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 2; index++) begin
+      if (!rst_n) begin
+        older_q[index] <= 2'd0;
+      end else if (store && write_pointer_q == 1'(index)) begin
+        older_q[index] <= in_older;
+      end else if (other_take && older_q[index] != 2'd0) begin
+        older_q[index] <= older_q[index] - 2'd1;
+      end
+    end
+  end
+
+  assign head_older = count_q != 2'd0 ? older_q[read_pointer_q] : older_waiting;
+  assign stored = count_q;
+  assign arriving = in_request;
+
+  // Channels of the waiting requests, oldest first
   logic [SLOT_W-1:0] second_slot;
-  logic [3:0] second_arrival;
 
-  assign second_slot = slot[!read_pointer_q];
-  assign second_arrival = second_slot[SLOT_W-1:KEPT_W];
-  assign next_valid = count_q == 2'd2 || (count_q == 2'd1 && in_request);
-  assign next_arrival = count_q == 2'd2 ? second_arrival : arrival;
+  assign second_slot = count_q == 2'd2 ? slot[!read_pointer_q] : in_slot;
+  assign entry_valid = {count_q == 2'd2 && in_request, count_q == 2'd2 || (count_q == 2'd1 && in_request), head_valid};
+  assign entry_channel[0] = head_slot[PKT_CHAN_LSB +: CHAN_W];
+  assign entry_channel[1] = second_slot[PKT_CHAN_LSB +: CHAN_W];
+  assign entry_channel[2] = in_slot[PKT_CHAN_LSB +: CHAN_W];
 
   // Ready
   // A configuration packet costs its stream one idle cycle, so that the
