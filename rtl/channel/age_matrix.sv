@@ -21,6 +21,9 @@ module age_matrix
   input  logic [SEQ_W-1:0]            mirror,
   input  logic [BANKS-1:0]            trailing,
   input  logic [BANKS-1:0]            starved,
+  output logic                        refill_trailing,
+  output logic [BANKS-1:0]            promoted,
+  output logic                        promote_trailing,
   output logic [BANKS-1:0][BANKS-1:0] older
 );
 
@@ -76,19 +79,25 @@ module age_matrix
   end
 
   // Stamp compares
-  // A starved head is older than any new head. A new head that already
-  // trails the mirror by SEQ_HOLD is older than every head that does not, and
-  // the stamps decide the rest, which all lie inside the compare window.
-  logic refill_trailing;
-  logic promote_trailing;
+  // Heads rank in three groups: starved, trailing the mirror by SEQ_HOLD, and
+  // the rest. A new head goes below every head of its own group or a higher
+  // one, and the stamps order the last group, whose stamps all lie inside the
+  // compare window. The order stays total whatever a long-waiting stamp reads.
+  logic [BANKS-1:0] refill_plain;
+  logic [BANKS-1:0] promote_plain;
 
   assign refill_trailing = SEQ_W'(mirror - refill_seq) >= SEQ_W'(SEQ_HOLD);
   assign promote_trailing = SEQ_W'(mirror - promote_seq_q) >= SEQ_W'(SEQ_HOLD);
+  assign promoted = promote_q;
+
+  // A head promoted on the last edge takes its group on this one
+  assign promote_plain = ~trailing & ~starved;
+  assign refill_plain = promote_plain & ~(promote_q & {BANKS{promote_trailing}});
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      refill_older[b] = ~starved[b] & ((refill_trailing & ~trailing[b]) | stamp_older(refill_seq, head_seq[b]));
-      promote_older[b] = ~starved[b] & ((promote_trailing & ~trailing[b]) | stamp_older(promote_seq_q, head_seq[b]));
+      refill_older[b] = refill_plain[b] & (refill_trailing | stamp_older(refill_seq, head_seq[b]));
+      promote_older[b] = promote_plain[b] & (promote_trailing | stamp_older(promote_seq_q, head_seq[b]));
     end
   end
 

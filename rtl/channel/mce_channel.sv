@@ -102,6 +102,9 @@ module mce_channel
   logic [SEQ_W-1:0]            stamp_mirror;
   logic [BANKS-1:0]            head_trailing;
   logic [BANKS-1:0]            head_starved;
+  logic                        refill_trailing;
+  logic [BANKS-1:0]            promoted;
+  logic                        promote_trailing;
   logic                        column_valid;
   logic                        column_write;
   logic [BANK_W-1:0]           column_bank;
@@ -258,6 +261,9 @@ module mce_channel
     .mirror(stamp_mirror),
     .trailing(head_trailing),
     .starved(head_starved),
+    .refill_trailing(refill_trailing),
+    .promoted(promoted),
+    .promote_trailing(promote_trailing),
     .older(older)
   );
 
@@ -269,6 +275,10 @@ module mce_channel
     .head_valid(head_valid),
     .head_seq(head_seq),
     .consume(consume),
+    .refill_head(refill_head),
+    .refill_trailing(refill_trailing),
+    .promoted(promoted),
+    .promote_trailing(promote_trailing),
     .mirror(stamp_mirror),
     .trailing(head_trailing),
     .starved(head_starved),

@@ -1,9 +1,10 @@
 // We mirror the mapper's stamp counter from the push notices and raise seq_hold
 // while a head trails it by SEQ_HOLD or more, which keeps every stamp compare
-// inside its window. A hold that lasts HOLD_LIMIT cycles marks the trailing
-// heads starved and ends. A starved head counts as older than any later head
-// (age_matrix), so it keeps its place without a compare, and a head starved
-// by a zero activate budget cannot stop the channel for good.
+// inside its window. Trailing is kept per head until the head leaves, and a
+// hold that lasts HOLD_LIMIT cycles turns the trailing heads starved and ends.
+// age_matrix ranks starved heads above trailing ones and trailing ones above
+// the rest without a stamp compare, so a head starved by a zero activate
+// budget cannot stop the channel for good.
 module sequence_hold
   import mce_pkg::*;
 (
@@ -14,6 +15,10 @@ module sequence_hold
   input  logic [BANKS-1:0]            head_valid,
   input  logic [BANKS-1:0][SEQ_W-1:0] head_seq,
   input  logic [BANKS-1:0]            consume,
+  input  logic [BANKS-1:0]            refill_head,
+  input  logic                        refill_trailing,
+  input  logic [BANKS-1:0]            promoted,
+  input  logic                        promote_trailing,
   output logic [SEQ_W-1:0]            mirror,
   output logic [BANKS-1:0]            trailing,
   output logic [BANKS-1:0]            starved,
@@ -22,7 +27,10 @@ module sequence_hold
 
   logic [SEQ_W-1:0] mirror_q;
   logic             seq_hold_out_q;
+  logic [BANKS-1:0] trailing_q;
   logic [BANKS-1:0] starved_q;
+  logic [BANKS-1:0] reached;
+  logic [BANKS-1:0] trailing_next;
   logic             mirror_clk;
 
   // Stamp mirror
@@ -45,7 +53,8 @@ module sequence_hold
   // Distance of each head
   always_comb begin
     for (int b = 0; b < BANKS; b++)
-      trailing[b] = head_valid[b] & ~starved_q[b] & (SEQ_W'(mirror_q - head_seq[b]) >= SEQ_W'(SEQ_HOLD));
+      reached[b] = head_valid[b] & ~starved_q[b] & ~trailing_q[b]
+                 & (SEQ_W'(mirror_q - head_seq[b]) >= SEQ_W'(SEQ_HOLD));
   end
 
   // Hold limit
@@ -64,14 +73,24 @@ module sequence_hold
       hold_cycles_q <= hold_cycles_q + 1'b1;
   end
 
-  // Starved heads
+  // Trailing and starved heads
+  // A head written while it trails is marked on its own write edge, because
+  // age_matrix ranked it that way on that edge.
+  assign trailing_next = ((trailing_q & ~{BANKS{hold_expired}}) | reached
+                         | (refill_head & {BANKS{refill_trailing}}) | (promoted & {BANKS{promote_trailing}}))
+                         & ~consume;
+
   always_ff @(posedge clk_core) begin
-    if (in_reset)
+    if (in_reset) begin
+      trailing_q <= '0;
       starved_q <= '0;
-    else
-      starved_q <= (starved_q | (trailing & {BANKS{hold_expired}})) & ~consume;
+    end else begin
+      trailing_q <= trailing_next;
+      starved_q <= (starved_q | (trailing_q & {BANKS{hold_expired}})) & ~consume;
+    end
   end
 
+  assign trailing = trailing_q;
   assign starved = starved_q;
 
   // Output register
@@ -79,7 +98,7 @@ module sequence_hold
     if (in_reset)
       seq_hold_out_q <= 1'b0;
     else
-      seq_hold_out_q <= |trailing;
+      seq_hold_out_q <= |trailing_next;
   end
 
   assign seq_hold = seq_hold_out_q;
