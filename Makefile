@@ -246,6 +246,27 @@ measure:
 	$(OPENROAD) -python -exit scripts/measure_layout.py --channel-odb $(CHANNEL_RESULTS)/6_final.odb \
 	  --top-odb $(TOP_RESULTS)/6_final.odb
 
+# The top's unconstrained endpoints in a sign-off report, held to the ports that the 'tool:'
+# rows of signoff/pending waive. CI gives it the early report. The excerpts in tests/cases run
+# first, and each bad one must fail on its own line.
+TOP_ENDPOINT_CASES := tests/cases/top_endpoints
+ENDPOINT_REPORT ?= $(SIGNOFF_TOP)
+
+.PHONY: top-endpoints top-endpoints-cases
+top-endpoints-cases:
+	@mkdir -p build/measure
+	$(PYTHON) scripts/top_endpoints.py $(TOP_ENDPOINT_CASES)/good
+	@for bad in bad_extra bad_missing; do \
+	  if $(PYTHON) scripts/top_endpoints.py $(TOP_ENDPOINT_CASES)/$$bad > build/measure/top_endpoints_$$bad.log 2>&1; then \
+	    echo "top_endpoints passed $$bad, and must fail"; exit 1; fi; \
+	  grep -qxF -f $(TOP_ENDPOINT_CASES)/$$bad/expected.txt build/measure/top_endpoints_$$bad.log || \
+	    { echo "$$bad failed without its line:"; cat build/measure/top_endpoints_$$bad.log; exit 1; }; \
+	  echo "$$bad fails, as required:$$(cat $(TOP_ENDPOINT_CASES)/$$bad/expected.txt)"; \
+	done
+
+top-endpoints:
+	$(PYTHON) scripts/top_endpoints.py $(ENDPOINT_REPORT)
+
 # Sign-off: both levels to GDS, the signoff command, then the project's own checks
 RECORD ?= 0
 .PHONY: signoff

@@ -149,8 +149,10 @@ since. A row whose test has not been run says so.
      - serious
      - Stamps have 9 bits, one more than the 172 requests in flight at 24
        banks need, and stamping for a channel stalls while its oldest head
-       trails the count by 224 or more (signal added by R3). Two heads then
-       lie at most 233 apart, within the 255 that compare correctly.
+       trails the count by 224 or more (signal added by R3), for at most
+       ``HOLD_LIMIT`` (1024) cycles. Heads that still trail then rank as
+       starved, above all others, and only heads that do not trail compare
+       by stamps, which then lie at most 233 apart.
      - Budget lowered to 0 by configuration packet, one row-miss head, row
        hits to the other banks until stamping stalls, then the budget
        restored on the other stream. Issue order checked (testbench run

@@ -373,21 +373,24 @@ func   ``col_cmd_N``, ``col_tag_N``                ``clk_col_N``    output 1000 
 func   ``row_cmd_N``                               ``clk_row_N``    output 2000 ps, minimum 0
 func   ``scan_in``                                 ``clk_core``     input 560 ps, minimum 0
 func   ``scan_out``                                ``clk_core``     output 500 ps, minimum 0
-shift  ``scan_in``, ``reqK_valid``,                ``clk_shift``    input 4000 ps, minimum 0
-       ``reqK_data``, ``div_sync``
+shift  ``scan_in``, ``scan_enable``,               ``clk_shift``    input 4000 ps, minimum 0
+       ``reqK_valid``, ``reqK_data``,
+       ``div_sync``
 shift  every output                                ``clk_shift``    output 4000 ps, minimum 0
 both   ``rst_n``                                                    at most 1250 ps to the synchronizer, no
                                                                     hold check
 both   ``test_mode``                               static           0 in func, 1 in shift
-both   ``scan_enable``                             static           0 in func, 1 in shift
+func   ``scan_enable``                             static           0
 =====  ==========================================  ===============  ==========================================
 
 In functional mode nothing shifts, but the scan ports keep the request
 budgets so that every port is timed. In shift mode the chip's test access
-logic gets 40% of the 10 ns period on either side of the block. The flat
-shift constraints set ``scan_enable`` on the scan flops' SE pins and give the
-port the 4000 ps input budget, and they put the output budget on the data
-outputs alone, with the forwarded clocks defined as clocks.
+logic gets 40% of the 10 ns period on either side of the block. Sign-off's
+shift mode holds ``scan_enable`` at 1, so its change between shift and
+capture is timed by the flat shift constraints, which leave it free and time
+it with the 4000 ps input budget from the port to the SE pin of every scan
+flop and clock gate. They put the output budget on the data outputs alone,
+with the forwarded clocks defined as clocks.
 
 A command is launched on a rising divided edge and held for one divided
 period, and the die samples it on its own next rising divided edge. The 1000
@@ -627,7 +630,9 @@ clocks at each partition's test mux outputs, with the
 ``clk_core`` port as their source, and the forwarded clocks are generated
 clocks on ``col_clk_N`` and ``row_clk_N``. In shift mode the forwarded clocks
 take the ``clk_shift`` port as their source, because OpenSTA's search for a
-source on the mux output did not end. The README gives the
+source on the mux output did not end. In shift mode the run also reports the
+worst setup and hold slack from ``scan_enable`` to the SE pins, and fails
+when either is negative or an SE pin has no path. The README gives the
 figures.
 
 The chip must time the command ports flat in the same way. The same flat run

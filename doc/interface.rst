@@ -21,6 +21,7 @@ Name               Value    Meaning
 ``EPB``            5        queue entries per bank, ``floor(128 / BANKS)``
 ``SEQ_W``          9        width of the per-channel arrival stamp
 ``SEQ_HOLD``       224      stamp distance that stalls stamping
+``HOLD_LIMIT``     1024     longest stall of stamping, in core cycles
 ``SYNC_LAT``       10       core cycles from ``div_sync`` to the realigned edge
 ``RESET_WAIT``     480      length of the wait after reset release
 =================  =======  ===============================================
@@ -257,6 +258,13 @@ granted in the previous granting slot's scan, and at channel 0 after reset.
 After reset it grants nothing for the first 16 row slots, because the
 window could have been full before the reset.
 
+With ``act_budget`` at 0 no ACT is granted, so a channel issues only row hits,
+and none after its next refresh has closed every bank. Its other requests
+stay queued, and once its places are full (seven for each bank, four in the
+staging FIFO) a stream whose next request is for that channel stops, with
+every packet behind that request. A sender that sets the budget to 0 must
+therefore restore it on a stream that is not stopped in this way.
+
 Refresh
 -------
 
@@ -373,16 +381,25 @@ Bits      Field     Meaning
 
 Stamps compare modulo ``2 ** SEQ_W`` (512), and a stamp ``a`` is older than
 ``b`` when ``(b - a) mod 512`` lies in 1 to 255. The partition counts push
-notices, so it knows the next stamp, and raises ``seq_hold`` while the oldest
-head trails that count by ``SEQ_HOLD`` or more. The mapper then stops writing
+notices, so it knows the next stamp, and raises ``seq_hold`` while a head
+trails that count by ``SEQ_HOLD`` or more. The mapper then stops writing
 that channel's SRAM. Up to ``EPB * BANKS + 2 * BANKS + 4`` requests can be in
 flight in a channel (queue entries, heads and next entries, and staging
 places, 172 at 24 banks), and ``seq_hold`` reaches the mapper within 8 cycles
-of the push that raised it, so two heads never lie more than 233 apart and
-always compare correctly.
+of the push that raised it, so two heads that are compared by their stamps
+never lie more than 233 apart.
 While a channel is held its staging FIFO fills, and a stream whose next
-request is for that channel then stalls, which can stall both streams. A
-configuration packet behind such a request waits too.
+request is for that channel then stalls.
+
+A hold ends when the trailing head issues, or after ``HOLD_LIMIT`` (1024)
+cycles. The heads that still trail then are marked starved, and the channel
+takes pushes again. For their order the heads form three groups: starved
+heads, heads that trail the count by ``SEQ_HOLD`` (from the edge they reach
+it, or are written while past it), and the rest. A head counts as older than
+every head of a lower group, a head written or moved into a group counts as
+younger than the heads already in it, and stamps order the rest. The order is
+exact for every request that does not wait behind a starved head of its own
+bank. One that does can be placed behind younger heads once it becomes a head.
 
 When two heads of a partition are written on one edge (a promotion and a
 refill), their mutual order comes from their own two stamps, not from the

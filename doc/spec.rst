@@ -91,7 +91,8 @@ Unit                   Function
 ``bank_head``          head and next entry of every bank
 ``age_matrix``         one order bit for every pair of heads
 ``sequence_hold``      stamp count from push notices, ``seq_hold`` from the
-                       oldest head's distance to it
+                       oldest head's distance to it, hold limit and starved
+                       heads
 ``bank_fsm`` (BANKS)   bank state, open row, tRCD, tRP, tRAS, tRC, tWR and
                        tRTP counters, registered row-hit bit
 ``channel_timer``      tCCD, tRRD, tWTR, the four-activate window, refresh
@@ -125,7 +126,7 @@ swapped for scan flops. To regenerate the table::
 Unit                Instances  Cells   Flops  Area (um2)  Contents
 ==================  =========  ======  =====  ==========  =====================================================================
 ``stream_port``             2   1,236    296       163.4  input register, two-entry skid buffer, ready
-``address_mapper``          1     526     90        62.4  channel and bank decode, arrival order, lane input registers
+``address_mapper``          1     526     90        62.4  channel and bank decode, take decision, lane input registers
 ``mapper_lane``             8  18,926  3,144     2,409.6  staging FIFO, bank credits and ring pointers, stamp, SRAM write
 ``power_arbiter``           1   1,327    146       168.6  window history and sum, rotating grant
 ``config_unit``             1     162     42        22.8  broadcast bus and pending packet
@@ -213,7 +214,13 @@ Each stream port registers the packet and holds a skid buffer behind
 ``reqK_ready``, which comes from a register. Configuration packets go to
 ``config_unit``, and requests go to the mapper. The mapper takes the channel
 and bank from the packet and places the request in the channel's staging
-FIFO, in arrival order (stream 0 before stream 1 on the same edge). The FIFO
+FIFO. Arrival order (stream 0 before stream 1 on the same edge) is kept within
+each channel only. Every waiting request carries the number of the other
+stream's requests that are older than it (at most three), which falls as that
+stream's head is taken. A stream head is taken when its channel's FIFO has
+room and no older request of the other stream to the same channel is left
+behind, so a stream held by a full channel never stops the other stream's
+requests to other channels. Both heads can go on one edge. The FIFO
 has four places because both streams can hit one channel on one edge while an
 SRAM takes one write per cycle. The FIFO's oldest entry leaves when its bank
 has a credit and the partition does not hold stamping. It then takes the
@@ -999,14 +1006,20 @@ younger requests pass its oldest head stops taking pushes until that head
 issues. ``seq_hold`` is a registered partition output, and the mapper stops
 writing the channel's SRAM while it is 1 (design review row R3).
 
-While a channel is held, its staging FIFO fills, and a stream whose next
-request is for that channel stalls. Both streams can stall in this way,
-because letting one pass would break the channel's arrival order. A
-configuration packet behind such a request waits as well, so a test that
-starves a row miss by a zero budget must restore the budget before about 220
-requests follow the miss, or the block waits for a reset. The reference model
-showed this with 600 hits behind the miss, of which 366 were still unsent when
-both streams stalled.
+A hold normally ends within a few hundred cycles, once the arbiter grants the
+waiting ACT. With ``act_budget`` at 0 it never would, and the requests that
+could restore the budget may sit behind the held channel's requests in the
+streams. ``sequence_hold`` therefore ends a hold after ``HOLD_LIMIT`` (1024)
+cycles, which is longer than any wait for a grant under a budget of at least
+one (eight channels in turn, windows of up to 64 cycles, and a refresh). The
+heads that still trail are marked starved. ``age_matrix`` ranks the heads in
+three groups, starved, trailing and the rest, and puts a head that enters a
+group below the heads already in it. Only heads of the last group are
+compared by their stamps, which stay inside the 233 of the table, so the
+order stays total however far a starved head falls behind. For example, a row miss starved by
+a zero budget with 300 row hits behind it stalls its channel at about 234
+requests for 1024 cycles, the remaining hits and the packet that restores
+the budget are then taken, and the miss gets the next ACT.
 
 Cells, threshold voltages and layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1027,9 +1040,11 @@ clocks above. The exceptions that the constraints carry are these.
   maximum delay of one core period, so that an assertion lands within a cycle,
   and no hold check, because it is asynchronous.
 * In the partition's functional constraints for the flow only, setup from
-  ``scan_enable`` is not timed, because the flat shift-mode constraints time
-  ``scan_enable`` from the port to every SE pin against ``clk_shift``
-  (10 ns). Its hold stays timed.
+  ``scan_enable`` is not timed against ``clk_core``, because the flat
+  shift-mode constraints time ``scan_enable`` from the port to the SE pin of
+  every scan flop and clock gate against ``clk_shift`` (10 ns), for setup
+  and hold at SS and FF, and ``make flat-timing`` fails when an SE pin has
+  no path or a negative slack. Its hold stays timed in the flow.
 * In the same flow-only constraints, hold into the D pins of the 48 command
   registers is left to sign-off. With both corners loaded, the flow gives the
   divided clocks the slow corner's latency up to the divider at the fast

@@ -123,6 +123,7 @@ def main():
                                                          args.timeout), sessions))
 
     failed = 0
+    enable = {"setup": [], "hold": []}
     clocks = "ideal clocks, estimate" if args.ideal_clocks else "propagated clocks"
     if args.report == "timing":
         columns = ["setup_wns", "setup_tns", "hold_wns", "unconstrained", "other_check_setup"]
@@ -138,9 +139,12 @@ def main():
                 results = {}
             print(f"{mode:6} {corner:6} " + " ".join(f"{results.get(column, '-'):>17}" for column in columns)
                   + f"  {verdict}")
-            ports = [key for key in results if key.endswith(("_setup", "_hold")) and key not in columns]
+            ports = [key for key in results if key.endswith(("_setup", "_hold", "_pins")) and key not in columns]
             for key in ports:
                 print(f"{'':14}{key:>30} {results[key]:>10}")
+            if mode == "shift":
+                for side in ("setup", "hold"):
+                    enable[side].append((results.get(f"scan_enable_{side}", "none"), corner))
         else:
             print(f"Clock report, {mode} {corner} ({clocks}): {verdict}")
             report = folder / "clock_report.txt"
@@ -153,9 +157,23 @@ def main():
             for line in failures_in(log)[:12]:
                 print(f"    {line}")
 
+    # scan_enable to every SE pin, apart from the shift mode's other paths
+    enable_failed = 0
+    if args.report == "timing" and "shift" in modes:
+        for side, figures in enable.items():
+            slacks = sorted((float(value), corner) for value, corner in figures if value != "none")
+            if len(slacks) < len(figures):
+                enable_failed += 1
+                print(f"scan_enable {side}: no slack from {len(figures) - len(slacks)} of {len(figures)} shift sessions")
+            elif slacks[0][0] < 0:
+                enable_failed += 1
+                print(f"scan_enable {side}: worst slack {slacks[0][0]:.1f} ps at {slacks[0][1]}, negative")
+            else:
+                print(f"scan_enable {side}: worst slack {slacks[0][0]:.1f} ps at {slacks[0][1]}")
+
     name = "FLAT TIMING" if args.report == "timing" else "CLOCK REPORT"
-    print(f"{name} {'FAIL' if failed else 'PASS'}: {len(sessions) - failed} of {len(sessions)} sessions passed")
-    sys.exit(1 if failed else 0)
+    print(f"{name} {'FAIL' if failed or enable_failed else 'PASS'}: {len(sessions) - failed} of {len(sessions)} sessions passed")
+    sys.exit(1 if failed or enable_failed else 0)
 
 
 if __name__ == "__main__":

@@ -113,6 +113,11 @@ foreach {group options} $groups {
   }
 }
 
+# Scan enable
+if {$mode eq "shift"} {
+  source [file join [file dirname [info script]] flat_scan_enable.tcl]
+}
+
 # Paths for the record
 # The paths to the first row and column command bits show their 5.0 and 2.5 ns relations.
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $out/setup_endpoints.txt

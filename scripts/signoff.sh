@@ -67,6 +67,7 @@ collect
 
 # Sign-off command at the top, then the project's own checks side by side
 step signoff-top verdict signoff/mce_top.toml
+beside top-endpoints make top-endpoints-cases top-endpoints
 beside flat-timing make flat-timing
 beside clock-report make clock-report
 beside layout-figures make measure

@@ -10,12 +10,10 @@ create_clock -name clk_shift -period 10000 [get_ports clk_shift]
 # test_mode 1 selects clk_shift at the root mux, and each partition's divided-clock muxes
 # then pass its clk_core pin, so clk_shift replaces all three clocks.
 set_case_analysis 1 [get_ports test_mode]
-# scan_enable 1 holds every chain in shift. It is set on the scan flops' SE pins and not on
-# the port, because OpenSTA passes no rising edge through an ICG whose SE is held at 1 and
-# would leave every gated register unclocked. The gates' SE pins then follow the port,
-# which gets the tester budget below.
-set scan_flops [get_cells -hierarchical * -filter "ref_name =~ SDFH*"]
-set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+# scan_enable is 1 while shifting, but it is left free here, so that its paths from the port
+# to the SE pin of every scan flop and clock gate are timed against the tester budget below,
+# for setup and hold. The kit's scan flops keep their D and SI checks whatever SE is, so
+# nothing else changes.
 
 # Forwarded clocks at the outer edge
 # In shift the partition's test muxes pass clk_shift to col_clk and row_clk. The clocks take
