@@ -2084,6 +2084,7 @@ module mce_top_tb;
     case_order_sweep(1, 1'b0);
     case_order_sweep(0, 1'b1);
     case_order_sweep(1, 1'b1);
+    stalls_held_stream();
   endtask
 
   // Sustained workload
@@ -2460,6 +2461,7 @@ module mce_top_tb;
     wait_drain(6000);
     $display("budget: %0d ACTs, %0d REFs, at most %0d ACTs in one window", count_act, count_ref, budget_peak);
     case_cancelled_act();
+    stalls_refresh();
   endtask
 
   // A zero budget leaves a miss waiting in every channel through two refreshes. Each refresh
@@ -2975,6 +2977,7 @@ module mce_top_tb;
       done[c] = 1'b1;
       stamp_case(c, n == 1 ? 600 : 270);
     end
+    stalls_starved_miss();
   endtask
 
   // Scan shift: every forwarded clock follows clk_shift; then reset and a functional run
@@ -3033,6 +3036,463 @@ module mce_top_tb;
     wait_drain(4000);
   endtask
 
+  // Stalls that must stay local: a stream held by a full channel, a row miss starved by a
+  // zero budget, and an ACT denied and cancelled for a refresh
+
+  // Packets not yet offered are dropped, and their tags freed
+  function automatic void drop_streams();
+    for (int k = 0; k < 2; k++) begin
+      foreach (stream_ids[k][i])
+        if (stream_ids[k][i] >= 0)
+          tag_busy[req_chan[stream_ids[k][i]]][req_tag[stream_ids[k][i]]] = 1'b0;
+      stream_data[k].delete();
+      stream_ids[k].delete();
+      stream_gap[k].delete();
+    end
+  endfunction
+
+  // A case that left the block hung ends with a reset, so that the cases after it start clean
+  task automatic free_block();
+    if (outstanding == 0 && streams_idle())
+      return;
+    note($sformatf("%0d requests still waiting, reset to free the block", outstanding));
+    drop_streams();
+    power_up();
+    wait_drain(3000);
+  endtask
+
+  // A reset restarts the refresh counters, and channel 7 is then first due seven eighths of
+  // tREFI later. The cases reset every few thousand cycles, so a channel that has not been
+  // refreshed lately is refreshed under a short tREFI ahead of the reset, to keep the DRAM's
+  // refresh interval.
+  task automatic refresh_all();
+    longint start;
+    longint limit;
+    bit done;
+    done = 1'b1;
+    for (int c = 0; c < CHANNELS; c++)
+      if (t_ref[c] < cycle - 2000)
+        done = 1'b0;
+    if (done)
+      return;
+    start = cycle;
+    configure(P_TREFI, 512);
+    limit = cycle + 1500;
+    done = 1'b0;
+    while (!done && cycle < limit) begin
+      @(negedge clk_core);
+      done = 1'b1;
+      for (int c = 0; c < CHANNELS; c++)
+        if (t_ref[c] < start)
+          done = 1'b0;
+    end
+    if (!done)
+      fail("refresh round ahead of a reset: a channel made no REF in 1500 cycles under tREFI 512");
+  endtask
+
+  // The power-up sequence of the integration notes, then one timing set
+  task automatic fresh_start(int trcd, int trp, int tras, int trc, int trrd, int tfaw, int tccd, int twtr,
+                             int twr, int trtp, int trefi, int trfc, int budget, int window);
+    refresh_all();
+    power_up();
+    set_timing(trcd, trp, tras, trc, trrd, tfaw, tccd, twtr, twr, trtp, trefi, trfc, budget, window);
+    wait_reset_prea();
+  endtask
+
+  // Edge at which the next configuration packet on a stream is taken, or NEVER
+  task automatic send_config(int stream, int index, int value, int limit, output longint taken);
+    int accepts_before;
+    longint stop;
+    accepts_before = config_accepts;
+    push_config(stream, index, value, 0);
+    stop = cycle + limit;
+    while (config_accepts == accepts_before && cycle < stop)
+      @(negedge clk_core);
+    taken = (config_accepts == accepts_before) ? NEVER : cycle;
+  endtask
+
+  // Stream `held` offers 20 reads to a closed bank of channel 1 under a zero budget, and
+  // stalls once the bank's places are full. Stream `flowing` then offers 20 reads to channel
+  // 5, whose banks 0 to 3 are open on their row, and act_budget 127 behind them. Only the
+  // stream whose next request is for channel 1 may stop. The reads take five credits of each
+  // bank, no more than the bank holds, so `flowing` must take one packet on every edge.
+  task automatic case_held_stream(int held, int flowing);
+    int blocked [$];
+    int passing [$];
+    int accepts_before;
+    int stalls;
+    int taken;
+    int entered;
+    int issued;
+    longint zero_at;
+    longint limit;
+    bit restored;
+    string name;
+    string outcome;
+    name = $sformatf("held_stream %0d", held);
+    fresh_start(12, 12, 27, 39, 5, 24, 2, 6, 12, 6, 6240, 208, 64, 16);
+    for (int b = 0; b < 4; b++)
+      push_request(flowing, new_request(5, b, 55, 0, 1'b0), 0);
+    wait_drain(2000);
+
+    send_config(flowing, P_BUDGET, 0, 100, zero_at);
+    if (zero_at == NEVER) begin
+      fail($sformatf("%s: act_budget 0 on stream %0d not taken in 100 cycles", name, flowing));
+      free_block();
+      return;
+    end
+
+    // offers start on edges zero_at + 30 and zero_at + 90
+    while (cycle < zero_at + 28)
+      @(negedge clk_core);
+    for (int i = 0; i < 20; i++) begin
+      blocked.push_back(new_request(1, 5, 77, i, 1'b0));
+      push_request(held, blocked[i], 0);
+    end
+    while (cycle < zero_at + 88)
+      @(negedge clk_core);
+    entered = 0;
+    foreach (blocked[i])
+      if (req_state[blocked[i]] != WAITING)
+        entered++;
+    for (int i = 0; i < 20; i++) begin
+      passing.push_back(new_request(5, i % 4, 55, 1 + i, 1'b0));
+      push_request(flowing, passing[i], 0);
+    end
+    accepts_before = config_accepts;
+    push_config(flowing, P_BUDGET, 127, 0);
+
+    stalls = 0;
+    limit = cycle + 400;
+    while (config_accepts == accepts_before && cycle < limit) begin
+      @(negedge clk_core);
+      if (req_valid[flowing] && !req_ready[flowing])
+        stalls++;
+    end
+    restored = config_accepts != accepts_before;
+    taken = 0;
+    foreach (passing[i])
+      if (req_state[passing[i]] != WAITING)
+        taken++;
+    if (stalls > 0)
+      fail($sformatf("%s: stream %0d stalled %0d cycles with reads for channel 5, which had room, while stream %0d waited for channel 1 (%0d of %0d taken); only a stream whose next request is for a blocked channel may stop",
+                     name, flowing, stalls, held, taken, passing.size()));
+    if (!restored)
+      fail($sformatf("%s: act_budget 127 on stream %0d behind the reads for channel 5 was not taken in 400 cycles", name, flowing));
+
+    // the reads hit an open row, so they issue whatever the budget
+    limit = cycle + 300;
+    issued = 0;
+    while (issued < passing.size() && cycle < limit) begin
+      @(negedge clk_core);
+      issued = 0;
+      foreach (passing[i])
+        if (req_state[passing[i]] == ISSUED)
+          issued++;
+    end
+    if (issued < passing.size())
+      fail($sformatf("%s: %0d of %0d reads to channel 5's open rows issued", name, issued, passing.size()));
+    if (restored) begin
+      wait_drain(3000);
+      outcome = "taken";
+    end else begin
+      free_block();
+      outcome = "not taken";
+    end
+    $display("CASE %s: stream %0d took %0d of %0d reads for channel 5 with %0d stalls, %0d issued, stream %0d took %0d of 20 for channel 1, act_budget 127 %s",
+             name, flowing, taken, passing.size(), stalls, issued, held, entered, outcome);
+  endtask
+
+  // A refresh of channel `busy` stops it, and stream 1's reads to one of its banks fill the
+  // bank's places and the staging FIFO. Stream 0's reads for the channel across the block
+  // must still go in on every edge.
+  task automatic case_refresh_staging();
+    int busy;
+    int other;
+    int blocked [$];
+    int passing [$];
+    int stalls;
+    int taken;
+    int entered;
+    longint start;
+    longint prea_at;
+    longint limit;
+    // four channels apart, so the two never refresh together
+    busy = 4;
+    other = 0;
+    fresh_start(12, 12, 27, 39, 5, 24, 2, 6, 12, 6, 1560, 208, 64, 16);
+    touch(busy, 3, 60);
+    wait_drain(2000);
+    start = cycle;
+    limit = cycle + 2000;
+    while (t_prea[busy] < start && cycle < limit)
+      @(negedge clk_core);
+    prea_at = t_prea[busy];
+    if (prea_at < start) begin
+      fail($sformatf("refresh_staging: channel %0d sent no refresh PREA in 2000 cycles", busy));
+      return;
+    end
+
+    for (int i = 0; i < 20; i++) begin
+      blocked.push_back(new_request(busy, 3, 61, i, 1'b0));
+      push_request(1, blocked[i], 0);
+    end
+    wait_cycles(40);
+    entered = 0;
+    foreach (blocked[i])
+      if (req_state[blocked[i]] != WAITING)
+        entered++;
+    for (int i = 0; i < 20; i++) begin
+      passing.push_back(new_request(other, 8 + i % 4, 62, i, 1'b0));
+      push_request(0, passing[i], 0);
+    end
+    stalls = 0;
+    while (!(stream_data[0].size() == 0 && !req_valid[0])) begin
+      @(negedge clk_core);
+      if (req_valid[0] && !req_ready[0])
+        stalls++;
+    end
+    taken = 0;
+    foreach (passing[i])
+      if (req_state[passing[i]] != WAITING)
+        taken++;
+    if (stalls > 0)
+      fail($sformatf("refresh_staging: stream 0 stalled %0d cycles with reads for channel %0d, which had room, while stream 1 waited for channel %0d in refresh (PREA at %0d); only a stream whose next request is for a blocked channel may stop",
+                     stalls, other, busy, prea_at));
+    wait_drain(3000);
+    $display("CASE refresh_staging: channel %0d PREA at %0d, stream 1 took %0d of 20 for it, stream 0 took %0d reads for channel %0d with %0d stalls, done at %0d",
+             busy, prea_at, entered, taken, other, stalls, cycle);
+  endtask
+
+  // A row miss of channel 0 starved by a zero budget, 300 row hits behind it from both streams
+  // in turn, then act_budget 127 on each stream. The budget packets must be taken and the miss
+  // must issue. With `same_bank`, three of the hits are further requests to the miss's bank.
+  task automatic case_starved_miss(bit same_bank);
+    int miss;
+    int hits [$];
+    int bank;
+    int row;
+    int accepts_before;
+    int early;
+    int passed;
+    longint start;
+    longint act_at;
+    longint limit;
+    bit restored;
+    string name;
+    string outcome;
+    name = same_bank ? "starved_miss same_bank" : "starved_miss";
+    act_at = NEVER;
+    fresh_start(12, 12, 27, 39, 5, 24, 2, 6, 12, 6, 6240, 208, 127, 16);
+    while (t_ref[0] == NEVER || t_ref[0] < reset_rise)
+      wait_cycles(4);
+    for (int b = 1; b < BANKS; b++)
+      touch(0, b, 5);
+    wait_drain(3000);
+
+    start = cycle;
+    push_config(0, P_BUDGET, 0, 0);
+    miss = new_request(0, 0, 7, 0, 1'b0);
+    push_request(0, miss, 20);
+    while (req_state[miss] == WAITING)
+      @(negedge clk_core);
+    for (int i = 0; i < 300; i++) begin
+      bank = 1 + i % (BANKS - 1);
+      row = 5;
+      if (same_bank && (i == 1 || i == 120 || i == 240)) begin
+        bank = 0;
+        row = (i == 120) ? 9 : 7;
+      end
+      hits.push_back(new_request(0, bank, row, i % 256, 1'b0));
+      push_request(i % 2, hits[i], (i < 2) ? i : 1);
+    end
+    accepts_before = config_accepts;
+    push_config(0, P_BUDGET, 127, 1);
+    push_config(1, P_BUDGET, 127, 1);
+    limit = cycle + 2500;
+    while (config_accepts < accepts_before + 2 && cycle < limit)
+      @(negedge clk_core);
+    restored = config_accepts == accepts_before + 2;
+    passed = 0;
+    foreach (hits[i])
+      if (req_state[hits[i]] != WAITING)
+        passed++;
+    if (!restored)
+      fail($sformatf("%s: %0d of 2 act_budget packets taken in 2500 cycles, %0d of 300 requests behind the starved miss taken; the block must take the packet that restores the budget",
+                     name, config_accepts - accepts_before, passed));
+
+    outcome = "not taken";
+    if (restored) begin
+      outcome = "taken";
+      wait_drain(4000);
+      act_at = NEVER;
+      foreach (row_log[0][i])
+        if (row_log[0][i].at > start && row_log[0][i].op == ROW_ACT && row_log[0][i].bank == 0
+            && row_log[0][i].row == 7 && act_at == NEVER)
+          act_at = row_log[0][i].at;
+
+      // once the miss is open and ready, nothing younger goes first
+      early = 0;
+      foreach (hits[i])
+        if (req_issue[hits[i]] >= act_at + param_now(P_TRCD, act_at) + 4 && req_issue[hits[i]] < req_issue[miss])
+          early++;
+      if (act_at == NEVER || req_state[miss] != ISSUED)
+        fail($sformatf("%s: the miss got no ACT (%0d) or did not issue after act_budget 127", name, act_at));
+      else if (early > 0)
+        fail($sformatf("%s: miss ACT at %0d, %0d younger requests issued after it was ready", name, act_at, early));
+    end else
+      free_block();
+    $display("CASE %s: %0d of 300 taken before the budget packets, packets %s, miss ACT %0d, issued %0d",
+             name, passed, outcome, act_at, req_issue[miss]);
+  endtask
+
+  // Refresh under a zero budget. Misses wait in the odd channels, each raising an ACT that is
+  // denied, and the even channels stay empty. A REF of an odd channel must leave an eighth of
+  // tREFI after the even channel before it, as if no ACT had been raised.
+  task automatic case_refresh_after_denial();
+    longint start;
+    longint stop;
+    longint previous;
+    int checked;
+    int late;
+    int late_in_channel;
+    int interval;
+    int refs [CHANNELS];
+    fresh_start(12, 4, 8, 96, 5, 24, 2, 6, 12, 6, 512, 64, 0, 16);
+    interval = param_now(P_TREFI, cycle);
+    for (int c = 1; c < CHANNELS; c += 2)
+      for (int i = 0; i < 4; i++)
+        push_request(c / 4, new_request(c, $urandom_range(BANKS - 1), $urandom_range(32767), i, 1'b0), 0);
+
+    // the first two rounds after reset follow the reset's own PREA and REF
+    start = reset_rise + 1000;
+    stop = reset_rise + 1700;
+    traffic_until(stop);
+    checked = 0;
+    late = 0;
+    for (int c = 1; c < CHANNELS; c += 2) begin
+      refs[c] = 0;
+      late_in_channel = 0;
+      foreach (row_log[c][i])
+        if (row_log[c][i].at >= start && row_log[c][i].at < stop && row_log[c][i].op == ROW_REF) begin
+          refs[c]++;
+          previous = NEVER;
+          foreach (row_log[c - 1][j])
+            if (row_log[c - 1][j].op == ROW_REF && row_log[c - 1][j].at <= row_log[c][i].at
+                && row_log[c - 1][j].at > row_log[c][i].at - interval / 2)
+              previous = row_log[c - 1][j].at;
+          if (previous == NEVER)
+            continue;
+          checked++;
+          if (row_log[c][i].at != previous + interval / 8) begin
+            if (late_in_channel == 0)
+              fail($sformatf("refresh_after_denial: channel %0d REF at %0d, %0d cycles after idle channel %0d's, an eighth of tREFI is %0d; an ACT that was denied and taken out again must not hold the REF (tRC %0d)",
+                             c, row_log[c][i].at, row_log[c][i].at - previous, c - 1, interval / 8, param_now(P_TRC, row_log[c][i].at)));
+            late_in_channel++;
+            late++;
+          end
+        end
+      if (refs[c] == 0)
+        fail($sformatf("refresh_after_denial: channel %0d made no REF in %0d cycles of tREFI %0d", c, stop - start, interval));
+    end
+    configure(P_BUDGET, 20);
+    wait_drain(2000);
+    $display("CASE refresh_after_denial: %0d REFs of starved channels checked against the idle channel before each, %0d late",
+             checked, late);
+  endtask
+
+  // One ACT leaves about 40 cycles before channel 3's refresh is due, and with `misses` at 2
+  // a second miss keeps raising an ACT that is denied and cancelled when the refresh comes.
+  // The REF must wait tRC after the ACT that left, and nothing more. This follows the timing
+  // set of case_refresh_after_denial. Of two REFs, the first closes any open bank, so the
+  // second falls on the channel's own refresh slot and gives the next one.
+  task automatic case_refresh_after_act(int misses);
+    int ids [$];
+    longint start;
+    longint due;
+    longint act_at;
+    longint prea_at;
+    longint ref_at;
+    longint expected;
+    int trc;
+    int trp;
+    trc = param_now(P_TRC, cycle);
+    trp = param_now(P_TRP, cycle);
+    configure(P_BUDGET, 0);
+    for (int k = 0; k < 2; k++) begin
+      start = cycle;
+      while (t_ref[3] < start)
+        @(negedge clk_core);
+    end
+    due = t_ref[3] + param_now(P_TREFI, cycle);
+    ids.push_back(new_request(3, 2, 300, 0, 1'b0));
+    if (misses > 1)
+      ids.push_back(new_request(3, 9, 301, 1, 1'b0));
+    foreach (ids[i])
+      push_request(0, ids[i], 0);
+    while (cycle < due - 52)
+      @(negedge clk_core);
+    // a budget of one over the window lets exactly one ACT through
+    push_config(0, P_BUDGET, 1, 0);
+    push_config(0, P_BUDGET, 0, 20);
+    traffic_until(due + 300);
+    act_at = NEVER;
+    prea_at = NEVER;
+    ref_at = NEVER;
+    foreach (row_log[3][i])
+      if (row_log[3][i].at > due - 100) begin
+        if (row_log[3][i].op == ROW_ACT && act_at == NEVER)
+          act_at = row_log[3][i].at;
+        if (row_log[3][i].op == ROW_PREA && prea_at == NEVER)
+          prea_at = row_log[3][i].at;
+        if (row_log[3][i].op == ROW_REF && ref_at == NEVER)
+          ref_at = row_log[3][i].at;
+      end
+    if (act_at == NEVER || act_at >= due || prea_at == NEVER || ref_at == NEVER) begin
+      fail($sformatf("refresh_after_act with %0d misses: ACT %0d, PREA %0d and REF %0d around the refresh due for %0d",
+                     misses, act_at, prea_at, ref_at, due));
+    end else begin
+      expected = row_slot(max3(act_at + trc, prea_at + trp, 0));
+      if (ref_at < act_at + trc)
+        fail($sformatf("refresh_after_act with %0d misses: REF at %0d, %0d cycles after the ACT at %0d that left, tRC %0d",
+                       misses, ref_at, ref_at - act_at, act_at, trc));
+      else if (ref_at != expected)
+        fail($sformatf("refresh_after_act with %0d misses: REF at %0d, the first row slot that tRC after the ACT at %0d and tRP after the PREA at %0d allow is %0d; a denied and cancelled ACT must not hold it",
+                       misses, ref_at, act_at, prea_at, expected));
+      if (prea_at != due)
+        fail($sformatf("refresh_after_act with %0d misses: PREA at %0d, the refresh's first row slot is %0d; the decision edge of a cancelled ACT must still choose the PREA",
+                       misses, prea_at, due));
+    end
+    configure(P_BUDGET, 20);
+    wait_drain(2000);
+    $display("CASE refresh_after_act with %0d misses: ACT %0d, refresh slot %0d, PREA %0d, REF %0d (%0d after the ACT)",
+             misses, act_at, due, prea_at, ref_at, ref_at - act_at);
+  endtask
+
+  task automatic stalls_held_stream();
+    case_held_stream(1, 0);
+    case_held_stream(0, 1);
+    case_refresh_staging();
+  endtask
+
+  task automatic stalls_starved_miss();
+    case_starved_miss(1'b0);
+    case_starved_miss(1'b1);
+  endtask
+
+  task automatic stalls_refresh();
+    case_refresh_after_denial();
+    case_refresh_after_act(1);
+    case_refresh_after_act(2);
+  endtask
+
+  // All of the above on their own, which the directed, stamp and budget runs each take a part of
+  task automatic run_stalls();
+    stalls_held_stream();
+    stalls_starved_miss();
+    stalls_refresh();
+  endtask
+
   // Summary and verdict
   function automatic void finish_run();
     finished = 1'b1;
@@ -3085,6 +3545,7 @@ module mce_top_tb;
       "stamp": run_stamp();
       "timing": run_timing();
       "shift": run_shift();
+      "stalls": run_stalls();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drain(4000);
