@@ -156,8 +156,11 @@ since. A row whose test has not been run says so.
      - Budget lowered to 0 by configuration packet, one row-miss head, row
        hits to the other banks until stamping stalls, then the budget
        restored on the other stream. Issue order checked (testbench run
-       test=stamp).
-     - passes in the testbench run test=stamp (``run.test=stamp``), see R3
+       test=stamp). Case ``starved_miss`` of the same run: 300 hits on both
+       streams past the starved miss, then the budget restored on each
+       stream behind them.
+     - passes in the testbench run test=stamp (``run.test=stamp``), see R3;
+       ``starved_miss`` takes all 300 hits and both packets (commit 50133a1)
    * - E5 / B1
      - At the top each partition is a ``write_timing_model`` view, whose
        clocked arcs start only at clock definition pins that are ports.

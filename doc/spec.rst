@@ -1085,7 +1085,10 @@ Run (``+test=``)  What it drives
                   ``four_same_bank``, ``same_address``, ``crossed_stamps``
                   (promotion and refill on one edge), ``order_sweep`` and
                   ``stream_order`` (a request held behind a full channel
-                  stays ahead of a younger one to its bank)
+                  stays ahead of a younger one to its bank), and
+                  ``held_stream`` and ``refresh_staging`` (a stream held
+                  on one channel never stops the other stream's requests
+                  to another channel)
 ``reset``         resets of 1 to 20 cycles in mid-traffic, with an ACT and a
                   RD in the output registers, right after an ACT with the
                   same bank accessed first, and right after a REF. The access
@@ -1098,12 +1101,17 @@ Run (``+test=``)  What it drives
                   tRRD of 5, one ACT per slot shared by all channels, the
                   budget closed and reopened at each row phase, and misses
                   held through two refreshes by a closed budget, which
-                  need no PREA
+                  need no PREA, and ``refresh_after_denial`` and
+                  ``refresh_after_act`` (a REF is not held by a cancelled
+                  ACT, and waits exactly tRC after one that left)
 ``config``        configuration changes in mid-traffic, on both streams on
                   one edge, and to the ignored indexes, then a reset after
                   which tRFC is back at 480
 ``stamp``         a row miss starved by a zero budget while row hits pass
-                  it, in every channel, and in every bank of channel 0
+                  it, in every channel, and in every bank of channel 0, and
+                  ``starved_miss`` (300 hits on both streams past a miss
+                  starved by a zero budget, with and without requests queued
+                  behind it, then the budget restored in-band)
 ``timing``        exact command spacing in every bank for two timing sets,
                   one with tRCD at 13
 ``shift``         shift mode with reset held, then traffic after it
