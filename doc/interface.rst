@@ -386,8 +386,8 @@ trails that count by ``SEQ_HOLD`` or more. The mapper then stops writing
 that channel's SRAM. Up to ``EPB * BANKS + 2 * BANKS + 4`` requests can be in
 flight in a channel (queue entries, heads and next entries, and staging
 places, 172 at 24 banks), and ``seq_hold`` reaches the mapper within 8 cycles
-of the push that raised it, so two heads that are compared by their stamps
-never lie more than 233 apart.
+of the push that raised it, so two heads never lie more than 233 apart
+unless one of them waited behind a head of its own bank that trailed.
 While a channel is held its staging FIFO fills, and a stream whose next
 request is for that channel then stalls.
 
@@ -398,8 +398,9 @@ heads, heads that trail the count by ``SEQ_HOLD`` (from the edge they reach
 it, or are written while past it), and the rest. A head counts as older than
 every head of a lower group, a head written or moved into a group counts as
 younger than the heads already in it, and stamps order the rest. The order is
-exact for every request that does not wait behind a starved head of its own
-bank. One that does can be placed behind younger heads once it becomes a head.
+exact for every request that does not wait behind a head of its own bank that
+trails or is starved. One that does can be placed behind younger heads once
+it becomes a head.
 
 When two heads of a partition are written on one edge (a promotion and a
 refill), their mutual order comes from their own two stamps, not from the

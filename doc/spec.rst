@@ -1015,11 +1015,14 @@ one (eight channels in turn, windows of up to 64 cycles, and a refresh). The
 heads that still trail are marked starved. ``age_matrix`` ranks the heads in
 three groups, starved, trailing and the rest, and puts a head that enters a
 group below the heads already in it. Only heads of the last group are
-compared by their stamps, which stay inside the 233 of the table, so the
-order stays total however far a starved head falls behind. For example, a row miss starved by
-a zero budget with 300 row hits behind it stalls its channel at about 234
-requests for 1024 cycles, the remaining hits and the packet that restores
-the budget are then taken, and the miss gets the next ACT.
+compared by their stamps, so the order stays total however far a starved
+head falls behind. A request queued behind a trailing or starved head of its
+own bank can lose its place: it enters the trailing group below heads that
+are younger than it, or, after waiting for more than 511 later requests, its
+stamp has wrapped and it counts as a young head. For example, a row miss
+starved by a zero budget with 300 row hits behind it stalls its channel at
+about 234 requests for 1024 cycles, the remaining hits and the packet that
+restores the budget are then taken, and the miss gets the next ACT.
 
 Cells, threshold voltages and layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

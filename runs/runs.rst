@@ -98,6 +98,15 @@ c7498a7    partition assertions held off while ``scan_enable`` is 1, and   the t
            top with the SRAM port gates), through the ``clock_gate``       levels ran on a free clock (run r21: flops
            wrapper; hold logic removed where the gate's enable equals the  1.39 mW of the partition's 3.49, 3.82 mW of the
            load condition. Testbench unchanged and passing                 top's own 8.07)
+27f1de7,   ``stream_port``, ``address_mapper``: arrival order kept within  simulation at the block's ports (RTL of
+50133a1    a channel only, by a count of the other stream's older          da05116): a stream held on a full channel
+           requests in each waiting request. ``sequence_hold``,            stopped the other stream's requests to any
+           ``age_matrix``: a stamping hold ends after ``HOLD_LIMIT``       channel; a row miss starved by act_budget 0
+           cycles, and heads rank as starved, trailing or plain, so the    stopped both streams ahead of the packet that
+           order stays total. ``bank_fsm``, ``channel_timer``,             restores the budget; a REF waited tRC after an
+           ``issue_select``, ``act_request``: a cancelled ACT leaves no    ACT that was cancelled and never left. Each
+           timings, and its decision edge chooses the PREA or REF that     has a directed case that fails on da05116
+           is due                                                          (commit ea0108d)
 =========  ==============================================================  ==============================================
 
 Release bars

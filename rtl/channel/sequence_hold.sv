@@ -75,10 +75,10 @@ module sequence_hold
 
   // Trailing and starved heads
   // A head written while it trails is marked on its own write edge, because
-  // age_matrix ranked it that way on that edge.
-  assign trailing_next = ((trailing_q & ~{BANKS{hold_expired}}) | reached
-                         | (refill_head & {BANKS{refill_trailing}}) | (promoted & {BANKS{promote_trailing}}))
-                         & ~consume;
+  // age_matrix ranked it that way on that edge. A refill can land in a head
+  // on the edge its old head leaves, so the write marks go on after the clear.
+  assign trailing_next = (((trailing_q & ~{BANKS{hold_expired}}) | reached) & ~consume)
+                       | (refill_head & {BANKS{refill_trailing}}) | (promoted & {BANKS{promote_trailing}});
 
   always_ff @(posedge clk_core) begin
     if (in_reset) begin
