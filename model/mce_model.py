@@ -13,6 +13,7 @@ BANKS = 24
 SEQ_W = 9
 SEQ_MOD = 1 << SEQ_W
 SEQ_HOLD = 224
+HOLD_LIMIT = 1024
 SYNC_LAT = 10
 SYNC_NOTICE = 3
 RESET_WAIT = 480
@@ -40,6 +41,23 @@ RESET_VALUES = {"tRCD": 32, "tRP": 32, "tRAS": 64, "tRC": 96, "tRRD": 16, "tFAW"
 def stamp_older(a, b):
     """True when stamp a is older than stamp b, as the partition compares them."""
     return 1 <= (b - a) % SEQ_MOD < SEQ_MOD // 2
+
+
+def trails(mirror, stamp):
+    return (mirror - stamp) % SEQ_MOD >= SEQ_HOLD
+
+
+def written_older(stamp, mirror, other_stamp, other_plain):
+    """The age matrix's verdict on a newly written head against an existing one.
+
+    Heads rank in three groups: starved, trailing and plain. A written head
+    goes below every head of its own group or a higher one, so it can only be
+    older than a plain head. A written head that trails is older than every
+    plain head, and the stamps decide between two plain ones.
+    """
+    if not other_plain:
+        return False
+    return trails(mirror, stamp) or (other_stamp - stamp) % SEQ_MOD < SEQ_MOD // 2
 
 
 def request_packet(write, tag, row, bank, channel, column):
@@ -75,6 +93,7 @@ class Request:
     ready_at: int = 0
     stamp: int = -1
     issued: int = -1
+    behind_held: bool = False
 
 
 @dataclass
@@ -93,7 +112,10 @@ class Stats:
     max_trail: int = 0
     max_head_spread: int = 0
     stamp_errors: list = field(default_factory=list)
+    held_order: list = field(default_factory=list)
     hold_cycles: int = 0
+    starved: list = field(default_factory=list)
+    cancelled: list = field(default_factory=list)
 
 
 class Clocks:
@@ -141,7 +163,6 @@ class Partition:
         self.candidate = []
         self.pick_first = 0
         self.head = [None] * banks
-        self.written = [0] * banks
         self.next = [None] * banks
         self.open_row = [None] * banks
         self.col_after = [0] * banks
@@ -159,6 +180,12 @@ class Partition:
         self.waiting_reset = True
         self.release = release
         self.refresh_due_at = None
+        self.hold_out = False
+        self.hold_count = 0
+        self.trailing = set()
+        self.starved = set()
+        self.promote_check = None
+        self.older = [set() for _ in range(banks)]
         self.hold_line = deque([False] * self.block.hold_delay)
 
     # Readiness
@@ -196,37 +223,80 @@ class Partition:
                 continue
             if self.open_row[bank] is None:
                 if (self.act is None or self.act["slot"] < slot) and self.act_allowed(bank, slot):
-                    found.append((request.order, bank, "ACT"))
+                    found.append((bank, "ACT"))
             elif self.open_row[bank] != request.row and self.pre_after[bank] <= slot:
-                found.append((request.order, bank, "PRE"))
-        return sorted(found)
+                found.append((bank, "PRE"))
+        return found
 
     # Stamps and seq_hold
 
-    def oldest_head(self):
-        heads = [r for r in self.head if r is not None]
-        return min(heads, key=lambda r: r.order) if heads else None
-
-    def hold_level(self):
-        oldest = self.oldest_head()
-        if oldest is None:
-            return False
-        trail = (self.mirror - oldest.stamp) % SEQ_MOD
+    def reached_heads(self):
+        """Heads that are neither starved nor marked trailing and now trail the mirror by SEQ_HOLD."""
         stats = self.block.stats
-        stats.max_trail = max(stats.max_trail, trail)
-        return trail >= SEQ_HOLD
+        found = set()
+        for bank, request in enumerate(self.head):
+            if request is None or bank in self.starved:
+                continue
+            trail = (self.mirror - request.stamp) % SEQ_MOD
+            stats.max_trail = max(stats.max_trail, trail)
+            if trail >= SEQ_HOLD and bank not in self.trailing:
+                found.add(bank)
+        return found
 
-    def check_stamps(self, bank):
+    def rank(self, bank, heads, skip, plain):
+        """Order a written head against the heads before the edge in the age matrix.
+
+        A verdict that differs from the true arrival order is a stamp error,
+        unless the older of the two requests waited behind a trailing or
+        starved head of its bank, which the interface lets rank below younger
+        heads. The head spread counts only the pairs that the stamps decide,
+        and none with a request that waited so.
+        """
         written = self.head[bank]
         stats = self.block.stats
-        for other in self.head:
-            if other is None or other is written:
+        new_trailing = trails(self.mirror, written.stamp)
+        for other_bank, other in enumerate(heads):
+            if other is None or other_bank == bank or other_bank in skip:
                 continue
-            true_older = written.order < other.order
+            other_plain = other_bank in plain
+            verdict = written_older(written.stamp, self.mirror, other.stamp, other_plain)
+            if verdict:
+                self.older[other_bank].add(bank)
+                self.older[bank].discard(other_bank)
+            else:
+                self.older[bank].add(other_bank)
+                self.older[other_bank].discard(bank)
+
             spread = abs(written.order - other.order)
-            stats.max_head_spread = max(stats.max_head_spread, spread)
-            if stamp_older(written.stamp, other.stamp) != true_older:
-                stats.stamp_errors.append((self.channel, written.tag, other.tag, spread))
+            held = written.behind_held or other.behind_held
+            if other_plain and not new_trailing and not held:
+                stats.max_head_spread = max(stats.max_head_spread, spread)
+            if verdict != (written.order < other.order):
+                wrong = (self.channel, written.tag, other.tag, spread)
+                older = written if written.order < other.order else other
+                if older.behind_held:
+                    stats.held_order.append(wrong)
+                else:
+                    stats.stamp_errors.append(wrong)
+
+    def check_total(self):
+        """Stop when the age matrix does not order the heads totally.
+
+        A head promoted on this edge is left out, because its pairs are only
+        compared on the next one.
+        """
+        heads = {b for b, request in enumerate(self.head) if request is not None} - {self.promote_check}
+        counts = sorted(len(self.older[b] & heads) for b in heads)
+        if counts != list(range(len(heads))):
+            raise AssertionError(f"channel {self.channel}: age matrix holds a cycle among the heads")
+
+    def oldest(self, banks):
+        """The one bank of banks that no other of them precedes in the age matrix."""
+        among = set(banks)
+        first = [b for b in banks if not self.older[b] & among]
+        if len(first) != 1:
+            raise AssertionError(f"channel {self.channel}: age matrix gives {first} as oldest of {sorted(among)}")
+        return first[0]
 
     # One core edge
 
@@ -243,7 +313,12 @@ class Partition:
                 next_col = [b for b in range(self.banks) if self.col_ready(b, slot, n - 1)]
             if phase == 3:
                 next_row = self.row_candidates(n + 5, n - 1)
-        hold = self.hold_level()
+
+        # Stamp state before the edge, as the age matrix and seq_hold read it
+        reached = self.reached_heads()
+        expired = self.hold_out and self.hold_count == HOLD_LIMIT - 1
+        heads_before = list(self.head)
+        plain = {b for b in range(self.banks) if b not in self.trailing and b not in self.starved}
 
         # Refill candidates for the pick on the next edge. The RTL registers
         # them, so a place freed by a promotion is seen one edge late, while a
@@ -279,7 +354,7 @@ class Partition:
         if phase in (1, 3) and not frozen:
             ready = [b for b in self.col_vector if self.head[b] is not None]
             if ready:
-                bank = min(ready, key=lambda b: self.head[b].order)
+                bank = self.oldest(ready)
                 request = self.head[bank]
                 slot = n + 1
                 timing = block.timing_for(slot)
@@ -309,6 +384,15 @@ class Partition:
             else:
                 keep.append((land, bank, request))
         self.refills = keep
+        if promoted in self.starved or promoted in self.trailing:
+            behind = [self.next[promoted]] + list(self.queue[promoted])
+            behind += [request for _, bank, request in self.refills if bank == promoted]
+            behind.append(landed.get(promoted))
+            for request in behind:
+                if request is not None:
+                    request.behind_held = True
+        refilled = None
+        promotion = None
         for bank in set(landed) | ({promoted} if promoted is not None else set()):
             arrived = landed.get(bank)
             if bank == promoted:
@@ -316,22 +400,39 @@ class Partition:
                 self.next[bank] = None
                 if self.head[bank] is None:
                     self.head[bank] = arrived
-                elif arrived is not None:
-                    self.next[bank] = arrived
-                if self.head[bank] is not None:
-                    self.written[bank] = n
+                    if arrived is not None:
+                        refilled = bank
+                else:
+                    promotion = bank
+                    if arrived is not None:
+                        self.next[bank] = arrived
             elif self.head[bank] is None:
                 self.head[bank] = arrived
-                self.written[bank] = n
+                refilled = bank
             elif self.next[bank] is None:
                 self.next[bank] = arrived
             else:
                 raise AssertionError(f"channel {self.channel} bank {bank}: refill with head and next full")
             if arrived is not None:
                 self.in_flight[bank] = False
-        for bank in set(landed) | ({promoted} if promoted is not None else set()):
-            if self.head[bank] is not None and self.written[bank] == n:
-                self.check_stamps(bank)
+
+        # Age matrix. A refill is compared on its landing edge, a promoted
+        # head one edge later, and a refill on that edge wins. A head promoted
+        # on the last edge that trails is not yet marked, but the refill
+        # compare already counts it as trailing.
+        written_trailing = set()
+        ranked = self.promote_check is not None or refilled is not None
+        if self.promote_check is not None:
+            self.rank(self.promote_check, heads_before, {refilled}, plain)
+            if trails(self.mirror, self.head[self.promote_check].stamp):
+                written_trailing.add(self.promote_check)
+        if refilled is not None:
+            self.rank(refilled, heads_before, {promoted}, plain - written_trailing)
+            if trails(self.mirror, self.head[refilled].stamp):
+                written_trailing.add(refilled)
+        self.promote_check = promotion
+        if ranked:
+            self.check_total()
 
         # One bank picked for refill, rotating
         picked = None
@@ -356,8 +457,24 @@ class Partition:
             self.occupancy[bank] += 1
             self.mirror = (self.mirror + 1) % SEQ_MOD
 
+        # Trailing and starved marks. A hold that has lasted HOLD_LIMIT cycles
+        # turns the trailing heads starved. A consumed head loses both marks
+        # before the marks of the heads written on this edge go on, so a
+        # refill that lands in a head as the old head leaves keeps its own.
+        trailing = set() if expired else set(self.trailing)
+        trailing |= reached
+        trailing.discard(promoted)
+        trailing |= written_trailing
+        if expired and self.trailing:
+            block.stats.starved.append((self.channel, n, sorted(self.trailing)))
+            self.starved |= self.trailing
+        self.starved.discard(promoted)
+        self.trailing = trailing
+        self.hold_count = (self.hold_count + 1) % HOLD_LIMIT if self.hold_out else 0
+        self.hold_out = bool(trailing)
+
         # seq_hold towards the mapper
-        self.hold_line.append(hold)
+        self.hold_line.append(self.hold_out)
         self.hold_line.popleft()
 
         if phase in (0, 2):
@@ -374,6 +491,9 @@ class Partition:
             if self.act["granted"]:
                 self.act = None
             elif self.refresh_pending(n - 1) or self.block.clocks.frozen(n + 1):
+                # A cancelled ACT takes its timings with it, and the same
+                # decision edge goes on to choose the PREA or REF that is due.
+                self.block.stats.cancelled.append((self.channel, n, self.act["bank"]))
                 self.undo_act()
                 self.act = None
             else:
@@ -404,7 +524,7 @@ class Partition:
                         self.open_row[bank] = None
                         self.act_after[bank] = max(self.act_after[bank], slot + timing["tRP"])
                     self.ref_after = max(self.ref_after, slot + timing["tRP"])
-            elif self.ref_after <= slot:
+            elif self.ref_after <= slot and all(after <= slot for after in self.act_after):
                 self.row_pending = (slot, "REF", 0)
                 self.refresh_due_at = None
                 self.ref_after = slot + timing["tRFC"]
@@ -412,7 +532,8 @@ class Partition:
                     self.act_after[bank] = max(self.act_after[bank], slot + timing["tRFC"])
             return
 
-        for _, bank, op in self.row_vector:
+        candidates = {bank for bank, _ in self.row_vector}
+        for bank, op in sorted(self.row_vector, key=lambda c: len(self.older[c[0]] & candidates)):
             request = self.head[bank]
             if request is None:
                 continue
@@ -567,28 +688,37 @@ class Block:
                 partition.push_notices.append((n + PICK_TO_WRITE + 1, request.bank))
                 picks.append(n)
 
-        # Streams drain in arrival order. A request blocked on a full staging
-        # FIFO holds everything behind it, so a channel never sees its own
-        # requests out of order. A picked entry keeps its staging place for
-        # two more edges, as the lane's fill count does.
-        moved = 0
-        while moved < 2:
-            heads = [s for s in self.streams if s]
-            if not heads:
-                break
-            stream = min(heads, key=lambda s: (s[0][0], s[0][1]))
-            edge, _, packet = stream[0]
-            if edge >= n:
-                break
-            _, write, tag, row, bank, channel, column = decode(packet, self.banks)
-            if len(self.staging[channel]) + len(self.lane_picks[channel]) >= STAGING_DEPTH:
-                break
-            request = Request(write, tag, row, bank, channel, column, edge, self.order[channel],
-                              ready_at=edge + ACCEPT_TO_PICK)
-            self.order[channel] += 1
-            self.staging[channel].append(request)
-            stream.popleft()
-            moved += 1
+        # Stream heads. Arrival order holds within a channel only: the older
+        # head goes when its channel has room, and the younger one when its
+        # channel has room and no older request of the other stream for that
+        # channel stays behind. A picked entry keeps its staging place for two
+        # more edges, as the lane's fill count does.
+        heads = [s for s in self.streams if s and s[0][0] < n]
+        if not heads:
+            return
+        heads.sort(key=lambda s: (s[0][0], s[0][1]))
+        fill = [len(self.staging[c]) + len(self.lane_picks[c]) for c in range(CHANNELS)]
+        lead = self.packet_channel(heads[0][0][2])
+        take = [fill[lead] < STAGING_DEPTH]
+        if len(heads) == 2:
+            younger = heads[1][0]
+            channel = self.packet_channel(younger[2])
+            older = [entry for entry in heads[0] if (entry[0], entry[1]) < (younger[0], younger[1])]
+            blocked = any(self.packet_channel(entry[2]) == channel for entry in older[1:])
+            blocked |= channel == lead and not take[0]
+            need = 2 if channel == lead and take[0] else 1
+            take.append(not blocked and fill[channel] + need <= STAGING_DEPTH)
+        for stream, taken in zip(heads, take):
+            if taken:
+                edge, _, packet = stream.popleft()
+                _, write, tag, row, bank, channel, column = decode(packet, self.banks)
+                request = Request(write, tag, row, bank, channel, column, edge, self.order[channel],
+                                  ready_at=edge + ACCEPT_TO_PICK)
+                self.order[channel] += 1
+                self.staging[channel].append(request)
+
+    def packet_channel(self, packet):
+        return (packet >> 8) & 0x7
 
     def step(self, n):
         due = [e for e in self.config_events if e[0] <= n]
@@ -723,6 +853,8 @@ def check_dram(block, timing=None):
             elif command.op == "REF":
                 if any(row is not None for row in open_row):
                     fail(command, "REF with a bank open")
+                if command.edge - max(last_act) < t["tRC"]:
+                    fail(command, "tRC before REF")
                 if command.edge - max(last_pre) < t["tRP"]:
                     fail(command, "tRP before REF")
                 if command.edge - last_ref < t["tRFC"]:

@@ -28,7 +28,14 @@ RANDOM_TIMING = {"tRCD": 10, "tRP": 10, "tRAS": 24, "tRC": 34, "tRRD": 4, "tFAW"
                  "act_budget": 48, "act_window": 16}
 
 
-class Sustained:
+class Source:
+    """A request source. The packet a stream was offering when drive() stopped is
+    offered again first, as the bench's stream queues hold it."""
+
+    held = None
+
+
+class Sustained(Source):
     """Request i goes to channel i mod 8 and bank (i / 8) mod BANKS. Every fourth
     visit to a bank opens a new row and every fourth is a write."""
 
@@ -48,7 +55,7 @@ class Sustained:
         return m.request_packet(visit % 4 == 1, i % 1024, row, bank, channel, visit % 256), 0
 
 
-class OneBank:
+class OneBank(Source):
     """Every channel reads one open row of bank 5."""
 
     def __init__(self, banks):
@@ -62,7 +69,7 @@ class OneBank:
         return m.request_packet(False, i % 1024, 300 + channel, 5, channel, column), 0
 
 
-class RandomTraffic:
+class RandomTraffic(Source):
     """The bench's random traffic: a stream repeats its last channel with 20% and
     its last bank with 30%, 65% row hits, 30% writes, a bank field above BANKS
     for a tenth of the requests, and a gap of 1 to 4 cycles before a quarter."""
@@ -122,8 +129,11 @@ def drive(block, source, n, stop, window=None):
     Returns the next edge, the requests accepted in the window and the
     stream-cycles in the window on which a request was offered and refused.
     """
-    pending = [source.next(0), source.next(1)]
-    hold = [pending[0][1], pending[1][1]]
+    if source.held:
+        pending, hold = source.held
+    else:
+        pending = [source.next(0), source.next(1)]
+        hold = [pending[0][1], pending[1][1]]
     accepted = 0
     stalled = 0
     while n < stop:
@@ -140,6 +150,7 @@ def drive(block, source, n, stop, window=None):
                 stalled += inside
         step(block, n)
         n += 1
+    source.held = (pending, hold)
     return n, accepted, stalled
 
 
@@ -198,76 +209,208 @@ def random_run(timing, seed, banks):
     return f"random seed {seed}", accepted / (stop - start), note, m.check_dram(block, timing)
 
 
-def stamp_wrap(hits, banks, hold_delay):
-    """Budget 0, one row miss, then row hits to the other banks of the channel.
+HOLD_CHANNEL = 3
 
-    The budget is put back directly once the hits are in, because a restore
-    packet cannot reach the block while seq_hold stalls both streams.
-    """
-    channel = 3
-    timing = dict(WORKLOAD_TIMING, tREFI=6240)
+
+def budget_off(timing, banks, hold_delay, closed=()):
+    """A block with row 100 open in every bank of HOLD_CHANNEL but bank 0 and
+    the banks in closed, clear of refresh, and act_budget just set to 0."""
+    channel = HOLD_CHANNEL
     block = m.Block(banks=banks, hold_delay=hold_delay)
-    n = 1
-    packets = deque(m.config_packet(name, value) for name, value in timing.items())
-    while packets:
-        if block.offer(n, 0, packets[0]):
-            packets.popleft()
-        block.step(n)
-        n += 1
+
+    def send(packets, n):
+        packets = deque(packets)
+        while packets:
+            if block.offer(n, 0, packets[0]):
+                packets.popleft()
+            block.step(n)
+            n += 1
+        return n
+
+    def idle(cycles, n):
+        for _ in range(cycles):
+            block.step(n)
+            n += 1
+        return n
+
+    n = send([m.config_packet(name, value) for name, value in timing.items()], 1)
 
     # Start clear of refresh, which would close the open rows
     while sum(c.op == "REF" for c in block.commands[channel]) < 1:
-        block.step(n)
-        n += 1
-    for _ in range(timing["tRFC"] + 40):
-        block.step(n)
-        n += 1
+        n = idle(1, n)
+    n = idle(timing["tRFC"] + 40, n)
+    n = send([m.request_packet(False, 900 + bank, 100, bank, channel, 0)
+              for bank in range(1, banks) if bank not in closed], n)
+    n = idle(600, n)
+    n = send([m.config_packet("act_budget", 0)], n)
+    return block, idle(20, n)
 
-    trace = deque(m.request_packet(False, 900 + bank, 100, bank, channel, 0)
-                  for bank in range(1, banks))
-    while trace:
-        if block.offer(n, 0, trace[0]):
-            trace.popleft()
-        block.step(n)
-        n += 1
-    for _ in range(600):
-        block.step(n)
-        n += 1
-    budget = deque([m.config_packet("act_budget", 0)])
-    while budget:
-        if block.offer(n, 0, budget[0]):
-            budget.popleft()
-        block.step(n)
-        n += 1
-    for _ in range(20):
-        block.step(n)
-        n += 1
 
-    packets = deque([m.request_packet(False, 1000, 7, 0, channel, 0)])
+def starved_miss(hits, behind, banks, hold_delay, refresh=6240):
+    """Budget 0, one row miss with `behind` more requests to its bank, then row
+    hits to the other banks of the channel on both streams in turn, and last the
+    packet that restores the budget on each stream."""
+    channel = HOLD_CHANNEL
+    timing = dict(WORKLOAD_TIMING, tREFI=refresh)
+    block, n = budget_off(timing, banks, hold_delay)
+    first = len(block.commands[channel])
+
+    streams = [deque(), deque()]
+    for k in range(behind + 1):
+        streams[0].append(m.request_packet(False, 1000 + k, 7, 0, channel, k))
+    expected = {}
     for i in range(hits):
         bank = 1 + i % (banks - 1)
-        packets.append(m.request_packet(bool(i % 5 == 0), i, 100, bank, channel, i % 256))
-    stalled_at = None
-    limit = n + 20 * hits
-    while packets and n < limit and (stalled_at is None or n < stalled_at + 1000):
-        if block.offer(n, 0, packets[0]):
-            packets.popleft()
-        elif stalled_at is None and block.stats.hold_cycles:
-            stalled_at = n
-        block.step(n)
-        n += 1
-    block.timing["act_budget"] = 8
-    for _ in range(3000):
-        block.step(n)
-        n += 1
+        streams[i % 2].append(m.request_packet(i % 5 == 0, i % 1000, 100, bank, channel, i % 256))
+        expected.setdefault(bank, []).append(i % 1000)
+    restore = m.config_packet("act_budget", timing["act_budget"])
+    streams[0].append(restore)
+    streams[1].append(restore)
 
-    issued = [c for c in block.commands[channel] if c.op in ("RD", "WR") and c.tag < hits]
+    partition = block.partitions[channel]
+    held_from = None
+    restored = []
+    problem = None
+    limit = n + 20 * hits + 4000
+    try:
+        while n < limit:
+            for stream in (0, 1):
+                if streams[stream] and block.offer(n, stream, streams[stream][0]):
+                    if streams[stream].popleft() == restore:
+                        restored.append(n)
+            block.step(n)
+            if held_from is None and partition.hold_out:
+                held_from = n
+            n += 1
+            if not streams[0] and not streams[1] and n > restored[-1] + 3000:
+                break
+    except AssertionError as error:
+        problem = f"{error} at edge {n}"
+
+    issued = [c for c in block.commands[channel][first:] if c.op in ("RD", "WR")]
     per_bank = {}
     for command in issued:
-        per_bank.setdefault(command.bank, []).append(command.tag)
-    in_order = all(tags == sorted(tags) for tags in per_bank.values())
-    miss = next(c.edge for c in block.commands[channel] if c.op in ("RD", "WR") and c.tag == 1000)
-    return block, stalled_at, len(packets), miss, len(issued), in_order
+        if command.bank != 0:
+            per_bank.setdefault(command.bank, []).append(command.tag)
+    return {
+        "block": block,
+        "held_from": held_from,
+        "starved": [edge for c, edge, _ in block.stats.starved if c == channel],
+        "restored": restored,
+        "unsent": len(streams[0]) + len(streams[1]),
+        "misses": [c.edge for c in issued if c.bank == 0],
+        "hits": sum(len(tags) for tags in per_bank.values()),
+        "in_order": per_bank == expected,
+        "problem": problem,
+        "dram": m.check_dram(block, timing),
+    }
+
+
+def trailing_pair(banks):
+    """Two row misses trail together and the budget returns before HOLD_LIMIT.
+
+    With the budget at 0, stream 0 sends a WR to bank 0, a RD to the same row
+    behind it, a RD to closed bank 5, and 400 row hits to the open banks. Stream
+    1 restores the budget 300 cycles after seq_hold rises. tWTR 8 makes both
+    reads ready on the same edge.
+    """
+    channel = HOLD_CHANNEL
+    timing = dict(WORKLOAD_TIMING, tREFI=6240, tWTR=8)
+    block, n = budget_off(timing, banks, m.HOLD_DELAY, closed=(5,))
+    first = len(block.commands[channel])
+
+    stream = deque([m.request_packet(True, 1000, 7, 0, channel, 0),
+                    m.request_packet(False, 1001, 7, 0, channel, 1),
+                    m.request_packet(False, 1002, 9, 5, channel, 2)])
+    others = [bank for bank in range(1, banks) if bank != 5]
+    for i in range(400):
+        stream.append(m.request_packet(False, i, 100, others[i % len(others)], channel, i % 256))
+    restore = m.config_packet("act_budget", timing["act_budget"])
+
+    partition = block.partitions[channel]
+    held_from = None
+    restored = None
+    problem = None
+    limit = n + 6000
+    try:
+        while n < limit:
+            if stream and block.offer(n, 0, stream[0]):
+                stream.popleft()
+            if restored is None and held_from is not None and n >= held_from + 300:
+                if block.offer(n, 1, restore):
+                    restored = n
+            block.step(n)
+            if held_from is None and partition.hold_out:
+                held_from = n
+            n += 1
+    except AssertionError as error:
+        problem = f"{error} at edge {n}"
+
+    issued = {c.tag: c.edge for c in block.commands[channel][first:] if c.op in ("RD", "WR") and c.tag >= 1000}
+    return {
+        "block": block,
+        "held_from": held_from,
+        "restored": restored,
+        "starved": [edge for c, edge, _ in block.stats.starved if c == channel],
+        "issued": [issued.get(tag) for tag in (1000, 1001, 1002)],
+        "unsent": len(stream),
+        "problem": problem,
+        "dram": m.check_dram(block, timing),
+    }
+
+
+def refill_on_leave():
+    """A refill that lands in a head on the edge the old head leaves.
+
+    At 32 banks with the budget at 0, stream 0 sends a RD, a WR and two RD to
+    row 7 of bank 0, then 900 row hits go to banks 1 to 31 on random streams
+    (seed 232, a tenth of them to banks 24 to 31, a fifth writes), and last
+    the packet that restores the budget on each stream. The fourth request to
+    bank 0 lands in the head as the third leaves, 384 stamps behind.
+    """
+    channel = HOLD_CHANNEL
+    banks = 32
+    timing = dict(WORKLOAD_TIMING, tREFI=8191, tWTR=8)
+    block, n = budget_off(timing, banks, m.HOLD_DELAY)
+    first = len(block.commands[channel])
+    source = random.Random(232)
+    streams = [deque(), deque()]
+    for k, write in enumerate((False, True, False, False)):
+        streams[0].append(m.request_packet(write, 1000 + k, 7, 0, channel, k))
+    for i in range(900):
+        bank = source.choice(range(24, 32)) if source.random() < 0.1 else source.choice(range(1, 24))
+        stream = source.randrange(2)
+        streams[stream].append(m.request_packet(source.random() < 0.2, i, 100, bank, channel, i % 256))
+    restore = m.config_packet("act_budget", timing["act_budget"])
+    streams[0].append(restore)
+    streams[1].append(restore)
+
+    problem = None
+    limit = n + 22000
+    try:
+        while n < limit and (streams[0] or streams[1]):
+            for stream in (0, 1):
+                if streams[stream] and block.offer(n, stream, streams[stream][0]):
+                    streams[stream].popleft()
+            block.step(n)
+            n += 1
+        for _ in range(3000):
+            block.step(n)
+            n += 1
+    except AssertionError as error:
+        problem = f"{error} at edge {n}"
+    issued = [c for c in block.commands[channel][first:] if c.op in ("RD", "WR") and c.bank != 0]
+    return {
+        "block": block,
+        "problem": problem,
+        "unsent": len(streams[0]) + len(streams[1]),
+        "hits": len(issued),
+        "dram": m.check_dram(block, timing),
+    }
+
+
+def edges(values):
+    return ", ".join(str(value) for value in values) or "none"
 
 
 def main():
@@ -292,24 +435,80 @@ def main():
             lines.append(f"  DRAM rule broken: {problem}")
         failed |= bool(problems)
 
-    # Stamp distance between two heads, as built and with seq_hold at the
-    # specification's limit of 8 cycles from the push to the mapper
+    # A row miss starved by a zero budget, with seq_hold at the mapper as built
+    # and at the specification's limit of 8 cycles from the push
     lines.append("")
     lines.append(f"seq_hold: stamps compare correctly up to a distance of {m.SEQ_MOD // 2 - 1}")
     for label, hold_delay in (("as built", m.HOLD_DELAY), ("at the limit", 8)):
-        block, stalled_at, unsent, miss, issued, in_order = stamp_wrap(600, banks, hold_delay)
-        stats = block.stats
+        run = starved_miss(600, 0, banks, hold_delay)
+        stats = run["block"].stats
         bound = m.SEQ_HOLD + m.PICK_TO_WRITE + hold_delay - 1
         lines.append(f"seq_hold {label}: push to mapper {hold_delay} cycles, head bound SEQ_HOLD + "
                      f"{m.PICK_TO_WRITE} + {hold_delay} - 1 = {bound}, largest trail {stats.max_trail}, "
-                     f"largest distance between two heads {stats.max_head_spread}, "
+                     f"largest distance between two heads compared by stamp {stats.max_head_spread}, "
                      f"{len(stats.stamp_errors)} wrong compares")
-        lines.append(f"seq_hold {label}: both streams stalled from edge {stalled_at} with {unsent} "
-                     f"of 600 hits unsent, miss issued at edge {miss} after the budget was put back "
-                     f"directly, {issued} hits issued, per-bank order "
-                     f"{'kept' if in_order else 'BROKEN'}")
+        lines.append(f"seq_hold {label}: held from edge {run['held_from']}, miss starved at edge "
+                     f"{edges(run['starved'])}, restore packets taken at edges {edges(run['restored'])}, "
+                     f"miss issued at edge {edges(run['misses'])}, {run['hits']} of 600 hits issued, "
+                     f"per-bank order {'kept' if run['in_order'] else 'BROKEN'}")
+        for problem in run["dram"][:5]:
+            lines.append(f"  DRAM rule broken: {problem}")
+        if run["problem"]:
+            lines.append(f"  FAULT: {run['problem']}")
         failed |= (bool(stats.stamp_errors) or stats.max_head_spread > bound
-                   or bound > m.SEQ_MOD // 2 - 1 or not in_order or stalled_at is None)
+                   or bound > m.SEQ_MOD // 2 - 1 or not run["in_order"] or len(run["starved"]) != 1
+                   or len(run["restored"]) != 2 or run["hits"] != 600 or len(run["misses"]) != 1
+                   or bool(run["dram"]) or run["problem"] is not None)
+
+    # Longer runs, and requests queued behind the starved miss in its own bank,
+    # which keep stamps from before the hold limit. A refresh closes every
+    # bank and with the budget at 0 none opens again, so the longest runs take
+    # the largest tREFI to end before the next refresh.
+    for hits, behind in ((1000, 0), (3000, 0), (600, 2), (1000, 2), (3000, 2)):
+        refresh = 8191 if hits > 2000 else 6240
+        run = starved_miss(hits, behind, banks, m.HOLD_DELAY, refresh)
+        stats = run["block"].stats
+        lines.append(f"starved miss with {behind} behind it, {hits} hits, tREFI {refresh}: miss and followers "
+                     f"issued at edges {edges(run['misses'])}, {run['hits']} of {hits} hits issued, "
+                     f"{len(stats.held_order)} ranks out of arrival order after a held head, "
+                     f"{len(stats.stamp_errors)} others, largest distance between two heads compared by "
+                     f"stamp {stats.max_head_spread}")
+        for problem in run["dram"][:5]:
+            lines.append(f"  DRAM rule broken: {problem}")
+        if run["problem"]:
+            lines.append(f"  FAULT: {run['problem']}")
+        failed |= (bool(stats.stamp_errors) or not run["in_order"] or run["hits"] != hits
+                   or len(run["misses"]) != behind + 1 or run["unsent"] != 0
+                   or stats.max_head_spread > m.SEQ_HOLD + m.PICK_TO_WRITE + m.HOLD_DELAY - 1
+                   or bool(run["dram"]) or run["problem"] is not None)
+
+    # Two misses that trail together, no head starved
+    run = trailing_pair(banks)
+    stats = run["block"].stats
+    lines.append(f"two trailing misses: held from edge {run['held_from']}, budget back at edge {run['restored']}, "
+                 f"{len(run['starved'])} heads starved, tags 1000, 1001, 1002 issued at edges "
+                 f"{edges(run['issued'])}, {len(stats.held_order)} ranks out of arrival order after a held "
+                 f"head, {len(stats.stamp_errors)} others")
+    for wrong in stats.stamp_errors[:5]:
+        lines.append(f"  FAULT: tag {wrong[1]} ranked against tag {wrong[2]} out of arrival order")
+    for problem in run["dram"][:5]:
+        lines.append(f"  DRAM rule broken: {problem}")
+    if run["problem"]:
+        lines.append(f"  FAULT: {run['problem']}")
+    failed |= (bool(stats.stamp_errors) or None in run["issued"] or run["unsent"] != 0
+               or bool(run["dram"]) or run["problem"] is not None)
+
+    # A refill that lands in a head as the old head leaves
+    run = refill_on_leave()
+    stats = run["block"].stats
+    lines.append(f"refill on leave: {run['hits']} of 900 hits issued, {len(stats.held_order)} ranks out of "
+                 f"arrival order after a held head, {len(stats.stamp_errors)} others")
+    if run["problem"]:
+        lines.append(f"  FAULT: {run['problem']}")
+    for problem in run["dram"][:5]:
+        lines.append(f"  DRAM rule broken: {problem}")
+    failed |= (bool(stats.stamp_errors) or run["unsent"] != 0 or run["hits"] != 900
+               or bool(run["dram"]) or run["problem"] is not None)
 
     text = "\n".join(lines) + "\n"
     print(text, end="")

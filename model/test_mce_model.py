@@ -1,8 +1,10 @@
 """Self-test of the reference model: python3 -m unittest discover -s model"""
 
+import random
 import sys
 import tempfile
 import unittest
+from collections import deque
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -21,10 +23,43 @@ class StampTest(unittest.TestCase):
         self.assertFalse(m.stamp_older(0, 256))
         self.assertFalse(m.stamp_older(7, 7))
 
+    def test_age_of_a_written_head(self):
+        mirror = 300
+        self.assertTrue(m.written_older(250, mirror, 260, True))
+        self.assertFalse(m.written_older(260, mirror, 250, True))
+
+        # a starved or trailing head stays older whatever the stamps say
+        self.assertFalse(m.written_older(250, mirror, 290, False))
+        self.assertFalse(m.written_older(0, mirror, 60, False))
+
+        # a new head 300 behind the mirror is older than a plain one 10
+        # behind, which its stamp alone would get wrong
+        self.assertFalse(m.stamp_older(0, 290))
+        self.assertTrue(m.written_older(0, mirror, 290, True))
+
     def test_packet_round_trip(self):
         packet = m.request_packet(True, 513, 20000, 45, 6, 200)
         self.assertEqual(m.decode(packet), ("request", True, 513, 20000, 45 % m.BANKS, 6, 200))
         self.assertEqual(m.decode(m.config_packet("tRFC", 600)), ("config", "tRFC", 600 % 512))
+
+
+class AgeMatrixTest(unittest.TestCase):
+
+    def test_a_cycle_among_the_heads_stops_the_model(self):
+        partition = m.Block().partitions[0]
+        for bank in range(3):
+            partition.head[bank] = m.Request(False, bank, 0, bank, 0, 0, 0, bank)
+        partition.older[1] = {0}
+        partition.older[2] = {0, 1}
+        partition.check_total()
+        self.assertEqual(partition.oldest([0, 1, 2]), 0)
+
+        partition.older[0] = {2}
+        partition.older[2] = {1}
+        with self.assertRaises(AssertionError):
+            partition.check_total()
+        with self.assertRaises(AssertionError):
+            partition.oldest([0, 1, 2])
 
 
 class ConfigTest(unittest.TestCase):
@@ -180,6 +215,130 @@ class TrafficTest(unittest.TestCase):
         for (first, channel), (second, following) in zip(steady, steady[1:]):
             self.assertEqual(following, (channel + 1) % m.CHANNELS)
             self.assertIn(second - first, range(195 - 8, 195 + 9))
+
+
+class StreamTest(unittest.TestCase):
+
+    def test_a_stream_passes_one_stalled_on_another_channel(self):
+        # Bank 0 of channel 5 is open on row 55, then act_budget 0 leaves
+        # stream 1's reads to closed bank 5 of channel 1 stalled.
+        timing = dict(predict.WORKLOAD_TIMING, tREFI=6240)
+        budget_off = m.config_packet("act_budget", 0)
+        budget_on = m.config_packet("act_budget", 127)
+        trace = [(600, 0, m.request_packet(False, 1, 55, 0, 5, 0)), (1000, 0, budget_off)]
+        trace += [(1030, 1, m.request_packet(False, 100 + k, 77, 5, 1, k)) for k in range(20)]
+        trace += [(1090, 0, m.request_packet(False, 200 + k, 55, 0, 5, k)) for k in range(20)]
+        trace += [(1091, 0, budget_on)]
+        block = m.run_trace(trace, 2500, timing)
+
+        taken = [edge for edge, stream, _ in block.accepted if stream == 1 and edge < 1090]
+        self.assertEqual(len(taken), 13)
+        self.assertIn(budget_on, [packet for _, _, packet in block.accepted])
+        reads = [c for c in block.commands[5] if c.op == "RD" and c.tag >= 200]
+        self.assertEqual([c.tag for c in reads], list(range(200, 220)))
+        self.assertLess(reads[0].edge, 1120)
+        self.assertEqual(len([c for c in block.commands[1] if c.op == "RD"]), 20)
+        self.assertEqual(m.check_dram(block, timing), [])
+
+
+class HoldLimitTest(unittest.TestCase):
+
+    def test_a_starved_row_miss_lets_the_budget_back_in(self):
+        run = predict.starved_miss(300, 0, m.BANKS, m.HOLD_DELAY)
+        stats = run["block"].stats
+        self.assertIsNone(run["problem"])
+        self.assertEqual(len(run["starved"]), 1)
+        self.assertEqual(run["starved"][0] - run["held_from"], m.HOLD_LIMIT)
+        self.assertEqual(len(run["restored"]), 2)
+        self.assertEqual(run["unsent"], 0)
+        self.assertEqual(len(run["misses"]), 1)
+        self.assertEqual(run["hits"], 300)
+        self.assertTrue(run["in_order"])
+        self.assertEqual(stats.stamp_errors, [])
+        self.assertEqual(run["dram"], [])
+
+    def test_followers_of_a_starved_miss_keep_the_order_total(self):
+        # The second follower becomes a head 487 stamps behind the mirror. It
+        # must rank as trailing, above every plain head written after it.
+        run = predict.starved_miss(1000, 2, m.BANKS, m.HOLD_DELAY)
+        stats = run["block"].stats
+        self.assertIsNone(run["problem"])
+        self.assertEqual(len(run["misses"]), 3)
+        self.assertEqual(run["hits"], 1000)
+        self.assertTrue(run["in_order"])
+        self.assertEqual(stats.stamp_errors, [])
+        self.assertEqual(run["dram"], [])
+
+    def test_a_request_behind_a_trailing_head_may_rank_late(self):
+        # Tag 1001 waits behind the trailing WR of its bank, so it may rank
+        # below the younger trailing RD to bank 5, and nothing else may.
+        run = predict.trailing_pair(m.BANKS)
+        stats = run["block"].stats
+        self.assertIsNone(run["problem"])
+        self.assertEqual(run["starved"], [])
+        self.assertEqual([wrong[1:3] for wrong in stats.held_order], [(1001, 1002)])
+        self.assertEqual(stats.stamp_errors, [])
+        self.assertLess(run["issued"][2], run["issued"][1])
+        self.assertEqual(run["dram"], [])
+
+    def test_a_refill_into_a_leaving_head_keeps_its_mark(self):
+        run = predict.refill_on_leave()
+        stats = run["block"].stats
+        self.assertIsNone(run["problem"])
+        self.assertEqual(run["hits"], 900)
+        self.assertEqual(stats.stamp_errors, [])
+        self.assertEqual(run["dram"], [])
+
+
+class RefreshTest(unittest.TestCase):
+
+    TIMING = dict(predict.WORKLOAD_TIMING, tRAS=8, tRP=4, tRC=96, tREFI=512, tRFC=64)
+
+    def run_with_dues(self, timing, trace, cycles):
+        block = m.Block(timing)
+        pending = [deque(sorted((t, p) for t, s, p in trace if s == k)) for k in (0, 1)]
+        dues = [[] for _ in range(m.CHANNELS)]
+        for n in range(cycles):
+            for stream in (0, 1):
+                if pending[stream] and pending[stream][0][0] <= n:
+                    if block.offer(n, stream, pending[stream][0][1]):
+                        pending[stream].popleft()
+            before = [p.refresh_due_at for p in block.partitions]
+            block.step(n)
+            for channel, partition in enumerate(block.partitions):
+                if before[channel] is None and partition.refresh_due_at is not None:
+                    dues[channel].append(partition.refresh_due_at)
+        return block, dues
+
+    def test_ref_waits_trc_after_an_act_that_left(self):
+        timing = self.TIMING
+        block, _ = self.run_with_dues(timing, [(1040, 0, m.request_packet(False, 5, 9, 3, 1, 0))], 1400)
+        act = next(c.edge for c in block.commands[1] if c.op == "ACT")
+        ref = next(c.edge for c in block.commands[1] if c.op == "REF" and c.edge > act)
+        self.assertEqual(ref, act + timing["tRC"])
+        self.assertEqual(m.check_dram(block, timing), [])
+
+    def test_a_cancelled_act_leaves_no_timings(self):
+        # Every ACT is denied, so each one waiting at a due is cancelled, and
+        # the REF leaves on the row slot of the cancelling decision.
+        timing = dict(self.TIMING, act_budget=0)
+        source = random.Random(26)
+        trace = [(600 + 2 * k, k % 2, m.request_packet(False, k, source.randrange(1000), source.randrange(m.BANKS),
+                                                       source.randrange(m.CHANNELS), 0)) for k in range(200)]
+        block, dues = self.run_with_dues(timing, trace, 3000)
+        cancels = [(c, n) for c, n, _ in block.stats.cancelled]
+        checked = 0
+        for channel in range(m.CHANNELS):
+            refs = [c.edge for c in block.commands[channel] if c.op == "REF" and c.edge > 700]
+            for due, ref in zip([d for d in dues[channel] if d > 700], refs):
+                cancelled = [n for c, n in cancels if c == channel and due < n <= ref]
+                if cancelled:
+                    self.assertEqual(ref, cancelled[0] + 4, f"channel {channel} due {due}")
+                    checked += 1
+                self.assertLessEqual(ref - due, 8, f"channel {channel} due {due}")
+        self.assertGreater(checked, 8)
+        self.assertFalse(any(c.op == "ACT" for commands in block.commands for c in commands))
+        self.assertEqual(m.check_dram(block, timing), [])
 
 
 if __name__ == "__main__":
