@@ -451,8 +451,10 @@ Sign-off draws its mutants afresh on each run. The function runs of the 1.1
 RTL (``signoff run ... --only lock,design,bench,coverage,mutants``, one for
 each level, on the RTL of this release) caught 28 of 30 mutants and 20 of 20
 control mutants in the partition, and 30 of 30 and 19 of 20 in the top. The
-testbench is locked for this release, so the survivors are listed here and
-not yet answered by new tests.
+testbench was locked for this release, so those survivors are listed here and
+not yet answered by new tests. On the RTL of commit 605d50d, CI's function
+run of the top caught 29 of 30 and 19 of 20; its new survivor is the
+``stream_port`` row below. The partition's mutants were not drawn again.
 
 =====  ===========================================  ====================================================
 Level  Mutant                                       Why the testbench does not see it
@@ -464,6 +466,10 @@ part.  ``act_request.sv`` line 96:                  The arbiter grants only a ch
 part.  ``channel_timer.sv`` line 70:                The due point of each channel's refresh moves by
        ``refresh_point_q[0]`` inverted              one cycle. The refresh checks allow that, since
                                                     they check spacing and stagger, not the exact edge.
+top    ``stream_port.sv`` line 174:                 The mutant differs only when ``count_q`` is 3,
+       ``count_q[0]`` stuck at 0 in                 which the skid buffer never holds (asserted in the
+       ``count_q == 2'd2`` of ``entry_valid``       same module), so no input can show it. The proof
+                                                    from a start of zeros did not settle it.
 top    ``channel_timer.sv`` line 122 (control):     The tRRD counter leaves reset at 1 in place of 0
        reset value of ``rrd_wait_q`` bit 0          and runs out on the next edge, more than 500 cycles
        inverted                                     before the first ACT can follow the reset wait.
