@@ -454,7 +454,9 @@ control mutants in the partition, and 30 of 30 and 19 of 20 in the top. The
 testbench was locked for this release, so those survivors are listed here and
 not yet answered by new tests. On the RTL of commit 605d50d, CI's function
 run of the top caught 29 of 30 and 19 of 20; its new survivor is the
-``stream_port`` row below. The partition's mutants were not drawn again.
+``stream_port`` row below. The partition's sign-off of run r32 (RTL of
+50133a1) caught 27 of 30 and 20 of 20, with the ``config_regs`` row below as
+its new survivor.
 
 =====  ===========================================  ====================================================
 Level  Mutant                                       Why the testbench does not see it
@@ -466,6 +468,9 @@ part.  ``act_request.sv`` line 96:                  The arbiter grants only a ch
 part.  ``channel_timer.sv`` line 70:                The due point of each channel's refresh moves by
        ``refresh_point_q[0]`` inverted              one cycle. The refresh checks allow that, since
                                                     they check spacing and stagger, not the exact edge.
+part.  ``config_regs.sv`` line 33:                  The top's broadcast bus holds its last packet
+       ``cfg_valid_in_q`` stuck at 1                between writes, so taking it again on every edge
+                                                    changes no register's value.
 top    ``stream_port.sv`` line 174:                 The mutant differs only when ``count_q`` is 3,
        ``count_q[0]`` stuck at 0 in                 which the skid buffer never holds (asserted in the
        ``count_q == 2'd2`` of ``entry_valid``       same module), so no input can show it. The proof

@@ -13,8 +13,10 @@ placed eight times, and the top `mce_top`.
 
 The current release is **release 1.0** (tag `v1.0`, commit a0125c3). The
 main branch now carries the work towards release 1.1, which gates the clocks
-of both levels and is not yet signed off (section "Release 1.1" below). The
-table of targets is release 1.0's.
+of both levels and is not yet signed off (section "Release 1.1" below), and
+the corrections of five faults found after run r31 (section "Corrections
+after r31"), whose RTL has not yet been laid out and signed off in its final
+form. The table of targets is release 1.0's.
 
 In release 1.0 the partition `mce_channel` is
 signed off: `signoff run` ends SIGNOFF PASS, and SIGNOFF PASS under the
@@ -32,6 +34,42 @@ divider-phase`. Its final netlists of both levels are identical (SHA-256)
 to those of runs r18 and r19, from which the table's figures were first
 taken, and every figure below is repeated by r20 (`runs/r20_make_signoff.rst`).
 `make handoff` was last run on r19, whose netlists are the same.
+
+## Corrections after r31 (in progress)
+
+Five faults were found after r31 by simulation at the block's ports and by
+reading the constraints. Each is mended, with a test that fails before:
+
+| Fault | Mend | Test |
+|---|---|---|
+| A stream head waiting for a full channel stopped the other stream's requests to every channel | `stream_port`, `address_mapper`: arrival order is kept within a channel only, by a count of the other stream's older requests in each waiting request (specification, "Request path at the top") | `held_stream`, `refresh_staging` in run `directed` |
+| A row miss starved by act_budget 0 held stamping for good, so both streams stopped ahead of the packet that restores the budget | `sequence_hold`, `age_matrix`: a hold ends after `HOLD_LIMIT` (1024) cycles, and heads rank in three groups (starved, trailing, the rest) so that the age order stays total (interface, "Queue entries"; specification, "Stamp sizing") | `starved_miss` (two variants) in run `stamp`; the reference model's starved-miss sweeps |
+| An ACT cancelled for a refresh kept its tRC in the bank, and its decision edge chose nothing | `bank_fsm`, `channel_timer`, `issue_select`, `act_request`: a cancelled ACT leaves no timings, and the edge that cancels it chooses the PREA or REF that is due | `refresh_after_denial`, `refresh_after_act` in run `budget` |
+| `scan_enable` reached the scan flops' SE pins untimed in every run | `flow/flat/mce_block.shift.sdc` leaves the SE pins free; `make flat-timing` times `scan_enable` to all SE pins for setup and hold and fails on a pin without a path | the check fails on the old constraints (34,649 pins without a path, on placement-stage netlists) |
+| CI accepted any number of unconstrained top endpoints under the 'tool:' rows | `scripts/top_endpoints.py`, CI steps `top-endpoints-cases` and `top-endpoints`, and `make signoff`: the top's unconstrained endpoints must be exactly the command ports (and forwarded clocks in shift) of the RTL | `tests/cases/top_endpoints/bad_extra` and `bad_missing` must fail |
+
+The testbench cases fail on commit da05116 and pass on the current RTL (all
+eleven listed runs, `signoff run --only design,bench`). CI's run of commit
+605d50d passed all 13 steps; its mutant score of the top is 29 of 30 and 19
+of 20, the new survivor being equivalent on every reachable state
+(`doc/design_review.rst`). The interface and specification state the order
+that the block now keeps: exact for every request that does not wait
+behind a trailing or starved head of its own bank.
+
+Not yet closed: the RTL of commit f408691 (the final one) has no layout.
+Run r32, `make signoff NUM_CORES=12 RECORD=1` on a clean clone of commit
+50133a1, was cut at the end of the session at the stage named in
+`runs/r32_partial.rst`; 50133a1 still lacks the one-line `sequence_hold`
+correction of f408691, which the reference model needed to keep the age
+order total in a starved case with 900 hits. The next step is a clean
+`make signoff` of the final commit, then the records of both levels.
+What r32 measured of the partition (RTL of 50133a1, `runs/r32_partial.rst`):
+SIGNOFF PASS with 27 checks; setup +99.1 ps at SS (r31 +35.8); hold +23.0,
++12.3 and +5.5 ps at SS, TT and FF, and +5.5 ps at FF in shift; utilization
+63.8% (passes, r31 64.4%); SLVT share 9.8%; power 2.614 mW on the workload
+(r31 2.410, target 3.14); 25,585 synthesized cells and a 6,293.2 um2 die
+(r31 24,476 and 6,053.1 um2, limit 6,652); mutants 27 of 30 and 20 of 20;
+scan flush of every chain passes. The hold round added 540 buffers (r31 474).
 
 ## Release 1.1 (clock gating, in progress)
 
