@@ -260,15 +260,18 @@ must fail, the four-state reset check (`make xcheck`, which first runs it
 with the dividers left unaligned and requires that run to fail), `signoff run --only lock,design,bench,mutants,coverage` on the top
 and `--only lock,design,bench,coverage` on the partition (both in the
 background), the partition flow through placement with its floorplan check,
-the partition's views from placement, the top's synthesis, and `signoff run
---early` at both levels. It prints `CI: N passed, N failed` and fails on any
-failure.
+the partition's views from placement, the top's synthesis, `signoff run
+--early` at both levels, and `make top-endpoints-cases top-endpoints`, which
+fails unless the top's unconstrained endpoints in the early report are
+exactly the command ports (and forwarded clocks in shift mode) of the RTL.
+It prints `CI: N passed, N failed` and fails on any failure.
 
 `make signoff` builds both levels from a clean checkout to GDS, writes the
 partition's views from its routed database one corner a session, runs
-`signoff run` on both levels, and then the project's own checks: `make
-flat-timing` and `make clock-report` (the whole block in `sta` from both
-levels' netlists and SPEF, both modes, SS and FF), `make measure`
+`signoff run` on both levels, and then the project's own checks: the top
+endpoint check on the final report, `make flat-timing` (which in shift mode
+also times `scan_enable` to every SE pin) and `make clock-report` (the whole
+block in `sta` from both levels' netlists and SPEF, both modes, SS and FF), `make measure`
 (utilization, SLVT share, channel widths), `make scan-flush` (every chain in
 Icarus) and `scripts/xcheck.sh` (four-state reset check). It takes hours and
 runs outside CI. After it, `make divider-phase` runs the divider check on
