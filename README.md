@@ -62,7 +62,15 @@ Run r32, `make signoff NUM_CORES=12 RECORD=1` on a clean clone of commit
 `runs/r32_partial.rst`; 50133a1 still lacks the one-line `sequence_hold`
 correction of f408691, which the reference model needed to keep the age
 order total in a starved case with 900 hits. The next step is a clean
-`make signoff` of the final commit, then the records of both levels.
+`make signoff` of the final commit, then the records of both levels. Also
+open: the Murphi models (`model/murphi/`) still feed one channel from a
+single arrival order and have no hold limit or head groups (the Python
+reference model has both, `model/README.rst`); the partition's new surviving
+mutant (`config_regs.sv` line 33) has no test yet; the flat run's
+`scan_enable` figures so far are an estimate on placement-stage netlists
+with ideal clocks (setup +1,501.6 ps at SS, hold +24.0 ps at FF), and the
+enable net there is a buffer chain of about 4.3 ns at SS, which a bound in
+the flow's constraints would shorten.
 What r32 measured of the partition (RTL of 50133a1, `runs/r32_partial.rst`):
 SIGNOFF PASS with 27 checks; setup +99.1 ps at SS (r31 +35.8); hold +23.0,
 +12.3 and +5.5 ps at SS, TT and FF, and +5.5 ps at FF in shift; utilization
