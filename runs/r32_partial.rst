@@ -3,8 +3,8 @@ r32: make signoff of 50133a1, cut after the partition
 
 Run r32 is ``make signoff NUM_CORES=12 RECORD=1`` on a fresh clone of commit
 50133a1 in an empty build folder, the first layout of the stream, hold-limit
-and cancel corrections. The session ended while the top's layout ran, so the
-top, flat timing, the clock report, the top's scan flush, the new
+and cancel corrections. The run was stopped in the top's detailed routing, so the
+top's sign-off, flat timing, the clock report, the top's scan flush, the new
 ``scan_enable`` and top-endpoint checks and ``make divider-phase`` did not
 run. Commit 50133a1 is not the final RTL: f408691 changes one expression of
 ``sequence_hold.sv`` (the clear of a head's trailing mark now comes before
@@ -68,7 +68,13 @@ broadcast bus holds its last packet between writes, so writing it again on
 every edge changes nothing the testbench can see. It is not yet answered by
 a test.
 
-Not run: the top (cut at its global placement stage when the session ended),
+The top had passed global route and was in its third detailed-routing
+iteration (1,758 violations) when the run was stopped. At global route, on
+global-route parasitics (an estimate), it read setup +154.5 ps at SS and
+hold +15.0 ps at FF (worst at ``u_power_arbiter.budget_q[4]/SI``), with
+27,127 instances, 16 of them macros, and 97 hold buffers from the tree stage.
+
+Not run: the top's detailed routing and final stage,
 sign-off of the top, flat timing with the new ``scan_enable`` check, the
 clock report, the top endpoint check on a final report, the top's scan
 flush, the four-state check on the layout and ``make divider-phase``.

@@ -58,10 +58,10 @@ behind a trailing or starved head of its own bank.
 
 Not yet closed: the RTL of commit f408691 (the final one) has no layout.
 Run r32, `make signoff NUM_CORES=12 RECORD=1` on a clean clone of commit
-50133a1, was cut at the end of the session at the stage named in
-`runs/r32_partial.rst`; 50133a1 still lacks the one-line `sequence_hold`
-correction of f408691, which the reference model needed to keep the age
-order total in a starved case with 900 hits. The next step is a clean
+50133a1, was stopped in the top's detailed routing (`runs/r32_partial.rst`).
+Commit 50133a1 still lacks the one-line `sequence_hold` correction of
+f408691, which the reference model needed to keep the age order total in a
+starved case with 900 hits. The next step is a clean
 `make signoff` of the final commit, then the records of both levels. Also
 open: the Murphi models (`model/murphi/`) still feed one channel from a
 single arrival order and have no hold limit or head groups (the Python
