@@ -442,10 +442,11 @@ Workload                    Condition                                   Predicte
 ==========================  ==========================================  ======================
 sustained                   tCCD 2                                      2.000
 sustained                   tCCD 4                                      1.616
-one bank per channel        tCCD 2, tREFI 6240, tRFC 160, other values  2.000
-                            as in the workload, three 380-cycle
-                            windows clear of refresh, as in run
-                            ``one_bank``
+one bank per channel        reads only, every channel to one bank and   2.000
+                            one open row, tCCD 2, tREFI 6240, tRFC
+                            160, other timing values as in the
+                            workload, three 380-cycle windows clear of
+                            refresh, as in run ``one_bank``
 random, three seeds         3,000 cycles                                1.20 to 1.23
 ==========================  ==========================================  ======================
 
