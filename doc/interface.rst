@@ -20,6 +20,7 @@ Name               Value    Meaning
 ``BANKS``          24       banks per channel (16 to 48 allowed)
 ``EPB``            5        queue entries per bank, ``floor(128 / BANKS)``
 ``SEQ_W``          9        width of the per-channel arrival stamp
+``EPOCH_W``        9        width of the per-channel arrival epoch
 ``SEQ_HOLD``       224      stamp distance that stalls stamping
 ``HOLD_LIMIT``     1024     longest stall of stamping, in core cycles
 ``SYNC_LAT``       10       core cycles from ``div_sync`` to the realigned edge
@@ -139,9 +140,11 @@ Request order
 -------------
 
 Requests are ordered in a channel by the edge at which their transfer took
-place, with stream 0 before stream 1 on the same edge. The
-mapper stamps each request with the channel's ``SEQ_W``-bit sequence number
-in that order. The orders that the block keeps are these.
+place, with stream 0 before stream 1 on the same edge. The mapper stamps
+each request with the channel's ``SEQ_W``-bit stamp and ``EPOCH_W``-bit epoch
+in that order (section "Queue entries"). Requests of one stream to different
+channels keep no order between them. The orders that the block keeps are
+these.
 
 * Requests to one bank of one channel issue their column commands in arrival
   order, whatever their rows. A read after a write to the same address
@@ -261,9 +264,10 @@ window could have been full before the reset.
 With ``act_budget`` at 0 no ACT is granted, so a channel issues only row hits,
 and none after its next refresh has closed every bank. Its other requests
 stay queued, and once its places are full (seven for each bank, four in the
-staging FIFO) a stream whose next request is for that channel stops, with
-every packet behind that request. A sender that sets the budget to 0 must
-therefore restore it on a stream that is not stopped in this way.
+staging FIFO) a stream stops when both its waiting requests are for that
+channel, or one is and the other is for another full channel, with every
+packet behind them. A sender that sets the budget to 0 must therefore restore
+it on a stream that is not stopped in this way.
 
 Refresh
 -------
@@ -370,7 +374,8 @@ the earliest. The SRAM entry holds:
 ========  ========  =====================================================
 Bits      Field     Meaning
 ========  ========  =====================================================
-63:44     --        0
+63:53     --        0
+52:44     epoch     arrival epoch
 43:35     seq       arrival stamp
 34        write     direction
 33:24     tag       tag
@@ -379,28 +384,28 @@ Bits      Field     Meaning
 0         valid     1
 ========  ========  =====================================================
 
-Stamps compare modulo ``2 ** SEQ_W`` (512), and a stamp ``a`` is older than
-``b`` when ``(b - a) mod 512`` lies in 1 to 255. The partition counts push
-notices, so it knows the next stamp, and raises ``seq_hold`` while a head
-trails that count by ``SEQ_HOLD`` or more. The mapper then stops writing
-that channel's SRAM. Up to ``EPB * BANKS + 2 * BANKS + 4`` requests can be in
-flight in a channel (queue entries, heads and next entries, and staging
-places, 172 at 24 banks), and ``seq_hold`` reaches the mapper within 8 cycles
-of the push that raised it, so two heads never lie more than 233 apart
-unless one of them waited behind a head of its own bank that trailed.
-While a channel is held its staging FIFO fills, and a stream whose next
-request is for that channel then stalls.
+Requests of a channel are ordered by epoch and, within one epoch, by stamp.
+Epochs and stamps compare modulo 512 (``2 ** SEQ_W`` and ``2 ** EPOCH_W``),
+and a value ``a`` is older than ``b`` when ``(b - a) mod 512`` lies in 1 to
+255. The mapper counts the writes of each channel for the stamp. The
+partition counts push notices, so it knows the next stamp, and raises
+``seq_hold`` while a request of the open epoch trails that count by
+``SEQ_HOLD`` or more. The mapper then stops writing that channel's SRAM. Up
+to ``EPB * BANKS + 2 * BANKS + 4`` requests can be in flight in a channel
+(queue entries, heads and next entries, and staging places, 172 at 24 banks),
+and ``seq_hold`` reaches the mapper within 8 cycles of the push that raised
+it, so two requests of the open epoch never lie more than 233 apart. While a
+channel is held its staging FIFO fills, and a stream whose waiting requests
+are all for that channel then stalls.
 
-A hold ends when the trailing head issues, or after ``HOLD_LIMIT`` (1024)
-cycles. The heads that still trail then are marked starved, and the channel
-takes pushes again. For their order the heads form three groups: starved
-heads, heads that trail the count by ``SEQ_HOLD`` (from the edge they reach
-it, or are written while past it), and the rest. A head counts as older than
-every head of a lower group, a head written or moved into a group counts as
-younger than the heads already in it, and stamps order the rest. The order is
-exact for every request that does not wait behind a head of its own bank that
-trails or is starved. One that does can be placed behind younger heads once
-it becomes a head.
+A hold ends when the trailing request issues, or after ``HOLD_LIMIT`` (1024)
+cycles of ``seq_hold``. In the second case the partition closes the epoch:
+its epoch count steps on the last edge of the hold, every request then
+queued keeps the epoch it was written with, and the channel takes pushes
+again. The mapper counts ``seq_hold`` the same way, one edge later, and steps
+its own epoch count after ``HOLD_LIMIT`` consecutive cycles, before it writes
+again. Both counts are 0 after reset. The order is exact for every request,
+however long it waits.
 
 When two heads of a partition are written on one edge (a promotion and a
 refill), their mutual order comes from their own two stamps, not from the

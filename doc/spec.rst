@@ -91,8 +91,8 @@ Unit                   Function
 ``bank_head``          head and next entry of every bank
 ``age_matrix``         one order bit for every pair of heads
 ``sequence_hold``      stamp count from push notices, ``seq_hold`` from the
-                       oldest head's distance to it, hold limit and starved
-                       heads
+                       distance of the open epoch's oldest request to it,
+                       hold limit and epoch count
 ``bank_fsm`` (BANKS)   bank state, open row, tRCD, tRP, tRAS, tRC, tWR and
                        tRTP counters, registered row-hit bit
 ``channel_timer``      tCCD, tRRD, tWTR, the four-activate window, refresh
@@ -212,31 +212,39 @@ Request path at the top
 
 Each stream port registers the packet and holds a skid buffer behind
 ``reqK_ready``, which comes from a register. Configuration packets go to
-``config_unit``, and requests go to the mapper. The mapper takes the channel
-and bank from the packet and places the request in the channel's staging
-FIFO. Arrival order (stream 0 before stream 1 on the same edge) is kept within
-each channel only. Every waiting request carries the number of the other
-stream's requests that are older than it (at most three), which falls as that
-stream's head is taken. A stream head is taken when its channel's FIFO has
-room and no older request of the other stream to the same channel is left
-behind, so a stream held by a full channel never stops the other stream's
-requests to other channels. Both heads can go on one edge. The FIFO
-has four places because both streams can hit one channel on one edge while an
-SRAM takes one write per cycle. The FIFO's oldest entry leaves when its bank
-has a credit and the partition does not hold stamping. It then takes the
-channel's 9-bit sequence number and is written to the SRAM in the layout of
-section "Queue entries", and a registered push notice (``q_push_valid``,
-``q_push_bank``) goes to the partition.
+``config_unit``, and requests go to the mapper. At most two requests of a
+stream wait, in its input register and skid buffer. The mapper takes the
+channel and bank from the packet and places the request in the channel's
+staging FIFO. Arrival order (stream 0 before stream 1 on the same edge) is
+kept within each channel only, so the mapper can take either of a stream's
+two waiting requests. Every waiting request carries the number of the other
+stream's waiting requests that are older than it (at most two), which falls
+when the other stream loses one of them. A request is taken when its
+channel's FIFO has room and no older request to the same channel, of its own
+stream or the other, is left behind. A request that waits for a full channel
+therefore holds only younger requests to that channel, and never a request
+to another channel, of either stream. Each stream can give one request on
+each edge. The stream that holds the oldest waiting request decides first,
+and the other stream's request can go beside it to the same channel. The
+FIFO has four places because both streams can hit one channel on one edge
+while an SRAM takes one write per cycle. The FIFO's oldest entry leaves when
+its bank has a credit and the partition does not hold stamping. It then
+takes the channel's 9-bit stamp and its epoch (section "Stamp sizing") and is
+written to the SRAM in the layout of section "Queue entries", and a
+registered push notice (``q_push_valid``, ``q_push_bank``) goes to the
+partition.
 
 A request whose bank has no credit left waits at the head of its channel's
 staging FIFO, and the requests behind it in that FIFO wait too. A stream
-stops when its next request is for a channel whose FIFO is full. For example,
-while bank 7 of channel 3 waits for its ACT, twenty requests in a row on
-stream 0 to that bank are taken 13 at a time. Seven fill the bank (five SRAM
-entries, head and next), the eighth waits at the head of the staging FIFO
-with three more behind it, and two wait in stream 0's port. Stream 0 then
-stops until the bank issues and the partition reads its next entry from the
-SRAM, which returns a pop credit.
+stops when both its waiting requests are for channels whose FIFOs are full,
+or when one is and the other is for the same channel. For example, while bank
+7 of channel 3 waits for its ACT, twenty requests in a row on stream 0 to
+that bank are taken 13 at a time. Seven fill the bank (five SRAM entries, head
+and next), the eighth waits at the head of the staging FIFO with three more
+behind it, and two wait in stream 0's port. Stream 0 then stops until the bank
+issues and the partition reads its next entry from the SRAM, which returns a
+pop credit. Had the second of the two been for another channel, it would have
+been taken past the first, and stream 0 would have gone on.
 
 ``config_unit`` keeps the parameters of section "Request streams" and sends
 every change on a registered bus (``cfg_valid``, ``cfg_addr``, ``cfg_data``)
@@ -1012,18 +1020,34 @@ waiting ACT. With ``act_budget`` at 0 it never would, and the requests that
 could restore the budget may sit behind the held channel's requests in the
 streams. ``sequence_hold`` therefore ends a hold after ``HOLD_LIMIT`` (1024)
 cycles, which is longer than any wait for a grant under a budget of at least
-one (eight channels in turn, windows of up to 64 cycles, and a refresh). The
-heads that still trail are marked starved. ``age_matrix`` ranks the heads in
-three groups, starved, trailing and the rest, and puts a head that enters a
-group below the heads already in it. Only heads of the last group are
-compared by their stamps, so the order stays total however far a starved
-head falls behind. A request queued behind a trailing or starved head of its
-own bank can lose its place: it enters the trailing group below heads that
-are younger than it, or, after waiting for more than 511 later requests, its
-stamp has wrapped and it counts as a young head. For example, a row miss
-starved by a zero budget with 300 row hits behind it stalls its channel at
-about 234 requests for 1024 cycles, the remaining hits and the packet that
-restores the budget are then taken, and the miss gets the next ACT.
+one (eight channels in turn, windows of up to 64 cycles, and a refresh), by
+freezing the order. The partition's 9-bit epoch count steps, and every request
+then queued, in the SRAM, a head or a next entry, belongs to a closed epoch.
+The mapper counts the same holds from ``seq_hold`` and writes its epoch count
+into each SRAM entry beside the stamp, so a request carries the epoch that was
+open when it was written. Requests compare by epoch first and by stamp only
+within one epoch. The stamps of a closed epoch no longer move apart, because
+all of them lay inside the 233 of the table when it closed, so any two
+requests compare exactly however long they wait. Only requests of the open
+epoch are watched against ``SEQ_HOLD``: heads by their stamps, and requests
+queued behind a closed entry of their bank by the stamp of the first push
+that put such a request in the queue, which is no younger than any of them.
+
+Epochs compare modulo 512 like stamps, so the epochs of live requests must
+stay within 255 of the open one. A hold only runs out while a request of the
+open epoch waits for an ACT, and that request cannot move before the oldest
+request of the channel has had its ACT, since the row choice takes the oldest
+head that needs one. Every epoch from the oldest live one up to the open one
+therefore keeps a live request, and a channel holds at most 172, well under
+255. An assertion in ``sequence_hold`` checks the window of every head in
+simulation, and another checks that each entry landing from the SRAM is in a
+closed epoch exactly when the partition queued it before the last freeze.
+
+For example, a row miss starved by a zero budget with 300 row hits behind it
+stalls its channel at about 234 requests for 1024 cycles. The miss and every
+request still queued then move to a closed epoch, the remaining hits and the
+packet that restores the budget are taken, the miss gets the next ACT, and a
+request queued behind the miss in its bank keeps its place among the rest.
 
 Cells, threshold voltages and layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

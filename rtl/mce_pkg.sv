@@ -8,6 +8,7 @@ package mce_pkg;
   localparam int EPB = 128 / BANKS;
   localparam int QADDR_W = 7;
   localparam int SEQ_W = 9;
+  localparam int EPOCH_W = 9;
   localparam int SEQ_HOLD = 224;
   localparam int HOLD_LIMIT = 1024;
   localparam int SYNC_LAT = 10;
@@ -36,6 +37,7 @@ package mce_pkg;
   localparam int ENT_TAG_LSB = 24;
   localparam int ENT_WRITE = 34;
   localparam int ENT_SEQ_LSB = 35;
+  localparam int ENT_EPOCH_LSB = 44;
 
   // Configuration indexes
   localparam int CFG_TRCD = 0;

@@ -1955,7 +1955,6 @@ module mce_top_tb;
   // count around that figure gives one pass with exactly the picture above.
   task automatic case_stream_order();
     int full;
-    int other;
     int bank;
     int r2;
     int r3;
@@ -1964,13 +1963,14 @@ module mce_top_tb;
     formed = 0;
     for (int count = EPB + 6; count <= EPB + 8; count++) begin
       full = quiet_channel();
-      other = (full + 3) % CHANNELS;
       bank = (5 * count) % BANKS;
       configure(P_BUDGET, 0);
       for (int i = 0; i < count; i++)
         push_request(1, new_request(full, 20, 7100 + count, i, 1'b0), 3);
-      r2 = new_request(other, bank, 7200 + count, 1, 1'b0);
-      r3 = new_request(other, bank, 7200 + count, 2, 1'b1);
+      // R2 and R3 go to the full channel, because a request for a channel
+      // with room is taken past the held ones
+      r2 = new_request(full, bank, 7200 + count, 1, 1'b0);
+      r3 = new_request(full, bank, 7200 + count, 2, 1'b1);
       push_request(1, r2, 3);
       limit = cycle + 4 * count + 60;
       while (req_state[r2] == WAITING && cycle < limit)

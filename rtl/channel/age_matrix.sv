@@ -1,8 +1,9 @@
-// We order the bank heads by arrival stamp in an antisymmetric matrix, one flop
-// per pair, so that the choice stages read age as flops. A refill into a head
-// is compared with every head in the cycle before it lands. A promoted head is
-// compared one edge after the promotion, from a registered copy of its stamp,
-// because which bank promotes is only known at the end of the column choice.
+// We order the bank heads by arrival epoch and stamp in an antisymmetric
+// matrix, one flop per pair, so that the choice stages read age as flops. A
+// refill into a head is compared with every head in the cycle before it lands.
+// A promoted head is compared one edge after the promotion, from a registered
+// copy of its epoch and stamp, because which bank promotes is only known at
+// the end of the column choice.
 module age_matrix
   import mce_pkg::*;
 (
@@ -10,20 +11,17 @@ module age_matrix
   input  logic                        scan_enable,
   input  logic                        in_reset,
   input  logic [BANKS-1:0][SEQ_W-1:0] head_seq,
+  input  logic [BANKS-1:0][EPOCH_W-1:0] head_epoch,
   input  logic [BANKS-1:0][SEQ_W-1:0] next_seq,
+  input  logic [BANKS-1:0][EPOCH_W-1:0] next_epoch,
   input  logic [SEQ_W-1:0]            refill_seq,
+  input  logic [EPOCH_W-1:0]          refill_epoch,
   input  logic [BANKS-1:0]            refill_head,
   input  logic                        refill_valid,
   input  logic [BANKS-1:0]            refill_bank,
   input  logic                        column_valid,
   input  logic [BANKS-1:0]            consume,
   input  logic [BANKS-1:0]            promote,
-  input  logic [SEQ_W-1:0]            mirror,
-  input  logic [BANKS-1:0]            trailing,
-  input  logic [BANKS-1:0]            starved,
-  output logic                        refill_trailing,
-  output logic [BANKS-1:0]            promoted,
-  output logic                        promote_trailing,
   output logic [BANKS-1:0][BANKS-1:0] older
 );
 
@@ -41,25 +39,37 @@ module age_matrix
   logic [BANKS-1:0]   promote_q;
   logic [SEQ_W-1:0]   promote_seq_q;
   logic [SEQ_W-1:0]   promote_seq;
+  logic [EPOCH_W-1:0] promote_epoch_q;
+  logic [EPOCH_W-1:0] promote_epoch;
   logic [BANKS-1:0]   refill_older;
   logic [BANKS-1:0]   promote_older;
   logic [BANKS-1:0]   event_q;
   logic [BANKS-1:0]   event_from;
   logic               promote_clk;
 
-  // Stamp a is older than b when (b - a) mod 512 lies in 1 to 255. Stamps of
-  // live heads are distinct, so the sign of the difference is enough.
-  function automatic logic stamp_older(input logic [SEQ_W-1:0] a, input logic [SEQ_W-1:0] b);
+  // Entry a is older than b when its epoch is older, or, in the same epoch,
+  // when its stamp is. Epochs and stamps compare modulo 512, a being older
+  // when b trails it by 1 to 255. Stamps of live entries of one epoch are
+  // distinct, so the sign of the difference is enough.
+  function automatic logic entry_older(input logic [EPOCH_W-1:0] a_epoch, input logic [SEQ_W-1:0] a_seq,
+                                       input logic [EPOCH_W-1:0] b_epoch, input logic [SEQ_W-1:0] b_seq);
+    logic [EPOCH_W-1:0] epoch_distance;
     logic [SEQ_W-1:0] distance;
-    distance = b - a;
+    epoch_distance = b_epoch - a_epoch;
+    distance = b_seq - a_seq;
+    if (epoch_distance != '0)
+      return ~epoch_distance[EPOCH_W-1];
     return ~distance[SEQ_W-1];
   endfunction
 
-  // Promoted stamp, muxed by the choice alone to keep it short
+  // Promoted entry, muxed by the choice alone to keep it short
   always_comb begin
     promote_seq = '0;
-    for (int b = 0; b < BANKS; b++)
+    promote_epoch = '0;
+    for (int b = 0; b < BANKS; b++) begin
       promote_seq = promote_seq | (next_seq[b] & {SEQ_W{consume[b]}});
+      promote_epoch = promote_epoch | (next_epoch[b] & {EPOCH_W{consume[b]}});
+    end
   end
 
   // The promoted stamp is read only while promote_q is set, so its register
@@ -76,28 +86,14 @@ module age_matrix
   always_ff @(posedge promote_clk) begin
     promote_q <= promote;
     promote_seq_q <= promote_seq;
+    promote_epoch_q <= promote_epoch;
   end
 
-  // Stamp compares
-  // Heads rank in three groups: starved, trailing the mirror by SEQ_HOLD, and
-  // the rest. A new head goes below every head of its own group or a higher
-  // one, and the stamps order the last group, whose stamps all lie inside the
-  // compare window. The order stays total whatever a long-waiting stamp reads.
-  logic [BANKS-1:0] refill_plain;
-  logic [BANKS-1:0] promote_plain;
-
-  assign refill_trailing = SEQ_W'(mirror - refill_seq) >= SEQ_W'(SEQ_HOLD);
-  assign promote_trailing = SEQ_W'(mirror - promote_seq_q) >= SEQ_W'(SEQ_HOLD);
-  assign promoted = promote_q;
-
-  // A head promoted on the last edge takes its group on this one
-  assign promote_plain = ~trailing & ~starved;
-  assign refill_plain = promote_plain & ~(promote_q & {BANKS{promote_trailing}});
-
+  // Compares against every head
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      refill_older[b] = refill_plain[b] & (refill_trailing | stamp_older(refill_seq, head_seq[b]));
-      promote_older[b] = promote_plain[b] & (promote_trailing | stamp_older(promote_seq_q, head_seq[b]));
+      refill_older[b] = entry_older(refill_epoch, refill_seq, head_epoch[b], head_seq[b]);
+      promote_older[b] = entry_older(promote_epoch_q, promote_seq_q, head_epoch[b], head_seq[b]);
     end
   end
 

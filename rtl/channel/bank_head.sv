@@ -12,6 +12,7 @@ module bank_head
   input  logic                        refill_valid,
   input  logic [BANKS-1:0]            refill_bank,
   input  logic [SEQ_W-1:0]            refill_seq,
+  input  logic [EPOCH_W-1:0]          refill_epoch,
   input  logic                        refill_write,
   input  logic [TAG_W-1:0]            refill_tag,
   input  logic [ROW_W-1:0]            refill_row,
@@ -23,11 +24,13 @@ module bank_head
   output logic [BANKS-1:0]            head_hit,
   output logic [BANKS-1:0]            head_write,
   output logic [BANKS-1:0][SEQ_W-1:0] head_seq,
+  output logic [BANKS-1:0][EPOCH_W-1:0] head_epoch,
   output logic [BANKS-1:0][TAG_W-1:0] head_tag,
   output logic [BANKS-1:0][ROW_W-1:0] head_row,
   output logic [BANKS-1:0][COL_W-1:0] head_column,
   output logic [BANKS-1:0]            next_valid,
   output logic [BANKS-1:0][SEQ_W-1:0] next_seq,
+  output logic [BANKS-1:0][EPOCH_W-1:0] next_epoch,
   output logic [BANKS-1:0]            refill_head,
   output logic [BANKS-1:0]            promote
 );
@@ -54,6 +57,7 @@ module bank_head
     logic             head_hit_q;
     logic             head_write_q;
     logic [SEQ_W-1:0] head_seq_q;
+    logic [EPOCH_W-1:0] head_epoch_q;
     logic [TAG_W-1:0] head_tag_q;
     logic [ROW_W-1:0] head_row_q;
     logic [COL_W-1:0] head_column_q;
@@ -61,6 +65,7 @@ module bank_head
     logic             next_same_q;
     logic             next_write_q;
     logic [SEQ_W-1:0] next_seq_q;
+    logic [EPOCH_W-1:0] next_epoch_q;
     logic [TAG_W-1:0] next_tag_q;
     logic [ROW_W-1:0] next_row_q;
     logic [COL_W-1:0] next_column_q;
@@ -100,12 +105,14 @@ module bank_head
       if (next_valid_q) begin
         head_write_q <= next_write_q;
         head_seq_q <= next_seq_q;
+        head_epoch_q <= next_epoch_q;
         head_tag_q <= next_tag_q;
         head_row_q <= next_row_q;
         head_column_q <= next_column_q;
       end else if (refill_here) begin
         head_write_q <= refill_write;
         head_seq_q <= refill_seq;
+        head_epoch_q <= refill_epoch;
         head_tag_q <= refill_tag;
         head_row_q <= refill_row;
         head_column_q <= refill_column;
@@ -128,6 +135,7 @@ module bank_head
       next_same_q <= row_match;
       next_write_q <= refill_write;
       next_seq_q <= refill_seq;
+      next_epoch_q <= refill_epoch;
       next_tag_q <= refill_tag;
       next_row_q <= refill_row;
       next_column_q <= refill_column;
@@ -137,11 +145,13 @@ module bank_head
     assign head_hit[b] = head_hit_q;
     assign head_write[b] = head_write_q;
     assign head_seq[b] = head_seq_q;
+    assign head_epoch[b] = head_epoch_q;
     assign head_tag[b] = head_tag_q;
     assign head_row[b] = head_row_q;
     assign head_column[b] = head_column_q;
     assign next_valid[b] = next_valid_q;
     assign next_seq[b] = next_seq_q;
+    assign next_epoch[b] = next_epoch_q;
 
     // Entry invariants
     assert property (@(posedge clk_core) disable iff (in_reset[b] || reset_cycles < 8 || scan_enable) !(refill_here && head_valid_q && next_valid_q));

@@ -66,6 +66,7 @@ module mce_channel
   logic                        refill_valid;
   logic [BANKS-1:0]            refill_bank;
   logic [SEQ_W-1:0]            refill_seq;
+  logic [EPOCH_W-1:0]          refill_epoch;
   logic                        refill_write;
   logic [TAG_W-1:0]            refill_tag;
   logic [ROW_W-1:0]            refill_row;
@@ -75,11 +76,13 @@ module mce_channel
   logic [BANKS-1:0]            head_hit;
   logic [BANKS-1:0]            head_write;
   logic [BANKS-1:0][SEQ_W-1:0] head_seq;
+  logic [BANKS-1:0][EPOCH_W-1:0] head_epoch;
   logic [BANKS-1:0][TAG_W-1:0] head_tag;
   logic [BANKS-1:0][ROW_W-1:0] head_row;
   logic [BANKS-1:0][COL_W-1:0] head_column;
   logic [BANKS-1:0]            next_valid;
   logic [BANKS-1:0][SEQ_W-1:0] next_seq;
+  logic [BANKS-1:0][EPOCH_W-1:0] next_epoch;
   logic [BANKS-1:0]            refill_head;
   logic [BANKS-1:0]            promote;
   logic [BANKS-1:0][BANKS-1:0] older;
@@ -99,12 +102,10 @@ module mce_channel
   logic                        init_ready;
 
   logic [BANKS-1:0]            consume;
-  logic [SEQ_W-1:0]            stamp_mirror;
-  logic [BANKS-1:0]            head_trailing;
-  logic [BANKS-1:0]            head_starved;
-  logic                        refill_trailing;
-  logic [BANKS-1:0]            promoted;
-  logic                        promote_trailing;
+  logic [BANKS-1:0]            queued_current;
+  logic [BANKS-1:0]            queued_old;
+  logic                        freeze;
+  logic                        refill_old;
   logic                        column_valid;
   logic                        column_write;
   logic [BANK_W-1:0]           column_bank;
@@ -207,10 +208,15 @@ module mce_channel
     .q_pop_bank(q_pop_bank),
     .head_valid(head_valid),
     .next_valid(next_valid),
+    .freeze(freeze),
+    .queued_current(queued_current),
+    .queued_old(queued_old),
+    .refill_old(refill_old),
     .push_seen(push_seen),
     .refill_valid(refill_valid),
     .refill_bank(refill_bank),
     .refill_seq(refill_seq),
+    .refill_epoch(refill_epoch),
     .refill_write(refill_write),
     .refill_tag(refill_tag),
     .refill_row(refill_row),
@@ -225,6 +231,7 @@ module mce_channel
     .refill_valid(refill_valid),
     .refill_bank(refill_bank),
     .refill_seq(refill_seq),
+    .refill_epoch(refill_epoch),
     .refill_write(refill_write),
     .refill_tag(refill_tag),
     .refill_row(refill_row),
@@ -236,11 +243,13 @@ module mce_channel
     .head_hit(head_hit),
     .head_write(head_write),
     .head_seq(head_seq),
+    .head_epoch(head_epoch),
     .head_tag(head_tag),
     .head_row(head_row),
     .head_column(head_column),
     .next_valid(next_valid),
     .next_seq(next_seq),
+    .next_epoch(next_epoch),
     .refill_head(refill_head),
     .promote(promote)
   );
@@ -250,20 +259,17 @@ module mce_channel
     .scan_enable(scan_enable),
     .in_reset(choice_reset_q),
     .head_seq(head_seq),
+    .head_epoch(head_epoch),
     .next_seq(next_seq),
+    .next_epoch(next_epoch),
     .refill_seq(refill_seq),
+    .refill_epoch(refill_epoch),
     .refill_head(refill_head),
     .refill_valid(refill_valid),
     .refill_bank(refill_bank),
     .column_valid(column_valid),
     .consume(consume),
     .promote(promote),
-    .mirror(stamp_mirror),
-    .trailing(head_trailing),
-    .starved(head_starved),
-    .refill_trailing(refill_trailing),
-    .promoted(promoted),
-    .promote_trailing(promote_trailing),
     .older(older)
   );
 
@@ -274,14 +280,15 @@ module mce_channel
     .push(push_seen),
     .head_valid(head_valid),
     .head_seq(head_seq),
-    .consume(consume),
-    .refill_head(refill_head),
-    .refill_trailing(refill_trailing),
-    .promoted(promoted),
-    .promote_trailing(promote_trailing),
-    .mirror(stamp_mirror),
-    .trailing(head_trailing),
-    .starved(head_starved),
+    .head_epoch(head_epoch),
+    .next_valid(next_valid),
+    .next_epoch(next_epoch),
+    .queued_current(queued_current),
+    .queued_old(queued_old),
+    .refill_valid(refill_valid),
+    .refill_epoch(refill_epoch),
+    .refill_old(refill_old),
+    .freeze(freeze),
     .seq_hold(seq_hold)
   );
 

@@ -43,7 +43,7 @@ module mapper_lane
   localparam int DEPTH = 4;
   localparam int INDEX_W = $clog2(BANKS);
   localparam int POINTER_W = EPB > 2 ? $clog2(EPB) : 1;
-  localparam int DATA_W = ENT_SEQ_LSB + SEQ_W;
+  localparam int DATA_W = ENT_EPOCH_LSB + EPOCH_W;
 
   // Partition inputs
   logic hold_q;
@@ -269,10 +269,38 @@ module mapper_lane
     end
   end
 
+  // Arrival epoch
+  // The partition ends a hold that lasts HOLD_LIMIT cycles by moving every
+  // queued request into a closed epoch. We count the same holds from the
+  // same register one edge later, and no entry is written while hold_q is
+  // set, so each entry carries the epoch that the partition has when it
+  // sees the push.
+  logic [$clog2(HOLD_LIMIT)-1:0] hold_run_q;
+  logic [EPOCH_W-1:0] epoch_q;
+  logic epoch_clk;
+
+  clock_gate u_epoch_gate (
+    .clk(clk),
+    .enable(hold_q || hold_run_q != '0 || !rst_n),
+    .scan_enable(scan_enable),
+    .gated_clk(epoch_clk)
+  );
+
+  always_ff @(posedge epoch_clk) begin
+    if (!rst_n) begin
+      hold_run_q <= '0;
+      epoch_q <= '0;
+    end else begin
+      hold_run_q <= hold_q ? hold_run_q + 1'b1 : '0;
+      if (hold_q && &hold_run_q)
+        epoch_q <= epoch_q + 1'b1;
+    end
+  end
+
   assign written_slot = head_q - 2'd1 - 2'(pick_q);
   assign sram_wen = wen_q;
   assign sram_waddr = waddr_q;
-  assign sram_wdata = {{(64 - DATA_W){1'b0}}, stamp_q, slot_payload[written_slot], 1'b1};
+  assign sram_wdata = {{(64 - DATA_W){1'b0}}, epoch_q, stamp_q, slot_payload[written_slot], 1'b1};
   assign push_valid = wen_q;
   assign push_bank = BANK_W'(push_index_q);
 

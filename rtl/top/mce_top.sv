@@ -114,18 +114,14 @@ module mce_top
   logic arriving_1;
   logic [1:0] older_waiting_0;
   logic [1:0] older_waiting_1;
-  logic head_valid_0;
-  logic head_valid_1;
-  logic [1:0] head_older_0;
-  logic [1:0] head_older_1;
-  logic [2:0] entry_valid_0;
-  logic [2:0] entry_valid_1;
-  logic [2:0][CHAN_W-1:0] entry_channel_0;
-  logic [2:0][CHAN_W-1:0] entry_channel_1;
-  logic [63:0] head_packet_0;
-  logic [63:0] head_packet_1;
-  logic head_take_0;
-  logic head_take_1;
+  logic [1:0] entry_valid_0;
+  logic [1:0] entry_valid_1;
+  logic [1:0][1:0] entry_older_0;
+  logic [1:0][1:0] entry_older_1;
+  logic [1:0][63:0] entry_packet_0;
+  logic [1:0][63:0] entry_packet_1;
+  logic [1:0] take_0;
+  logic [1:0] take_1;
   logic stream_cfg_valid_0;
   logic stream_cfg_valid_1;
   logic [3:0] stream_cfg_index_0;
@@ -142,15 +138,13 @@ module mce_top
     .req_ready(req0_ready),
     .req_data(req0_data),
     .older_waiting(older_waiting_0),
-    .other_take(head_take_1),
+    .other_take(take_1),
     .stored(stored_0),
     .arriving(arriving_0),
-    .head_valid(head_valid_0),
-    .head_older(head_older_0),
-    .head_packet(head_packet_0),
     .entry_valid(entry_valid_0),
-    .entry_channel(entry_channel_0),
-    .head_take(head_take_0),
+    .entry_older(entry_older_0),
+    .entry_packet(entry_packet_0),
+    .take(take_0),
     .cfg_valid(stream_cfg_valid_0),
     .cfg_index(stream_cfg_index_0),
     .cfg_value(stream_cfg_value_0)
@@ -165,15 +159,13 @@ module mce_top
     .req_ready(req1_ready),
     .req_data(req1_data),
     .older_waiting(older_waiting_1),
-    .other_take(head_take_0),
+    .other_take(take_0),
     .stored(stored_1),
     .arriving(arriving_1),
-    .head_valid(head_valid_1),
-    .head_older(head_older_1),
-    .head_packet(head_packet_1),
     .entry_valid(entry_valid_1),
-    .entry_channel(entry_channel_1),
-    .head_take(head_take_1),
+    .entry_older(entry_older_1),
+    .entry_packet(entry_packet_1),
+    .take(take_1),
     .cfg_valid(stream_cfg_valid_1),
     .cfg_index(stream_cfg_index_1),
     .cfg_value(stream_cfg_value_1)
@@ -220,21 +212,17 @@ module mce_top
     .stored_0(stored_0),
     .arriving_0(arriving_0),
     .older_waiting_0(older_waiting_0),
-    .head_valid_0(head_valid_0),
-    .head_older_0(head_older_0),
-    .head_packet_0(head_packet_0),
     .entry_valid_0(entry_valid_0),
-    .entry_channel_0(entry_channel_0),
-    .head_take_0(head_take_0),
+    .entry_older_0(entry_older_0),
+    .entry_packet_0(entry_packet_0),
+    .take_0(take_0),
     .stored_1(stored_1),
     .arriving_1(arriving_1),
     .older_waiting_1(older_waiting_1),
-    .head_valid_1(head_valid_1),
-    .head_older_1(head_older_1),
-    .head_packet_1(head_packet_1),
     .entry_valid_1(entry_valid_1),
-    .entry_channel_1(entry_channel_1),
-    .head_take_1(head_take_1),
+    .entry_older_1(entry_older_1),
+    .entry_packet_1(entry_packet_1),
+    .take_1(take_1),
     .seq_hold(seq_hold),
     .pop_valid(q_pop_valid),
     .pop_bank(q_pop_bank),

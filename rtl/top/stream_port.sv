@@ -1,9 +1,11 @@
 // One request stream: input register, two-entry skid buffer and registered ready.
 // A packet lands in the input register on the transfer edge. A configuration
 // packet goes to the config unit on the next edge, and a request either
-// passes straight to the mapper or waits in the skid buffer. Ready is set
-// only while the buffer and the input register hold at most one request, so
-// a request accepted under a stale ready always finds a place.
+// passes straight to the mapper or waits in the skid buffer. At most two
+// requests wait, and the mapper may take either, because order is kept only
+// within a channel. Ready is set only while the buffer and the input register
+// hold at most one request, so a request accepted under a stale ready always
+// finds a place.
 module stream_port
   import mce_pkg::*;
 (
@@ -17,15 +19,13 @@ module stream_port
   input  logic [63:0] req_data,
 
   input  logic [1:0]  older_waiting,
-  input  logic        other_take,
+  input  logic [1:0]  other_take,
   output logic [1:0]  stored,
   output logic        arriving,
-  output logic        head_valid,
-  output logic [1:0]  head_older,
-  output logic [63:0] head_packet,
-  output logic [2:0]  entry_valid,
-  output logic [2:0][CHAN_W-1:0] entry_channel,
-  input  logic        head_take,
+  output logic [1:0]  entry_valid,
+  output logic [1:0][1:0] entry_older,
+  output logic [1:0][63:0] entry_packet,
+  input  logic [1:0]  take,
 
   output logic        cfg_valid,
   output logic [3:0]  cfg_index,
@@ -86,31 +86,35 @@ module stream_port
   assign cfg_value = in_low_q[15:0];
 
   // Skid buffer
+  // The waiting requests are listed oldest first: the stored ones from the
+  // read pointer, then the input register. A stored request is only counted
+  // in the buffer when the mapper did not take it on the way past, and the
+  // free slot follows from the read pointer and the count, so the slot
+  // enables do not wait for the mapper.
   logic [1:0][SLOT_W-1:0] slot;
   logic read_pointer_q;
-  logic write_pointer_q;
+  logic write_pointer;
   logic [1:0] count_q;
   logic [1:0] count_next;
   logic store;
   logic unload;
-  logic [SLOT_W-1:0] head_slot;
+  logic [1:0][SLOT_W-1:0] entry_slot;
 
-  assign head_valid = count_q != 2'd0 || in_request;
-  assign head_slot = count_q != 2'd0 ? slot[read_pointer_q] : in_slot;
-  assign store = in_request && !(count_q == 2'd0 && head_take);
-  assign unload = head_take && count_q != 2'd0;
+  assign write_pointer = read_pointer_q ^ (count_q == 2'd1);
+  assign entry_valid = {count_q == 2'd2 || (count_q == 2'd1 && in_request), count_q != 2'd0 || in_request};
+  assign entry_slot[0] = count_q != 2'd0 ? slot[read_pointer_q] : in_slot;
+  assign entry_slot[1] = count_q == 2'd2 ? slot[!read_pointer_q] : in_slot;
+  assign store = in_request && !(count_q == 2'd0 ? take[0] : take[1]);
+  assign unload = count_q != 2'd0 && (take[0] || (count_q == 2'd2 && take[1]));
   assign count_next = count_q + 2'(store) - 2'(unload);
 
-  // Every request is written into the free slot under the write pointer,
-  // and is only counted there when the mapper did not take it on the way
-  // past, so the slot enables do not wait for the mapper.
   for (genvar index = 0; index < 2; index++) begin : gen_slot
     logic slot_clk;
     logic [SLOT_W-1:0] slot_q;
 
     clock_gate u_slot_gate (
       .clk(clk),
-      .enable((in_request && write_pointer_q == 1'(index)) || !rst_n),
+      .enable((in_request && write_pointer == 1'(index)) || !rst_n),
       .scan_enable(scan_enable),
       .gated_clk(slot_clk)
     );
@@ -122,59 +126,57 @@ module stream_port
     assign slot[index] = slot_q;
   end
 
+  // Taking the older stored request moves the read pointer to the newer one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer_q <= 1'b0;
-      write_pointer_q <= 1'b0;
       count_q <= 2'd0;
     end else begin
-      read_pointer_q <= read_pointer_q ^ unload;
-      write_pointer_q <= write_pointer_q ^ store;
+      read_pointer_q <= read_pointer_q ^ (count_q != 2'd0 && take[0]);
       count_q <= count_next;
     end
   end
 
-  // Head packet in the request layout
+  // Waiting packets in the request layout
   always_comb begin
-    head_packet = '0;
-    head_packet[PKT_KIND-1:PKT_TAG_LSB] = head_slot[KEPT_W-1:LOW_W];
-    head_packet[LOW_W-1:0] = head_slot[LOW_W-1:0];
+    for (int index = 0; index < 2; index++) begin
+      entry_packet[index] = '0;
+      entry_packet[index][PKT_KIND-1:PKT_TAG_LSB] = entry_slot[index][KEPT_W-1:LOW_W];
+      entry_packet[index][LOW_W-1:0] = entry_slot[index][LOW_W-1:0];
+    end
   end
 
   // Order against the other stream
-  // Each request keeps the number of the other stream's requests that are
-  // older than it, which only falls as the other stream's head is taken.
-  // The mapper needs no arrival numbers then, and the count never wraps
-  // however long one stream waits while the other moves.
+  // Each request keeps the number of the other stream's waiting requests
+  // that are older than it. Those are the first ones of the other stream's
+  // list, so the count falls when the other stream takes one of them. The
+  // mapper needs no arrival numbers then, and the count never wraps however
+  // long one stream waits while the other moves.
   logic [1:0][1:0] older_q;
   logic [1:0] in_older;
 
-  assign in_older = older_waiting - 2'(other_take && older_waiting != 2'd0);
+  function automatic logic [1:0] after_take(input logic [1:0] count, input logic [1:0] taken);
+    return count - 2'((taken[0] && count != 2'd0) || (taken[1] && count == 2'd2));
+  endfunction
+
+  assign in_older = after_take(older_waiting, other_take);
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 2; index++) begin
       if (!rst_n) begin
         older_q[index] <= 2'd0;
-      end else if (store && write_pointer_q == 1'(index)) begin
+      end else if (store && write_pointer == 1'(index)) begin
         older_q[index] <= in_older;
-      end else if (other_take && older_q[index] != 2'd0) begin
-        older_q[index] <= older_q[index] - 2'd1;
+      end else begin
+        older_q[index] <= after_take(older_q[index], other_take);
       end
     end
   end
 
-  assign head_older = count_q != 2'd0 ? older_q[read_pointer_q] : older_waiting;
+  assign entry_older[0] = count_q != 2'd0 ? older_q[read_pointer_q] : older_waiting;
+  assign entry_older[1] = count_q == 2'd2 ? older_q[!read_pointer_q] : older_waiting;
   assign stored = count_q;
   assign arriving = in_request;
-
-  // Channels of the waiting requests, oldest first
-  logic [SLOT_W-1:0] second_slot;
-
-  assign second_slot = count_q == 2'd2 ? slot[!read_pointer_q] : in_slot;
-  assign entry_valid = {count_q == 2'd2 && in_request, count_q == 2'd2 || (count_q == 2'd1 && in_request), head_valid};
-  assign entry_channel[0] = head_slot[PKT_CHAN_LSB +: CHAN_W];
-  assign entry_channel[1] = second_slot[PKT_CHAN_LSB +: CHAN_W];
-  assign entry_channel[2] = in_slot[PKT_CHAN_LSB +: CHAN_W];
 
   // Ready
   // A configuration packet costs its stream one idle cycle, so that the
