@@ -3111,6 +3111,34 @@ module mce_top_tb;
     taken = (config_accepts == accepts_before) ? NEVER : cycle;
   endtask
 
+  // Requests in the order of their transfer edges, stream 0 first on one edge
+  function automatic longint transfer_key(int id);
+    return 2 * req_arrival[id] + req_stream[id];
+  endfunction
+
+  function automatic void sort_by_arrival(inout int ids [$]);
+    int id;
+    int j;
+    for (int i = 1; i < ids.size(); i++) begin
+      id = ids[i];
+      j = i;
+      while (j > 0 && transfer_key(ids[j - 1]) > transfer_key(id)) begin
+        ids[j] = ids[j - 1];
+        j--;
+      end
+      ids[j] = id;
+    end
+  endfunction
+
+  // First ACT of a channel to one bank and row after an edge, or NEVER
+  function automatic longint act_after(int c, int bank, int row, longint after);
+    foreach (row_log[c][i])
+      if (row_log[c][i].at > after && row_log[c][i].op == ROW_ACT && row_log[c][i].bank == bank
+          && row_log[c][i].row == row)
+        return row_log[c][i].at;
+    return NEVER;
+  endfunction
+
   // Stream `held` offers 20 reads to a closed bank of channel 1 under a zero budget, and
   // stalls once the bank's places are full. Stream `flowing` then offers 20 reads to channel
   // 5, whose banks 0 to 3 are open on their row, and act_budget 127 behind them. Only the
@@ -3264,6 +3292,108 @@ module mce_top_tb;
              busy, prea_at, entered, taken, other, stalls, cycle);
   endtask
 
+  // Stream `held` offers 12 reads to bank 5 of channel 1 under a zero budget. Eleven fill the
+  // bank's places and channel 1's staging FIFO, and the twelfth waits in the port with the first
+  // of `crossing` reads to bank 3 of channel 0 behind it. About 100 edges later stream `flowing`
+  // offers `reads` reads to bank 4 of channel 0 and act_budget 127 behind them. Channel 0 has
+  // room for all of them (seven places in bank 4, four in staging), so they would go in on
+  // consecutive edges, and we allow two edges a packet. With the budget back every bank gets its
+  // ACT, and each channel's reads leave in the order of their transfer edges, so in channel 0
+  // the reads to bank 3 that went in first also leave first.
+  task automatic case_crossed_streams(int held, int flowing, int crossing, int reads);
+    int full [$];
+    int early [$];
+    int late [$];
+    int order [$];
+    int taken;
+    int bound;
+    int accepts_before;
+    longint zero_at;
+    longint pushed_at;
+    longint restored_at;
+    longint act_at;
+    string name;
+    name = $sformatf("crossed_streams %0d, %0d then %0d reads for channel 0", held, crossing, reads);
+    fresh_start(12, 12, 27, 39, 5, 24, 2, 6, 12, 6, 6240, 208, 64, 16);
+    send_config(flowing, P_BUDGET, 0, 100, zero_at);
+    if (zero_at == NEVER) begin
+      fail($sformatf("%s: act_budget 0 on stream %0d not taken in 100 cycles", name, flowing));
+      free_block();
+      return;
+    end
+
+    // offers start on edge zero_at + 30, and on stream `flowing` 100 edges after the last one
+    while (cycle < zero_at + 28)
+      @(negedge clk_core);
+    for (int i = 0; i < 12; i++) begin
+      full.push_back(new_request(1, 5, 77, i, 1'b0));
+      push_request(held, full[i], 0);
+    end
+    for (int i = 0; i < crossing; i++) begin
+      early.push_back(new_request(0, 3, 88, i, 1'b0));
+      push_request(held, early[i], 0);
+    end
+    while (cycle < zero_at + 28 + 12 + crossing + 100)
+      @(negedge clk_core);
+    for (int i = 0; i < reads; i++) begin
+      late.push_back(new_request(0, 4, 99, 16 + i, 1'b0));
+      push_request(flowing, late[i], 0);
+    end
+
+    // the first packet can go in on edge pushed_at + 2
+    pushed_at = cycle;
+    bound = 2 * (reads + 1);
+    accepts_before = config_accepts;
+    send_config(flowing, P_BUDGET, 127, bound + 1, restored_at);
+    taken = 0;
+    foreach (late[i])
+      if (req_state[late[i]] != WAITING)
+        taken++;
+    if (restored_at == NEVER) begin
+      fail($sformatf("%s: stream %0d took %0d of %0d reads for channel 0, and not the act_budget 127 packet behind them, in the %0d edges after edge %0d; channel 0 had room, so the stream must not stop behind stream %0d's read for the full channel 1",
+                     name, flowing, taken, reads, bound, pushed_at + 1, held));
+      while (config_accepts == accepts_before && cycle < pushed_at + 400)
+        @(negedge clk_core);
+      if (config_accepts != accepts_before)
+        restored_at = cycle;
+    end
+    if (restored_at == NEVER) begin
+      free_block();
+      $display("CASE %s: stream %0d took %0d of %0d reads for channel 0, act_budget 127 not taken in 400 cycles",
+               name, flowing, taken, reads);
+      return;
+    end
+    wait_drain(2000);
+
+    // a refresh can hold a channel's ACT for tRP and tRFC, 220 cycles here, so we allow 300
+    if (crossing > 0) begin
+      act_at = act_after(0, 3, 88, restored_at);
+      if (act_at == NEVER || act_at > restored_at + 300)
+        fail($sformatf("%s: no ACT to channel 0 bank 3 row 88 within 300 cycles of act_budget 127 at %0d (%0d)",
+                       name, restored_at, act_at));
+    end
+    act_at = act_after(0, 4, 99, restored_at);
+    if (act_at == NEVER || act_at > restored_at + 300)
+      fail($sformatf("%s: no ACT to channel 0 bank 4 row 99 within 300 cycles of act_budget 127 at %0d (%0d)",
+                     name, restored_at, act_at));
+    act_at = act_after(1, 5, 77, restored_at);
+    if (act_at == NEVER || act_at > restored_at + 300)
+      fail($sformatf("%s: no ACT to channel 1 bank 5 row 77 within 300 cycles of act_budget 127 at %0d (%0d)",
+                     name, restored_at, act_at));
+
+    order = full;
+    sort_by_arrival(order);
+    expect_order($sformatf("%s channel 1", name), order);
+    order = early;
+    foreach (late[i])
+      order.push_back(late[i]);
+    sort_by_arrival(order);
+    expect_order($sformatf("%s channel 0", name), order);
+    free_block();
+    $display("CASE %s: stream %0d took %0d of %0d reads for channel 0 and act_budget 127 at %0d, channel 0 reads issued at%s",
+             name, flowing, taken, reads, restored_at, issue_list(order));
+  endtask
+
   // A row miss of channel 0 starved by a zero budget, 300 row hits behind it from both streams
   // in turn, then act_budget 127 on each stream. The budget packets must be taken and the miss
   // must issue. With `same_bank`, three of the hits are further requests to the miss's bank.
@@ -3344,6 +3474,126 @@ module mce_top_tb;
       free_block();
     $display("CASE %s: %0d of 300 taken before the budget packets, packets %s, miss ACT %0d, issued %0d",
              name, passed, outcome, act_at, req_issue[miss]);
+  endtask
+
+  // Under a zero budget A and A2 wait in bank 0 of channel 0 and B in bank 1, all row misses,
+  // with 400 row hits to banks 2 to 23 behind them on stream 0, until seq_hold stops the stream.
+  // `pause` edges after the stop stream 1 sets tCCD 8 and restores the budget; a pause of 1500
+  // lets the hold run out first. A2 becomes the head of bank 0 when A's read is chosen, and is
+  // then older than B and ready, so the reads leave as A, A2, B. Every hit is a ready head on an
+  // open row long before any younger one, so the hits leave in arrival order too.
+  task automatic case_trailing_order(int pause);
+    int a;
+    int a2;
+    int b;
+    int hits [$];
+    int all [$];
+    longint ready [3];
+    int low;
+    int passed;
+    int crossed;
+    int first_crossed;
+    longint start;
+    longint stop_at;
+    longint restored_at;
+    longint limit;
+    longint act_a;
+    longint act_b;
+    string name;
+    name = $sformatf("trailing_order %0d", pause);
+    fresh_start(12, 12, 27, 39, 4, 16, 2, 6, 12, 6, 6240, 208, 127, 16);
+    while (t_ref[0] == NEVER || t_ref[0] < reset_rise)
+      wait_cycles(4);
+    for (int bank = 2; bank < BANKS; bank++)
+      touch(0, bank, 5);
+    wait_drain(3000);
+
+    start = cycle;
+    push_config(0, P_BUDGET, 0, 0);
+    a = new_request(0, 0, 7, 0, 1'b0);
+    a2 = new_request(0, 0, 7, 1, 1'b0);
+    b = new_request(0, 1, 9, 2, 1'b0);
+    push_request(0, a, 20);
+    push_request(0, a2, 0);
+    push_request(0, b, 0);
+    all = '{a, a2, b};
+    for (int i = 0; i < 400; i++) begin
+      hits.push_back(new_request(0, 2 + i % (BANKS - 2), 5, i % 256, 1'b0));
+      push_request(0, hits[i], 0);
+      all.push_back(hits[i]);
+    end
+
+    // stream 0 stops once channel 0 holds and its staging is full
+    low = 0;
+    limit = cycle + 2000;
+    while (low < 24 && cycle < limit && !(stream_data[0].size() == 0 && !req_valid[0])) begin
+      @(negedge clk_core);
+      low = (req_valid[0] && !req0_ready) ? low + 1 : 0;
+    end
+    stop_at = cycle - low;
+    passed = 0;
+    foreach (hits[i])
+      if (req_state[hits[i]] != WAITING)
+        passed++;
+    if (low < 24)
+      note($sformatf("%s: stream 0 did not stop, %0d of 400 hits taken", name, passed));
+
+    while (cycle < stop_at + pause)
+      @(negedge clk_core);
+    push_config(1, P_TCCD, 8, 0);
+    send_config(1, P_BUDGET, 127, 100, restored_at);
+    if (restored_at == NEVER) begin
+      fail($sformatf("%s: act_budget 127 on stream 1 not taken in 100 cycles", name));
+      free_block();
+      return;
+    end
+
+    // tCCD back to 2 once A, A2 and B have left, to keep the drain short
+    limit = cycle + 1000;
+    while (!(req_state[a] == ISSUED && req_state[a2] == ISSUED && req_state[b] == ISSUED) && cycle < limit)
+      @(negedge clk_core);
+    push_config(1, P_TCCD, 2, 0);
+    wait_drain(4000);
+    expect_order(name, '{a, a2, b});
+
+    // A younger request that leaves while an older one is a ready head took its column slot.
+    // A and B are ready tRCD after their ACTs, A2 from the slot after A's.
+    act_a = act_after(0, 0, 7, start);
+    act_b = act_after(0, 1, 9, start);
+    ready[0] = (act_a == NEVER) ? FOREVER : act_a + param_now(P_TRCD, act_a);
+    ready[1] = (req_state[a] == ISSUED) ? req_issue[a] + 1 : FOREVER;
+    ready[2] = (act_b == NEVER) ? FOREVER : act_b + param_now(P_TRCD, act_b);
+    for (int k = 0; k < 3; k++) begin
+      if (req_state[all[k]] != ISSUED)
+        continue;
+      for (int i = k + 1; i < all.size(); i++)
+        if (req_state[all[i]] == ISSUED && req_issue[all[i]] >= ready[k] && req_issue[all[i]] < req_issue[all[k]]) begin
+          fail($sformatf("%s: tag %0d (bank %0d) left at %0d while the older tag %0d (bank %0d, issued %0d) was a ready head from %0d; the oldest ready head takes the column slot",
+                         name, req_tag[all[i]], req_bank[all[i]], req_issue[all[i]], req_tag[all[k]], req_bank[all[k]],
+                         req_issue[all[k]], ready[k]));
+          break;
+        end
+    end
+
+    // the hits' rows stay open unless channel 0 refreshed in between
+    crossed = 0;
+    first_crossed = -1;
+    for (int i = 1; i < hits.size(); i++)
+      if (req_state[hits[i]] == ISSUED && req_state[hits[i - 1]] == ISSUED
+          && req_issue[hits[i]] <= req_issue[hits[i - 1]]) begin
+        crossed++;
+        if (first_crossed < 0)
+          first_crossed = i;
+      end
+    if (t_ref[0] > start)
+      note($sformatf("%s: channel 0 refreshed at %0d, hit order not judged", name, t_ref[0]));
+    else if (crossed > 0)
+      fail($sformatf("%s: %0d hits left ahead of an older hit, first tag %0d at %0d before tag %0d at %0d, both row hits on open banks",
+                     name, crossed, req_tag[hits[first_crossed]], req_issue[hits[first_crossed]],
+                     req_tag[hits[first_crossed - 1]], req_issue[hits[first_crossed - 1]]));
+    free_block();
+    $display("CASE %s: stream 0 stopped at %0d after %0d of 400 hits, act_budget 127 at %0d, ACTs %0d and %0d, A A2 B issued at%s",
+             name, stop_at, passed, restored_at, act_a, act_b, issue_list('{a, a2, b}));
   endtask
 
   // Refresh under a zero budget. Misses wait in the odd channels, each raising an ACT that is
@@ -3473,11 +3723,15 @@ module mce_top_tb;
     case_held_stream(1, 0);
     case_held_stream(0, 1);
     case_refresh_staging();
+    for (int pass = 0; pass < 2; pass++)
+      case_crossed_streams(1 - pass, pass, pass ? 3 : 1, pass ? 3 : 8);
   endtask
 
   task automatic stalls_starved_miss();
     case_starved_miss(1'b0);
     case_starved_miss(1'b1);
+    for (int pass = 0; pass < 2; pass++)
+      case_trailing_order(pass ? 1500 : 200);
   endtask
 
   task automatic stalls_refresh();
