@@ -8,7 +8,7 @@ package mce_pkg;
   localparam int EPB = 128 / BANKS;
   localparam int QADDR_W = 7;
   localparam int SEQ_W = 9;
-  localparam int EPOCH_W = 9;
+  localparam int EPOCH_W = 5;
   localparam int SEQ_HOLD = 224;
   localparam int HOLD_LIMIT = 1024;
   localparam int SYNC_LAT = 10;

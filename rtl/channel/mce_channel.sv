@@ -102,10 +102,8 @@ module mce_channel
   logic                        init_ready;
 
   logic [BANKS-1:0]            consume;
-  logic [BANKS-1:0]            queued_current;
-  logic [BANKS-1:0]            queued_old;
-  logic                        freeze;
-  logic                        refill_old;
+  logic [BANKS-1:0]            pushed;
+  logic [BANKS-1:0]            queued;
   logic                        column_valid;
   logic                        column_write;
   logic [BANK_W-1:0]           column_bank;
@@ -208,10 +206,8 @@ module mce_channel
     .q_pop_bank(q_pop_bank),
     .head_valid(head_valid),
     .next_valid(next_valid),
-    .freeze(freeze),
-    .queued_current(queued_current),
-    .queued_old(queued_old),
-    .refill_old(refill_old),
+    .pushed(pushed),
+    .queued(queued),
     .push_seen(push_seen),
     .refill_valid(refill_valid),
     .refill_bank(refill_bank),
@@ -278,17 +274,11 @@ module mce_channel
     .scan_enable(scan_enable),
     .in_reset(hold_reset_q),
     .push(push_seen),
+    .pushed(pushed),
+    .queued(queued),
     .head_valid(head_valid),
     .head_seq(head_seq),
     .head_epoch(head_epoch),
-    .next_valid(next_valid),
-    .next_epoch(next_epoch),
-    .queued_current(queued_current),
-    .queued_old(queued_old),
-    .refill_valid(refill_valid),
-    .refill_epoch(refill_epoch),
-    .refill_old(refill_old),
-    .freeze(freeze),
     .seq_hold(seq_hold)
   );
 

@@ -18,10 +18,8 @@ module queue_refill
   output logic [BANK_W-1:0]       q_pop_bank,
   input  logic [BANKS-1:0]        head_valid,
   input  logic [BANKS-1:0]        next_valid,
-  input  logic                    freeze,
-  output logic [BANKS-1:0]        queued_current,
-  output logic [BANKS-1:0]        queued_old,
-  output logic                    refill_old,
+  output logic [BANKS-1:0]        pushed,
+  output logic [BANKS-1:0]        queued,
   output logic                    push_seen,
   output logic                    refill_valid,
   output logic [BANKS-1:0]        refill_bank,
@@ -50,7 +48,6 @@ module queue_refill
   logic                          push_valid_in_q;
   logic [BANK_W-1:0]             push_bank_in_q;
   logic [BANKS-1:0][OCC_W-1:0]   occupancy_q;
-  logic [BANKS-1:0][OCC_W-1:0]   old_q;
   logic [BANKS-1:0][PTR_W-1:0]   read_pointer_q;
   logic [BANKS-1:0]              in_flight_q;
   logic [BANKS-1:0]              candidate_q;
@@ -69,7 +66,6 @@ module queue_refill
   logic [TAG_W-1:0]              refill_tag_q;
   logic [ROW_W-1:0]              refill_row_q;
   logic [COL_W-1:0]              refill_column_q;
-  logic [BANKS-1:0]              pushed;
   logic [BANKS-1:0]              writing;
   logic [BANKS-1:0]              candidate;
   logic [BANKS-1:0]              masked;
@@ -137,22 +133,14 @@ module queue_refill
   end
 
   // Bank counters, one gate per bank
-  // old_q counts the bank's entries in the SRAM or in flight that a freeze
-  // moved into a closed epoch. They leave in queue order, so they are the
-  // first to land.
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
     logic bank_clk;
-    logic [OCC_W-1:0] queued;
-    logic [OCC_W-1:0] queued_next;
 
-    assign queued = occupancy_q[b] + OCC_W'(in_flight_q[b]);
-    assign queued_next = queued + OCC_W'(pushed[b]) - OCC_W'(writing[b]);
-    assign queued_current[b] = queued > old_q[b];
-    assign queued_old[b] = old_q[b] != '0;
+    assign queued[b] = (occupancy_q[b] != '0) | in_flight_q[b];
 
     clock_gate u_bank_gate (
       .clk(clk_core),
-      .enable(in_reset | pushed[b] | pick[b] | writing[b] | freeze),
+      .enable(in_reset | pushed[b] | pick[b] | writing[b]),
       .scan_enable(scan_enable),
       .gated_clk(bank_clk)
     );
@@ -160,14 +148,9 @@ module queue_refill
     always_ff @(posedge bank_clk) begin
       if (in_reset) begin
         occupancy_q[b] <= '0;
-        old_q[b] <= '0;
         read_pointer_q[b] <= '0;
         in_flight_q[b] <= 1'b0;
       end else begin
-        if (freeze)
-          old_q[b] <= queued_next;
-        else if (writing[b] && old_q[b] != '0)
-          old_q[b] <= old_q[b] - 1'b1;
 
         occupancy_q[b] <= occupancy_q[b] + OCC_W'(pushed[b]) - OCC_W'(pick[b]);
 
@@ -271,7 +254,6 @@ module queue_refill
   assign refill_bank = refill_bank_q;
   assign refill_seq = refill_seq_q;
   assign refill_epoch = refill_epoch_q;
-  assign refill_old = |(refill_bank_q & queued_old);
   assign refill_write = refill_write_q;
   assign refill_tag = refill_tag_q;
   assign refill_row = refill_row_q;

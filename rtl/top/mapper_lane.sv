@@ -270,12 +270,13 @@ module mapper_lane
   end
 
   // Arrival epoch
-  // The partition ends a hold that lasts HOLD_LIMIT cycles by moving every
-  // queued request into a closed epoch. We count the same holds from the
-  // same register one edge later, and no entry is written while hold_q is
-  // set, so each entry carries the epoch that the partition has when it
-  // sees the push.
+  // The partition ends a hold that has lasted HOLD_LIMIT cycles only by
+  // moving every queued request into a closed epoch. We count the same
+  // holds from the same register one edge later and step our epoch as the
+  // hold ends, before the next write, so each entry carries the epoch that
+  // the partition has when it sees the push.
   logic [$clog2(HOLD_LIMIT)-1:0] hold_run_q;
+  logic hold_ending_q;
   logic [EPOCH_W-1:0] epoch_q;
   logic epoch_clk;
 
@@ -289,11 +290,18 @@ module mapper_lane
   always_ff @(posedge epoch_clk) begin
     if (!rst_n) begin
       hold_run_q <= '0;
+      hold_ending_q <= 1'b0;
       epoch_q <= '0;
-    end else begin
-      hold_run_q <= hold_q ? hold_run_q + 1'b1 : '0;
-      if (hold_q && &hold_run_q)
+    end else if (!hold_q) begin
+      hold_run_q <= '0;
+      hold_ending_q <= 1'b0;
+      if (hold_ending_q)
         epoch_q <= epoch_q + 1'b1;
+    end else begin
+      if (!(&hold_run_q))
+        hold_run_q <= hold_run_q + 1'b1;
+      if (&hold_run_q)
+        hold_ending_q <= 1'b1;
     end
   end
 
