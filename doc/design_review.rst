@@ -148,19 +148,24 @@ since. A row whose test has not been run says so.
        and a younger head read later compares as older. FCFS inverts.
      - serious
      - Stamps have 9 bits, one more than the 172 requests in flight at 24
-       banks need, and stamping for a channel stalls while its oldest head
-       trails the count by 224 or more (signal added by R3), for at most
-       ``HOLD_LIMIT`` (1024) cycles. Heads that still trail then rank as
-       starved, above all others, and only heads that do not trail compare
-       by stamps, which then lie at most 233 apart.
+       banks need, and stamping for a channel stalls while a request of the
+       open epoch trails the count by 224 or more (signal added by R3). A
+       stall that lasts ``HOLD_LIMIT`` (1024) cycles closes the epoch: every
+       queued request keeps its 5-bit arrival epoch, written into its SRAM
+       entry by the mapper, and requests compare by epoch before stamp. The
+       stamps within an epoch lie at most 233 apart.
      - Budget lowered to 0 by configuration packet, one row-miss head, row
        hits to the other banks until stamping stalls, then the budget
        restored on the other stream. Issue order checked (testbench run
-       test=stamp). Case ``starved_miss`` of the same run: 300 hits on both
-       streams past the starved miss, then the budget restored on each
-       stream behind them.
+       test=stamp). Cases of the same run: ``starved_miss`` (300 hits on
+       both streams past the starved miss, then the budget restored on each
+       stream behind them) and ``trailing_order`` (a second request to the
+       miss's bank and a younger miss to another bank, with the budget
+       restored before and after the stall runs out).
      - passes in the testbench run test=stamp (``run.test=stamp``), see R3;
-       ``starved_miss`` takes all 300 hits and both packets (commit 50133a1)
+       ``starved_miss`` takes all 300 hits and both packets, and
+       ``trailing_order`` issues the three requests in arrival order in both
+       passes (commit c576763)
    * - E5 / B1
      - At the top each partition is a ``write_timing_model`` view, whose
        clocked arcs start only at clock definition pins that are ports.

@@ -20,7 +20,7 @@ Name               Value    Meaning
 ``BANKS``          24       banks per channel (16 to 48 allowed)
 ``EPB``            5        queue entries per bank, ``floor(128 / BANKS)``
 ``SEQ_W``          9        width of the per-channel arrival stamp
-``EPOCH_W``        9        width of the per-channel arrival epoch
+``EPOCH_W``        5        width of the per-channel arrival epoch
 ``SEQ_HOLD``       224      stamp distance that stalls stamping
 ``HOLD_LIMIT``     1024     longest stall of stamping, in core cycles
 ``SYNC_LAT``       10       core cycles from ``div_sync`` to the realigned edge
@@ -266,8 +266,11 @@ and none after its next refresh has closed every bank. Its other requests
 stay queued, and once its places are full (seven for each bank, four in the
 staging FIFO) a stream stops when both its waiting requests are for that
 channel, or one is and the other is for another full channel, with every
-packet behind them. A sender that sets the budget to 0 must therefore restore
-it on a stream that is not stopped in this way.
+packet behind them. A channel is full in the same way while it holds
+requests of 15 closed epochs and a sixteenth is due (section "Queue
+entries"), which takes fifteen requests that each waited a whole hold for an
+ACT. A sender that sets the budget to 0 must therefore restore it on a
+stream that is not stopped in this way.
 
 Refresh
 -------
@@ -374,8 +377,8 @@ the earliest. The SRAM entry holds:
 ========  ========  =====================================================
 Bits      Field     Meaning
 ========  ========  =====================================================
-63:53     --        0
-52:44     epoch     arrival epoch
+63:49     --        0
+48:44     epoch     arrival epoch
 43:35     seq       arrival stamp
 34        write     direction
 33:24     tag       tag
@@ -385,27 +388,31 @@ Bits      Field     Meaning
 ========  ========  =====================================================
 
 Requests of a channel are ordered by epoch and, within one epoch, by stamp.
-Epochs and stamps compare modulo 512 (``2 ** SEQ_W`` and ``2 ** EPOCH_W``),
-and a value ``a`` is older than ``b`` when ``(b - a) mod 512`` lies in 1 to
-255. The mapper counts the writes of each channel for the stamp. The
-partition counts push notices, so it knows the next stamp, and raises
-``seq_hold`` while a request of the open epoch trails that count by
-``SEQ_HOLD`` or more. The mapper then stops writing that channel's SRAM. Up
-to ``EPB * BANKS + 2 * BANKS + 4`` requests can be in flight in a channel
-(queue entries, heads and next entries, and staging places, 172 at 24 banks),
-and ``seq_hold`` reaches the mapper within 8 cycles of the push that raised
-it, so two requests of the open epoch never lie more than 233 apart. While a
-channel is held its staging FIFO fills, and a stream whose waiting requests
-are all for that channel then stalls.
+Stamps compare modulo 512 (``2 ** SEQ_W``) and epochs modulo 32
+(``2 ** EPOCH_W``). A stamp ``a`` is older than ``b`` when ``(b - a) mod
+512`` lies in 1 to 255, and an epoch ``a`` is older than ``b`` when ``(b -
+a) mod 32`` lies in 1 to 15. The mapper counts the writes of each channel
+for the stamp. The partition counts push notices, so it knows the next
+stamp, and raises ``seq_hold`` while a request of the open epoch trails that
+count by ``SEQ_HOLD`` or more. The mapper then stops writing that channel's
+SRAM. Up to ``EPB * BANKS + 2 * BANKS + 4`` requests can be in flight in a
+channel (queue entries, heads and next entries, and staging places, 172 at
+24 banks), and ``seq_hold`` reaches the mapper within 8 cycles of the push
+that raised it, so two requests of the open epoch never lie more than 233
+apart. While a channel is held its staging FIFO fills, and a stream whose
+waiting requests are all for that channel then stalls.
 
-A hold ends when the trailing request issues, or after ``HOLD_LIMIT`` (1024)
-cycles of ``seq_hold``. In the second case the partition closes the epoch:
-its epoch count steps on the last edge of the hold, every request then
-queued keeps the epoch it was written with, and the channel takes pushes
-again. The mapper counts ``seq_hold`` the same way, one edge later, and steps
-its own epoch count after ``HOLD_LIMIT`` consecutive cycles, before it writes
-again. Both counts are 0 after reset. The order is exact for every request,
-however long it waits.
+A hold ends when the trailing request issues before ``HOLD_LIMIT`` (1024)
+cycles of ``seq_hold``. A hold that reaches ``HOLD_LIMIT`` ends only by a
+freeze: the partition's epoch count steps on the last edge of the hold,
+every request then queued keeps the epoch it was written with, and the
+channel takes pushes again. The freeze waits while a head holds the epoch
+that the new one would alias (that is, 15 epochs are closed and live), and
+for a few cycles while a bank's entries have no head. The mapper counts
+``seq_hold`` the same way, one edge later, and steps its own epoch count as
+a hold of at least ``HOLD_LIMIT`` cycles ends, before it writes again. Both
+counts are 0 after reset. The order is exact for every request, however long
+it waits.
 
 When two heads of a partition are written on one edge (a promotion and a
 refill), their mutual order comes from their own two stamps, not from the

@@ -92,7 +92,7 @@ Unit                   Function
 ``age_matrix``         one order bit for every pair of heads
 ``sequence_hold``      stamp count from push notices, ``seq_hold`` from the
                        distance of the open epoch's oldest request to it,
-                       hold limit and epoch count
+                       hold limit, epoch count and freeze
 ``bank_fsm`` (BANKS)   bank state, open row, tRCD, tRP, tRAS, tRC, tWR and
                        tRTP counters, registered row-hit bit
 ``channel_timer``      tCCD, tRRD, tWTR, the four-activate window, refresh
@@ -1004,7 +1004,8 @@ stamping stalls at (``SEQ_HOLD``)      224      above 172
 stall latency                          8        partition to mapper
 push-notice lag                        2        stamps not yet counted by the
                                                 partition
-widest spread of two heads             233      223 + 8 + 2, 22 under 255
+widest spread within an epoch          233      223 + 8 + 2, 22 under 255
+epoch width (``EPOCH_W``)              5 bits   15 closed epochs live at most
 =====================================  =======  ===============================
 
 The spread between the oldest head and the newest stamp grows beyond the
@@ -1018,30 +1019,33 @@ writing the channel's SRAM while it is 1 (design review row R3).
 A hold normally ends within a few hundred cycles, once the arbiter grants the
 waiting ACT. With ``act_budget`` at 0 it never would, and the requests that
 could restore the budget may sit behind the held channel's requests in the
-streams. ``sequence_hold`` therefore ends a hold after ``HOLD_LIMIT`` (1024)
-cycles, which is longer than any wait for a grant under a budget of at least
-one (eight channels in turn, windows of up to 64 cycles, and a refresh), by
-freezing the order. The partition's 9-bit epoch count steps, and every request
-then queued, in the SRAM, a head or a next entry, belongs to a closed epoch.
-The mapper counts the same holds from ``seq_hold`` and writes its epoch count
-into each SRAM entry beside the stamp, so a request carries the epoch that was
-open when it was written. Requests compare by epoch first and by stamp only
-within one epoch. The stamps of a closed epoch no longer move apart, because
-all of them lay inside the 233 of the table when it closed, so any two
-requests compare exactly however long they wait. Only requests of the open
-epoch are watched against ``SEQ_HOLD``: heads by their stamps, and requests
-queued behind a closed entry of their bank by the stamp of the first push
-that put such a request in the queue, which is no younger than any of them.
+streams. A hold that has lasted ``HOLD_LIMIT`` (1024) cycles, which is longer
+than any wait for a grant under a budget of at least one (eight channels in
+turn, windows of up to 64 cycles, and a refresh), therefore ends by freezing
+the order. The partition's 5-bit epoch count steps, and every request then
+queued, in the SRAM, a head or a next entry, belongs to a closed epoch. The
+mapper counts the same holds from ``seq_hold`` and writes its epoch count
+into each SRAM entry beside the stamp, so a request carries the epoch that
+was open when it was written. Requests compare by epoch first and by stamp
+only within one epoch. All stamps of a closed epoch lay inside the 233 of the
+table when it closed and no longer move apart, so any two requests compare
+exactly however long they wait. Only requests of the open epoch are watched
+against ``SEQ_HOLD``. Heads are watched by their stamps. A bank is marked
+when a push joins it behind a closed head (or behind entries that have no
+head yet), and the mark stays until the bank's head is of the open epoch. While a bank is marked, the hold is judged
+on the stamp of the first push that marked one, which is no younger than any
+request behind a closed entry.
 
-Epochs compare modulo 512 like stamps, so the epochs of live requests must
-stay within 255 of the open one. A hold only runs out while a request of the
-open epoch waits for an ACT, and that request cannot move before the oldest
-request of the channel has had its ACT, since the row choice takes the oldest
-head that needs one. Every epoch from the oldest live one up to the open one
-therefore keeps a live request, and a channel holds at most 172, well under
-255. An assertion in ``sequence_hold`` checks the window of every head in
-simulation, and another checks that each entry landing from the SRAM is in a
-closed epoch exactly when the partition queued it before the last freeze.
+Epochs compare modulo 32, so live epochs must lie within 15 of the open one.
+A freeze therefore waits while a head still holds the epoch that the new one
+would alias, and the channel takes no pushes until that head issues. Each
+closed epoch holds a request that waited through a whole hold for an ACT, so
+the wait needs fifteen such requests queued at once under a zero budget. It
+is one more way in which a zero budget fills a channel (interface,
+"Activate loop and budget"). A freeze also waits while a bank's entries have
+no head yet, which lasts a few cycles of refill. An assertion in
+``sequence_hold`` states the epoch window of every head. The bench of
+sign-off builds the RTL without assertions, so it does not check it.
 
 For example, a row miss starved by a zero budget with 300 row hits behind it
 stalls its channel at about 234 requests for 1024 cycles. The miss and every
@@ -1113,10 +1117,13 @@ Run (``+test=``)  What it drives
                   ``four_same_bank``, ``same_address``, ``crossed_stamps``
                   (promotion and refill on one edge), ``order_sweep`` and
                   ``stream_order`` (a request held behind a full channel
-                  stays ahead of a younger one to its bank), and
+                  stays ahead of a younger one to its bank),
                   ``held_stream`` and ``refresh_staging`` (a stream held
                   on one channel never stops the other stream's requests
-                  to another channel)
+                  to another channel), and ``crossed_streams`` (a request
+                  for a channel with room is taken past its own stream's
+                  request for a full channel, and keeps arrival order with
+                  the other stream's requests to its channel)
 ``reset``         resets of 1 to 20 cycles in mid-traffic, with an ACT and a
                   RD in the output registers, right after an ACT with the
                   same bank accessed first, and right after a REF. The access
@@ -1139,7 +1146,10 @@ Run (``+test=``)  What it drives
                   it, in every channel, and in every bank of channel 0, and
                   ``starved_miss`` (300 hits on both streams past a miss
                   starved by a zero budget, with and without requests queued
-                  behind it, then the budget restored in-band)
+                  behind it, then the budget restored in-band), and
+                  ``trailing_order`` (a request queued behind a starved miss
+                  keeps its place ahead of a younger miss, before and after
+                  the hold runs out)
 ``timing``        exact command spacing in every bank for two timing sets,
                   one with tRCD at 13
 ``shift``         shift mode with reset held, then traffic after it
