@@ -14,7 +14,7 @@ placed eight times, and the top `mce_top`.
 The current release is **release 1.0** (tag `v1.0`, commit a0125c3). The
 main branch now carries the work towards release 1.1, which gates the clocks
 of both levels and is not yet signed off (section "Release 1.1" below), and
-the corrections of five faults found after run r31 (section "Corrections
+the corrections of the faults found after run r31 (section "Corrections
 after r31"), whose RTL has not yet been laid out and signed off in its final
 form. The table of targets is release 1.0's.
 
@@ -37,47 +37,44 @@ taken, and every figure below is repeated by r20 (`runs/r20_make_signoff.rst`).
 
 ## Corrections after r31 (in progress)
 
-Five faults were found after r31 by simulation at the block's ports and by
-reading the constraints. Each is mended, with a test that fails before:
+Seven faults were found after r31 by simulation at the block's ports and by
+reading the constraints. Each is mended in the RTL of commit c576763 or in
+the flow and CI, with a test that fails before the mend:
 
 | Fault | Mend | Test |
 |---|---|---|
-| A stream head waiting for a full channel stopped the other stream's requests to every channel | `stream_port`, `address_mapper`: arrival order is kept within a channel only, by a count of the other stream's older requests in each waiting request (specification, "Request path at the top") | `held_stream`, `refresh_staging` in run `directed` |
-| A row miss starved by act_budget 0 held stamping for good, so both streams stopped ahead of the packet that restores the budget | `sequence_hold`, `age_matrix`: a hold ends after `HOLD_LIMIT` (1024) cycles, and heads rank in three groups (starved, trailing, the rest) so that the age order stays total (interface, "Queue entries"; specification, "Stamp sizing") | `starved_miss` (two variants) in run `stamp`; the reference model's starved-miss sweeps |
+| A stream head waiting for a full channel stopped the other stream's requests to every channel, and later a request for a channel with room still waited behind its own stream's request for a full channel, which could hang the block under act_budget 0 | `stream_port`, `address_mapper`: arrival order is kept within a channel only. Either waiting request of a stream can be taken, when its channel has room and no older request to that channel, of either stream, is left behind (specification, "Request path at the top") | `held_stream`, `refresh_staging`, `crossed_streams` in run `directed` |
+| A row miss starved by act_budget 0 held stamping for good, so both streams stopped ahead of the packet that restores the budget, and later requests queued behind a trailing or starved head could lose their place | `sequence_hold`, `age_matrix`, `queue_refill`, `mapper_lane`: a hold of `HOLD_LIMIT` (1024) cycles ends by closing the channel's arrival epoch, each SRAM entry carries its 5-bit epoch, and requests compare by epoch before stamp, so the order is exact for every request (specification, "Stamp sizing"; interface, "Queue entries") | `starved_miss` (two variants) and `trailing_order` (two variants) in run `stamp`; the reference model's tests |
 | An ACT cancelled for a refresh kept its tRC in the bank, and its decision edge chose nothing | `bank_fsm`, `channel_timer`, `issue_select`, `act_request`: a cancelled ACT leaves no timings, and the edge that cancels it chooses the PREA or REF that is due | `refresh_after_denial`, `refresh_after_act` in run `budget` |
 | `scan_enable` reached the scan flops' SE pins untimed in every run | `flow/flat/mce_block.shift.sdc` leaves the SE pins free; `make flat-timing` times `scan_enable` to all SE pins for setup and hold and fails on a pin without a path | the check fails on the old constraints (34,649 pins without a path, on placement-stage netlists) |
 | CI accepted any number of unconstrained top endpoints under the 'tool:' rows | `scripts/top_endpoints.py`, CI steps `top-endpoints-cases` and `top-endpoints`, and `make signoff`: the top's unconstrained endpoints must be exactly the command ports (and forwarded clocks in shift) of the RTL | `tests/cases/top_endpoints/bad_extra` and `bad_missing` must fail |
 
-The testbench cases fail on commit da05116 and pass on the current RTL (all
-eleven listed runs, `signoff run --only design,bench`). CI's run of commit
-605d50d passed all 13 steps; its mutant score of the top is 29 of 30 and 19
-of 20, the new survivor being equivalent on every reachable state
-(`doc/design_review.rst`). The interface and specification state the order
-that the block now keeps: exact for every request that does not wait
-behind a trailing or starved head of its own bank.
+The new testbench cases fail on commit cf4abad (`crossed_streams`,
+`trailing_order`) or da05116 (the others) and pass on c576763, with all 15
+runs of `signoff run --only design,bench`. The existing case `stream_order`
+now sends its two requests to the full channel, because a request for a
+channel with room is no longer held behind the full one; its checks are
+unchanged. With act_budget 0 a channel can still fill (seven places a bank,
+four staging places, or 15 closed epochs live), and a sender must then
+restore the budget on a stream that is not stopped by it (interface,
+"Activate loop and budget").
 
-Not yet closed: the RTL of commit f408691 (the final one) has no layout.
-Run r32, `make signoff NUM_CORES=12 RECORD=1` on a clean clone of commit
-50133a1, was stopped in the top's detailed routing (`runs/r32_partial.rst`).
-Commit 50133a1 still lacks the one-line `sequence_hold` correction of
-f408691, which the reference model needed to keep the age order total in a
-starved case with 900 hits. The next step is a clean
-`make signoff` of the final commit, then the records of both levels. Also
-open: the Murphi models (`model/murphi/`) still feed one channel from a
-single arrival order and have no hold limit or head groups (the Python
-reference model has both, `model/README.rst`); the partition's new surviving
-mutant (`config_regs.sv` line 33) has no test yet; the flat run's
-`scan_enable` figures so far are an estimate on placement-stage netlists
-with ideal clocks (setup +1,501.6 ps at SS, hold +24.0 ps at FF), and the
-enable net there is a buffer chain of about 4.3 ns at SS, which a bound in
-the flow's constraints would shorten.
-What r32 measured of the partition (RTL of 50133a1, `runs/r32_partial.rst`):
-SIGNOFF PASS with 27 checks; setup +99.1 ps at SS (r31 +35.8); hold +23.0,
-+12.3 and +5.5 ps at SS, TT and FF, and +5.5 ps at FF in shift; utilization
-63.8% (passes, r31 64.4%); SLVT share 9.8%; power 2.614 mW on the workload
-(r31 2.410, target 3.14); 25,585 synthesized cells and a 6,293.2 um2 die
-(r31 24,476 and 6,053.1 um2, limit 6,652); mutants 27 of 30 and 20 of 20;
-scan flush of every chain passes. The hold round added 540 buffers (r31 474).
+The arrival epochs cost area: the partition synthesizes to 26,938 cells and
+3,430.8 um2 (`make floorplan-channel` on c576763), and its outline comes to
+6,649.3 um2, under the 6,652 um2 limit by 2.7 um2. A first version with
+9-bit epochs came to 30,158 cells and would have exceeded the limit.
+
+Not yet closed: the RTL of c576763 has no layout of record. Run r33, `make
+signoff NUM_CORES=12 RECORD=1` on a clean clone of c576763, was started in
+this state; its figures are not in this README yet. The last partition
+figures are r32's (RTL of 50133a1, `runs/r32_partial.rst`), which no longer
+describe the design. Also open: the Murphi models (`model/murphi/`) still
+feed one channel from a single arrival order and have no hold limit or
+epochs; the partition mutant of r32 (`config_regs.sv` line 33) has no test
+yet; the flat run's `scan_enable` figures so far are an estimate on
+placement-stage netlists with ideal clocks (setup +1,501.6 ps at SS, hold
++24.0 ps at FF); and the RTL's assertions, among them the epoch window of
+`sequence_hold`, are not enabled in sign-off's bench build.
 
 ## Release 1.1 (clock gating, in progress)
 
