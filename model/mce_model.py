@@ -12,6 +12,9 @@ CHANNELS = 8
 BANKS = 24
 SEQ_W = 9
 SEQ_MOD = 1 << SEQ_W
+EPOCH_W = 5
+EPOCH_MOD = 1 << EPOCH_W
+EPOCH_SPAN = EPOCH_MOD // 2
 SEQ_HOLD = 224
 HOLD_LIMIT = 1024
 SYNC_LAT = 10
@@ -43,21 +46,12 @@ def stamp_older(a, b):
     return 1 <= (b - a) % SEQ_MOD < SEQ_MOD // 2
 
 
-def trails(mirror, stamp):
-    return (mirror - stamp) % SEQ_MOD >= SEQ_HOLD
-
-
-def written_older(stamp, mirror, other_stamp, other_plain):
-    """The age matrix's verdict on a newly written head against an existing one.
-
-    Heads rank in three groups: starved, trailing and plain. A written head
-    goes below every head of its own group or a higher one, so it can only be
-    older than a plain head. A written head that trails is older than every
-    plain head, and the stamps decide between two plain ones.
-    """
-    if not other_plain:
-        return False
-    return trails(mirror, stamp) or (other_stamp - stamp) % SEQ_MOD < SEQ_MOD // 2
+def entry_older(a_epoch, a_stamp, b_epoch, b_stamp):
+    """The age matrix's compare: epoch first, and the stamp only within one epoch."""
+    epoch_distance = (b_epoch - a_epoch) % EPOCH_MOD
+    if epoch_distance:
+        return epoch_distance < EPOCH_SPAN
+    return (b_stamp - a_stamp) % SEQ_MOD < SEQ_MOD // 2
 
 
 def request_packet(write, tag, row, bank, channel, column):
@@ -92,8 +86,8 @@ class Request:
     order: int
     ready_at: int = 0
     stamp: int = -1
+    epoch: int = -1
     issued: int = -1
-    behind_held: bool = False
 
 
 @dataclass
@@ -110,11 +104,15 @@ class Command:
 @dataclass
 class Stats:
     max_trail: int = 0
+    max_behind_trail: int = 0
+    max_open_trail: int = 0
     max_head_spread: int = 0
-    stamp_errors: list = field(default_factory=list)
-    held_order: list = field(default_factory=list)
+    max_epoch_span: int = 0
+    rank_errors: list = field(default_factory=list)
     hold_cycles: int = 0
-    starved: list = field(default_factory=list)
+    freezes: list = field(default_factory=list)
+    freeze_waits: list = field(default_factory=list)
+    late_holds: list = field(default_factory=list)
     cancelled: list = field(default_factory=list)
 
 
@@ -182,8 +180,9 @@ class Partition:
         self.refresh_due_at = None
         self.hold_out = False
         self.hold_count = 0
-        self.trailing = set()
-        self.starved = set()
+        self.epoch = 0
+        self.behind = [False] * banks
+        self.behind_seq = 0
         self.promote_check = None
         self.older = [set() for _ in range(banks)]
         self.hold_line = deque([False] * self.block.hold_delay)
@@ -230,36 +229,103 @@ class Partition:
 
     # Stamps and seq_hold
 
-    def reached_heads(self):
-        """Heads that are neither starved nor marked trailing and now trail the mirror by SEQ_HOLD."""
-        stats = self.block.stats
-        found = set()
-        for bank, request in enumerate(self.head):
-            if request is None or bank in self.starved:
-                continue
-            trail = (self.mirror - request.stamp) % SEQ_MOD
-            stats.max_trail = max(stats.max_trail, trail)
-            if trail >= SEQ_HOLD and bank not in self.trailing:
-                found.add(bank)
-        return found
+    def hold_wanted(self):
+        """From the state before the edge: the next seq_hold as the stamps
+        want it (the hold limit aside), whether a marked bank's behind_seq
+        wants it, and which heads are of the open epoch.
 
-    def rank(self, bank, heads, skip, plain):
+        A head of the open epoch counts by its own stamp. A request behind a
+        closed entry is not a head, so it counts by behind_seq, the mirror at
+        the last push seen while no bank was marked.
+        """
+        stats = self.block.stats
+        reached = False
+        current = [False] * self.banks
+        for bank, request in enumerate(self.head):
+            if request is not None and request.epoch == self.epoch:
+                current[bank] = True
+                trail = (self.mirror - request.stamp) % SEQ_MOD
+                if trail >= SEQ_MOD // 2:
+                    self.check_open_stamp(bank)
+                stats.max_trail = max(stats.max_trail, trail)
+                stats.max_open_trail = max(stats.max_open_trail, trail)
+                reached |= trail >= SEQ_HOLD
+            elif request is not None or self.in_flight[bank] or self.occupancy[bank]:
+                self.check_window(bank)
+                self.check_open_stamp(bank)
+        late = False
+        if any(self.behind):
+            trail = (self.mirror - self.behind_seq) % SEQ_MOD
+            stats.max_behind_trail = max(stats.max_behind_trail, trail)
+            late = trail >= SEQ_HOLD
+        return reached or late, late, current
+
+    def live(self, bank):
+        """The bank's requests that the partition has counted, oldest first."""
+        entries = [self.head[bank], self.next[bank]]
+        entries += [request for _, b, request in self.refills if b == bank]
+        entries += list(self.queue[bank])[:self.occupancy[bank]]
+        return [request for request in entries if request is not None]
+
+    def check_window(self, bank):
+        """Stop when a head's epoch is 16 or more behind the open one, and keep
+        the widest span of the oldest live request of each bank."""
+        request = self.head[bank]
+        if request is not None:
+            age = (self.epoch - request.epoch) % EPOCH_MOD
+            if age >= EPOCH_SPAN:
+                raise AssertionError(f"channel {self.channel} bank {bank}: head epoch {request.epoch} "
+                                     f"outside the window of epoch {self.epoch}")
+        elif self.in_flight[bank]:
+            request = next(r for _, b, r in self.refills if b == bank)
+        elif self.queue[bank]:
+            request = self.queue[bank][0]
+        if request is not None:
+            span = (self.epoch - request.epoch) % EPOCH_MOD
+            stats = self.block.stats
+            stats.max_epoch_span = max(stats.max_epoch_span, span)
+
+    def check_open_stamp(self, bank):
+        """Stop when the oldest counted request of the open epoch in a bank
+        trails the mirror by 256 or more, where its stamp would compare as
+        younger than the newest one."""
+        request = self.head[bank]
+        if request is None or request.epoch != self.epoch:
+            if request is None and not self.in_flight[bank] and not self.occupancy[bank]:
+                return
+            request = next((r for r in self.live(bank) if r.epoch == self.epoch), None)
+            if request is None:
+                return
+        trail = (self.mirror - request.stamp) % SEQ_MOD
+        if trail >= SEQ_MOD // 2:
+            raise AssertionError(f"channel {self.channel} bank {bank}: request of tag {request.tag} trails "
+                                 f"the stamp mirror by {trail} in the open epoch {self.epoch}")
+        stats = self.block.stats
+        stats.max_open_trail = max(stats.max_open_trail, trail)
+
+    def freeze_waits(self):
+        """Why a freeze cannot happen on this edge: a head holds the epoch
+        that the new one would alias, or a bank has entries but no head."""
+        aliased = (self.epoch + 1 - EPOCH_SPAN) % EPOCH_MOD
+        waits = ()
+        if any(r is not None and r.epoch == aliased for r in self.head):
+            waits += ("alias",)
+        if any(self.head[b] is None and (self.occupancy[b] or self.in_flight[b]) for b in range(self.banks)):
+            waits += ("unheaded",)
+        return waits
+
+    def rank(self, bank, heads, skip):
         """Order a written head against the heads before the edge in the age matrix.
 
-        A verdict that differs from the true arrival order is a stamp error,
-        unless the older of the two requests waited behind a trailing or
-        starved head of its bank, which the interface lets rank below younger
-        heads. The head spread counts only the pairs that the stamps decide,
-        and none with a request that waited so.
+        Every verdict must follow the true arrival order. The head spread
+        counts the pairs of one epoch, which the stamps decide.
         """
         written = self.head[bank]
         stats = self.block.stats
-        new_trailing = trails(self.mirror, written.stamp)
         for other_bank, other in enumerate(heads):
             if other is None or other_bank == bank or other_bank in skip:
                 continue
-            other_plain = other_bank in plain
-            verdict = written_older(written.stamp, self.mirror, other.stamp, other_plain)
+            verdict = entry_older(written.epoch, written.stamp, other.epoch, other.stamp)
             if verdict:
                 self.older[other_bank].add(bank)
                 self.older[bank].discard(other_bank)
@@ -268,16 +334,10 @@ class Partition:
                 self.older[other_bank].discard(bank)
 
             spread = abs(written.order - other.order)
-            held = written.behind_held or other.behind_held
-            if other_plain and not new_trailing and not held:
+            if written.epoch == other.epoch:
                 stats.max_head_spread = max(stats.max_head_spread, spread)
             if verdict != (written.order < other.order):
-                wrong = (self.channel, written.tag, other.tag, spread)
-                older = written if written.order < other.order else other
-                if older.behind_held:
-                    stats.held_order.append(wrong)
-                else:
-                    stats.stamp_errors.append(wrong)
+                stats.rank_errors.append((self.channel, written.tag, other.tag, spread))
 
     def check_total(self):
         """Stop when the age matrix does not order the heads totally.
@@ -314,11 +374,22 @@ class Partition:
             if phase == 3:
                 next_row = self.row_candidates(n + 5, n - 1)
 
-        # Stamp state before the edge, as the age matrix and seq_hold read it
-        reached = self.reached_heads()
-        expired = self.hold_out and self.hold_count == HOLD_LIMIT - 1
+        # Order state before the edge, as the age matrix and seq_hold read it.
+        # A hold that has lasted HOLD_LIMIT cycles ends only by a freeze, and
+        # the freeze waits while a head holds the epoch that the new one would
+        # alias, or while a bank has entries queued but no head.
+        hold_next, late, current = self.hold_wanted()
         heads_before = list(self.head)
-        plain = {b for b in range(self.banks) if b not in self.trailing and b not in self.starved}
+        joined = [bank for edge, bank, _ in self.push_notices if edge <= n and not current[bank]
+                  and (self.head[bank] is not None or self.occupancy[bank] or self.in_flight[bank])]
+        marked = any(self.behind)
+        expired = self.hold_out and self.hold_count == HOLD_LIMIT - 1
+        freeze = False
+        if expired:
+            waits = self.freeze_waits()
+            freeze = not waits
+            if waits:
+                block.stats.freeze_waits.append((self.channel, n, waits))
 
         # Refill candidates for the pick on the next edge. The RTL registers
         # them, so a place freed by a promotion is seen one edge late, while a
@@ -384,13 +455,6 @@ class Partition:
             else:
                 keep.append((land, bank, request))
         self.refills = keep
-        if promoted in self.starved or promoted in self.trailing:
-            behind = [self.next[promoted]] + list(self.queue[promoted])
-            behind += [request for _, bank, request in self.refills if bank == promoted]
-            behind.append(landed.get(promoted))
-            for request in behind:
-                if request is not None:
-                    request.behind_held = True
         refilled = None
         promotion = None
         for bank in set(landed) | ({promoted} if promoted is not None else set()):
@@ -417,19 +481,12 @@ class Partition:
                 self.in_flight[bank] = False
 
         # Age matrix. A refill is compared on its landing edge, a promoted
-        # head one edge later, and a refill on that edge wins. A head promoted
-        # on the last edge that trails is not yet marked, but the refill
-        # compare already counts it as trailing.
-        written_trailing = set()
+        # head one edge later, and a refill on that edge wins.
         ranked = self.promote_check is not None or refilled is not None
         if self.promote_check is not None:
-            self.rank(self.promote_check, heads_before, {refilled}, plain)
-            if trails(self.mirror, self.head[self.promote_check].stamp):
-                written_trailing.add(self.promote_check)
+            self.rank(self.promote_check, heads_before, {refilled})
         if refilled is not None:
-            self.rank(refilled, heads_before, {promoted}, plain - written_trailing)
-            if trails(self.mirror, self.head[refilled].stamp):
-                written_trailing.add(refilled)
+            self.rank(refilled, heads_before, {promoted})
         self.promote_check = promotion
         if ranked:
             self.check_total()
@@ -451,27 +508,43 @@ class Partition:
                 break
         self.candidate = [b for b in candidate if b != picked]
 
-        # Push notices counted
+        # Push notices counted. behind_seq takes the mirror of a push seen
+        # while no bank was marked.
         while self.push_notices and self.push_notices[0][0] <= n:
-            _, bank = self.push_notices.popleft()
+            _, bank, request = self.push_notices.popleft()
+            if freeze:
+                raise AssertionError(f"channel {self.channel}: push notice on the freeze edge {n}")
+            if request.epoch != self.epoch:
+                raise AssertionError(f"channel {self.channel} bank {bank}: push of epoch {request.epoch} "
+                                     f"counted in epoch {self.epoch}")
             self.occupancy[bank] += 1
+            if not marked:
+                self.behind_seq = self.mirror
             self.mirror = (self.mirror + 1) % SEQ_MOD
 
-        # Trailing and starved marks. A hold that has lasted HOLD_LIMIT cycles
-        # turns the trailing heads starved. A consumed head loses both marks
-        # before the marks of the heads written on this edge go on, so a
-        # refill that lands in a head as the old head leaves keeps its own.
-        trailing = set() if expired else set(self.trailing)
-        trailing |= reached
-        trailing.discard(promoted)
-        trailing |= written_trailing
-        if expired and self.trailing:
-            block.stats.starved.append((self.channel, n, sorted(self.trailing)))
-            self.starved |= self.trailing
-        self.starved.discard(promoted)
-        self.trailing = trailing
-        self.hold_count = (self.hold_count + 1) % HOLD_LIMIT if self.hold_out else 0
-        self.hold_out = bool(trailing)
+        # Banks marked with a request of the open epoch behind a closed head,
+        # or behind entries that have no head yet
+        if freeze:
+            self.behind = [False] * self.banks
+        else:
+            for b in joined:
+                self.behind[b] = True
+            if marked:
+                for b in range(self.banks):
+                    if current[b]:
+                        self.behind[b] = False
+
+        # Epoch count and hold limit
+        if freeze:
+            self.epoch = (self.epoch + 1) % EPOCH_MOD
+            block.stats.freezes.append((self.channel, n, self.epoch))
+        if not self.hold_out:
+            self.hold_count = 0
+        elif not expired:
+            self.hold_count += 1
+        if late and not self.hold_out:
+            block.stats.late_holds.append((self.channel, n))
+        self.hold_out = (hold_next or expired) and not freeze
 
         # seq_hold towards the mapper
         self.hold_line.append(self.hold_out)
@@ -668,54 +741,82 @@ class Block:
             self.credit_events.remove(event)
             self.credits[event[1]][event[2]] += 1
 
-        # Lane pick: stamp, credit and ring place. The SRAM write and the push
-        # notice follow PICK_TO_WRITE edges later.
+        # Lane pick: stamp, epoch, credit and ring place. The SRAM write and
+        # the push notice follow PICK_TO_WRITE edges later. The lane counts
+        # the cycles of each hold, saturating at HOLD_LIMIT, and steps its
+        # epoch on the first edge after a hold that reached the limit, which
+        # the partition can only have ended by a freeze.
         for channel in range(CHANNELS):
             partition = self.partitions[channel]
             picks = self.lane_picks[channel]
             while picks and picks[0] < n - 1:
                 picks.popleft()
             if partition.hold_line[0]:
+                if self.lane_hold_run[channel] == HOLD_LIMIT - 1:
+                    self.lane_ending[channel] = True
+                else:
+                    self.lane_hold_run[channel] += 1
                 self.stats.hold_cycles += 1
                 continue
+            if self.lane_ending[channel]:
+                self.lane_epoch[channel] = (self.lane_epoch[channel] + 1) % EPOCH_MOD
+            self.lane_hold_run[channel] = 0
+            self.lane_ending[channel] = False
             fifo = self.staging[channel]
             if fifo and fifo[0].ready_at <= n and self.credits[channel][fifo[0].bank] > 0:
                 request = fifo.popleft()
                 self.credits[channel][request.bank] -= 1
                 request.stamp = self.stamp[channel]
+                request.epoch = self.lane_epoch[channel]
                 self.stamp[channel] = (self.stamp[channel] + 1) % SEQ_MOD
                 partition.queue[request.bank].append(request)
-                partition.push_notices.append((n + PICK_TO_WRITE + 1, request.bank))
+                partition.push_notices.append((n + PICK_TO_WRITE + 1, request.bank, request))
                 picks.append(n)
 
-        # Stream heads. Arrival order holds within a channel only: the older
-        # head goes when its channel has room, and the younger one when its
-        # channel has room and no older request of the other stream for that
-        # channel stays behind. A picked entry keeps its staging place for two
-        # more edges, as the lane's fill count does.
-        heads = [s for s in self.streams if s and s[0][0] < n]
-        if not heads:
+        # Stream takes. Each stream offers its two waiting requests, oldest
+        # first, and gives at most one per edge. A request goes when its
+        # channel has room and no older request for that channel, in either
+        # stream, stays behind. The stream with the oldest waiting request
+        # decides first. The other may then pass the request that the first
+        # takes on this edge, with room for both. A picked entry keeps its
+        # staging place for two more edges, as the lane's fill count does.
+        waiting = [[entry for entry in stream if entry[0] < n][:2] for stream in self.streams]
+        if not waiting[0] and not waiting[1]:
             return
-        heads.sort(key=lambda s: (s[0][0], s[0][1]))
         fill = [len(self.staging[c]) + len(self.lane_picks[c]) for c in range(CHANNELS)]
-        lead = self.packet_channel(heads[0][0][2])
-        take = [fill[lead] < STAGING_DEPTH]
-        if len(heads) == 2:
-            younger = heads[1][0]
-            channel = self.packet_channel(younger[2])
-            older = [entry for entry in heads[0] if (entry[0], entry[1]) < (younger[0], younger[1])]
-            blocked = any(self.packet_channel(entry[2]) == channel for entry in older[1:])
-            blocked |= channel == lead and not take[0]
-            need = 2 if channel == lead and take[0] else 1
-            take.append(not blocked and fill[channel] + need <= STAGING_DEPTH)
-        for stream, taken in zip(heads, take):
-            if taken:
-                edge, _, packet = stream.popleft()
-                _, write, tag, row, bank, channel, column = decode(packet, self.banks)
-                request = Request(write, tag, row, bank, channel, column, edge, self.order[channel],
-                                  ready_at=edge + ACCEPT_TO_PICK)
-                self.order[channel] += 1
-                self.staging[channel].append(request)
+        lead = 0 if waiting[0] and not (waiting[1] and waiting[1][0][:2] < waiting[0][0][:2]) else 1
+
+        def choose(side, passed, lead_channel):
+            own = waiting[side]
+            for index, entry in enumerate(own):
+                channel = self.packet_channel(entry[2])
+                if index == 1 and self.packet_channel(own[0][2]) == channel:
+                    continue
+                if any(other_index != passed and other[:2] < entry[:2] and self.packet_channel(other[2]) == channel
+                       for other_index, other in enumerate(waiting[1 - side])):
+                    continue
+                if fill[channel] + (2 if channel == lead_channel else 1) <= STAGING_DEPTH:
+                    return index
+            return None
+
+        first = choose(lead, None, None)
+        first_channel = None if first is None else self.packet_channel(waiting[lead][first][2])
+        second = choose(1 - lead, first, first_channel)
+        for side, index in ((lead, first), (1 - lead, second)):
+            if index is None:
+                continue
+            entry = waiting[side][index]
+            self.streams[side].remove(entry)
+            edge, _, packet = entry
+            _, write, tag, row, bank, channel, column = decode(packet, self.banks)
+            if self.last_taken[channel] is not None and entry[:2] < self.last_taken[channel]:
+                raise AssertionError(f"channel {channel}: request of edge {edge} stream {side} taken after "
+                                     f"a younger one of edge {self.last_taken[channel][0]}")
+            self.last_taken[channel] = entry[:2]
+            request = Request(write, tag, row, bank, channel, column, edge, self.order[channel],
+                              ready_at=n + ACCEPT_TO_PICK - 1)
+            self.order[channel] += 1
+            self.staging[channel].append(request)
 
     def packet_channel(self, packet):
         return (packet >> 8) & 0x7
@@ -750,6 +851,10 @@ class Block:
         self.history = {name: [(release, value)] for name, value in RESET_VALUES.items()}
         self.grants = {}
         self.stamp = [0] * CHANNELS
+        self.lane_epoch = [0] * CHANNELS
+        self.lane_hold_run = [0] * CHANNELS
+        self.lane_ending = [False] * CHANNELS
+        self.last_taken = [None] * CHANNELS
         self.refresh_count = 0
         for partition in self.partitions:
             partition.reset(release)
