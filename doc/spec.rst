@@ -1040,8 +1040,13 @@ Epochs compare modulo 32, so live epochs must lie within 15 of the open one.
 A freeze therefore waits while a head still holds the epoch that the new one
 would alias, and the channel takes no pushes until that head issues. Each
 closed epoch holds a request that waited through a whole hold for an ACT, so
-the wait needs fifteen such requests queued at once under a zero budget. It
-is one more way in which a zero budget fills a channel (interface,
+the wait needs fifteen such requests queued at once under a zero budget. A
+freeze takes at least 1,024 cycles of hold and about 234 pushes, and a
+refresh under a zero budget closes every bank, after which the channel
+issues nothing more, so at the longest tREFI (6,240 cycles) about five
+epochs close between refreshes, and any grant goes first to the oldest
+waiting miss. The wait is kept as a safeguard, and no test reaches it. It
+would be one more way in which a zero budget fills a channel (interface,
 "Activate loop and budget"). A freeze also waits while a bank's entries have
 no head yet, which lasts a few cycles of refill. An assertion in
 ``sequence_hold`` states the epoch window of every head. The bench of
@@ -1138,7 +1143,10 @@ Run (``+test=``)  What it drives
                   held through two refreshes by a closed budget, which
                   need no PREA, and ``refresh_after_denial`` and
                   ``refresh_after_act`` (a REF is not held by a cancelled
-                  ACT, and waits exactly tRC after one that left)
+                  ACT, and waits exactly tRC after one that left), and
+                  ``closed_epochs`` (five holds run out in one channel, the
+                  budget packet is taken on the other stream, and the misses
+                  get their ACTs in arrival order)
 ``config``        configuration changes in mid-traffic, on both streams on
                   one edge, and to the ignored indexes, then a reset after
                   which tRFC is back at 480
@@ -1149,7 +1157,9 @@ Run (``+test=``)  What it drives
                   behind it, then the budget restored in-band), and
                   ``trailing_order`` (a request queued behind a starved miss
                   keeps its place ahead of a younger miss, before and after
-                  the hold runs out)
+                  the hold runs out), and ``behind_closed`` (a miss queued
+                  behind a closed miss of its bank, with over 600 row hits
+                  after it, keeps its order)
 ``timing``        exact command spacing in every bank for two timing sets,
                   one with tRCD at 13
 ``shift``         shift mode with reset held, then traffic after it

@@ -10,6 +10,7 @@ module mce_top_tb;
   localparam int SYNC_LAT = 10;
   localparam int RESET_WAIT = 480;
   localparam int SEQ_HOLD = 224;
+  localparam int HOLD_LIMIT = 1024;
   localparam int NUM_PARAMS = 14;
   localparam int TAGS = 1024;
 
@@ -2462,6 +2463,7 @@ module mce_top_tb;
     $display("budget: %0d ACTs, %0d REFs, at most %0d ACTs in one window", count_act, count_ref, budget_peak);
     case_cancelled_act();
     stalls_refresh();
+    case_closed_epochs();
   endtask
 
   // A zero budget leaves a miss waiting in every channel through two refreshes. Each refresh
@@ -2978,6 +2980,8 @@ module mce_top_tb;
       stamp_case(c, n == 1 ? 600 : 270);
     end
     stalls_starved_miss();
+    for (int pass = 0; pass < 2; pass++)
+      case_behind_closed(pass == 1);
   endtask
 
   // Scan shift: every forwarded clock follows clk_shift; then reset and a functional run
@@ -3137,6 +3141,109 @@ module mce_top_tb;
           && row_log[c][i].row == row)
         return row_log[c][i].at;
     return NEVER;
+  endfunction
+
+  // Last ACT of a channel to one bank and row at or before an edge, or NEVER
+  function automatic longint act_before(int c, int bank, int row, longint at);
+    for (int i = row_log[c].size() - 1; i >= 0; i--)
+      if (row_log[c][i].at <= at && row_log[c][i].op == ROW_ACT && row_log[c][i].bank == bank
+          && row_log[c][i].row == row)
+        return row_log[c][i].at;
+    return NEVER;
+  endfunction
+
+  // Requests of one channel, all reads: one that leaves while an older one is surely a ready
+  // head took that head's column slot. A request is in its partition once a younger one of its
+  // channel has issued, and is then in its bank's head or next entry within 32 edges of that and
+  // of the departure of the request two ahead of it in its bank. It is the head from the slot
+  // after the one ahead of it leaves, and ready once tRCD has passed since the ACT of its row.
+  function automatic int check_column_order(string name, int ids [$]);
+    int order [$];
+    longint landed [$];
+    longint earliest;
+    int last [BANKS];
+    int before_last [BANKS];
+    int overtakes;
+    string first;
+    order = ids;
+    sort_by_arrival(order);
+    earliest = FOREVER;
+    for (int i = order.size() - 1; i >= 0; i--) begin
+      landed.push_front(earliest);
+      if (req_state[order[i]] == ISSUED && req_issue[order[i]] < earliest)
+        earliest = req_issue[order[i]];
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      last[b] = -1;
+      before_last[b] = -1;
+    end
+    overtakes = 0;
+    first = "";
+    for (int i = 0; i < order.size(); i++) begin
+      int x;
+      int bank;
+      longint act;
+      longint settled;
+      longint ready;
+      x = order[i];
+      bank = req_bank[x];
+      if (req_state[x] == ISSUED) begin
+        settled = landed[i];
+        if (before_last[bank] >= 0 && req_issue[before_last[bank]] > settled)
+          settled = req_issue[before_last[bank]];
+        ready = settled + 32 + 3;
+        act = act_before(req_chan[x], bank, req_row[x], req_issue[x]);
+        if (act == NEVER)
+          ready = FOREVER;
+        else if (act + param_now(P_TRCD, act) > ready)
+          ready = act + param_now(P_TRCD, act);
+        if (last[bank] >= 0 && req_issue[last[bank]] + 1 > ready)
+          ready = req_issue[last[bank]] + 1;
+        for (int j = i + 1; j < order.size(); j++) begin
+          int y;
+          y = order[j];
+          if (req_state[y] == ISSUED && req_issue[y] >= ready && req_issue[y] < req_issue[x]) begin
+            if (overtakes == 0)
+              first = $sformatf("tag %0d (bank %0d) left at %0d while the older tag %0d (bank %0d, issued %0d) was a ready head from %0d",
+                                req_tag[y], req_bank[y], req_issue[y], req_tag[x], bank, req_issue[x], ready);
+            overtakes++;
+            break;
+          end
+        end
+      end
+      before_last[bank] = last[bank];
+      last[bank] = x;
+    end
+    if (overtakes > 0)
+      fail($sformatf("%s: %0d requests were overtaken while ready heads, first %s; the oldest ready head takes the column slot",
+                     name, overtakes, first));
+    return overtakes;
+  endfunction
+
+  // Heads that all need an ACT after an edge, and whose timing allows it, get them in arrival order
+  function automatic void check_act_order(string name, int ids [$], longint after);
+    int order [$];
+    longint act;
+    longint previous;
+    int previous_id;
+    order = ids;
+    sort_by_arrival(order);
+    previous = NEVER;
+    previous_id = -1;
+    foreach (order[i]) begin
+      act = act_after(req_chan[order[i]], req_bank[order[i]], req_row[order[i]], after);
+      if (act == NEVER)
+        fail($sformatf("%s: no ACT to bank %0d row %0d for tag %0d after edge %0d", name, req_bank[order[i]],
+                       req_row[order[i]], req_tag[order[i]], after));
+      else if (act <= previous)
+        fail($sformatf("%s: ACT to bank %0d for tag %0d at %0d, not after the ACT to bank %0d for the older tag %0d at %0d",
+                       name, req_bank[order[i]], req_tag[order[i]], act, req_bank[previous_id], req_tag[previous_id],
+                       previous));
+      if (act > previous) begin
+        previous = act;
+        previous_id = order[i];
+      end
+    end
   endfunction
 
   // Stream `held` offers 20 reads to a closed bank of channel 1 under a zero budget, and
@@ -3594,6 +3701,285 @@ module mce_top_tb;
     free_block();
     $display("CASE %s: stream 0 stopped at %0d after %0d of 400 hits, act_budget 127 at %0d, ACTs %0d and %0d, A A2 B issued at%s",
              name, stop_at, passed, restored_at, act_a, act_b, issue_list('{a, a2, b}));
+  endtask
+
+  // Under a zero budget M waits in bank 0 of channel 0 and B in bank 1, both row misses, with row
+  // hits to banks 2 to 23 behind them on stream 0. Stamping stops SEQ_HOLD requests after M, and
+  // after HOLD_LIMIT the channel takes requests again. M2, a miss to another row of bank 0, then
+  // queues behind M, with 600 more hits behind it, so the stamps wrap. Stamping must stop again
+  // SEQ_HOLD requests after M2. Stream 1 restores the budget as stream 0 resumes after that second
+  // stop, or with `early` 200 edges into it. M and B are older than every request taken after
+  // the first stop and M2 than every hit behind it, so the ACTs go to M, B and M2 in turn, and no
+  // request leaves while an older one is a ready head.
+  task automatic case_behind_closed(bit early);
+    int m;
+    int b;
+    int m2;
+    int id;
+    int all [$];
+    longint stop_from [$];
+    longint stop_to [$];
+    int after_miss [2];
+    int low;
+    int accepts_before;
+    int taken;
+    int overtakes;
+    longint start;
+    longint limit;
+    longint restored_at;
+    bit sent;
+    bit stuck;
+    string name;
+    string stops;
+    name = early ? "behind_closed early" : "behind_closed";
+    fresh_start(12, 12, 27, 39, 4, 16, 2, 6, 12, 6, 6240, 208, 127, 16);
+    while (t_ref[0] == NEVER || t_ref[0] < reset_rise)
+      wait_cycles(4);
+    for (int bank = 2; bank < BANKS; bank++)
+      touch(0, bank, 5);
+    wait_drain(3000);
+
+    start = cycle;
+    push_config(0, P_BUDGET, 0, 0);
+    m = new_request(0, 0, 7, 0, 1'b0);
+    b = new_request(0, 1, 9, 1, 1'b0);
+    push_request(0, m, 20);
+    push_request(0, b, 0);
+    all = '{m, b};
+    for (int i = 0; i < 900; i++) begin
+      if (i == 300) begin
+        m2 = new_request(0, 0, 11, 2, 1'b0);
+        push_request(0, m2, 0);
+        all.push_back(m2);
+      end
+      id = new_request(0, 2 + i % (BANKS - 2), 5, i % 256, 1'b0);
+      push_request(0, id, 0);
+      all.push_back(id);
+    end
+
+    // stops of stream 0 longer than 24 edges
+    low = 0;
+    sent = 1'b0;
+    stuck = 1'b0;
+    restored_at = NEVER;
+    accepts_before = config_accepts;
+    limit = cycle + 8000;
+    while (cycle < limit && !stuck && !(stream_data[0].size() == 0 && !req_valid[0])) begin
+      @(negedge clk_core);
+      if (req_valid[0] && !req0_ready)
+        low++;
+      else begin
+        if (low >= 24) begin
+          stop_from.push_back(cycle - low);
+          stop_to.push_back(cycle);
+        end
+        low = 0;
+      end
+      stuck = low > HOLD_LIMIT + 100;
+      if (!sent && (early ? stop_from.size() == 1 && low == 200 : stop_to.size() == 2)) begin
+        push_config(1, P_BUDGET, 127, 0);
+        sent = 1'b1;
+      end
+      if (sent && restored_at == NEVER && config_accepts != accepts_before)
+        restored_at = cycle;
+    end
+    taken = 0;
+    foreach (all[i])
+      if (req_state[all[i]] != WAITING)
+        taken++;
+    if (stuck)
+      fail($sformatf("%s: stream 0 stopped at %0d for more than HOLD_LIMIT + 100 edges with %0d of %0d requests taken; a hold ends after HOLD_LIMIT",
+                     name, cycle - low, taken, all.size()));
+    if (stop_from.size() < 2 && !stuck)
+      fail($sformatf("%s: stream 0 stopped %0d times for the %0d requests behind M, M2 among them; stamping must stop SEQ_HOLD requests after each of M and M2",
+                     name, stop_from.size(), all.size()));
+    if (!sent)
+      push_config(1, P_BUDGET, 127, 0);
+    limit = cycle + 200;
+    while (restored_at == NEVER && cycle < limit) begin
+      @(negedge clk_core);
+      if (config_accepts != accepts_before)
+        restored_at = cycle;
+    end
+    if (restored_at == NEVER) begin
+      fail($sformatf("%s: act_budget 127 on stream 1 not taken", name));
+      free_block();
+      return;
+    end
+    flush_streams();
+    wait_drain(4000);
+
+    // each stop comes SEQ_HOLD requests after its miss and lasts HOLD_LIMIT
+    stops = "";
+    after_miss = '{0, 0};
+    for (int k = 0; k < stop_from.size(); k++) begin
+      stops = {stops, $sformatf(" %0d to %0d", stop_from[k], stop_to[k])};
+      if (stop_to[k] - stop_from[k] > HOLD_LIMIT + 40)
+        fail($sformatf("%s: stream 0 stopped from %0d to %0d, longer than a hold", name, stop_from[k], stop_to[k]));
+    end
+    for (int k = 0; k < 2 && k < stop_from.size(); k++) begin
+      after_miss[k] = 0;
+      foreach (all[i])
+        if (req_state[all[i]] != WAITING && req_arrival[all[i]] > req_arrival[k == 0 ? m : m2]
+            && req_arrival[all[i]] <= stop_from[k])
+          after_miss[k]++;
+      if (after_miss[k] < SEQ_HOLD - 1 || after_miss[k] > SEQ_HOLD + 26)
+        fail($sformatf("%s: stream 0 stopped at %0d after %0d requests behind %s, expected %0d to %0d",
+                       name, stop_from[k], after_miss[k], k == 0 ? "M" : "M2", SEQ_HOLD - 1, SEQ_HOLD + 26));
+      if ((k == 0 || !early) && stop_to[k] - stop_from[k] < HOLD_LIMIT - 40)
+        fail($sformatf("%s: stream 0 stopped only from %0d to %0d behind %s, which could not issue under a zero budget",
+                       name, stop_from[k], stop_to[k], k == 0 ? "M" : "M2"));
+    end
+    check_act_order(name, '{m, b, m2}, restored_at);
+    overtakes = check_column_order(name, all);
+    free_block();
+    $display("CASE %s: stops%s, %0d and %0d requests behind M and M2 before the first two, act_budget 127 at %0d, ACTs %0d %0d %0d, M B M2 issued at%s, %0d overtaken",
+             name, stops, after_miss[0], after_miss[1], restored_at, act_after(0, 0, 7, restored_at),
+             act_after(0, 1, 9, restored_at), act_after(0, 0, 11, restored_at), issue_list('{m, b, m2}), overtakes);
+  endtask
+
+  // Closed epochs under a zero budget. Each round sends a row miss to a bank of its own of
+  // channel 1 (bank 0, then 1, and so on) and 260 row hits to its open banks 6 to 23 on stream 0.
+  // Each miss stops stamping SEQ_HOLD requests later, and after HOLD_LIMIT the channel takes
+  // requests again with one more closed epoch. Only five holds fit between two refreshes (tREFI
+  // is at most 6240), so the 15 live closed epochs at which a channel stops taking pushes are out
+  // of reach. After the refresh nothing issues, the places fill and stream 0 stops. Channel 1 is
+  // used because its first refresh after reset does not wait for the reset's precharge-all. Once
+  // stream 0 has not moved for HOLD_LIMIT / 2 edges after that refresh, stream 1 sends reads for
+  // channel 5 and act_budget 127, which must be taken. The oldest request of each bank then gets
+  // its ACT in arrival order, every request issues, and no request leaves while an older one is
+  // a ready head.
+  task automatic case_closed_epochs();
+    int c;
+    int rounds;
+    int made;
+    int hits;
+    int id;
+    int misses [$];
+    int all [$];
+    int heads [$];
+    int side [$];
+    longint stop_from [$];
+    longint stop_to [$];
+    int stop_count [$];
+    int low;
+    int count;
+    int last_miss;
+    int held;
+    int runs_out;
+    int overtakes;
+    longint start;
+    longint limit;
+    longint stuck_at;
+    longint restored_at;
+    bit stuck;
+    string counts;
+    c = 1;
+    rounds = 6;
+    fresh_start(12, 12, 27, 39, 4, 16, 2, 6, 12, 6, 6240, 208, 127, 16);
+    while (t_ref[c] == NEVER || t_ref[c] < reset_rise)
+      wait_cycles(4);
+    for (int bank = rounds; bank < BANKS; bank++)
+      touch(c, bank, 5);
+    wait_drain(3000);
+
+    // rounds are queued as stream 0 runs short, to keep the tags in use below TAGS
+    start = cycle;
+    push_config(0, P_BUDGET, 0, 0);
+    made = 0;
+    hits = 0;
+    low = 0;
+    stuck = 1'b0;
+    limit = cycle + 12000;
+    while (cycle < limit && !stuck && !(made == rounds && stream_data[0].size() == 0 && !req_valid[0])) begin
+      if (made < rounds && stream_data[0].size() < 40) begin
+        misses.push_back(new_request(c, made, 400 + made, 0, 1'b0));
+        push_request(0, misses[made], made == 0 ? 20 : 0);
+        all.push_back(misses[made]);
+        for (int i = 0; i < 260; i++) begin
+          id = new_request(c, rounds + hits % (BANKS - rounds), 5, hits % 256, 1'b0);
+          push_request(0, id, 0);
+          all.push_back(id);
+          hits++;
+        end
+        made++;
+      end
+      @(negedge clk_core);
+      if (req_valid[0] && !req0_ready)
+        low++;
+      else begin
+        if (low >= 24) begin
+          stop_from.push_back(cycle - low);
+          stop_to.push_back(cycle);
+        end
+        low = 0;
+      end
+
+      // requests taken since the last miss that went in
+      if (low == 24) begin
+        last_miss = -1;
+        foreach (misses[k])
+          if (req_state[misses[k]] != WAITING)
+            last_miss = misses[k];
+        count = 0;
+        foreach (all[i])
+          if (last_miss >= 0 && req_state[all[i]] != WAITING && req_arrival[all[i]] > req_arrival[last_miss])
+            count++;
+        stop_count.push_back(count);
+      end
+      // a stop that began after the channel's refresh is not waited out, to keep the misses
+      // inside AGE_LIMIT
+      stuck = low > HOLD_LIMIT + 50 || (low > HOLD_LIMIT / 2 && t_ref[c] > start && cycle - low > t_ref[c]);
+    end
+    stuck_at = cycle - low;
+    held = 0;
+    foreach (all[i])
+      if (req_state[all[i]] != WAITING)
+        held++;
+    if (!stuck)
+      fail($sformatf("closed_epochs: stream 0 took %0d of %0d requests and did not stop after channel %0d's refresh at %0d closed its hit banks",
+                     held, all.size(), c, t_ref[c]));
+
+    // the packet goes behind reads for another channel, which has room
+    for (int b = 0; b < BANKS; b++)
+      if (bank_head(c, b) >= 0 && !bank_open[c][b])
+        heads.push_back(bank_head(c, b));
+    for (int i = 0; i < 4; i++) begin
+      side.push_back(new_request(5, i, 44, 1 + i, 1'b0));
+      push_request(1, side[i], 0);
+    end
+    send_config(1, P_BUDGET, 127, 40, restored_at);
+    if (restored_at == NEVER) begin
+      fail($sformatf("closed_epochs: act_budget 127 on stream 1 behind 4 reads for channel 5 not taken in 40 edges while stream 0 waited for channel %0d (stopped since %0d)",
+                     c, stuck_at));
+      free_block();
+      return;
+    end
+    flush_streams();
+    wait_drain(6000);
+
+    // every stop before the last one is a hold that ran out
+    counts = "";
+    runs_out = 0;
+    for (int k = 0; k < stop_from.size(); k++) begin
+      counts = {counts, $sformatf(" %0d", k < stop_count.size() ? stop_count[k] : -1)};
+      if (stop_to[k] - stop_from[k] > HOLD_LIMIT + 40)
+        fail($sformatf("closed_epochs: stream 0 stopped from %0d to %0d, longer than a hold", stop_from[k], stop_to[k]));
+      else if (stop_to[k] - stop_from[k] >= HOLD_LIMIT - 40)
+        runs_out++;
+      if (k < stop_count.size() && (stop_count[k] < SEQ_HOLD - 1 || stop_count[k] > SEQ_HOLD + 26))
+        fail($sformatf("closed_epochs: stream 0 stopped at %0d after %0d requests behind the last miss, expected %0d to %0d",
+                       stop_from[k], stop_count[k], SEQ_HOLD - 1, SEQ_HOLD + 26));
+    end
+    if (runs_out < 5)
+      fail($sformatf("closed_epochs: %0d holds ran out before stream 0 stopped at %0d, expected 5 around channel %0d's refresh",
+                     runs_out, stuck_at, c));
+    check_act_order("closed_epochs", heads, restored_at);
+    overtakes = check_column_order("closed_epochs", all);
+    free_block();
+    $display("CASE closed_epochs: %0d holds ran out (stops after%s requests behind their miss, the last ending %0d), channel %0d REF at %0d, stream 0 stopped at %0d with %0d of %0d taken, act_budget 127 at %0d, %0d bank heads got their ACTs, misses issued at%s, %0d overtaken",
+             runs_out, counts, stop_to.size() > 0 ? stop_to[stop_to.size() - 1] : NEVER, c, t_ref[c], stuck_at, held,
+             all.size(), restored_at, heads.size(), issue_list(misses), overtakes);
   endtask
 
   // Refresh under a zero budget. Misses wait in the odd channels, each raising an ACT that is
