@@ -50,27 +50,29 @@ module address_mapper
   assign older_waiting_0 = stored_1;
   assign older_waiting_1 = stored_0 + 2'(arriving_0);
 
-  // Decode
-  logic [1:0][1:0][CHAN_W-1:0] target;
-  logic [1:0][1:0][INDEX_W-1:0] bank;
-  logic [1:0][1:0][ENT_SEQ_LSB-1:ENT_COL_LSB] payload;
-  logic [1:0][1:0] valid;
-  logic [1:0][1:0][1:0] older;
+  // Decode, entry k = 2 * stream + place, place 0 the older
+  logic [63:0] packet [4];
+  logic [CHAN_W-1:0] target [4];
+  logic [INDEX_W-1:0] bank [4];
+  logic [ENT_SEQ_LSB-1:ENT_COL_LSB] payload [4];
+  logic [1:0] older [4];
+  logic [3:0] valid;
 
+  assign packet[0] = entry_packet_0[0];
+  assign packet[1] = entry_packet_0[1];
+  assign packet[2] = entry_packet_1[0];
+  assign packet[3] = entry_packet_1[1];
+  assign older[0] = entry_older_0[0];
+  assign older[1] = entry_older_0[1];
+  assign older[2] = entry_older_1[0];
+  assign older[3] = entry_older_1[1];
   assign valid = {entry_valid_1, entry_valid_0};
-  assign older = {entry_older_1, entry_older_0};
 
-  always_comb begin
-    for (int entry = 0; entry < 2; entry++) begin
-      target[0][entry] = entry_packet_0[entry][PKT_CHAN_LSB +: CHAN_W];
-      target[1][entry] = entry_packet_1[entry][PKT_CHAN_LSB +: CHAN_W];
-      bank[0][entry] = INDEX_W'(entry_packet_0[entry][PKT_BANK_LSB +: BANK_W] % BANK_W'(BANKS));
-      bank[1][entry] = INDEX_W'(entry_packet_1[entry][PKT_BANK_LSB +: BANK_W] % BANK_W'(BANKS));
-      payload[0][entry] = {entry_packet_0[entry][PKT_WRITE], entry_packet_0[entry][PKT_TAG_LSB +: TAG_W],
-                           entry_packet_0[entry][PKT_ROW_LSB +: ROW_W], entry_packet_0[entry][PKT_COL_LSB +: COL_W]};
-      payload[1][entry] = {entry_packet_1[entry][PKT_WRITE], entry_packet_1[entry][PKT_TAG_LSB +: TAG_W],
-                           entry_packet_1[entry][PKT_ROW_LSB +: ROW_W], entry_packet_1[entry][PKT_COL_LSB +: COL_W]};
-    end
+  for (genvar k = 0; k < 4; k++) begin : gen_decode
+    assign target[k] = packet[k][PKT_CHAN_LSB +: CHAN_W];
+    assign bank[k] = INDEX_W'(packet[k][PKT_BANK_LSB +: BANK_W] % BANK_W'(BANKS));
+    assign payload[k] = {packet[k][PKT_WRITE], packet[k][PKT_TAG_LSB +: TAG_W],
+                         packet[k][PKT_ROW_LSB +: ROW_W], packet[k][PKT_COL_LSB +: COL_W]};
   end
 
   // Lane room
@@ -91,9 +93,33 @@ module address_mapper
   // either stream, reading room directly to keep the decision free of loops.
   // The other stream then does the same, except that an older request the
   // lead takes on this edge no longer holds it back.
+  logic [3:0] first_of_channel;
+  logic [7:0] same_as_other;
+  logic [3:0] room_one_for;
+  logic [3:0] room_two_for;
+  logic [3:0] strict_ready;
+  logic [3:0] follow_ready_for;
+
+  for (genvar k = 0; k < 4; k++) begin : gen_order
+    localparam int OTHER_FIRST = k < 2 ? 2 : 0;
+
+    if (k % 2 == 0) begin : gen_older_place
+      assign first_of_channel[k] = 1'b1;
+    end else begin : gen_younger_place
+      assign first_of_channel[k] = !(valid[k - 1] && target[k - 1] == target[k]);
+    end
+
+    for (genvar m = 0; m < 2; m++) begin : gen_other
+      assign same_as_other[2 * k + m] = 2'(m) < older[k] && target[OTHER_FIRST + m] == target[k];
+    end
+
+    assign room_one_for[k] = room_one[target[k]];
+    assign room_two_for[k] = room_two[target[k]];
+    assign strict_ready[k] = valid[k] && first_of_channel[k] && same_as_other[2 * k +: 2] == 2'b00
+                          && room_one_for[k];
+  end
+
   logic lead;
-  logic [1:0][1:0] first_of_channel;
-  logic [1:0][1:0][1:0] same_as_other;
   logic [1:0] lead_ready;
   logic [1:0] lead_pick;
   logic lead_took;
@@ -101,35 +127,21 @@ module address_mapper
   logic [1:0] follow_ready;
   logic [1:0] follow_pick;
 
-  assign lead = !(valid[0][0] && older[0][0] == 2'd0);
+  assign lead = !(valid[0] && older[0] == 2'd0);
+  assign lead_ready = lead ? strict_ready[3:2] : strict_ready[1:0];
+  assign lead_pick = lead_ready[0] ? 2'b01 : {lead_ready[1], 1'b0};
+  assign lead_took = |lead_ready;
+  assign lead_channel = lead ? (lead_ready[0] ? target[2] : target[3])
+                             : (lead_ready[0] ? target[0] : target[1]);
 
-  always_comb begin
-    for (int side = 0; side < 2; side++) begin
-      first_of_channel[side][0] = 1'b1;
-      first_of_channel[side][1] = !(valid[side][0] && target[side][0] == target[side][1]);
-      for (int entry = 0; entry < 2; entry++)
-        for (int other = 0; other < 2; other++)
-          same_as_other[side][entry][other] = 2'(other) < older[side][entry]
-                                            && target[1 - side][other] == target[side][entry];
-    end
+  for (genvar k = 0; k < 4; k++) begin : gen_follow
+    assign follow_ready_for[k] = valid[k] && first_of_channel[k]
+                              && (same_as_other[2 * k +: 2] & ~lead_pick) == 2'b00
+                              && (lead_took && lead_channel == target[k] ? room_two_for[k] : room_one_for[k]);
   end
 
-  always_comb begin
-    for (int entry = 0; entry < 2; entry++)
-      lead_ready[entry] = valid[lead][entry] && first_of_channel[lead][entry]
-                       && same_as_other[lead][entry] == 2'b00 && room_one[target[lead][entry]];
-    lead_pick = lead_ready[0] ? 2'b01 : {lead_ready[1], 1'b0};
-    lead_took = |lead_ready;
-    lead_channel = lead_ready[0] ? target[lead][0] : target[lead][1];
-
-    for (int entry = 0; entry < 2; entry++)
-      follow_ready[entry] = valid[!lead][entry] && first_of_channel[!lead][entry]
-                         && (same_as_other[!lead][entry] & ~lead_pick) == 2'b00
-                         && (lead_took && lead_channel == target[!lead][entry]
-                             ? room_two[target[!lead][entry]] : room_one[target[!lead][entry]]);
-    follow_pick = follow_ready[0] ? 2'b01 : {follow_ready[1], 1'b0};
-  end
-
+  assign follow_ready = lead ? follow_ready_for[1:0] : follow_ready_for[3:2];
+  assign follow_pick = follow_ready[0] ? 2'b01 : {follow_ready[1], 1'b0};
   assign take_0 = lead ? follow_pick : lead_pick;
   assign take_1 = lead ? lead_pick : follow_pick;
 
@@ -144,11 +156,11 @@ module address_mapper
   logic [INDEX_W-1:0] second_bank_q;
   logic [ENT_SEQ_LSB-1:ENT_COL_LSB] first_payload_q;
   logic [ENT_SEQ_LSB-1:ENT_COL_LSB] second_payload_q;
-  logic lead_entry;
-  logic follow_entry;
+  logic [1:0] lead_entry;
+  logic [1:0] follow_entry;
 
-  assign lead_entry = !lead_ready[0];
-  assign follow_entry = !follow_ready[0];
+  assign lead_entry = {lead, !lead_ready[0]};
+  assign follow_entry = {!lead, !follow_ready[0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,12 +175,12 @@ module address_mapper
   // The data registers load every cycle, so the take decision only has to
   // reach the two valid bits and the entry selects.
   always_ff @(posedge clk) begin
-    first_channel_q <= target[lead][lead_entry];
-    first_bank_q <= bank[lead][lead_entry];
-    first_payload_q <= payload[lead][lead_entry];
-    second_channel_q <= target[!lead][follow_entry];
-    second_bank_q <= bank[!lead][follow_entry];
-    second_payload_q <= payload[!lead][follow_entry];
+    first_channel_q <= target[lead_entry];
+    first_bank_q <= bank[lead_entry];
+    first_payload_q <= payload[lead_entry];
+    second_channel_q <= target[follow_entry];
+    second_bank_q <= bank[follow_entry];
+    second_payload_q <= payload[follow_entry];
   end
 
   // Channel lanes

@@ -138,12 +138,9 @@ module stream_port
   end
 
   // Waiting packets in the request layout
-  always_comb begin
-    for (int index = 0; index < 2; index++) begin
-      entry_packet[index] = '0;
-      entry_packet[index][PKT_KIND-1:PKT_TAG_LSB] = entry_slot[index][KEPT_W-1:LOW_W];
-      entry_packet[index][LOW_W-1:0] = entry_slot[index][LOW_W-1:0];
-    end
+  for (genvar index = 0; index < 2; index++) begin : gen_packet
+    assign entry_packet[index] = {1'b0, entry_slot[index][KEPT_W-1:LOW_W],
+                                  {(PKT_TAG_LSB - LOW_W){1'b0}}, entry_slot[index][LOW_W-1:0]};
   end
 
   // Order against the other stream
