@@ -38,24 +38,29 @@ taken, and every figure below is repeated by r20 (`runs/r20_make_signoff.rst`).
 ## Corrections after r31 (in progress)
 
 Seven faults were found after r31 by simulation at the block's ports and by
-reading the constraints. Each is mended in the RTL of commit c576763 or in
-the flow and CI, with a test that fails before the mend:
+reading the constraints. Each is mended in the RTL of commit 028636f (the
+partition's RTL is that of c576763) or in the flow and CI, with a test that
+fails before the mend:
 
 | Fault | Mend | Test |
 |---|---|---|
 | A stream head waiting for a full channel stopped the other stream's requests to every channel, and later a request for a channel with room still waited behind its own stream's request for a full channel, which could hang the block under act_budget 0 | `stream_port`, `address_mapper`: arrival order is kept within a channel only. Either waiting request of a stream can be taken, when its channel has room and no older request to that channel, of either stream, is left behind (specification, "Request path at the top") | `held_stream`, `refresh_staging`, `crossed_streams` in run `directed` |
-| A row miss starved by act_budget 0 held stamping for good, so both streams stopped ahead of the packet that restores the budget, and later requests queued behind a trailing or starved head could lose their place | `sequence_hold`, `age_matrix`, `queue_refill`, `mapper_lane`: a hold of `HOLD_LIMIT` (1024) cycles ends by closing the channel's arrival epoch, each SRAM entry carries its 5-bit epoch, and requests compare by epoch before stamp, so the order is exact for every request (specification, "Stamp sizing"; interface, "Queue entries") | `starved_miss` (two variants) and `trailing_order` (two variants) in run `stamp`; the reference model's tests |
+| A row miss starved by act_budget 0 held stamping for good, so both streams stopped ahead of the packet that restores the budget, and later requests queued behind a trailing or starved head could lose their place | `sequence_hold`, `age_matrix`, `queue_refill`, `mapper_lane`: a hold of `HOLD_LIMIT` (1024) cycles ends by closing the channel's arrival epoch, each SRAM entry carries its 5-bit epoch, and requests compare by epoch before stamp, so the order is exact for every request (specification, "Stamp sizing"; interface, "Queue entries") | `starved_miss`, `trailing_order` and `behind_closed` (two variants each) in run `stamp`, `closed_epochs` in run `budget`; the reference model's tests |
 | An ACT cancelled for a refresh kept its tRC in the bank, and its decision edge chose nothing | `bank_fsm`, `channel_timer`, `issue_select`, `act_request`: a cancelled ACT leaves no timings, and the edge that cancels it chooses the PREA or REF that is due | `refresh_after_denial`, `refresh_after_act` in run `budget` |
 | `scan_enable` reached the scan flops' SE pins untimed in every run | `flow/flat/mce_block.shift.sdc` leaves the SE pins free; `make flat-timing` times `scan_enable` to all SE pins for setup and hold and fails on a pin without a path | the check fails on the old constraints (34,649 pins without a path, on placement-stage netlists) |
 | CI accepted any number of unconstrained top endpoints under the 'tool:' rows | `scripts/top_endpoints.py`, CI steps `top-endpoints-cases` and `top-endpoints`, and `make signoff`: the top's unconstrained endpoints must be exactly the command ports (and forwarded clocks in shift) of the RTL | `tests/cases/top_endpoints/bad_extra` and `bad_missing` must fail |
 
 The new testbench cases fail on commit cf4abad (`crossed_streams`,
-`trailing_order`) or da05116 (the others) and pass on c576763, with all 15
-runs of `signoff run --only design,bench`. The existing case `stream_order`
+`trailing_order`) or da05116 (the others) and pass on 028636f, with all 15
+runs of `signoff run --only design,bench`; `behind_closed` and
+`closed_epochs` test the epochs and were shown to fail on altered copies of
+the RTL (no hold for requests behind a closed entry, a mapper that never
+steps its epoch, rows chosen by bank number). The existing case `stream_order`
 now sends its two requests to the full channel, because a request for a
 channel with room is no longer held behind the full one; its checks are
 unchanged. With act_budget 0 a channel can still fill (seven places a bank,
-four staging places, or 15 closed epochs live), and a sender must then
+four staging places, or, as a safeguard that no test reaches, 15 closed
+epochs live), and a sender must then
 restore the budget on a stream that is not stopped by it (interface,
 "Activate loop and budget").
 
@@ -64,9 +69,11 @@ The arrival epochs cost area: the partition synthesizes to 26,938 cells and
 6,649.3 um2, under the 6,652 um2 limit by 2.7 um2. A first version with
 9-bit epochs came to 30,158 cells and would have exceeded the limit.
 
-Not yet closed: the RTL of c576763 has no layout of record. Run r33, `make
-signoff NUM_CORES=12 RECORD=1` on a clean clone of c576763, was started in
-this state; its figures are not in this README yet. The last partition
+Not yet closed: the RTL of 028636f has no layout of record. Run r33, `make
+signoff NUM_CORES=12 RECORD=1` on a clean clone of c576763 (the same
+partition RTL), was started for the partition's layout and was still in
+detailed routing when these documents were written; its figures are not in
+this README. The last partition
 figures are r32's (RTL of 50133a1, `runs/r32_partial.rst`), which no longer
 describe the design. Also open: the Murphi models (`model/murphi/`) still
 feed one channel from a single arrival order and have no hold limit or
