@@ -52,7 +52,8 @@ fails before the mend:
 
 The new testbench cases fail on commit cf4abad (`crossed_streams`,
 `trailing_order`) or da05116 (the others) and pass on 028636f, with all 15
-runs of `signoff run --only design,bench`; `behind_closed` and
+runs of `signoff run --only design,bench`, and a CI run of 028636f on a
+clean clone with an empty home passed all 13 steps; `behind_closed` and
 `closed_epochs` test the epochs and were shown to fail on altered copies of
 the RTL (no hold for requests behind a closed entry, a mapper that never
 steps its epoch, rows chosen by bank number). The existing case `stream_order`
@@ -77,8 +78,10 @@ this README. The last partition
 figures are r32's (RTL of 50133a1, `runs/r32_partial.rst`), which no longer
 describe the design. Also open: the Murphi models (`model/murphi/`) still
 feed one channel from a single arrival order and have no hold limit or
-epochs; the partition mutant of r32 (`config_regs.sv` line 33) has no test
-yet; the flat run's `scan_enable` figures so far are an estimate on
+epochs; the partition mutant of r32 (`config_regs.sv` line 33) and the
+survivors of CI's run of 028636f (`queue_refill.sv` line 139,
+`sequence_hold.sv` line 89, with 28 of 30 and 18 of 20 caught; design
+review) have no test yet; the flat run's `scan_enable` figures so far are an estimate on
 placement-stage netlists with ideal clocks (setup +1,501.6 ps at SS, hold
 +24.0 ps at FF); and the RTL's assertions, among them the epoch window of
 `sequence_hold`, are not enabled in sign-off's bench build.
