@@ -462,10 +462,16 @@ run of the top caught 29 of 30 and 19 of 20; its new survivor is the
 ``stream_port`` row below. The partition's sign-off of run r32 (RTL of
 50133a1) caught 27 of 30 and 20 of 20, with the ``config_regs`` row below as
 its new survivor. On the RTL of commit 028636f, CI's function run of the top
-caught 28 of 30 and 18 of 20. Its survivors are the three rows below that
-name that commit and the ``channel_timer`` control row. The ``stream_port``
-row describes code that 028636f replaced. The new survivors have no test
-yet.
+caught 28 of 30 and 18 of 20. Its survivors are the ``queue_refill`` rows
+below, the ``sequence_hold`` mutant (``behind_q == '0`` stuck at 1 in the
+load of ``behind_seq_q``, in channel 5, where no case put a request behind a
+closed entry) and the ``channel_timer`` control row. The ``stream_port`` row
+describes code that 028636f replaced. Run ``behind`` now runs
+``behind_closed`` in channels 1 to 7, and the function run of the top on the
+RTL of 028636f with that run added (``signoff run signoff/mce_top.toml
+--only design,bench,coverage,mutants``) caught 28 of 30 and 19 of 20, the
+``sequence_hold`` mutant among them. Its survivors are the two
+``queue_refill`` mutants and the ``channel_timer`` control row.
 
 =====  ===========================================  ====================================================
 Level  Mutant                                       Why the testbench does not see it
@@ -488,12 +494,8 @@ top    ``queue_refill.sv`` line 139 (028636f):      ``queued`` counts only where
        ``queued`` of one bank stuck at 0, and       whose head is empty while its entries wait for a
        ``occupancy_q != 0`` stuck at 0 in it        refill, after a freeze, or where a freeze would
                                                     come while a bank has entries but no head. The
-                                                    cases after a freeze push into banks with a head,
-                                                    so neither input reaches the ports.
-top    ``sequence_hold.sv`` line 89 (control,       The mutant sat in channel 5, and ``behind_closed``,
-       028636f): ``behind_q == '0`` stuck at 1 in   the only case with requests behind a closed entry,
-       the load of ``behind_seq_q``                 runs in channel 0. The same mutant in channel 0
-                                                    fails that case.
+                                                    cases after a freeze push into banks with a head.
+                                                    No test reaches either place yet.
 top    ``channel_timer.sv`` line 122 (control):     The tRRD counter leaves reset at 1 in place of 0
        reset value of ``rrd_wait_q`` bit 0          and runs out on the next edge, more than 500 cycles
        inverted                                     before the first ACT can follow the reset wait.

@@ -1163,6 +1163,10 @@ Run (``+test=``)  What it drives
 ``timing``        exact command spacing in every bank for two timing sets,
                   one with tRCD at 13
 ``shift``         shift mode with reset held, then traffic after it
+``behind``        ``behind_closed`` shortened, in channels 1 to 7 in turn,
+                  each soon after its own refresh: stamping stops again
+                  ``SEQ_HOLD`` requests after a miss queued behind a closed
+                  one, and the misses get their ACTs in arrival order
 ================  ==========================================================
 
 Model checking

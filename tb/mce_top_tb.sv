@@ -3838,6 +3838,158 @@ module mce_top_tb;
              act_after(0, 1, 9, restored_at), act_after(0, 0, 11, restored_at), issue_list('{m, b, m2}), overtakes);
   endtask
 
+  // behind_closed, shortened, in one channel that was refreshed lately, so that its rows stay
+  // open. Under a zero budget M (bank 0) and B (bank 1) wait as row misses with 260 row hits
+  // behind them on stream 0; the first stop must come SEQ_HOLD requests after M and last
+  // HOLD_LIMIT, which closes M's epoch. M2, a miss to another row of bank 0, then queues behind
+  // M with 260 hits behind it, and stamping must stop again SEQ_HOLD requests after M2, though
+  // M2 is not a head. Stream 1 restores the budget 24 edges into that second stop. The ACTs go
+  // to M, B and M2 in turn, and no request leaves while an older one is a ready head.
+  task automatic case_behind_closed_in(int c);
+    int m;
+    int b;
+    int m2;
+    int id;
+    int all [$];
+    longint stop_from [$];
+    longint stop_to [$];
+    int after_miss [2];
+    int low;
+    int accepts_before;
+    int taken;
+    int overtakes;
+    longint limit;
+    longint restored_at;
+    bit sent;
+    bit stuck;
+    string name;
+    string stops;
+    name = $sformatf("behind_closed channel %0d", c);
+    for (int bank = 2; bank < BANKS; bank++)
+      touch(c, bank, 5);
+    wait_drain(3000);
+    configure(P_BUDGET, 0);
+    m = new_request(c, 0, 7, 0, 1'b0);
+    b = new_request(c, 1, 9, 1, 1'b0);
+    push_request(0, m, 0);
+    push_request(0, b, 0);
+    all = '{m, b};
+    for (int i = 0; i < 520; i++) begin
+      if (i == 260) begin
+        m2 = new_request(c, 0, 11, 2, 1'b0);
+        push_request(0, m2, 0);
+        all.push_back(m2);
+      end
+      id = new_request(c, 2 + i % (BANKS - 2), 5, i % 256, 1'b0);
+      push_request(0, id, 0);
+      all.push_back(id);
+    end
+
+    // stops of stream 0 longer than 24 edges
+    low = 0;
+    sent = 1'b0;
+    stuck = 1'b0;
+    restored_at = NEVER;
+    accepts_before = config_accepts;
+    limit = cycle + 6000;
+    while (cycle < limit && !stuck && !(stream_data[0].size() == 0 && !req_valid[0])) begin
+      @(negedge clk_core);
+      if (req_valid[0] && !req0_ready)
+        low++;
+      else begin
+        if (low >= 24) begin
+          stop_from.push_back(cycle - low);
+          stop_to.push_back(cycle);
+        end
+        low = 0;
+      end
+      stuck = low > HOLD_LIMIT + 100;
+      if (!sent && stop_from.size() == 1 && low == 24) begin
+        push_config(1, P_BUDGET, 127, 0);
+        sent = 1'b1;
+      end
+      if (sent && restored_at == NEVER && config_accepts != accepts_before)
+        restored_at = cycle;
+    end
+    taken = 0;
+    foreach (all[i])
+      if (req_state[all[i]] != WAITING)
+        taken++;
+    if (stuck)
+      fail($sformatf("%s: stream 0 stopped at %0d for more than HOLD_LIMIT + 100 edges with %0d of %0d requests taken; a hold ends after HOLD_LIMIT",
+                     name, cycle - low, taken, all.size()));
+    if (stop_from.size() < 2 && !stuck)
+      fail($sformatf("%s: stream 0 stopped %0d times for the %0d requests behind M, M2 among them; stamping must stop SEQ_HOLD requests after each of M and M2",
+                     name, stop_from.size(), all.size()));
+    if (!sent)
+      push_config(1, P_BUDGET, 127, 0);
+    limit = cycle + 200;
+    while (restored_at == NEVER && cycle < limit) begin
+      @(negedge clk_core);
+      if (config_accepts != accepts_before)
+        restored_at = cycle;
+    end
+    if (restored_at == NEVER) begin
+      fail($sformatf("%s: act_budget 127 on stream 1 not taken", name));
+      free_block();
+      return;
+    end
+    flush_streams();
+    wait_drain(4000);
+
+    // each stop comes SEQ_HOLD requests after its miss, and the first lasts HOLD_LIMIT
+    stops = "";
+    after_miss = '{0, 0};
+    for (int k = 0; k < stop_from.size(); k++) begin
+      stops = {stops, $sformatf(" %0d to %0d", stop_from[k], stop_to[k])};
+      if (stop_to[k] - stop_from[k] > HOLD_LIMIT + 40)
+        fail($sformatf("%s: stream 0 stopped from %0d to %0d, longer than a hold", name, stop_from[k], stop_to[k]));
+    end
+    for (int k = 0; k < 2 && k < stop_from.size(); k++) begin
+      foreach (all[i])
+        if (req_state[all[i]] != WAITING && req_arrival[all[i]] > req_arrival[k == 0 ? m : m2]
+            && req_arrival[all[i]] <= stop_from[k])
+          after_miss[k]++;
+      if (after_miss[k] < SEQ_HOLD - 1 || after_miss[k] > SEQ_HOLD + 26)
+        fail($sformatf("%s: stream 0 stopped at %0d after %0d requests behind %s, expected %0d to %0d",
+                       name, stop_from[k], after_miss[k], k == 0 ? "M" : "M2", SEQ_HOLD - 1, SEQ_HOLD + 26));
+      if (k == 0 && stop_to[k] - stop_from[k] < HOLD_LIMIT - 40)
+        fail($sformatf("%s: stream 0 stopped only from %0d to %0d behind M, which could not issue under a zero budget",
+                       name, stop_from[k], stop_to[k]));
+    end
+    check_act_order(name, '{m, b, m2}, restored_at);
+    overtakes = check_column_order(name, all);
+    free_block();
+    $display("CASE %s: stops%s, %0d and %0d requests behind M and M2 before the first two, act_budget 127 at %0d, M B M2 issued at%s, %0d overtaken",
+             name, stops, after_miss[0], after_miss[1], restored_at, issue_list('{m, b, m2}), overtakes);
+  endtask
+
+  // behind_closed in channels 1 to 7 (channel 0 has the full case in run stamp), each soon
+  // after its own refresh, with no reset between them
+  task automatic run_behind();
+    bit done [CHANNELS];
+    int c;
+    longint due;
+    set_timing(12, 12, 27, 39, 4, 16, 2, 6, 12, 6, 6240, 208, 127, 16);
+    wait_reset_prea();
+    for (int i = 0; i < CHANNELS; i++)
+      done[i] = i == 0;
+    for (int n = 1; n < CHANNELS; n++) begin
+      c = -1;
+      while (c < 0) begin
+        for (int i = 0; i < CHANNELS; i++) begin
+          due = (t_ref[i] == NEVER || t_ref[i] < reset_rise) ? NEVER : t_ref[i] + 6240;
+          if (!done[i] && due != NEVER && due > cycle + 2600 && c < 0)
+            c = i;
+        end
+        if (c < 0)
+          wait_cycles(50);
+      end
+      done[c] = 1'b1;
+      case_behind_closed_in(c);
+    end
+  endtask
+
   // Closed epochs under a zero budget. Each round sends a row miss to a bank of its own of
   // channel 1 (bank 0, then 1, and so on) and 260 row hits to its open banks 6 to 23 on stream 0.
   // Each miss stops stamping SEQ_HOLD requests later, and after HOLD_LIMIT the channel takes
@@ -4185,6 +4337,7 @@ module mce_top_tb;
       "stamp": run_stamp();
       "timing": run_timing();
       "shift": run_shift();
+      "behind": run_behind();
       "stalls": run_stalls();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -232,7 +232,7 @@ deck. The kit has no antenna rules, so the antenna check does not apply.
 Closed: the specification and interface (`doc/`), the Murphi models and the
 Python reference model (`model/`), the RTL of both levels at 24 banks, frozen
 at commit 27d7854 with two changes since, each with its reason in
-`runs/runs.rst`; the self-checking testbench with its eleven runs, coverage
+`runs/runs.rst`; the self-checking testbench with its twelve runs, coverage
 in CI and its mutant score; the four-state reset check; the divider-phase
 check on RTL and on the final netlists (`make divider-phase`); constraints
 for the functional and scan-shift modes; both levels from synthesis to GDS;
