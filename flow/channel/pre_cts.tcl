@@ -118,7 +118,16 @@ $test_buffer setPlacementStatus PLACED
 # from its clock port without the divider flops): no copies 106.9 ps of
 # leaf spread and 63.2% utilization; 40 um 149 copies, 78.5 ps, 64.9%;
 # 60 um 87 copies, 65.6 ps, 64.0%; 80 um 57 copies, 66.0 ps, 63.8%.
-set gate_clone_um 80.0
+# The bank head registers of every bank share one band about 20 x 90 um, so
+# at 80 um the lower halves of all 48 head and next gates get their copies
+# at nearly one point, and so do the upper halves. With the 5-bit epochs
+# each gate has 49 or 50 registers, and the tree builder put 528 BUFx8 on
+# the trees of these gates. Detailed routing of runs r33 and r34 stalled at
+# about 100 violations, every one in the 7 x 7 um around the lower cluster
+# (12 gates and 27 BUFx8). At 60 um each of these gates is cut in four, so
+# the copies are spread over four points with a quarter of the registers
+# each.
+set gate_clone_um 60.0
 set gate_clone_min 8
 set dbu [$block getDbUnitsPerMicron]
 
