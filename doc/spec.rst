@@ -1174,8 +1174,9 @@ Model checking
 
 The request order and the credit, push and grant messages are model-checked in
 Murphi (``model/murphi/``, run by ``make model`` outside CI with the Debian
-package ``rumur``). Both models run at the smallest size at which requests
-collide: two banks, two queue entries per bank and three requests in flight.
+package ``rumur``). The queue and pipeline models run at the smallest size at
+which requests collide: two banks, two queue entries per bank and three
+requests in flight.
 
 ``mce_queue.m`` holds the messages between the top and one partition: SRAM
 write and push notice, occupancy, the refill pick with its refill-in-flight
@@ -1188,30 +1189,61 @@ expect is an error. It leaves timing to the pipeline model.
 ``mce_issue.m`` is the partition pipeline, one rule firing per core edge: the
 refill pipeline, heads, next entries, age matrix, registered ready vectors,
 column select on odd edges, row decisions on phase-0 edges, the grant loop,
-refresh with PREA and REF, stamps with ``seq_hold``, and a DRAM checker at the
-command ports. It uses 4-bit stamps with a hold threshold of 4 and a hold
-latency of 2, the scaled form of the 9-bit stamps, 224 and 8. It has reads
-only, so tWTR and tWR are out, and so are tRAS, tRC and tFAW. The arbiter
-grants or denies at will. Its liveness pass did not finish in 15 minutes at
-this size, so liveness is checked in a separate run with two requests in
-flight and no refresh.
+refresh with PREA and REF, and a DRAM checker at the command ports. It holds
+the rules of section "Stamp sizing" as well: the stamp mirror, ``seq_hold``,
+the behind marks, the hold limit, the freeze with both of its waits, the
+epoch of every entry, and the mapper's own count of the holds. It uses 4-bit
+stamps with a hold threshold of 4 and a hold latency of 2, 2-bit epochs and
+a hold limit of 4 edges, the scaled form of 9-bit stamps, 224, 8, 5-bit
+epochs and 1024. It has reads only, so tWTR and tWR are out, and so are tRAS,
+tRC and tFAW. The arbiter grants or denies at will, so a row miss can be
+starved for good. Refresh and the hold limit together ran past ten minutes,
+so the base run raises no refresh and the run ``mce_issue_refresh`` raises
+refresh with the hold limit switched off. Liveness is checked in a separate
+run with two requests in flight and no refresh.
 
-Neither model covers the sync freeze, configuration changes or reset. The
-testbench's ``sync``, ``config`` and ``reset`` runs stand in for them.
+Across a freeze the pipeline model checks that no column command leaves while
+an older request is a ready head, that every live entry's epoch lies within
+the compare window, that no request of the open epoch trails the stamp
+counter by half the stamp range, and that every entry is written with the
+partition's open epoch. The mapper may be held for at most 7 edges in a
+row, except while the freeze waits for a head that holds the aliasing epoch.
+With 2-bit epochs a single closed head is enough for that wait, and the
+model reaches it.
+
+``mce_take.m`` is the take rule of section "Request path at the top" with two
+streams of two waiting places and two channels whose staging FIFOs hold two
+requests and may stay full for good. It checks arrival order within each
+channel against a true arrival rank, that a stream holding the oldest
+waiting request for a channel with room takes a request on that edge, the
+count of older requests that each waiting request carries, and, as
+liveness, that every waiting request can still be taken. The port pipeline
+and the ready register are left out.
+
+No model covers the ``div_sync`` window, configuration changes, reset, tRC
+before REF, or the hold limit together with refresh. The testbench's
+``sync``, ``config``, ``reset``, ``budget`` and ``stamp`` runs stand in for
+them.
 
 =======================  ===========================================  ===========  ======
 Run                      Properties                                   States       Time
 =======================  ===========================================  ===========  ======
-``mce_queue``            invariants, message errors, per-bank order,  5,120,249    154 s
+``mce_queue``            invariants, message errors, per-bank order,  5,120,249    134 s
                          liveness, deadlock
-``mce_issue``            FCFS, per-bank order, age matrix against     10,473,401   201 s
-                         arrival order, row-slot order, DRAM rules
-``mce_issue_liveness``   every request issues                         123,281      7 s
+``mce_issue``            FCFS, per-bank order, age matrix against     11,135,657   184 s
+                         arrival order, row-slot order, DRAM rules,
+                         order and epoch window across freezes,
+                         stamp window, mapper epoch, held edges
+``mce_issue_refresh``    as above with PREA and REF, without the      10,539,353   228 s
+                         hold limit
+``mce_issue_liveness``   every request issues                         225,561      14 s
+``mce_take``             order within a channel, no stream stops for  1,145        1 s
+                         a channel with room, liveness
 =======================  ===========================================  ===========  ======
 
-The figures are from one ``make model`` run with two threads at commit
-9f4bbe9, where all three runs passed. Its log is not kept in the repository.
-The same run checks 33 broken variants of the models
+The figures are from one run of ``model/murphi/run_murphi.py`` with two
+threads, where all five runs passed. Its log is not kept in the repository.
+The same run checks 44 broken variants of the models
 (``model/murphi/variants.txt``), and each failed with the property that it
 names.
 

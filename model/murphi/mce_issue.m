@@ -1,19 +1,27 @@
 -- Issue pipeline of one channel partition, one rule firing per core edge
 --
 -- Scaled down to two banks, two queue entries per bank, three requests in
--- flight and 4-bit stamps. Reads only, so tWTR and tWR are out, and so are
--- tRAS, tRC, tFAW, configuration, sync freeze and reset. The arbiter grants
--- or denies at will. There is no liveness property here, because the rumur
--- liveness pass over this state space did not finish in 15 minutes. The run
--- mce_issue_liveness in variants.txt adds it with two requests in flight and
--- no refresh. The FCFS assertion still catches a column slot that goes
--- unused while a head is ready.
+-- flight, 4-bit stamps, 2-bit epochs and a hold limit of 4 edges. Reads
+-- only, so tWTR and tWR are out, and so are tRAS, tRC, tFAW, configuration,
+-- the div_sync window and reset. The arbiter grants or denies at will, so
+-- it can also starve a row miss for good, as a zero act_budget does.
+--
+-- This run raises no refresh. Refresh with the hold limit did not finish in
+-- ten minutes, so the run mce_issue_refresh in variants.txt raises refresh
+-- and leaves out the freeze. There is no liveness property here either,
+-- because the rumur liveness pass over this state space did not finish in
+-- 15 minutes. The run mce_issue_liveness adds it with two requests in
+-- flight. The FCFS assertion still catches a column slot that goes unused
+-- while a head is ready, and a bounded count of held edges stands in for
+-- progress of the mapper under a starved head.
 --
 -- Stamps are kept relative to the mapper's counter (age is counter minus
--- stamp, modulo STAMPS). Every stamp rule in the partition depends only on
--- stamp differences, so this is exact and keeps the free-running counter out
--- of the state. Requests are kept oldest first, so the true arrival order is
--- the index, and the checks compare the tables against it.
+-- stamp, modulo STAMPS), and epochs relative to the partition's epoch count
+-- (true distance, kept up to the first value that aliases). Every stamp and
+-- epoch rule in the partition depends only on differences, so this is exact
+-- and keeps the free-running counters out of the state. Requests are kept
+-- oldest first, so the true arrival order is the index, and the checks
+-- compare the tables against it.
 
 const
   BANKS: 2;
@@ -22,6 +30,13 @@ const
   STAMPS: 16;
   SEQ_HOLD: 4;
   HOLD_LATENCY: 2;
+  HOLD_LIMIT: 4;
+  EPOCHS: 4;
+  EPOCH_SPAN: 2;
+
+  -- Longest run of held edges at the mapper while no head holds the
+  -- epoch that a freeze would alias
+  MAX_HELD: 7;
 
   -- tRP, tRRD and tRFC sit one cycle over the row period and tCCD at two
   -- column periods, so a timer that runs out early shows at the ports.
@@ -38,6 +53,7 @@ type
   LiveCount: 0..MAX_LIVE;
   Row: 0..1;
   Stamp: 0..STAMPS-1;
+  EpochAge: 0..EPOCH_SPAN;
   Phase: 0..3;
   QueueCount: 0..EPB;
   RowOp: enum { ROW_NONE, ROW_PRE, ROW_PREA, ROW_REF };
@@ -47,6 +63,7 @@ type
     bank: Bank;
     row: Row;
     age: Stamp;
+    epoch: EpochAge;
   end;
 
   Head: record
@@ -78,6 +95,15 @@ var
   push_pending: boolean;
   push_bank: Bank;
   hold_pipe: array [1..HOLD_LATENCY] of boolean;
+
+  -- hold limit, behind marks and the epoch count on both sides
+  hold_cycles: 0..HOLD_LIMIT-1;
+  behind: array [Bank] of boolean;
+  behind_age: Stamp;
+  mapper_run: 0..HOLD_LIMIT-1;
+  mapper_ending: boolean;
+  mapper_lag: 0..1;
+  held_edges: 0..MAX_HELD;
 
   -- refill
   occupancy: array [Bank] of QueueCount;
@@ -126,10 +152,15 @@ var
   -- seen once, for cover
   two_heads_written: boolean;
 
--- Stamp compare as the partition does it: x older than y
+-- Entry compare as the partition does it: x older than y, by epoch first
 function stamp_older(x: Id; y: Id): boolean;
 var distance: Stamp;
+var epoch_distance: 0..EPOCHS-1;
 begin
+  epoch_distance := (request[x].epoch - request[y].epoch + EPOCHS) % EPOCHS;
+  if epoch_distance != 0 then
+    return epoch_distance < EPOCHS / 2;
+  end;
   distance := (request[x].age - request[y].age + STAMPS) % STAMPS;
   return distance >= 1 & distance < STAMPS / 2;
 end;
@@ -166,31 +197,47 @@ begin
   end;
 end;
 
--- Oldest valid head through the age matrix, BANKS if none
-function oldest_head(): 0..BANKS;
-var found: 0..BANKS;
+function head_current(b: Bank): boolean;
 begin
-  found := BANKS;
-  for b: Bank do
-    if head_valid(b) then
-      if !(exists j: Bank do j != b & head_valid(j) & older[j][b] end) then
-        found := b;
-      end;
-    end;
-  end;
-  return found;
+  return head_valid(b) & request[head[b].id].epoch = 0;
+end;
+
+function queued(b: Bank): boolean;
+begin
+  return occupancy[b] > 0 | refill[b].stage != 0;
+end;
+
+-- The mirror in the partition trails the mapper's counter by the push
+-- notice in flight.
+function mirror_lag(): 0..1;
+begin
+  return push_pending ? 1 : 0;
 end;
 
 function hold_level(): boolean;
-var b: 0..BANKS;
-var lag: 0..1;
+var reached: boolean;
+var late: boolean;
 begin
-  b := oldest_head();
-  if b = BANKS then
-    return false;
+  reached := exists b: Bank do
+    head_current(b)
+      & (request[head[b].id].age - mirror_lag() + STAMPS) % STAMPS >= SEQ_HOLD
   end;
-  lag := push_pending ? 1 : 0;
-  return (request[head[b].id].age - lag + STAMPS) % STAMPS >= SEQ_HOLD;
+  late := (exists b: Bank do behind[b] end)
+    & (behind_age - mirror_lag() + STAMPS) % STAMPS >= SEQ_HOLD;
+  return reached | late;
+end;
+
+function alias_head(): boolean;
+begin
+  return exists b: Bank do
+    head_valid(b) & request[head[b].id].epoch = EPOCH_SPAN - 1
+  end;
+end;
+
+function freeze_ok(): boolean;
+begin
+  return !alias_head()
+    & !(exists b: Bank do !head_valid(b) & queued(b) end);
 end;
 
 function refresh_blocks(): boolean;
@@ -360,6 +407,12 @@ begin
   for i := 1 to HOLD_LATENCY do
     hold_pipe[i] := false;
   end;
+  hold_cycles := 0;
+  undefine behind_age;
+  mapper_run := 0;
+  mapper_ending := false;
+  mapper_lag := 0;
+  held_edges := 0;
   pick_first := 0;
 
   for b: Bank do
@@ -372,6 +425,7 @@ begin
     for j: Bank do
       older[b][j] := false;
     end;
+    behind[b] := false;
     bank_open[b] := false;
     undefine open_row[b];
     rcd_wait[b] := 0;
@@ -417,7 +471,7 @@ ruleset arrival: 0..2*BANKS; grant: boolean; due: boolean do
     (arrival = 0 | (live < MAX_LIVE & !hold_pipe[HOLD_LATENCY]
       & queue_count[(arrival - 1) / 2] + (refill[(arrival - 1) / 2].stage = 1 ? 1 : 0) < EPB))
     & (!grant | (phase = 1 & !isundefined(act_bank)))
-    & (!due | refresh = REFRESH_IDLE)
+    & !due
   ==>
   var edge_phase: Phase;
   var next_col_ready: array [Bank] of boolean;
@@ -426,6 +480,13 @@ ruleset arrival: 0..2*BANKS; grant: boolean; due: boolean do
   var next_prea_ready: boolean;
   var next_ref_ready: boolean;
   var next_hold: boolean;
+  var expired: boolean;
+  var freeze: boolean;
+  var marks: array [Bank] of boolean;
+  var was_current: array [Bank] of boolean;
+  var any_behind: boolean;
+  var mapper_step: boolean;
+  var written_epoch: 0..2;
   var chosen: 0..BANKS;
   var expected: 0..BANKS;
   var row_choice: 0..BANKS;
@@ -449,6 +510,20 @@ ruleset arrival: 0..2*BANKS; grant: boolean; due: boolean do
     next_prea_ready := prea_ready_now();
     next_ref_ready := ref_ready_now();
     next_hold := hold_level();
+
+    -- Hold limit and behind marks from the state before this edge
+    expired := hold_pipe[1] & hold_cycles = HOLD_LIMIT - 1;
+    freeze := expired & freeze_ok();
+    any_behind := exists j: Bank do behind[j] end;
+    for j: Bank do
+      was_current[j] := head_current(j);
+      marks[j] := push_pending & push_bank = j
+        & ((head_valid(j) & !head_current(j)) | (!head_valid(j) & queued(j)));
+    end;
+    mapper_step := !hold_pipe[HOLD_LATENCY] & mapper_ending;
+    if freeze & push_pending then
+      error "no push reaches a freeze";
+    end;
     for j: Bank do
       pickable[j] := occupancy[j] > 0 & refill[j].stage = 0
         & (!head_valid(j) | isundefined(next[j]));
@@ -525,6 +600,9 @@ ruleset arrival: 0..2*BANKS; grant: boolean; due: boolean do
       if chosen != BANKS then
         b := chosen;
         id := head[b].id;
+        assert !(exists k: Bank do
+                   col_ready[k] & head_valid(k) & head[k].id < id
+                 end) "no column passes an older ready head";
         assert !in_bank_older(b, id) "per-bank order";
         col_bank := b;
         col_row := request[id].row;
@@ -703,6 +781,46 @@ ruleset arrival: 0..2*BANKS; grant: boolean; due: boolean do
       end;
     end;
 
+    -- Behind marks
+    for j: Bank do
+      behind[j] := !freeze & (behind[j] | marks[j]) & !was_current[j];
+    end;
+    if !any_behind & push_pending then
+      behind_age := 1;
+    end;
+    if !(exists j: Bank do behind[j] end) then
+      undefine behind_age;
+    end;
+
+    -- Freeze closes the epoch of every live request
+    if freeze then
+      for j := 0 to MAX_LIVE-1 do
+        if j < live & request[j].epoch < EPOCH_SPAN then
+          request[j].epoch := request[j].epoch + 1;
+        end;
+      end;
+    end;
+
+    -- Mapper epoch, stepped as a hold of HOLD_LIMIT edges ends
+    if mapper_step & mapper_lag = 0 & !freeze then
+      error "mapper epoch follows the partition";
+    end;
+    if freeze & !mapper_step & mapper_lag = 1 then
+      error "mapper epoch follows the partition";
+    end;
+    written_epoch := mapper_lag + (freeze ? 1 : 0) - (mapper_step ? 1 : 0);
+    mapper_lag := written_epoch;
+    if !hold_pipe[HOLD_LATENCY] then
+      mapper_run := 0;
+      mapper_ending := false;
+    else
+      if mapper_run = HOLD_LIMIT - 1 then
+        mapper_ending := true;
+      else
+        mapper_run := mapper_run + 1;
+      end;
+    end;
+
     -- Push notice from the previous edge reaches the partition
     if push_pending then
       if occupancy[push_bank] = EPB then
@@ -719,14 +837,24 @@ ruleset arrival: 0..2*BANKS; grant: boolean; due: boolean do
       if queue_count[b] + (refill[b].stage = 1 | refill[b].stage = 2 ? 1 : 0) >= EPB then
         error "queue entry written before or on the edge it is read";
       end;
+      if written_epoch != 0 then
+        error "mapper epoch follows the partition";
+      end;
       for j := 0 to MAX_LIVE-1 do
         if j < live then
+          if request[j].epoch = 0 & request[j].age + 1 >= STAMPS / 2 then
+            error "open epoch inside the stamp window";
+          end;
           request[j].age := (request[j].age + 1) % STAMPS;
         end;
+      end;
+      if !isundefined(behind_age) then
+        behind_age := (behind_age + 1) % STAMPS;
       end;
       request[live].bank := b;
       request[live].row := (arrival - 1) % 2;
       request[live].age := 1;
+      request[live].epoch := 0;
       queue[b][queue_count[b]] := live;
       queue_count[b] := queue_count[b] + 1;
       live := live + 1;
@@ -734,11 +862,27 @@ ruleset arrival: 0..2*BANKS; grant: boolean; due: boolean do
       push_bank := b;
     end;
 
-    -- seq_hold on its way to the mapper
+    -- seq_hold on its way to the mapper, and the hold count
+    if !hold_pipe[1] then
+      hold_cycles := 0;
+    elsif hold_cycles < HOLD_LIMIT - 1 then
+      hold_cycles := hold_cycles + 1;
+    end;
     for i := HOLD_LATENCY to 2 by -1 do
       hold_pipe[i] := hold_pipe[i - 1];
     end;
-    hold_pipe[1] := next_hold;
+    hold_pipe[1] := (next_hold | expired) & !freeze;
+
+    -- Progress of the mapper. Only the freeze's wait for an aliasing head
+    -- may hold it longer than MAX_HELD edges.
+    if !hold_pipe[HOLD_LATENCY]
+       | (hold_pipe[1] & hold_cycles = HOLD_LIMIT - 1 & alias_head()) then
+      held_edges := 0;
+    elsif held_edges = MAX_HELD then
+      error "held mapper takes pushes again";
+    else
+      held_edges := held_edges + 1;
+    end;
 
     -- Refresh request
     if due then
@@ -778,11 +922,23 @@ invariant "each live request in exactly one place"
 cover "two heads written on one edge"
   two_heads_written;
 
-cover "PREA decided"
-  row_op = ROW_PREA;
-
 cover "ACT denied"
   !isundefined(act_granted) & !act_granted;
 
 cover "seq_hold reaches the mapper"
   hold_pipe[HOLD_LATENCY];
+
+invariant "live epochs inside the compare window"
+  forall i: Id do
+    i < live -> request[i].epoch < EPOCH_SPAN
+  end;
+
+cover "behind mark raises seq_hold"
+  hold_pipe[1] & exists b: Bank do behind[b] end
+    & !(exists b: Bank do head_current(b) end);
+
+cover "closed head"
+  exists b: Bank do head_valid(b) & request[head[b].id].epoch > 0 end;
+
+cover "freeze waits on an aliasing head"
+  hold_pipe[1] & hold_cycles = HOLD_LIMIT - 1 & alias_head();

@@ -10,7 +10,7 @@ import time
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
-MODELS = ["mce_queue", "mce_issue"]
+MODELS = ["mce_queue", "mce_issue", "mce_take"]
 TIME_LIMIT = 300
 
 
