@@ -71,6 +71,8 @@ r31   channel     clean checkout of ca46d6b   GDS, signoff PASS    +35.8      0 
 r31   top         clean checkout of ca46d6b   GDS, signoff OPEN    +165.2     0      +11.4      0         0      60,783 die    r31
 r32   channel     clean checkout of 50133a1   GDS, signoff PASS    +99.1      0      +5.5       0         0      6,293 die     r32
 r32   top         clean checkout of 50133a1   detailed route, cut  +154.5     0      +15.0      0         --     --            r32
+r33   channel     clean checkout of c576763   detailed route, cut  > 0        0      --         0         98+    6,649 die     r33_r34
+r34   channel     r33's stages, 1489e1e       detailed route, cut  > 0        0      --         0         102+   6,649 die     r33_r34
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
 
 RTL freeze
