@@ -1022,7 +1022,9 @@ could restore the budget may sit behind the held channel's requests in the
 streams. A hold that has lasted ``HOLD_LIMIT`` (1024) cycles, which is longer
 than any wait for a grant under a budget of at least one (eight channels in
 turn, windows of up to 64 cycles, and a refresh), therefore ends by freezing
-the order. The partition's 5-bit epoch count steps, and every request then
+the order. It must also be longer than the hold latency of 8 cycles, or a
+push already on its way could reach the partition on the edge of the freeze
+(Murphi variant ``hold_limit_too_short``). The partition's 5-bit epoch count steps, and every request then
 queued, in the SRAM, a head or a next entry, belongs to a closed epoch. The
 mapper counts the same holds from ``seq_hold`` and writes its epoch count
 into each SRAM entry beside the stamp, so a request carries the epoch that
