@@ -73,6 +73,7 @@ r32   channel     clean checkout of 50133a1   GDS, signoff PASS    +99.1      0 
 r32   top         clean checkout of 50133a1   detailed route, cut  +154.5     0      +15.0      0         --     --            r32
 r33   channel     clean checkout of c576763   detailed route, cut  > 0        0      --         0         98+    6,649 die     r33_r34
 r34   channel     r33's stages, 1489e1e       detailed route, cut  > 0        0      --         0         102+   6,649 die     r33_r34
+r35   channel     gate copies at 60 um        hold round, cut      > 0        0      +8.0       0         0      6,649 die     r35
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
 
 RTL freeze

@@ -52,39 +52,60 @@ fails before the mend:
 
 The new testbench cases fail on commit cf4abad (`crossed_streams`,
 `trailing_order`) or da05116 (the others) and pass on 028636f, with all 15
-runs of `signoff run --only design,bench`, and a CI run of 028636f on a
-clean clone with an empty home passed all 13 steps; `behind_closed` and
+runs of `signoff run --only design,bench`. `behind_closed` and
 `closed_epochs` test the epochs and were shown to fail on altered copies of
 the RTL (no hold for requests behind a closed entry, a mapper that never
-steps its epoch, rows chosen by bank number). The existing case `stream_order`
-now sends its two requests to the full channel, because a request for a
-channel with room is no longer held behind the full one; its checks are
-unchanged. With act_budget 0 a channel can still fill (seven places a bank,
-four staging places, or, as a safeguard that no test reaches, 15 closed
-epochs live), and a sender must then
-restore the budget on a stream that is not stopped by it (interface,
-"Activate loop and budget").
+steps its epoch, rows chosen by bank number). Run `behind` (commit 011032e)
+repeats a shortened `behind_closed` in channels 1 to 7, because a mutant of
+`sequence_hold` in channel 5 survived while the case ran in channel 0 only.
+The existing case `stream_order` now sends its two requests to the full
+channel, because a request for a channel with room is no longer held behind
+the full one. Its checks are unchanged. With act_budget 0 a channel can
+still fill (seven places a bank, four staging places, or, as a safeguard that
+no test reaches, 15 closed epochs live), and a sender must then restore the
+budget on a stream that is not stopped by it (interface, "Activate loop and
+budget").
+
+The Murphi models cover both mends (`model/README.rst`): the pipeline model
+has the stamp mirror, behind marks, hold limit, freeze and 2-bit epochs, and
+`mce_take.m` checks the take rule with two streams and two channels. With
+two threads all five runs pass and each of the 44 broken variants fails on
+the property it names.
 
 The arrival epochs cost area: the partition synthesizes to 26,938 cells and
 3,430.8 um2 (`make floorplan-channel` on c576763), and its outline comes to
 6,649.3 um2, under the 6,652 um2 limit by 2.7 um2. A first version with
 9-bit epochs came to 30,158 cells and would have exceeded the limit.
 
-Not yet closed: the RTL of 028636f has no layout of record. Run r33, `make
-signoff NUM_CORES=12 RECORD=1` on a clean clone of c576763 (the same
-partition RTL), was started for the partition's layout and was still in
-detailed routing when these documents were written; its figures are not in
-this README. The last partition
-figures are r32's (RTL of 50133a1, `runs/r32_partial.rst`), which no longer
-describe the design. Also open: the Murphi models (`model/murphi/`) still
-feed one channel from a single arrival order and have no hold limit or
-epochs; the partition mutant of r32 (`config_regs.sv` line 33) and the
-survivors of CI's run of 028636f (`queue_refill.sv` line 139,
-`sequence_hold.sv` line 89, with 28 of 30 and 18 of 20 caught; design
-review) have no test yet; the flat run's `scan_enable` figures so far are an estimate on
-placement-stage netlists with ideal clocks (setup +1,501.6 ps at SS, hold
-+24.0 ps at FF); and the RTL's assertions, among them the epoch window of
-`sequence_hold`, are not enabled in sign-off's bench build.
+CI on a clean clone of commit 011032e with an empty home passed all 13
+steps. Its function run of the top caught 28 of 30 mutants and 19 of 20 in
+control logic. The survivors are two mutants of `queue_refill.sv` line 139,
+which no test reaches yet, and the reset value of the tRRD counter
+(`doc/design_review.rst`). The bench runs took 42 s together on a loaded
+machine, over the 40 s that sign-off asks for.
+
+Not yet closed: the corrected RTL has no layout of record. The partition's
+detailed routing stalled at about 100 violations in runs r33 and r34, every
+one in a 4 x 4 um spot where the clock gate copies of the bank heads met
+(`runs/r33_r34_route_stall.rst`). Commit 3992a77 cuts those gates in four
+in place of two. Run r35, `make signoff NUM_CORES=12 RECORD=1` of 3992a77 in
+r33's build folder (synthesis, floorplan and placement are the same), is the
+layout run for it. Its detailed routing reached zero violations in the
+eighth iteration (r34 stood at 102), and it was stopped in the partition's
+final stage, so it has no sign-off figures yet (`runs/r35_partial.rst`).
+The partition's utilization is likely to read above the 64% edge of `make
+measure`'s window, because the die cannot grow past the specification's
+limit. The last partition figures are r32's (RTL
+of 50133a1, `runs/r32_partial.rst`), which no longer describe the design.
+Also open: the partition mutant of r32 (`config_regs.sv` line 33); the flat
+run's `scan_enable` figures so far are an estimate on placement-stage
+netlists with ideal clocks (setup +1,501.6 ps at SS, hold +24.0 ps at FF);
+the RTL's assertions, among them the epoch window of `sequence_hold`, are
+not enabled in sign-off's bench build, and a Verilator build of the bench
+with them did not finish compiling in 40 minutes; and the comment of
+`age_matrix.sv` says that epochs compare modulo 512, where they compare
+modulo 32 (it is left for the next RTL change, because any change to the
+partition's RTL files starts its layout again from synthesis).
 
 ## Release 1.1 (clock gating, in progress)
 
@@ -298,7 +319,10 @@ Stage targets: `make synth-channel floorplan-channel place-channel
 cts-channel grt-channel route-channel final-channel abstract-channel
 check-floorplan-channel` (`final-channel CHANNEL_ECO=clock` adds the
 clock-leaf ECO round of `flow/channel/eco_clock.tcl`, which has not yet
-routed clean, and `CHANNEL_ECO=1` the older full ECO round),
+routed clean, and `CHANNEL_ECO=1` the older full ECO round of
+`flow/common/eco.tcl`. Neither is used by the current layout, and both stay
+in the tree outside the default flow and CI. They last ran at commits
+d58f7e3 (run r16) and 8846061 (run r09)),
 `make synth-top floorplan-top place-top cts-top grt-top route-top final-top`
 (`final-top` ends with the slew ECO of `flow/top/eco_vt.tcl` and the
 partition clock balance of `flow/top/eco_clock_balance.tcl`, both cell swaps
