@@ -9,8 +9,8 @@ synthesis, floorplan, placement, clock tree and global route as they stood
 (the stages are redone only when their inputs' content changes) and started
 again at detailed routing. The checkout was moved to 011032e during the run,
 which changes only the testbench. Neither run reached the end of the
-partition's detailed routing. r33 was ended with the session and r34 was
-stopped after its seventh iteration.
+partition's detailed routing. r33 was stopped with every other job on the
+machine, and r34 was stopped after its seventh iteration.
 
 Before detailed routing the partition looked sound: 26,938 synthesized cells,
 a die of 47.088 x 141.21 um (6,649.3 um2), global routing with no overflow
