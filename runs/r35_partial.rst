@@ -48,3 +48,8 @@ the specification's limit, so it cannot grow with the cells.
 
 Not run: the hold round's routing, the GDS, the partition's views and
 sign-off, the top, and the project's own checks.
+
+``runs/mce_channel_gates_r35_route.png`` is the routed partition before the
+hold round (``scripts/placement_picture.py`` on ``5_route.odb`` with
+``--gates``): flops coloured by their gate, the gates in black. The copies
+of the bank head gates stand in four groups down the east band.
