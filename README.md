@@ -77,8 +77,8 @@ The arrival epochs cost area: the partition synthesizes to 26,938 cells and
 6,649.3 um2, under the 6,652 um2 limit by 2.7 um2. A first version with
 9-bit epochs came to 30,158 cells and would have exceeded the limit.
 
-CI on a clean clone of commit 011032e with an empty home passed all 13
-steps. Its function run of the top caught 28 of 30 mutants and 19 of 20 in
+CI on a clean clone with an empty home passed all 13 steps on commits
+011032e and 0f0890f. Each function run of the top caught 28 of 30 mutants and 19 of 20 in
 control logic. The survivors are two mutants of `queue_refill.sv` line 139,
 which no test reaches yet, and the reset value of the tRRD counter
 (`doc/design_review.rst`). The bench runs took 42 s together on a loaded
