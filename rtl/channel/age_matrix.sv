@@ -48,9 +48,10 @@ module age_matrix
   logic               promote_clk;
 
   // Entry a is older than b when its epoch is older, or, in the same epoch,
-  // when its stamp is. Epochs and stamps compare modulo 512, a being older
-  // when b trails it by 1 to 255. Stamps of live entries of one epoch are
-  // distinct, so the sign of the difference is enough.
+  // when its stamp is. Epochs compare modulo 32, a being older when b trails
+  // it by 1 to 15; stamps compare modulo 512, a being older when b trails it
+  // by 1 to 255. Stamps of live entries of one epoch are distinct, so the
+  // sign of the difference is enough.
   function automatic logic entry_older(input logic [EPOCH_W-1:0] a_epoch, input logic [SEQ_W-1:0] a_seq,
                                        input logic [EPOCH_W-1:0] b_epoch, input logic [SEQ_W-1:0] b_seq);
     logic [EPOCH_W-1:0] epoch_distance;
