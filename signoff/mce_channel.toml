@@ -71,8 +71,8 @@ reason = "the bank fields are 6 bits wide for up to 48 banks; at BANKS = 24 thei
 
 [[allow]]
 what = "unread_input"
-names = ["q_rd_data[0]", "q_rd_data[44]", "q_rd_data[45]", "q_rd_data[46]", "q_rd_data[47]", "q_rd_data[48]", "q_rd_data[49]", "q_rd_data[50]", "q_rd_data[51]", "q_rd_data[52]", "q_rd_data[53]", "q_rd_data[54]", "q_rd_data[55]", "q_rd_data[56]", "q_rd_data[57]", "q_rd_data[58]", "q_rd_data[59]", "q_rd_data[60]", "q_rd_data[61]", "q_rd_data[62]", "q_rd_data[63]"]
-reason = "an SRAM entry uses bits 43:1; bit 0 is written as 1 and 63:44 as 0, and the partition knows which entries are valid from its push and pop counts (doc/interface.rst, the SRAM entry)"
+names = ["q_rd_data[0]", "q_rd_data[49]", "q_rd_data[50]", "q_rd_data[51]", "q_rd_data[52]", "q_rd_data[53]", "q_rd_data[54]", "q_rd_data[55]", "q_rd_data[56]", "q_rd_data[57]", "q_rd_data[58]", "q_rd_data[59]", "q_rd_data[60]", "q_rd_data[61]", "q_rd_data[62]", "q_rd_data[63]"]
+reason = "an SRAM entry uses bits 48:1 (48:44 the arrival epoch); bit 0 is written as 1 and 63:49 as 0, and the partition knows which entries are valid from its push and pop counts (doc/interface.rst, the SRAM entry)"
 
 [[allow]]
 what = "unread_input"
