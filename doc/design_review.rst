@@ -340,6 +340,100 @@ since. A row whose test has not been run says so.
        of tREFI between neighbouring channels) in the run test=workload.
      - passes in the testbench run test=workload (``run.test=workload``)
 
+Faults found after run r31
+--------------------------
+
+Rows C1 to C5 are faults of the RTL of run r31 (commit ca46d6b) and of its
+flat constraints, found by simulation at the block's ports and by reading
+the constraints. The tests are cases of the locked testbench's runs. Each
+fails on the RTL before its mend and passes on commit f30f40c, whose
+partition RTL is that of c576763 and whose top RTL is that of 028636f
+(``runs/bench_before_mends.rst``: the bench of f30f40c with the RTL of
+da05116, which is r31's, and of cf4abad, which holds the first mends, and
+CI's function run of f30f40c).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 24 20 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - C1
+     - A stream stops behind a request, of either stream, that waits for a
+       full channel. Stream 1 fills channel 1 and its next request waits;
+       stream 0 then stops behind its own older request or behind stream
+       1's, with reads for an open row of a channel with room, and its
+       act_budget packet is never taken. With act_budget 0 the block hangs
+       until reset.
+     - serious
+     - The take decision keeps arrival order within a channel only: either
+       waiting request of a stream is taken when its channel has room and no
+       older request to that channel, of either stream, is left behind
+       (``stream_port``, ``address_mapper``; specification, "Request path
+       at the top").
+     - Cases ``held_stream``, ``refresh_staging`` and ``crossed_streams`` in
+       the testbench run test=directed, with the streams in both roles.
+     - fail on the RTL of da05116 (all three) and of cf4abad
+       (``crossed_streams``); pass on f30f40c
+   * - C2
+     - A row miss starved by act_budget 0 holds stamping for good: the
+       hits behind it fill the channel's staging FIFO, both streams stop,
+       and the packets that restore the budget wait behind them.
+     - serious
+     - A hold that reaches ``HOLD_LIMIT`` closes the channel's arrival
+       epoch; every SRAM entry carries its 5-bit epoch and requests compare
+       by epoch before stamp (``sequence_hold``, ``age_matrix``,
+       ``queue_refill``, ``mapper_lane``; specification, "Stamp sizing").
+       See E4.
+     - Case ``starved_miss`` in test=stamp and ``closed_epochs`` in
+       test=budget.
+     - fail on the RTL of da05116; pass on f30f40c
+   * - C3
+     - Requests queued behind a head that trailed by ``SEQ_HOLD`` lose their
+       first-come first-served place: with the first mend, a head written
+       while it trailed ranked below every trailing head whatever its stamp,
+       and a follower's wrapped stamp after a hold that ran out ranked it
+       as young, so B (bank 1) issued before the older, ready A2 (bank 0).
+     - serious
+     - The arrival epochs of C2.
+     - Cases ``trailing_order`` and ``behind_closed`` in test=stamp, and the
+       run test=behind (``behind_closed`` in channels 1 to 7).
+     - fail on the RTL of cf4abad (all) and of da05116 (``behind_closed``);
+       pass on f30f40c
+   * - C4
+     - An ACT denied by the arbiter and cancelled for a refresh stays in
+       its bank's tRC and tRAS, and the decision edge that cancels it
+       chooses nothing: a REF due with every bank closed waits tRC after
+       the slot of an ACT that never left.
+     - moderate
+     - A cancelled ACT leaves no timings, and the edge that cancels it
+       chooses the PREA or REF that is due (``bank_fsm``,
+       ``channel_timer``, ``issue_select``, ``act_request``).
+     - Cases ``refresh_after_denial`` and ``refresh_after_act`` in
+       test=budget.
+     - fail on the RTL of da05116; pass on f30f40c
+   * - C5
+     - The flat shift-mode constraints held every scan flop's SE pin
+       constant, so only the clock gates' SE pins were timed from
+       ``scan_enable``, while the partition's functional constraints leave
+       its setup untimed on the strength of that flat check.
+     - serious
+     - ``flow/flat/mce_block.shift.sdc`` leaves the SE pins free, and
+       ``make flat-timing`` times ``scan_enable`` to every SE pin for setup
+       and hold at SS and FF and fails on a pin without a path or with a
+       negative slack.
+     - ``make flat-timing`` on the routed netlists and parasitics of both
+       levels.
+     - not yet run on a routed layout: the top of run r36 stopped in
+       detailed routing. On placement-stage netlists with ideal clocks
+       (estimates) every SE pin has a path, setup +1,501.6 ps at SS and
+       hold +24.0 ps at FF; on the old constraints 34,649 SE pins had no
+       path and the check failed
+
 Clock gating hazards of release 1.1
 -----------------------------------
 
@@ -471,12 +565,18 @@ describes code that 028636f replaced. Run ``behind`` now runs
 RTL of 028636f with that run added (``signoff run signoff/mce_top.toml
 --only design,bench,coverage,mutants``) caught 28 of 30 and 19 of 20, the
 ``sequence_hold`` mutant among them. Its survivors are the two
-``queue_refill`` mutants and the ``channel_timer`` control row.
+``queue_refill`` mutants and the ``channel_timer`` control row. The
+partition's sign-off of run r36 (RTL of c576763) caught 26 of 30 and 20 of
+20; its survivors are the ``act_request`` row and the three rows marked
+r36. CI's
+function run of the top on commit f30f40c, whose RTL differs from that of
+028636f and c576763 only in a comment, gave the same score and the same
+three survivors.
 
 =====  ===========================================  ====================================================
 Level  Mutant                                       Why the testbench does not see it
 =====  ===========================================  ====================================================
-part.  ``act_request.sv`` line 96:                  The arbiter grants only a channel that asked, and a
+part.  ``act_request.sv`` line 98 (96 before):      The arbiter grants only a channel that asked, and a
        ``held_valid_q & held_staged_q`` stuck at 1  channel asks only for a held, staged ACT, so inside
        in ``granted``                               the block a grant never arrives otherwise. A bench
                                                     at the partition's ports could send one.
@@ -499,4 +599,17 @@ top    ``queue_refill.sv`` line 139 (028636f):      ``queued`` counts only where
 top    ``channel_timer.sv`` line 122 (control):     The tRRD counter leaves reset at 1 in place of 0
        reset value of ``rrd_wait_q`` bit 0          and runs out on the next edge, more than 500 cycles
        inverted                                     before the first ACT can follow the reset wait.
+part.  ``issue_select.sv`` line 96 (r36):           ``open_kept`` is read only on the edge that cancels
+       bank 23's ``bank_open`` stuck at 0 in        a held ACT for a refresh, so the mutant needs bank
+       ``open_kept``                                23 open on such an edge. Not traced: the cases that
+                                                    cancel an ACT (``refresh_after_denial``,
+                                                    ``refresh_after_act``) seem not to do that.
+part.  ``bank_head.sv`` line 133 (r36): bit 3 of    Not analysed in full. Bit 3 of an epoch is 1 only
+       bank 2's ``next_epoch_q`` stuck at 0         from a channel's eighth closed epoch on, and the
+                                                    cases that close epochs may close fewer before
+                                                    bank 2 of that channel holds a next entry.
+part.  ``sequence_hold.sv`` line 70 (r36):          ``at_edge`` marks a head whose epoch is the oldest
+       ``at_edge`` stuck at 0                       the 5-bit window allows, which needs 15 closed
+                                                    epochs live in one channel. No test reaches that
+                                                    safeguard.
 =====  ===========================================  ====================================================

@@ -461,28 +461,31 @@ balance. At the top, the tree stage then trims the tree builder's delay
 chains and lets the gates of small, late groups (122 in run r31, raised to
 ``ICGx2`` or ``ICGx3``) drive their flops directly; the SRAM port gates
 hang on a branch of their own from the root buffer. In the partition, a
-gate whose registers spread over more than 80 um gets a copy at each group
-of registers (57 copies of 43 gates, 189 gates in all), so that no gated
-subtree crosses the partition; its leaves spread over 60.4 ps at SS in run
-r31 (at most 80). The block's leaves spread over 110.5 ps at SS in r31,
+gate whose registers spread over more than 60 um gets a copy at each group
+of registers (97 copies of 51 gates, 229 gates in all, in run r36), so
+that no gated subtree crosses the partition; its leaves spread over 60.4
+ps at SS in run r31 (at most 80), with copies at 80 um and the RTL before
+the arrival epochs. No newer clock report exists. The block's leaves spread over 110.5 ps at SS in r31,
 over the 100 ps limit: the top's leaves span 422.5 to 533.0 ps against the
 partitions' 456.9 to 525.2, the earliest being the SRAM read clock pins;
 this is open. Every gate opens in
 shift mode and while reset is held, so scan and reset behave as in release
-1.0. In the partition 91.9% of the flops sit behind a gate (70.2% in 1.0),
-at the top 90.2% (none in 1.0).
+1.0. In the partition 91.5% of the flops sit behind a gate (run r36; 70.2%
+in 1.0), at the top 90.2% (run r31; none in 1.0).
 
-Run r31 (a clean-checkout run of release 1.1's flow, commit ca46d6b; the
-partition signed off, the top OPEN on the two 'tool:' rows) reads the
-partition at 2.410 mW on the workload (clock tree 1.042, flops 0.733,
-logic 0.635, leakage 0.052 mW), 30.9% under 1.0's 3.485 mW; the top's own
+Run r36 (a clean-checkout run of commit f30f40c, the corrected RTL; the
+partition signed off, the top not finished) reads the partition at 2.663
+mW on the workload (clock tree 1.241, flops 0.788, logic 0.635, leakage
+0.061 mW), 23.6% under 1.0's 3.485 mW. Run r31 (commit ca46d6b, the RTL
+before the corrections; the top OPEN on the two 'tool:' rows) read the
+partition at 2.410 mW, and the top's own
 logic at 4.554 mW (clock 2.609, flops 0.935, logic 1.010 mW; 8.075 mW in
 1.0); and the block at 45.11 mW (57.24 mW in 1.0), 35.83 mW with the SRAMs
 at the required 1.5 mW each. The SRAM figures rest on the typical-only SRAM
 view and the limits' added power, so the block figures are estimates. The
 views of a 1.1 partition carry the gates inside their clock latency like
 any other tree cell; sign-off's clock latency of the partition reads
-307.1 ps in r31 (314.1 ps in r28).
+331.7 ps in r36 (307.1 ps in r31).
 
 Scan and test modes
 -------------------
@@ -493,8 +496,8 @@ their level.
 =========  ==============================================  ===================================
 Chains     Where                                           Flops
 =========  ==============================================  ===================================
-0 to 31    four in each partition, ``4N`` to ``4N + 3``    966, 966, 966 and 963 in each
-           in partition ``N``                              partition (run r18)
+0 to 31    four in each partition, ``4N`` to ``4N + 3``    1,041, 1,041, 1,041 and 1,040 in
+           in partition ``N``                              each partition (run r36)
 32, 33     the top                                         1,894 and 1,893 (run r19)
 =========  ==============================================  ===================================
 

@@ -680,13 +680,18 @@ the subtrees of the bank heads' gates ended up to 124 ps after their gates'
 outputs, against 53 to 66 ps under compact groups, and set the partition's
 leaf spread at 92.7 ps against the 80 ps limit. Before the tree, the
 partition's flow therefore gives a gate whose registers span more than
-80 um (half perimeter of their box) one copy for each group of registers
-within 80 um, cut at the median of the longer side and never under 8
+60 um (half perimeter of their box) one copy for each group of registers
+within 60 um, cut at the median of the longer side and never under 8
 registers a group; each copy sits at its group's centroid on the gate's
-clock, enable and scan enable. On r28's placement this made 57 copies of
-43 gates and took the spread on the global-route estimate from 106.9 to
-66.0 ps (run r30). Every register keeps its enable, and the gated share is
-unchanged. The
+clock, enable and scan enable. On r28's placement, copies at 80 um (57 of
+43 gates) took the spread on the global-route estimate from 106.9 to
+66.0 ps, and copies at 60 um (87) to 65.6 ps (run r30). With the 5-bit
+epochs the bank head registers share one band of about 20 x 90 um, so at
+80 um the copies of the 48 head and next gates met at two points, and
+detailed routing stalled at about 100 violations around one of them (runs
+r33 and r34); at 60 um each of those gates is cut in four. On the current
+placement this makes 97 copies of 51 gates (runs r35 and r36). Every
+register keeps its enable, and the gated share is unchanged. The
 routed wires below two gates can differ enough from the estimates that a
 short path between the two groups (a bank's next entry copied into its
 head) misses hold at FF after the flow had repaired it on its estimate, as
@@ -783,55 +788,31 @@ Partition outline
 ~~~~~~~~~~~~~~~~~
 
 ``flow/floorplan.py`` derives the partition's outline from the synthesized
-netlist. At 24 banks synthesis gave 24,426 cells of 3,111 um2 (0.127 um2 a
-cell on average) with 3,861 flops in run r12. From that we take out the
-160 um2 of synthesis buffers, which are removed before placement, and add
-0.073 um2 for each flop (281 um2), because a scan flop is five sites wider
-than the flop it replaces. Port buffers and repair then add 2.6% in
-placement (run r12). The clock tree, hold repair and the repairs at global
-routing added 6% in run r12, and 1.5 points of that were hold buffers on the
-command registers' clk_core to divided-clock paths, which the flow no longer
-pads. We therefore take 4.5%, which gives 3,466 um2 of routed cells. With
-1,473 tap cells (43 um2) at 62% utilization, a 3:1 outline whose width is a
-whole number of sites and M5 tracks (steps of 0.432 um) comes to 44.928 by
-134.73 um (6,053 um2), 61.9% expected. The core is 42.768 by 132.57 um inside
-a 1.08 um margin. The first plan of 42 by 126 um took 0.13 um2 a cell after
-scan and left out the growth in the layout. The outline at 32 banks was
-51.84 by 155.52 um.
+netlist. The current RTL, with its 5-bit arrival epochs, synthesizes to
+26,938 cells of 3,430.8 um2 with 4,163 flops (run r36). From that we take out
+the 186.8 um2 of synthesis buffers, which are removed before placement, and
+add 0.073 um2 for each flop (303.5 um2), because a scan flop is five sites
+wider than the flop it replaces. Port buffers and repair then add 2.6% in
+placement (run r12), which gives 3,639.7 um2, and the clock tree, hold
+repair and the repairs at global routing 4.5% more, which gives 3,803.5 um2
+of routed cells. With 1,545 tap cells at the 62% target, a 3:1 outline whose
+width is a whole number of sites and M5 tracks (steps of 0.432 um) comes to
+47.088 by 141.21 um (6,649.3 um2), 61.6% expected. The core is 44.928 by
+139.05 um inside a 1.08 um margin. The outline is 2.7 um2 under the 6,652
+um2 that die cost allows, so it cannot grow further; a first form of the
+epochs with 9-bit epochs came to 30,158 cells and would not have fitted.
 
-The routed partition of run r12 holds 3,533 um2 of cells and taps without
-filler, 61.1% of the core:
-
-=================================  ===========  ===========
-Item                               r07          r12
-=================================  ===========  ===========
-hold buffers                       2,917        998
-hold buffer area                   212.6 um2    72.8 um2
-other repair buffers               1,300        956
-other repair buffer area           254.5 um2    83.4 um2
-clock buffers and inverters        527          468
-cells and taps                     3,869 um2    3,533 um2
-utilization                        66.9%        61.1%
-=================================  ===========  ===========
-
-Run r07 had stitched its scan chains by location before the clock tree was
-built, so four links in five crossed from one clock leaf to another and took
-hold buffers against the derate on the uncommon clock paths. The chains are
-now stitched again in clock-tree order after the tree (run record r12). Run
-r12 was built on the earlier outline of 45.36 by 136.08 um (6,172.6 um2).
-Both outlines are inside the 6,652 um2 that die cost allows. The routed
-partition of run r18, at 44.928 by 134.73 um, holds 273 hold buffers (193
-at the tree, 80 at global route) and the 187 leaf buffers of the split
-clock leaves (section "Clock insertion and skew"), and its cells and taps
-take 62.2% of the core (``make measure``).
-
-The gated partition of release 1.1 adds 132 clock gates (34.6 um2) and more
-hold buffers (655 in run r26, 47.8 um2, against 295), and at 64.1% it went
-over the window (run r26). The tree builder now runs without its dummy
-loads (273 of them, 25.9 um2) and with ``BUFx4f`` as the sink-cluster
-buffer, and the repair at global route works to 25% below the slew limit in
-place of 30% (run record r27). Run r28's routed partition holds its cells
-and taps in 63.5% of the core.
+The growth figures come from release 1.0's partition and leave out the
+clock gates of release 1.1, their copies (97 of 51 gates in run r36) and
+the hold round on the routed partition. In run r36 sign-off reads 3,977.9
+um2 of cells in the routed partition, and its cells and taps
+take 64.3% of the core (``make measure``), over the 62 +/- 2% window. The
+growth against the estimate is the clock gates (132 gates and their 97
+copies), the leaf buffers of the split clock leaves (156), and the hold
+buffers: 496 at the tree, 114 at global route and 580 in the hold round
+(run record r36).
+The partitions of earlier RTL were 44.928 by 134.73 um (6,053.1 um2, runs
+r15 to r31) and 45.36 by 136.08 um (run r12).
 
 Die
 ~~~
@@ -843,10 +824,10 @@ margin, with the partitions snapped to the 0.192 um macro grid. Up and down,
 it holds two partitions, two port strips of four rows with their keep-outs
 and the spine, on the row grid. The spine holds two SRAM zones of 9.98 um
 (8.36 um of SRAM and three 0.54 um keep-outs) and a logic band of 22.14 um.
-With the partitions of 45.36 by 136.08 um of run r12, the die of run r13
-came to 193.21 by 320.76 um (61,975 um2). With the partitions of 44.928 by
-134.73 um, the die of runs r15 and r18 is 191.43 by 318.60 um (60,989.6 um2). Both
-are inside the 68,000 um2 that die cost allows.
+With the partitions of 47.088 by 141.21 um the die is 200.124 by 329.94 um
+(66,029.0 um2, run r36), inside the 68,000 um2 that die cost allows. With
+the partitions of 44.928 by 134.73 um of earlier RTL it was 60,989.6 um2 in
+release 1.0 (run r20) and 60,782.9 um2 in run r31.
 
 The band is sized from the top's synthesized area (2,938 um2 for 23,056
 cells in run r13), grown by 19% for scan, port buffers, the tree, repair and
@@ -1083,7 +1064,11 @@ clocks above. The exceptions that the constraints carry are these.
   shift-mode constraints time ``scan_enable`` from the port to the SE pin of
   every scan flop and clock gate against ``clk_shift`` (10 ns), for setup
   and hold at SS and FF, and ``make flat-timing`` fails when an SE pin has
-  no path or a negative slack. Its hold stays timed in the flow.
+  no path or a negative slack. Its hold stays timed in the flow. On the
+  current RTL that flat check has run only on placement-stage netlists
+  with ideal clocks, where every SE pin has a path and positive slack; it
+  has not yet run on a routed top, so this exception's reason is shown on
+  estimates only.
 * In the same flow-only constraints, hold into the D pins of the 48 command
   registers is left to sign-off. With both corners loaded, the flow gives the
   divided clocks the slow corner's latency up to the divider at the fast

@@ -22,6 +22,8 @@ RTL of da05116 (the RTL of r31)
 
    PASS  design       14 of 14 items passed, 7 s
    FAIL  bench        12 of 16 items passed, 182 s
+           note: the runs took 44 s in all; over 40 s makes gatesim and
+           mutants slow
 
 Failed runs and the cases whose checks fired in them (count of ERROR lines):
 

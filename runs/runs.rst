@@ -8,9 +8,11 @@ DRC is detailed routing's own violation count. Figures of a row whose stage
 is "signoff" come from ``signoff run`` with extracted parasitics. The main
 figures of the last recorded sign-off run of each level are kept in
 ``runs/signoff.csv``, which ``signoff run --record`` writes and ``make
-signoff RECORD=1`` fills for a full run. It now holds r31, the clean-checkout
-run of commit ca46d6b (release 1.1's flow, partition SIGNOFF PASS, top OPEN on
-the two 'tool:' rows); release 1.0's figures (r20) are in the file at tag v1.0. A count with a plus sign is the router's count at the
+signoff RECORD=1`` fills for a full run. Its partition rows are r36's, the
+clean-checkout run of commit f30f40c (the corrected RTL; its second
+partition sign-off, with the configuration of ac220d9), and its top rows
+are still r31's (commit ca46d6b), because the top of r36 did not finish;
+release 1.0's figures (r20) are in the file at tag v1.0. A count with a plus sign is the router's count at the
 iteration where the run's record ends.
 
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
@@ -74,6 +76,8 @@ r32   top         clean checkout of 50133a1   detailed route, cut  +154.5     0 
 r33   channel     clean checkout of c576763   detailed route, cut  > 0        0      --         0         98+    6,649 die     r33_r34
 r34   channel     r33's stages, 1489e1e       detailed route, cut  > 0        0      --         0         102+   6,649 die     r33_r34
 r35   channel     gate copies at 60 um        hold round, cut      > 0        0      +8.0       0         0      6,649 die     r35
+r36   channel     clean checkout of f30f40c   GDS, signoff PASS    +80.4      0      +5.6       0         0      6,649 die     r36
+r36   top         clean checkout of f30f40c   detailed route, cut  +177.7     0      +15.0      0         24+    66,029 die    r36
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
 
 RTL freeze
@@ -112,6 +116,16 @@ c7498a7    partition assertions held off while ``scan_enable`` is 1, and   the t
            ``issue_select``, ``act_request``: a cancelled ACT leaves no    ACT that was cancelled and never left. Each
            timings, and its decision edge chooses the PREA or REF that     has a directed case that fails on da05116
            is due                                                          (commit ea0108d)
+5cfbb16,   ``stream_port``, ``address_mapper``: either waiting request of  simulation at the block's ports (RTL of
+028636f    a stream is taken when its channel has room and no older        cf4abad): with the first mends a stream still
+           request to that channel, of either stream, is left behind       stopped behind a request for a full channel
+                                                                           (``crossed_streams``)
+c576763    ``sequence_hold``, ``age_matrix``, ``queue_refill``,            ``trailing_order`` failed on cf4abad: the head
+           ``mapper_lane``: every SRAM entry carries a 5-bit arrival       groups of 50133a1 lost the first-come
+           epoch, and a hold that reaches ``HOLD_LIMIT`` closes the        first-served place of requests behind a
+           channel's epoch; requests compare by epoch, then stamp          trailing head (run record
+                                                                           ``bench_before_mends``)
+f30f40c    the comment above ``entry_older`` in ``age_matrix``; no logic   the comment gave epochs modulo 512
 =========  ==============================================================  ==============================================
 
 Release bars

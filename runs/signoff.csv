@@ -1,19 +1,19 @@
 name,figure,value
 mce_channel,bench_one_bank_requests_per_cycle,2
-mce_channel,bench_random_requests_per_cycle,1.1943
+mce_channel,bench_random_requests_per_cycle,1.2197
 mce_channel,bench_requests_per_cycle,2
-mce_channel,cell_area_um2,3615.36
-mce_channel,core_area_um2,5669.75
-mce_channel,die_area_um2,6053.15
+mce_channel,cell_area_um2,3977.93
+mce_channel,core_area_um2,6247.24
+mce_channel,die_area_um2,6649.3
 mce_channel,excepted_endpoints,0
 mce_channel,exceptions,4
-mce_channel,hold_slack_ns,0.003905
+mce_channel,hold_slack_ns,0.005591
 mce_channel,period_ns,1.25
-mce_channel,power_mw,2.40966
-mce_channel,setup_slack_ns,0.035843
-mce_channel,synth_cells,24476
-mce_channel,timed_endpoints,15966
-mce_channel,wire_length_um,184798
+mce_channel,power_mw,2.66333
+mce_channel,setup_slack_ns,0.080447
+mce_channel,synth_cells,26938
+mce_channel,timed_endpoints,17246
+mce_channel,wire_length_um,211749
 mce_top,bench_one_bank_requests_per_cycle,2
 mce_top,bench_random_requests_per_cycle,1.1943
 mce_top,bench_requests_per_cycle,2

@@ -9,276 +9,168 @@ channel partition from the 800 MHz clk_core. The kit is ASAP7. The block is
 built in two levels: the channel partition `mce_channel`, hardened once and
 placed eight times, and the top `mce_top`.
 
-<img src="runs/mce_top_route_r31.png" width="240" alt="mce_top routed: eight partitions (grey) above and below the spine, queue SRAMs along the spine, top logic in the band between them">
+<img src="runs/mce_channel_route_r36.png" width="120" alt="mce_channel routed in run r36: 47.088 x 141.21 um, cells by kind">
 
-The current release is **release 1.0** (tag `v1.0`, commit a0125c3). The
-main branch now carries the work towards release 1.1, which gates the clocks
-of both levels and is not yet signed off (section "Release 1.1" below), and
-the corrections of the faults found after run r31 (section "Corrections
-after r31"), whose RTL has not yet been laid out and signed off in its final
-form. The table of targets is release 1.0's.
+## Status
 
-In release 1.0 the partition `mce_channel` is
-signed off: `signoff run` ends SIGNOFF PASS, and SIGNOFF PASS under the
-release bars. The top `mce_top` is not: its sign-off is OPEN on the two
-command-port 'tool:' rows of `signoff/pending`, which the release bars do
-not accept, and flat timing of the whole block stands in for them and
-passes. Every check of the project's own passes on the release's layout
-(flat timing, clock report, utilization, channels, SLVT share, scan flush,
-four-state reset, divider phase).
+The current release is **release 1.0** (tag `v1.0`, commit a0125c3). Its
+figures and targets are in the README at that tag and in
+`runs/r20_make_signoff.rst`. The main branch carries release 1.1, which
+gates the clocks of both levels, and the corrections of five faults found
+after run r31. Release 1.1 is not released and not tagged.
 
-The figures come from run r20: `make signoff NUM_CORES=15 RECORD=1` on a
-clean checkout of the release commit a0125c3 in an empty build folder, both
-levels from RTL to GDS, sign-off and the block checks, then `make
-divider-phase`. Its final netlists of both levels are identical (SHA-256)
-to those of runs r18 and r19, from which the table's figures were first
-taken, and every figure below is repeated by r20 (`runs/r20_make_signoff.rst`).
-`make handoff` was last run on r19, whose netlists are the same.
+**Main is not signed off.** Its layout run is r36, `make signoff
+NUM_CORES=12 RECORD=1` on a clean clone of commit f30f40c
+(`runs/r36_make_signoff.rst`). The partition `mce_channel` is laid out and
+signed off: GDS, SIGNOFF PASS with 27 checks passed, scan flush of its four
+chains. The top `mce_top` reached detailed routing and was stopped there at
+24 violations, 16 of them command-port pins at the die's edges placed 12 nm
+beside or under VDD shapes on M5, which no routing pass can clear. So the
+top has no GDS, views or sign-off of the corrected RTL, and the block-level
+checks (flat timing with its `scan_enable` check, clock report, the top's
+utilization and channels, scan flush, four-state check of the layout,
+divider phase on the final netlists) have not run on it. The last finished
+top layout is r31 of commit ca46d6b (`runs/r31_make_signoff.rst`), which
+has none of the corrections below.
 
-## Corrections after r31 (in progress)
+Release 1.1 gates every register group that loads under a shared enable
+through `ICGx1` gates (specification, "Clock gating"): in the partition of
+r36, 3,810 of 4,163 flops (91.5%) sit behind 229 gates, 132 and 97 copies
+of 51 gates whose registers spread over more than 60 um. CI passed all 13
+steps on a clean clone of commit ac220d9 with an empty home.
 
-Seven faults were found after r31 by simulation at the block's ports and by
-reading the constraints. Each is mended in the RTL of commit 028636f (the
-partition's RTL is that of c576763) or in the flow and CI, with a test that
-fails before the mend:
+## Corrections since run r31
 
-| Fault | Mend | Test |
-|---|---|---|
-| A stream head waiting for a full channel stopped the other stream's requests to every channel, and later a request for a channel with room still waited behind its own stream's request for a full channel, which could hang the block under act_budget 0 | `stream_port`, `address_mapper`: arrival order is kept within a channel only. Either waiting request of a stream can be taken, when its channel has room and no older request to that channel, of either stream, is left behind (specification, "Request path at the top") | `held_stream`, `refresh_staging`, `crossed_streams` in run `directed` |
-| A row miss starved by act_budget 0 held stamping for good, so both streams stopped ahead of the packet that restores the budget, and later requests queued behind a trailing or starved head could lose their place | `sequence_hold`, `age_matrix`, `queue_refill`, `mapper_lane`: a hold of `HOLD_LIMIT` (1024) cycles ends by closing the channel's arrival epoch, each SRAM entry carries its 5-bit epoch, and requests compare by epoch before stamp, so the order is exact for every request (specification, "Stamp sizing"; interface, "Queue entries") | `starved_miss`, `trailing_order` and `behind_closed` (two variants each) in run `stamp`, `closed_epochs` in run `budget`; the reference model's tests |
-| An ACT cancelled for a refresh kept its tRC in the bank, and its decision edge chose nothing | `bank_fsm`, `channel_timer`, `issue_select`, `act_request`: a cancelled ACT leaves no timings, and the edge that cancels it chooses the PREA or REF that is due | `refresh_after_denial`, `refresh_after_act` in run `budget` |
-| `scan_enable` reached the scan flops' SE pins untimed in every run | `flow/flat/mce_block.shift.sdc` leaves the SE pins free; `make flat-timing` times `scan_enable` to all SE pins for setup and hold and fails on a pin without a path | the check fails on the old constraints (34,649 pins without a path, on placement-stage netlists) |
-| CI accepted any number of unconstrained top endpoints under the 'tool:' rows | `scripts/top_endpoints.py`, CI steps `top-endpoints-cases` and `top-endpoints`, and `make signoff`: the top's unconstrained endpoints must be exactly the command ports (and forwarded clocks in shift) of the RTL | `tests/cases/top_endpoints/bad_extra` and `bad_missing` must fail |
+Each fault is mended in the RTL of commit f30f40c (the partition's RTL is
+that of c576763, the top's that of 028636f; f30f40c changes only a comment
+of `age_matrix.sv`) or in the flat constraints. Each test fails on the RTL
+before its mend and passes on f30f40c (`runs/bench_before_mends.rst`: the
+testbench of f30f40c on the RTL of da05116, which is r31's, and of cf4abad,
+which holds only the first mends; and CI's function run of f30f40c, bench
+16 of 16). The design review gives each as rows C1 to C5
+(`doc/design_review.rst`).
 
-The new testbench cases fail on commit cf4abad (`crossed_streams`,
-`trailing_order`) or da05116 (the others) and pass on 028636f, with all 15
-runs of `signoff run --only design,bench`. `behind_closed` and
-`closed_epochs` test the epochs and were shown to fail on altered copies of
-the RTL (no hold for requests behind a closed entry, a mapper that never
-steps its epoch, rows chosen by bank number). Run `behind` (commit 011032e)
-repeats a shortened `behind_closed` in channels 1 to 7, because a mutant of
-`sequence_hold` in channel 5 survived while the case ran in channel 0 only.
-The existing case `stream_order` now sends its two requests to the full
-channel, because a request for a channel with room is no longer held behind
-the full one. Its checks are unchanged. With act_budget 0 a channel can
-still fill (seven places a bank, four staging places, or, as a safeguard that
-no test reaches, 15 closed epochs live), and a sender must then restore the
-budget on a stream that is not stopped by it (interface, "Activate loop and
-budget").
-
-The Murphi models cover both mends (`model/README.rst`): the pipeline model
-has the stamp mirror, behind marks, hold limit, freeze and 2-bit epochs, and
-`mce_take.m` checks the take rule with two streams and two channels. With
-two threads all five runs pass and each of the 44 broken variants fails on
-the property it names.
-
-The arrival epochs cost area: the partition synthesizes to 26,938 cells and
-3,430.8 um2 (`make floorplan-channel` on c576763), and its outline comes to
-6,649.3 um2, under the 6,652 um2 limit by 2.7 um2. A first version with
-9-bit epochs came to 30,158 cells and would have exceeded the limit.
-
-CI on a clean clone with an empty home passed all 13 steps on commits
-011032e and 0f0890f. Each function run of the top caught 28 of 30 mutants and 19 of 20 in
-control logic. The survivors are two mutants of `queue_refill.sv` line 139,
-which no test reaches yet, and the reset value of the tRRD counter
-(`doc/design_review.rst`). The bench runs took 42 s together on a loaded
-machine, over the 40 s that sign-off asks for.
-
-Not yet closed: the corrected RTL has no layout of record. The partition's
-detailed routing stalled at about 100 violations in runs r33 and r34, every
-one in a 4 x 4 um spot where the clock gate copies of the bank heads met
-(`runs/r33_r34_route_stall.rst`). Commit 3992a77 cuts those gates in four
-in place of two. Run r35, `make signoff NUM_CORES=12 RECORD=1` of 3992a77 in
-r33's build folder (synthesis, floorplan and placement are the same), is the
-layout run for it. Its detailed routing reached zero violations in the
-eighth iteration (r34 stood at 102), and it was stopped in the partition's
-final stage, so it has no sign-off figures yet (`runs/r35_partial.rst`).
-The partition's utilization is likely to read above the 64% edge of `make
-measure`'s window, because the die cannot grow past the specification's
-limit. The last partition figures are r32's (RTL
-of 50133a1, `runs/r32_partial.rst`), which no longer describe the design.
-Also open: the partition mutant of r32 (`config_regs.sv` line 33); the flat
-run's `scan_enable` figures so far are an estimate on placement-stage
-netlists with ideal clocks (setup +1,501.6 ps at SS, hold +24.0 ps at FF);
-the RTL's assertions, among them the epoch window of `sequence_hold`, are
-not enabled in sign-off's bench build, and a Verilator build of the bench
-with them did not finish compiling in 40 minutes; and the comment of
-`age_matrix.sv` says that epochs compare modulo 512, where they compare
-modulo 32 (it is left for the next RTL change, because any change to the
-partition's RTL files starts its layout again from synthesis).
-
-## Release 1.1 (clock gating, in progress)
-
-Every register group that loads under a shared enable now sits behind an
-`ICGx1` gate through the `clock_gate` wrapper: 132 gates in the partition and
-282 at the top, the 16 SRAM port gates included (specification, section
-"Clock gating", which also lists what stays on the free clock and why). The
-testbench is the released one, locked, and passes unchanged on the gated
-RTL and at gate level. The baseline is run r21, release 1.0 built again from
-its tag with identical netlists (`runs/r21_release_1_0_baseline.rst`).
-
-Release 1.1 is not yet released and not tagged. The latest clean-checkout
-run is r31, `make signoff NUM_CORES=15 RECORD=1` on a fresh clone of commit
-ca46d6b in an empty build folder, then `make divider-phase`
-(`runs/r31_make_signoff.rst`). Its partition is signed off (SIGNOFF PASS,
-27 checks), its top is OPEN on nothing but the two command-port 'tool:'
-rows, as in 1.0, and flat timing, scan flush, the four-state check and the
-divider-phase check pass. Two of the project's own checks fail: the clock
-report finds the block's leaves spread over 110.5 ps at SS (at most 100;
-each partition 60.4 ps, at most 80), and `make measure` reads the
-partition's utilization at 64.4% (62 +/- 2). The 1.1 column below is r31;
-r28 was the run before it (`runs/r28_make_signoff.rst`), and the tree-stage
-trials that led from r28 to r31 are run records r29 and r30. These figures
-come from commit ca46d6b; later commits change only records and documents.
-
-| Figure | 1.0 (r21) | 1.1 (r31) |
-|---|---|---|
-| Partition flops behind a gate | 2,712 of 3,861 (70.2%) | 3,551 of 3,863 (91.9%), 189 gates (132 and 57 copies) |
-| Top flops behind a gate | 0 of 3,787 | 3,377 of 3,745 (90.2%), 282 gates |
-| Partition power, workload (target <= 3.14 mW) | 3.485 mW | 2.410 mW, 30.9% less |
-| Partition clock, sequential, combinational, leakage power | 1.424, 1.392, 0.670, 0.064 mW | 1.042, 0.733, 0.635, 0.052 mW |
-| Top's own power, workload (target <= 5.2 mW) | 8.075 mW (57.237 less 49.162 of macros) | 4.554 mW (45.111 less 40.557), 43.6% less |
-| Top's own power by kind | flops 3.82, clock tree 3.11, other logic 1.09 mW (by unit, r21) | clock 2.609, sequential 0.935, combinational 1.010 mW (sign-off's classes; their sum is the top's own power) |
-| Block power | 57.24 mW, 47.96 mW with the SRAMs at 1.5 mW | 45.11 mW, 35.83 mW with the SRAMs at 1.5 mW (estimates: typical-only SRAM view) |
-| Partition setup at SS, func / shift | +56.6 / +4,430.3 ps, TNS 0 | +35.8 / +4,483.8 ps, TNS 0 |
-| Partition hold func SS, TT, FF | +17.5, --, +5.7 ps | +23.5, +11.0, +3.9 ps |
-| Partition hold shift SS, TT, FF | +16.2, --, +5.1 ps | +23.5, +11.1, +4.1 ps |
-| Top setup at SS, func / shift | +146.1 / +1,191.0 ps | +165.2 / +1,191.1 ps, TNS 0 |
-| Top hold SS, TT, FF (both modes) | +39.6, --, +11.3 ps | +37.4, +22.4, +11.4 ps |
-| Flat setup at SS, func / shift | +106.1 / +1,191.0 ps | +42.0 / +1,191.1 ps |
-| Flat hold at FF, func / shift | +7.2 / +7.2 ps | +6.8 / +6.8 ps |
-| Insertion at SS, clk_core / divided | 482.1-562.6 / up to 503.7 ps | 422.5-533.0 / up to 508.0 ps |
-| Skew at SS, partition / block | 75.3 / 80.5 ps | 60.4 / 110.5 ps (block fails; FF 38.1 / 80.8) |
-| Clock-pin slew at TT, partition / top | 44.0 / 20.8 ps | 32.3 / 32.9 ps |
-| Partition port skew at SS | 20.1 ps of the mean | 29.1 ps |
-| IR drop | partition 0.45% VDD, 0.30% VSS; top 0.29%, 0.39% | partition 0.20%, 0.19%; top 0.30%, 1.84% |
-| Utilization, SLVT share | 62.2%; 15.3 / 6.9 / 14.3% | 64.4% (fails); partition 10.4%, top 5.8%, block 9.9% |
-| Cells, die | partition 24,426 synthesized, 6,053.1 um2; top 23,056 synthesized | partition 24,476 synthesized, 25,629 placed, 6,053.1 um2; top 21,753 synthesized, 25,361 placed, 60,782.9 um2 |
-| Mutants | partition 29 of 30, 19 of 20; top 30 of 30, 19 of 20 | partition 28 of 30, 20 of 20; top 30 of 30, 19 of 20 |
-| Coverage, lines and branches | 100%, 100% and 100%, 98.7% | 100%, 99.5% and 100%, 98.3% |
-| Throughput, workload | 2.0 | 2.0 |
-
-Closed in 1.1: the gated RTL of both levels with its list of ungated groups
-and the gate's break-even size; the baseline (r21); the partition's sign-off
-(SIGNOFF PASS in r31) with its power (2.410 mW against 3.14), its leaf
-spread (60.4 ps, by the clock gate copies of the tree stage, run r30) and
-the divided-clock D pads (shift hold +4.1 ps at FF); the top's sign-off
-OPEN on the two 'tool:' rows alone, with its own power (4.554 mW against
-5.2, by the tree's three buffer sizes, run r29) and IR (1.84% VSS); both
-levels routed with DRC and LVS clean; flat timing in both modes at SS and
-FF; insertion delay at both levels; scan flush of every chain at both
-levels; the four-state check; `make divider-phase` on RTL and the final
-netlists of r31; the top's final balance step, which found nothing to do
-in r31 (latest partition leaf 16.0 ps ahead of the latest top flop);
-`scripts/gate_share.py`, `scripts/unit_power.py`,
-`scripts/clock_leaf_groups.tcl` and `clock_leaf_tree.py`; layout pictures
-of 1,000 pixels and more with the gates and their flops marked
-(`runs/*_r31.png`, `make pictures`); the SRAM power sentence of the
-specification; the design review's rows for the gating hazards (G1 to G7)
-and the surviving mutants of the 1.1 RTL.
-
-Open in 1.1:
-
-- Block skew 110.5 ps at SS (at most 100; r28 103.8 ps). The earliest
-  leaves are the eight SRAMs' read clock pins (about 425 to 431 ps), which
-  the tree stage leads 20 ps ahead of the earliest lane flop; that flop is
-  one of 8 behind a small collapsed gate at 454 ps. Without the SRAM pins
-  the block spans about 79 ps (`runs/r31_make_signoff.rst`). Attempts so far:
-  r28 (BUFx12 tree), r31 (three buffer sizes, partition gate copies).
-- Partition utilization 64.4% against 62 +/- 2 (r28 63.5%): the 57 gate
-  copies, the hold buffers the tree stage adds beside them and the hold
-  round's 474 buffers (r28: 262).
-- Margins thinner than 1.0's: partition hold at FF +3.9 ps func (1.0 +5.7)
-  and +4.1 ps shift (1.0 +5.1), both at the scan input `scan_in[3]` into
-  chain 3's first flop, whose input delay sits at the mean clock arrival;
-  flat hold at FF +6.8 ps (1.0 +7.2); partition setup +35.8 ps at a gate
-  copy's enable (1.0 +56.6), and flat setup +42.0 ps (1.0 +106.1).
-- No tag v1.1 and no `make handoff` of 1.1, since the release needs the
-  two checks above.
-- The hold round's session reads setup at a gate enable 20.3 ps short where
-  sign-off reads it met (r25); the round repairs hold only, and the cause of
-  the difference has not been found.
-- The surviving mutants of the 1.1 RTL are named in `doc/design_review.rst`;
-  new tests for them wait until the testbench is opened again.
-
-Release 1.0 stays buildable from its own commit: `git checkout v1.0` and
-`make signoff NUM_CORES=15` in an empty build folder. Run r21 did exactly
-that on this machine and reproduced r20's netlists bit for bit.
-
-## Targets and results (release 1.0)
-
-Run records are in `runs/` (`runs/r20_make_signoff.rst`, and
-`runs/r18_make_signoff.rst`, `runs/r19_top_clock_balance.rst` for the runs
-that first gave these figures). All figures are on extracted
-parasitics. The SRAM has a typical view only, so paths through it and the
-power and IR figures of the top are estimates. The IR split between the
-levels and the top's planned cells are the specification's own plan
-(sections "Power" and "Size of the top").
-
-| Target | Limit | Partition (r20; r18) | Top and block (r20; r19) |
+| Fault | Mend | Test: fails before, passes on f30f40c | Layout |
 |---|---|---|---|
-| clk_core | 800 MHz | met at SS, func and shift | met at SS, func and shift |
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +56.6 ps (func), +4,430.3 ps (shift), TNS 0 | top +146.1 ps (func), +1,191.0 ps (shift), TNS 0; flat +106.1 ps (func), +1,191.0 ps (shift) |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | +5.7 ps at FF, +17.5 ps at SS (func); +5.1 and +16.2 ps (shift) | top +11.3 ps at FF, +39.6 ps at SS (func), +11.3 and +39.6 ps (shift); flat +7.2 ps at FF (func), +7.2 ps (shift), +26.6 and +23.3 ps at SS |
-| Command ports | 1.0 ns column, 2.0 ns row | timed in the partition's run | flat: column setup +1,285.6 ps, hold +48.3 ps at FF; row setup +2,825.4 ps, hold +48.1 ps at FF |
-| Insertion delay | 600 ps core, 715 ps divided | port registers' mean 303.3 ps (clk_core), 282.6 (clk_col), 279.8 (clk_row) at SS | block clk_core 482.1 to 562.6 ps at SS, 275.4 to 349.5 ps at FF; divided up to 503.7 ps at SS (`make clock-report`) |
-| Skew | 80 ps partition, 100 ps block | port registers within 20.1 ps of their mean at SS | 75.3 ps in each partition and 80.5 ps across the block at SS, 58.6 and 74.1 ps at FF; clk_core to divided at the command registers -25.0 to -9.4 ps at SS (`make clock-report`) |
-| Clock-pin slew | 60 ps at TT | 44.0 ps, 0 of 3,861 pins over | 20.8 ps |
-| Slew, capacitance | Liberty's | worst 0.300 ns at SS (limit 0.32), 20.2 fF at FF (limit 23.0) | worst 0.294 ns at SS, 13.6 fF at FF |
-| Utilization | 62% in partitions | 62.2% (cells and taps over the core, `make measure`) | no target at the top |
-| Die area | 6,652 um2 partition, 68,000 um2 block | 44.928 x 134.73 um, 6,053.1 um2 | 191.43 x 318.60 um, 60,989.6 um2 |
-| Channels between partitions | <= 10 um | | 2.112 um (`make measure`) |
-| SLVT share | <= 25% of cells | 15.3% (`make measure`) | top 6.9%, block 14.3% (`make measure`) |
-| Layers | M1-M6 partition, M1-M7 top | M6 | M7 |
-| Static IR drop | 1% partition, 2% top | 0.45% (VDD), 0.30% (VSS) | 0.29% (VDD), 0.39% (VSS), estimate |
-| DRC and LVS | clean | 0 and clean | 0 and clean, the partitions traced to their pins |
-| Power (workload) | reported | 3.49 mW a partition | 57.2 mW for the block, estimate |
-| Throughput | 2 requests per core cycle | | 2.0 (workload), 2.0 (one open row a channel) |
-| Random traffic (reported) | | | 1.19 requests per cycle |
-| Divider phase, 16 divided clocks | no lost or extra edge | | passes on RTL and on the final netlists of both levels (1,411 cycles, 16,896 edges, 0 mismatches); cell models carry no delay, so the clock report stands in for skew |
-| Gate-level simulation | every run, 4 starts | 22 of 22 pass | 22 of 22 pass, `test=shift` included |
-| Scan shift | every chain | 4 chains of 966, 966, 966, 963 flops pass | all 34 chains of the block pass (34,675 flops, top chains 1,894 and 1,893) |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 98.7% |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| Planned cells | 25,000 partition, 23,500 top | 24,426 synthesized, 24,614 placed | 23,056 synthesized, 25,372 placed |
-| Release bars (`--release`) | nothing open | SIGNOFF PASS, 28 passed | SIGNOFF FAIL, 29 passed, failed: constrained (the two 'tool:' rows) |
+| 1. A stream stopped behind a request, of either stream, that waited for a full channel; with act_budget 0 the block hung (serious) | `rtl/top/stream_port.sv`, `rtl/top/address_mapper.sv`: either waiting request of a stream is taken when its channel has room and no older request to that channel, of either stream, is left behind (specification, "Request path at the top") | `held_stream`, `refresh_staging`, `crossed_streams` in run `directed` (all three fail on da05116, `crossed_streams` on cf4abad) | partition: r36, signed off; top: not finished |
+| 2. A row miss starved by act_budget 0 stopped its channel for good, and the packet that restores the budget could not be taken (serious) | `rtl/channel/sequence_hold.sv`, `age_matrix.sv`, `queue_refill.sv`, `rtl/top/mapper_lane.sv`: a hold that reaches `HOLD_LIMIT` (1024 cycles) closes the channel's arrival epoch, each SRAM entry carries its 5-bit epoch, and requests compare by epoch before stamp (specification, "Stamp sizing"; interface, "Queue entries") | `starved_miss` in run `stamp`, `closed_epochs` in run `budget` (fail on da05116) | partition: r36, signed off; top: not finished |
+| 3. Requests queued behind a head that trailed lost their first-come first-served place to younger heads | the arrival epochs of item 2 | `trailing_order` and `behind_closed` in run `stamp`, and run `behind` (fail on cf4abad; `behind_closed` also on da05116) | partition: r36, signed off; top: not finished |
+| 4. An ACT denied and cancelled for a refresh stayed in its bank's timers, and its decision edge was spent | `rtl/channel/bank_fsm.sv`, `channel_timer.sv`, `issue_select.sv`, `act_request.sv`: a cancelled ACT leaves no timings, and the edge that cancels it chooses the PREA or REF that is due | `refresh_after_denial`, `refresh_after_act` in run `budget` (fail on da05116) | partition: r36, signed off; top: not finished |
+| 5. `scan_enable` reached the scan flops' SE pins with no bound in any run | `flow/flat/mce_block.shift.sdc` leaves the SE pins free, and `make flat-timing` times `scan_enable` to every SE pin for setup and hold and fails on a pin without a path | the check fails on the old constraints (34,649 pins without a path, on placement-stage netlists) | not run on a routed layout: the top of r36 did not finish. Only estimates on placement-stage netlists with ideal clocks: setup +1,501.6 ps at SS, hold +24.0 ps at FF |
 
-Sign-off's DRC deck ran its 258 rules on 36 of the partition's 70 windows
-and 128 of the top's 640 (its default draw). Its LVS traces metal and vias
-to the cells' pins without device extraction, because the kit has no LVS
-deck. The kit has no antenna rules, so the antenna check does not apply.
+CI also checks that the top's unconstrained endpoints are exactly the
+command ports (and forwarded clocks in shift mode) of the RTL
+(`scripts/top_endpoints.py`; `tests/cases/top_endpoints/bad_extra` and
+`bad_missing` must fail), and `make signoff` runs the same check on the
+final report.
+
+With act_budget 0 a channel can still fill (seven places a bank, four
+staging places, or 15 closed epochs live, which no test reaches), and a
+sender must then restore the budget on a stream that the full channel does
+not stop (interface, "Activate loop and budget"). The Murphi models cover
+both mends (`model/README.rst`: the pipeline model with the stamp mirror,
+hold limit, freeze and 2-bit epochs, and `mce_take.m` for the take rule;
+five runs pass and each of 44 broken variants fails on the property it
+names). The arrival epochs cost area: the partition synthesizes to 26,938
+cells and its outline is 6,649.3 um2, 2.7 um2 under the 6,652 um2 limit.
+
+## Targets and results of main (run r36)
+
+The partition's figures come from its sign-off in run r36: the same
+`signoff run` on the run's build folder with the configuration of commit
+ac220d9, which only takes five stale names out of an allowance (the
+script's first run ended FAIL on them alone). All are on extracted
+parasitics. The top and block have no figures of the corrected RTL; the
+top's only ones are the flow's global-route estimates of r36. Release 1.0's
+column is run r20 (README at tag `v1.0`).
+
+| Target | Limit | Partition (r36) | 1.0 partition (r20) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | SIGNOFF PASS |
+| Setup at SS, 5% OCV, 30 ps uncertainty, 800 MHz | slack >= 0 | +80.4 ps (func), +4,456.2 ps (shift), TNS 0 | +56.6 ps, +4,430.3 ps |
+| Hold at SS, TT, FF, 10 ps uncertainty | slack >= 0 | +22.2, +11.9, +5.6 ps (func); +22.6, +11.9, +5.6 ps (shift) | +17.5, --, +5.7 ps; +16.2, --, +5.1 ps |
+| Insertion delay | 600 ps core, 715 ps divided | clk_core port registers' mean 331.7 ps at SS | 303.3 ps |
+| Port skew | 62.5 ps of the mean (sign-off's bar) | 23.0 ps clk_core, under 1 ps clk_col and clk_row | 20.1 ps |
+| Clock-pin slew | 60 ps at TT | 45.6 ps, 0 of 4,163 pins over | 44.0 ps |
+| Slew, capacitance | Liberty's | worst 0.3035 ns at SS (limit 0.32), 20.04 fF (limit 23.04), 0 pins over | 0.300 ns, 20.2 fF |
+| Utilization | 62 +/- 2% | **64.3%, over the window** (`make measure`'s script) | 62.2% |
+| Die area | 6,652 um2 | 47.088 x 141.21 um, 6,649.3 um2 | 6,053.1 um2 |
+| SLVT share | <= 25% of cells | 11.7% | 15.3% |
+| Layers | M1-M6 | M6 | M6 |
+| Static IR drop | 1% | 0.15% VDD, 0.14% VSS | 0.45%, 0.30% |
+| DRC and LVS | clean | 0 (258 rules, 36 of 75 windows) and clean | clean |
+| Power, workload | <= 3.14 mW (release 1.1) | 2.663 mW (clock 1.241, sequential 0.788, combinational 0.635, leakage 0.061) | 3.485 mW |
+| Gate-level simulation | every run, 4 starts | 22 of 22 | 22 of 22 |
+| Scan shift | every chain | 4 chains of 1,041, 1,041, 1,041 and 1,040 flops | 966, 966, 966, 963 |
+| Coverage | 90% of lines and branches | 100% and 99.5% | 100% and 100% |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | 29 of 30, 19 of 20 |
+| Planned cells | 25,000 | **26,938 synthesized, 7.8% over the plan** (sign-off's size check: 24,412 without buffers and ties, at most 75,000) | 24,426 |
+| Throughput (bench at the top) | 2 requests per core cycle | 2.0 (workload), 2.0 (one open row a channel); random traffic 1.22 | 2.0 |
+
+Top of r36 at global route (flow reports, global-route parasitics,
+estimates): no overflow, setup +177.7 ps at SS, hold +15.0 ps at FF, die
+200.124 x 329.94 um (66,029.0 um2, at most 68,000), 27,728 cells without
+taps and fill.
+
+Misses: the partition's utilization (64.3%, window 62 +/- 2) and its
+synthesized cell count (26,938 against 25,000 planned). Release 1.1's
+block skew miss of r31 (110.5 ps at SS against 100) has no newer figure.
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the Murphi models and the
-Python reference model (`model/`), the RTL of both levels at 24 banks, frozen
-at commit 27d7854 with two changes since, each with its reason in
-`runs/runs.rst`; the self-checking testbench with its twelve runs, coverage
-in CI and its mutant score; the four-state reset check; the divider-phase
-check on RTL and on the final netlists (`make divider-phase`); constraints
-for the functional and scan-shift modes; both levels from synthesis to GDS;
-the partition's sign-off (SIGNOFF PASS, and PASS under the release bars);
-the top's sign-off with nothing open but the two 'tool:' rows; flat timing,
-the clock report, `make measure`, scan flush and the four-state check on
-the release's layout; the hand-off views (`make handoff`, listed in
-`doc/integration.rst`). The divider-phase, four-state and floorplan checks
-each have a run on a bad input that must fail.
+Closed on main: the specification and interface (`doc/`), the Murphi
+models and the Python reference model (`model/`); the RTL of both levels
+with release 1.1's clock gates and the five corrections above, each with a
+test that fails before its mend; the self-checking testbench (twelve runs
+at the top), coverage and its mutant score in CI; the four-state reset
+check (CI); the divider-phase check on RTL (CI); constraints for the
+functional and scan-shift modes, with the flat shift-mode constraints
+leaving every SE pin free for `make flat-timing`; the partition from RTL
+to GDS in a clean run (r36), its sign-off (SIGNOFF PASS, 27 passed), its
+scan flush (four chains) and its SLVT share. The divider-phase,
+four-state, top-endpoint and floorplan checks each have a run on a bad
+input that must fail.
 
 Open:
 
-- The top's sign-off is not PASS. The partition views carry no arcs to the
-  command ports and forwarded clocks, which leave registers on clocks
+- The top of the corrected RTL: r36 stopped in detailed routing at 24
+  violations, 16 of them command-port pins of `flow/top/pin_place.tcl` at
+  x positions where VDD shapes on M5 reach to 0.336 um from the die's
+  edges (the partitions grew to 47.088 um with the epochs). The top's GDS,
+  views and sign-off, `make flat-timing` (with the `scan_enable` bound to
+  every SE pin, so far only an estimate on placement-stage netlists: setup
+  +1,501.6 ps at SS, hold +24.0 ps at FF), `make clock-report`, the
+  block's `make measure` figures, the block's scan flush and `make
+  divider-phase` on final netlists all wait for it.
+- Block skew: 110.5 ps at SS in r31 (at most 100); no newer figure.
+- The top's sign-off is not PASS while the partition views carry no arcs to
+  the command ports and forwarded clocks, which leave registers on clocks
   generated inside the partition. Those ports stand as the two 'tool:'
   rows of `signoff/pending` (400 ports in func mode, 416 in shift mode with
-  `signoff` 1.6d), flat timing stands in for them, and `signoff run
-  --release` on the top fails on that check alone.
-- In release 1.0 the clock-tree stage of the top (`flow/top/cts_post.tcl`)
-  sets the partitions' H-tree on placement estimates and compares the view's
-  latency without the late derate; the final stage's balance step corrects
-  it on the routed wires (r19: five H-tree buffers turned to SLVT, block
-  skew 103.1 to 80.5 ps at SS). The 1.1 flow applies the derate and the
-  estimate bias in the tree stage, which has not yet reached a routed top.
-- Thin margins: 75.3 ps of skew in each partition at SS against 80; hold at FF +5.1 ps in the partition's shift run, +7.2 ps flat and +11.3 ps in the top's run.
+  `signoff` 1.6d), and flat timing stands in for them.
+- Partition utilization 64.3% against 62 +/- 2 (`make measure`, r36). The
+  outline cannot grow: it is 2.7 um2 under the 6,652 um2 limit. The growth
+  is the gates and their 97 copies, 156 leaf buffers and 1,190 hold buffers
+  (496 at the tree, 114 at global route, 580 in the hold round).
+- The partition synthesizes to 26,938 cells, 7.8% over the 25,000 planned
+  (the epochs); sign-off's size check counts 24,412 without buffers and ties
+  and passes.
+- Surviving mutants (`doc/design_review.rst`): in the partition's sign-off
+  of r36, `act_request.sv` line 98, `issue_select.sv` line 96,
+  `bank_head.sv` line 133 and `sequence_hold.sv` line 70 (26 of 30
+  caught); in CI's function run of the top, two of `queue_refill.sv` line
+  139 and the reset value in `channel_timer.sv` line 122 (28 of 30, 19 of
+  20). None has a new test yet.
+- The bench's twelve runs took 42 to 44 s together in runs on a loaded
+  machine, over the 40 s that sign-off notes as its mark for gate-level
+  and mutant runs (44 s in the first run of `runs/bench_before_mends.rst`).
+- The RTL's assertions, among them the epoch window of `sequence_hold`, are
+  not enabled in sign-off's bench build; a Verilator build of the bench with
+  them did not finish compiling in 40 minutes.
+- The Murphi models never combine a refresh with the hold limit, their
+  progress check says little after the first freeze, and `mce_take.m`
+  leaves out the port pipeline (`model/README.rst`).
+- No tag v1.1 and no `make handoff` of main.
 
 ## Using it
 
