@@ -543,6 +543,37 @@ run is named.
      - passes in run r31: VSS drop 1.84% at ``delaybuf_142_clk_core`` (at
        most 2%; r28 2.48%), VDD 0.30%
 
+One-line faults with tests of their own
+---------------------------------------
+
+Each fault below changes one line of the RTL and passed every run of the
+testbench until the test beside it was added. Each now fails the bench at
+the ports of ``mce_top`` and the RTL as it stands passes
+(``runs/bench_faults.rst``: ``signoff run signoff/mce_top.toml --only
+design,bench`` on the RTL and on a copy with each fault).
+
+=================================  ===========================  ==========================================
+Fault                              Test                         What the test shows at the ports
+=================================  ===========================  ==========================================
+``address_mapper.sv`` line 118:    ``paired_arrivals`` in run   The leading stream's second request, for a
+``same_as_other[2 * k +: 1]``      ``directed``                 channel with room, lands on the same edge
+in place of ``+: 2`` in                                         as an older one of the other stream to the
+``strict_ready``                                                same bank, behind the other stream's
+                                                                request for a full channel. Only the
+                                                                dropped bit holds it back, and with the
+                                                                fault it leaves first.
+``power_arbiter.sv`` line 247:     ``rotation`` in run          All eight channels ask in every slot under
+``pointer_q`` subtracted in        ``budget``                   act_budget 1 and act_window 1. With the
+place of added in the scan for                                  fault the pointer moves past the wrong
+``last_rotated``                                                channel after a grant made while it is not
+                                                                at 0 or 4, and some channels get two ACTs
+                                                                while another waits.
+``config_regs.sv`` line 64:        ``config reset`` in run      Channel 0's first ACT after a reset must
+``RST_TRFC + 4`` in place of       ``config``                   leave exactly the reset tRFC of 480 after
+``+ 3`` in the reset load of                                    its first REF. The DRAM checker alone
+``rfc_load``                                                    allows the later ACT that the fault makes.
+=================================  ===========================  ==========================================
+
 Surviving mutants of release 1.1
 --------------------------------
 

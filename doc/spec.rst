@@ -1115,7 +1115,11 @@ Run (``+test=``)  What it drives
                   to another channel), and ``crossed_streams`` (a request
                   for a channel with room is taken past its own stream's
                   request for a full channel, and keeps arrival order with
-                  the other stream's requests to its channel)
+                  the other stream's requests to its channel), and
+                  ``paired_arrivals`` (the leading stream's second request
+                  lands on the same edge as the other stream's request to
+                  its bank, behind which the other stream already holds a
+                  request for the full channel, and leaves second)
 ``reset``         resets of 1 to 20 cycles in mid-traffic, with an ACT and a
                   RD in the output registers, right after an ACT with the
                   same bank accessed first, and right after a REF. The access
@@ -1125,7 +1129,10 @@ Run (``+test=``)  What it drives
 ``sync``          ``div_sync`` at every row phase with traffic in flight, and
                   a pulse while reset is held
 ``budget``        budget and window changes, back-to-back ACT demand with
-                  tRRD of 5, one ACT per slot shared by all channels, the
+                  tRRD of 5, one ACT per slot shared by all channels,
+                  ``rotation`` (all eight channels ask in every slot under
+                  a budget of one ACT a slot, and none gets a second ACT
+                  while another waits), the
                   budget closed and reopened at each row phase, and misses
                   held through two refreshes by a closed budget, which
                   need no PREA, and ``refresh_after_denial`` and
@@ -1136,7 +1143,8 @@ Run (``+test=``)  What it drives
                   get their ACTs in arrival order)
 ``config``        configuration changes in mid-traffic, on both streams on
                   one edge, and to the ignored indexes, then a reset after
-                  which tRFC is back at 480
+                  which tRFC is back at 480: channel 0's first ACT leaves
+                  exactly 480 cycles after its first REF
 ``stamp``         a row miss starved by a zero budget while row hits pass
                   it, in every channel, and in every bank of channel 0, and
                   ``starved_miss`` (300 hits on both streams past a miss

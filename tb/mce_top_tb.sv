@@ -2461,9 +2461,110 @@ module mce_top_tb;
     gen_streams = 2;
     wait_drain(6000);
     $display("budget: %0d ACTs, %0d REFs, at most %0d ACTs in one window", count_act, count_ref, budget_peak);
+    case_rotation();
     case_cancelled_act();
     stalls_refresh();
     case_closed_epochs();
+  endtask
+
+  // Rotating grants (interface, "Activate loop and budget"). Under a zero budget every channel
+  // takes six row misses to closed banks, then act_budget 1 with act_window 1 lets one ACT leave
+  // in each row slot. From then on a channel that still holds a miss asks in every slot, unless
+  // a refresh is due or its tRFC runs, and the arbiter starts each slot's scan after the channel
+  // it granted last. So between two ACTs of a channel, or before its first, no other channel may
+  // get two, unless the channel sent PREA or REF in between or within tRFC before. tREFI is
+  // 6240 for the case, so that few refreshes cross it, and with tRRD 4 and tFAW 16 a channel's
+  // own timing never holds its ACT for more than the slot after its own.
+  task automatic case_rotation();
+    int ids [CHANNELS][$];
+    int chan_of [$];
+    longint act_at [$];
+    longint restored_at;
+    longint from;
+    int count [CHANNELS];
+    int checked;
+    int skipped;
+    int place;
+    bit refreshed;
+    int previous_trefi;
+    string granted;
+    previous_trefi = param_now(P_TREFI, cycle);
+    configure(P_TREFI, 6240);
+    configure(P_TRRD, 4);
+    configure(P_TFAW, 16);
+    configure(P_WINDOW, 1);
+    configure(P_BUDGET, 0);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int b = 0; b < BANKS && ids[c].size() < 6; b++)
+        if (!bank_open[c][(b + 3 * c) % BANKS])
+          ids[c].push_back(new_request(c, (b + 3 * c) % BANKS, 7200 + 8 * c + ids[c].size(), b, 1'b0));
+    for (int i = 0; i < 6; i++)
+      for (int c = 0; c < CHANNELS; c++)
+        if (i < ids[c].size())
+          push_request(c % 2, ids[c][i], 0);
+    flush_streams();
+    wait_cycles(60);
+    send_config(0, P_BUDGET, 1, 100, restored_at);
+    if (restored_at == NEVER) begin
+      fail("rotation: act_budget 1 not taken in 100 cycles");
+      restored_at = cycle;
+    end
+    wait_drain(3000);
+
+    // every ACT from the packet on, in time order; one row slot carries one at most
+    for (int c = 0; c < CHANNELS; c++)
+      foreach (row_log[c][i])
+        if (row_log[c][i].at > restored_at && row_log[c][i].op == ROW_ACT) begin
+          place = act_at.size();
+          while (place > 0 && act_at[place - 1] > row_log[c][i].at)
+            place--;
+          act_at.insert(place, row_log[c][i].at);
+          chan_of.insert(place, c);
+        end
+    for (int i = 1; i < act_at.size(); i++)
+      if (act_at[i] == act_at[i - 1])
+        fail($sformatf("rotation: two ACTs in the row slot %0d under act_budget 1 and act_window 1", act_at[i]));
+
+    checked = 0;
+    skipped = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      int last;
+      last = -1;
+      for (int i = 0; i < act_at.size(); i++) begin
+        if (chan_of[i] != c)
+          continue;
+        from = last < 0 ? restored_at : act_at[last];
+        refreshed = 1'b0;
+        foreach (row_log[c][j])
+          if (row_log[c][j].at > from - param_now(P_TRFC, from) - 8 && row_log[c][j].at < act_at[i]
+              && (row_log[c][j].op == ROW_PREA || row_log[c][j].op == ROW_REF))
+            refreshed = 1'b1;
+        if (refreshed)
+          skipped++;
+        else begin
+          checked++;
+          for (int d = 0; d < CHANNELS; d++)
+            count[d] = 0;
+          for (int j = last + 1; j < i; j++) begin
+            count[chan_of[j]]++;
+            if (count[chan_of[j]] == 2)
+              fail($sformatf("rotation: channel %0d got two ACTs (the second at %0d) while channel %0d, which asked in every slot, waited from %0d to %0d",
+                             chan_of[j], act_at[j], c, from, act_at[i]));
+          end
+        end
+        last = i;
+      end
+    end
+    granted = "";
+    for (int i = 0; i < act_at.size() && i < 16; i++)
+      granted = {granted, $sformatf(" %0d", chan_of[i])};
+    configure(P_BUDGET, 20);
+    configure(P_WINDOW, 16);
+    configure(P_TRRD, 5);
+    configure(P_TFAW, 24);
+    configure(P_TREFI, previous_trefi);
+    $display("CASE rotation: %0d ACTs from edge %0d, %0d waits checked, %0d crossed by refresh, first channels%s",
+             act_at.size(), restored_at, checked, skipped, granted);
   endtask
 
   // A zero budget leaves a miss waiting in every channel through two refreshes. Each refresh
@@ -2558,8 +2659,11 @@ module mce_top_tb;
   endtask
 
   // A reset brings back every reset value, whatever the last packet before it wrote. tRFC goes
-  // last and low, and after the reset channel 0's first ACT must still keep the reset tRFC from
-  // its first REF, which the DRAM checker holds it to.
+  // last and low, and after the reset channel 0's first ACT must keep the reset tRFC from its
+  // first REF, and leave exactly then: the channel resumes tRFC after the REF (interface,
+  // "Refresh"), its two reads wait from before the REF, and the other channels' ACTs leave
+  // within about 100 cycles of the reset PREA, so neither the budget nor any other rule holds
+  // the ACT. A tRFC one cycle longer moves it to the next row slot.
   task automatic config_reset_values();
     longint released;
     longint first_ref;
@@ -2584,6 +2688,9 @@ module mce_top_tb;
       end
     if (first_ref == NEVER || first_act == NEVER)
       fail("config reset: channel 0 made no REF and ACT after the reset");
+    else if (first_act - first_ref != param_reset(P_TRFC))
+      fail($sformatf("config reset: channel 0's first ACT %0d cycles after its REF at %0d, the reset tRFC is %0d",
+                     first_act - first_ref, first_ref, param_reset(P_TRFC)));
     $display("CASE config reset: channel 0 REF at %0d and first ACT %0d cycles later, tRFC reset value %0d",
              first_ref, first_act - first_ref, param_reset(P_TRFC));
   endtask
@@ -3501,6 +3608,66 @@ module mce_top_tb;
              name, flowing, taken, reads, restored_at, issue_list(order));
   endtask
 
+  // Take order within a channel when the lead stream's second request is younger than both of
+  // the other stream's (specification, "Request path at the top"). Under a zero budget stream 1
+  // fills channel 1 with twelve reads, the twelfth waiting in its port, and stream 0 offers a
+  // read for channel 1, which waits behind it. Then stream 0's next read and stream 1's next read,
+  // both row hits to bank 3 of channel 0, land on the same edge, which makes stream 0's the
+  // older. Stream 1 leads, since it holds the oldest request, but its read must not be taken
+  // ahead of stream 0's: stream 0's read goes in first, or both on one edge with stream 0's as
+  // the older, and it leaves first.
+  task automatic case_paired_arrivals();
+    int full [$];
+    int waiting;
+    int older;
+    int younger;
+    int order [$];
+    longint zero_at;
+    longint restored_at;
+    string name;
+    name = "paired_arrivals";
+    fresh_start(12, 12, 27, 39, 5, 24, 2, 6, 12, 6, 6240, 208, 64, 16);
+    touch(0, 3, 91);
+    wait_drain(2000);
+    send_config(0, P_BUDGET, 0, 100, zero_at);
+    if (zero_at == NEVER) begin
+      fail($sformatf("%s: act_budget 0 on stream 0 not taken in 100 cycles", name));
+      free_block();
+      return;
+    end
+    while (cycle < zero_at + 28)
+      @(negedge clk_core);
+    for (int i = 0; i < 12; i++) begin
+      full.push_back(new_request(1, 5, 77, i, 1'b0));
+      push_request(1, full[i], 0);
+    end
+    wait_cycles(60);
+    waiting = new_request(1, 5, 77, 12, 1'b0);
+    push_request(0, waiting, 0);
+    wait_cycles(20);
+    older = new_request(0, 3, 91, 1, 1'b0);
+    younger = new_request(0, 3, 91, 2, 1'b0);
+    push_request(0, older, 0);
+    push_request(1, younger, 0);
+    wait_cycles(20);
+    // the case stands only if both streams hold a read for channel 1 and the pair landed together
+    if (req_state[full[11]] != OUTSTANDING || req_state[waiting] != OUTSTANDING
+        || req_arrival[waiting] >= req_arrival[older] || req_arrival[older] != req_arrival[younger])
+      fail($sformatf("%s: the case did not form: channel 1's twelfth read accepted at %0d and %s, stream 0's read for channel 1 accepted at %0d and %s, the reads for channel 0 accepted at %0d and %0d",
+                     name, req_arrival[full[11]], req_state[full[11]] == OUTSTANDING ? "waiting" : "not waiting",
+                     req_arrival[waiting], req_state[waiting] == OUTSTANDING ? "waiting" : "not waiting",
+                     req_arrival[older], req_arrival[younger]));
+    send_config(0, P_BUDGET, 64, 100, restored_at);
+    if (restored_at == NEVER)
+      fail($sformatf("%s: act_budget 64 on stream 0 not taken in 100 cycles", name));
+    wait_drain(3000);
+    order = '{older, younger};
+    expect_order(name, order);
+    free_block();
+    $display("CASE %s: reads for channel 0 accepted at %0d on both streams, stream 0's issued at %0d, stream 1's at %0d",
+             name, req_arrival[older], req_issue[older], req_issue[younger]);
+  endtask
+
   // A row miss of channel 0 starved by a zero budget, 300 row hits behind it from both streams
   // in turn, then act_budget 127 on each stream. The budget packets must be taken and the miss
   // must issue. With `same_bank`, three of the hits are further requests to the miss's bank.
@@ -4263,6 +4430,7 @@ module mce_top_tb;
     case_refresh_staging();
     for (int pass = 0; pass < 2; pass++)
       case_crossed_streams(1 - pass, pass, pass ? 3 : 1, pass ? 3 : 8);
+    case_paired_arrivals();
   endtask
 
   task automatic stalls_starved_miss();
