@@ -3615,7 +3615,7 @@ module mce_top_tb;
   // both row hits to bank 3 of channel 0, land on the same edge, which makes stream 0's the
   // older. Stream 1 leads, since it holds the oldest request, but its read must not be taken
   // ahead of stream 0's: stream 0's read goes in first, or both on one edge with stream 0's as
-  // the older, and it leaves first.
+  // the older, and it leaves first. The case follows crossed_streams and keeps its timing set.
   task automatic case_paired_arrivals();
     int full [$];
     int waiting;
@@ -3626,7 +3626,6 @@ module mce_top_tb;
     longint restored_at;
     string name;
     name = "paired_arrivals";
-    fresh_start(12, 12, 27, 39, 5, 24, 2, 6, 12, 6, 6240, 208, 64, 16);
     touch(0, 3, 91);
     wait_drain(2000);
     send_config(0, P_BUDGET, 0, 100, zero_at);
