@@ -122,7 +122,9 @@ Closed on main: the specification and interface (`doc/`), the Murphi
 models and the Python reference model (`model/`); the RTL of both levels
 with release 1.1's clock gates and the five corrections above, each with a
 test that fails before its mend; the self-checking testbench (twelve runs
-at the top), coverage and its mutant score in CI; the four-state reset
+at the top), with cases that each fail on one of three one-line faults
+that passed its earlier runs (`runs/bench_faults.rst`), coverage and its
+mutant score in CI; the four-state reset
 check (CI); the divider-phase check on RTL (CI); constraints for the
 functional and scan-shift modes, with the flat shift-mode constraints
 leaving every SE pin free for `make flat-timing`; the partition from RTL
@@ -161,9 +163,11 @@ Open:
   caught); in CI's function run of the top, two of `queue_refill.sv` line
   139 and the reset value in `channel_timer.sv` line 122 (28 of 30, 19 of
   20). None has a new test yet.
-- The bench's twelve runs took 42 to 44 s together in runs on a loaded
-  machine, over the 40 s that sign-off notes as its mark for gate-level
-  and mutant runs (44 s in the first run of `runs/bench_before_mends.rst`).
+- The bench's twelve runs take over the 40 s that sign-off notes as its
+  mark for gate-level and mutant runs: 56 s for the 171 us that the
+  testbench of da46d50 simulates (`runs/bench_faults.rst`); the testbench
+  before its three new cases simulates 170 us and took 44 s on the same
+  machine, whose speed varied by up to 60% between runs.
 - The RTL's assertions, among them the epoch window of `sequence_hold`, are
   not enabled in sign-off's bench build; a Verilator build of the bench with
   them did not finish compiling in 40 minutes.
