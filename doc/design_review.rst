@@ -602,7 +602,11 @@ partition's sign-off of run r36 (RTL of c576763) caught 26 of 30 and 20 of
 r36. CI's
 function run of the top on commit f30f40c, whose RTL differs from that of
 028636f and c576763 only in a comment, gave the same score and the same
-three survivors.
+three survivors. CI's function run of the top on commit 8030fcb (the same
+RTL, and the testbench with the three cases of the section above) caught
+28 of 30 and 18 of 20; its survivors are the two ``queue_refill`` rows,
+the ``channel_timer`` control row and the ``act_request`` row, which the
+top's control draw holds for the first time.
 
 =====  ===========================================  ====================================================
 Level  Mutant                                       Why the testbench does not see it

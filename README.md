@@ -37,7 +37,7 @@ Release 1.1 gates every register group that loads under a shared enable
 through `ICGx1` gates (specification, "Clock gating"): in the partition of
 r36, 3,810 of 4,163 flops (91.5%) sit behind 229 gates, 132 and 97 copies
 of 51 gates whose registers spread over more than 60 um. CI passed all 13
-steps on a clean clone of commit ac220d9 with an empty home.
+steps on a clean clone of commit 8030fcb with an empty home.
 
 ## Corrections since run r31
 
@@ -160,9 +160,10 @@ Open:
 - Surviving mutants (`doc/design_review.rst`): in the partition's sign-off
   of r36, `act_request.sv` line 98, `issue_select.sv` line 96,
   `bank_head.sv` line 133 and `sequence_hold.sv` line 70 (26 of 30
-  caught); in CI's function run of the top, two of `queue_refill.sv` line
-  139 and the reset value in `channel_timer.sv` line 122 (28 of 30, 19 of
-  20). None has a new test yet.
+  caught); in CI's function run of the top on commit 8030fcb, two of
+  `queue_refill.sv` line 139, the reset value in `channel_timer.sv` line
+  122 and `act_request.sv` line 98 (28 of 30, 18 of 20). None has a new
+  test yet.
 - The bench's twelve runs take over the 40 s that sign-off notes as its
   mark for gate-level and mutant runs: 56 s for the 171 us that the
   testbench of da46d50 simulates (`runs/bench_faults.rst`); the testbench
