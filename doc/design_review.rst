@@ -546,11 +546,11 @@ run is named.
 One-line faults with tests of their own
 ---------------------------------------
 
-Each fault below changes one line of the RTL and passed every run of the
-testbench until the test beside it was added. Each now fails the bench at
-the ports of ``mce_top`` and the RTL as it stands passes
-(``runs/bench_faults.rst``: ``signoff run signoff/mce_top.toml --only
-design,bench`` on the RTL and on a copy with each fault).
+Each fault below changes one line of the RTL. With it, the bench fails at
+the ports of ``mce_top`` in the case beside it and in no other run, and the
+RTL as it stands passes (``runs/bench_faults.rst``: ``signoff run
+signoff/mce_top.toml --only design,bench`` on the RTL and on a copy with
+each fault).
 
 =================================  ===========================  ==========================================
 Fault                              Test                         What the test shows at the ports

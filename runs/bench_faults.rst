@@ -1,9 +1,9 @@
 Testbench against three one-line faults
 =======================================
 
-Three faults, each one line of the RTL, passed every run of the testbench
-of commit 4aca97f. The testbench of commit da46d50 adds a case for each
-(``doc/design_review.rst``, "One-line faults with tests of their own").
+The testbench of commit da46d50 adds a case for each of three faults, each
+one line of the RTL (``doc/design_review.rst``, "One-line faults with tests
+of their own").
 This record shows the testbench of da46d50 on its own RTL and on three
 copies of the checkout, each with one fault and nothing else changed, from
 ``signoff run signoff/mce_top.toml --only design,bench --out <folder>`` on
@@ -65,9 +65,10 @@ Fault 1: ``address_mapper.sv`` line 118
    ERROR cycle 14256 (17820000): paired_arrivals: request 1 issued at
      14119, not after request 0 at 14123
 
-Stream 1 leads, and with the fault its read to bank 3 is taken on the
-edge it lands, on the same edge as stream 0's older read, and goes into
-the channel first.
+Stream 1's read leaves first. By the take rule, stream 1 leads, and the
+fault lets it take that read on the edge it lands, on the same edge as
+stream 0's older read, so it goes into the channel first (read from the
+RTL, not traced).
 
 Fault 2: ``power_arbiter.sv`` line 247
 --------------------------------------
@@ -97,5 +98,5 @@ Fault 3: ``config_regs.sv`` line 64
    ERROR cycle 6534 (8168000): config reset: channel 0's first ACT 484
      cycles after its REF at 6001, the reset tRFC is 480
 
-The ACT at 484 cycles keeps every DRAM rule, so before the exact check the
-run passed.
+The ACT at 484 cycles keeps every DRAM rule; only the case's exact check
+reports it.

@@ -122,9 +122,9 @@ Closed on main: the specification and interface (`doc/`), the Murphi
 models and the Python reference model (`model/`); the RTL of both levels
 with release 1.1's clock gates and the five corrections above, each with a
 test that fails before its mend; the self-checking testbench (twelve runs
-at the top), with cases that each fail on one of three one-line faults
-that passed its earlier runs (`runs/bench_faults.rst`), coverage and its
-mutant score in CI; the four-state reset
+at the top), with a case for each of three one-line faults, which fail
+only the run that holds their case (`runs/bench_faults.rst`), coverage
+and its mutant score in CI; the four-state reset
 check (CI); the divider-phase check on RTL (CI); constraints for the
 functional and scan-shift modes, with the flat shift-mode constraints
 leaving every SE pin free for `make flat-timing`; the partition from RTL
