@@ -139,7 +139,13 @@ Ports by edge
 The west edge carries 206 pins on M4, spread evenly over the height of the
 spine in the order of ``WEST_PORTS`` in ``flow/top/floorplan_top.py``. The
 north and south edges carry the command ports of each partition on M5, each
-pin straight out from the partition's own pin, 0.576 um apart. Within a bus,
+pin straight out from the partition's own pin, 0.576 um apart, except where
+that M5 track passes within the technology's M5 spacing beside a wide wire
+(0.072 um) of a power strap between the die edge and the partition: such a
+port takes the nearest free M5 track that keeps the spacing, 0.048 to
+0.240 um away (36 of the 416 pins, 18 on each edge; the rule is in
+``flow/top/pin_place.tcl``, checked by ``scripts/check_port_tracks.py``).
+Within a bus,
 bit 0 comes first, that is northmost on the west edge and westmost on the
 north and south edges.
 

@@ -767,7 +767,9 @@ partition inner edge       126    ``q_rd_data`` under the SRAM pins,   0.144 and
 partition outer edge       52     row and column groups                0.576
 top west edge              206    spread over the spine, on M4         0.192
 top north or south edge    208    each pin straight out from its       as the
-                                  partition's pin, on M5               partition
+                                  partition's pin, on M5, or on the    partition
+                                  nearest M5 track clear of the
+                                  power straps
 =========================  =====  ===================================  ===========
 
 The inner edge carries all ports of section "Partition ports" but the five

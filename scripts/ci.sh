@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The landing checks: function and coverage at both levels, the divider phase and four-state checks on RTL,
-# the partition flow through placement with its floorplan check, early sign-off at both levels, and the top's
+# the partition flow through placement with its floorplan check, the top's floorplan with its port-track check,
+# early sign-off at both levels, and the top's
 # unconstrained endpoints in its early report against the ports that signoff/pending waives.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -53,6 +54,7 @@ step channel-early signoff_step $out/channel_early.out run signoff/mce_channel.t
   --early build/channel/results/asap7/mce_channel/base/3_place.odb --out $out/so_channel_early
 step channel-abstract make abstract-channel CHANNEL_ABSTRACT_SOURCE=3_place
 step top-synthesis make synth-top
+step top-floorplan make check-port-tracks-cases
 step top-early signoff_step $out/top_early.out run signoff/mce_top.toml \
   --early build/top/results/asap7/mce_top/base/1_2_yosys.v --out $out/so_top_early
 step top-endpoints-cases make top-endpoints-cases

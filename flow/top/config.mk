@@ -37,7 +37,8 @@ export SCAN_ENABLE_FREE = 1
 -include $(WORK_HOME)/floorplan/floorplan.mk
 export TOP_FLOORPLAN_TCL   = $(WORK_HOME)/floorplan/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
-export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pin_place.tcl
+# Ports are placed once the power grid is built, clear of its M5 straps.
+export POST_PDN_TCL        = $(TOP_FLOW)/pin_place.tcl
 export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 export POST_FLOORPLAN_TCL  = $(COMMON_FLOW)/scan_swap.tcl
 export MAX_ROUTING_LAYER   = M7

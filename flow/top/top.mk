@@ -24,6 +24,7 @@ TOP_SYNTH_INPUTS = $(TOP_ROOT)/rtl/mce_pkg.sv $(sort $(wildcard $(TOP_ROOT)/rtl/
   $(TOP_FLOW)/mce_top.func.sdc $(TOP_FLOW)/sram_lef.py \
   $(TOP_CHANNEL_VIEWS)/mce_channel_slow.lib $(TOP_CHANNEL_VIEWS)/mce_channel_fast.lib
 TOP_FLOORPLAN_INPUTS = $(TOP_FLOW)/floorplan_top.py $(TOP_FLOW)/macro_place.tcl $(TOP_FLOW)/pin_place.tcl \
+  $(TOP_ROOT)/scripts/check_port_tracks.py \
   $(TOP_FLOW)/pdn.tcl $(TOP_ROOT)/flow/common/scan_swap.tcl $(TOP_CHANNEL_VIEWS)/mce_channel.lef
 TOP_PLACE_INPUTS = $(TOP_ROOT)/flow/common/scan_stitch.tcl $(TOP_FLOW)/place_report.tcl
 TOP_CTS_INPUTS = $(TOP_FLOW)/route.mk $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts_post.tcl $(TOP_FLOW)/layout_report.tcl \
@@ -76,7 +77,25 @@ $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/synth.done $(TOP_STAMPS)/floorplan.h
 	  --synth-stat $(TOP_REPORTS)/synth_stat.txt \
 	  --tcl $(TOP_WORK)/floorplan/floorplan.tcl --mk $(TOP_WORK)/floorplan/floorplan.mk
 	$(TOP_ORFS) do-floorplan
+	$(OPENROAD) -python -exit $(TOP_ROOT)/scripts/check_port_tracks.py $(TOP_RESULTS)/2_floorplan.odb
 	touch $@
+
+# Command ports clear of the M5 straps: the check on the floorplan, and on a copy with one port
+# moved beside a strap, on which it must fail
+.PHONY: check-port-tracks check-port-tracks-cases
+check-port-tracks: $(TOP_STAMPS)/floorplan.done
+	$(OPENROAD) -python -exit $(TOP_ROOT)/scripts/check_port_tracks.py $(TOP_RESULTS)/2_floorplan.odb
+
+check-port-tracks-cases: $(TOP_STAMPS)/floorplan.done
+	mkdir -p $(TOP_WORK)/cases
+	$(OPENROAD) -python -exit $(TOP_ROOT)/tests/cases/port_tracks/bad_col_tag.py \
+	  $(TOP_RESULTS)/2_floorplan.odb $(TOP_WORK)/cases/port_tracks_bad.odb
+	@if $(OPENROAD) -python -exit $(TOP_ROOT)/scripts/check_port_tracks.py $(TOP_WORK)/cases/port_tracks_bad.odb \
+	    > $(TOP_WORK)/cases/port_tracks_bad.log 2>&1; then \
+	  echo "check_port_tracks passed the bad copy, and must fail"; exit 1; fi
+	@grep -qF -f $(TOP_ROOT)/tests/cases/port_tracks/expected.txt $(TOP_WORK)/cases/port_tracks_bad.log || \
+	  { echo "check_port_tracks failed without its line:"; cat $(TOP_WORK)/cases/port_tracks_bad.log; exit 1; }
+	@echo "bad copy fails, as required: $$(grep '^FAIL' $(TOP_WORK)/cases/port_tracks_bad.log)"
 
 # Placement
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/floorplan.done $(TOP_STAMPS)/place.hash
