@@ -428,8 +428,9 @@ CI's function run of f30f40c).
        negative slack.
      - ``make flat-timing`` on the routed netlists and parasitics of both
        levels.
-     - not yet run on a routed layout: the top of run r36 stopped in
-       detailed routing. On placement-stage netlists with ideal clocks
+     - not yet run on a routed layout: no top of the current RTL is laid
+       out to the end (run r36 stopped in detailed routing, run r37 stands
+       after the partition's detailed routing). On placement-stage netlists with ideal clocks
        (estimates) every SE pin has a path, setup +1,501.6 ps at SS and
        hold +24.0 ps at FF; on the old constraints 34,649 SE pins had no
        path and the check failed

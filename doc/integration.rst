@@ -143,7 +143,8 @@ pin straight out from the partition's own pin, 0.576 um apart, except where
 that M5 track passes within the technology's M5 spacing beside a wide wire
 (0.072 um) of a power strap between the die edge and the partition: such a
 port takes the nearest free M5 track that keeps the spacing, 0.048 to
-0.240 um away (36 of the 416 pins, 18 on each edge; the rule is in
+0.240 um away (36 of the 416 pins, 18 on each edge, in the floorplan of
+trial run r38; the rule is in
 ``flow/top/pin_place.tcl``, checked by ``scripts/check_port_tracks.py``).
 Within a bus,
 bit 0 comes first, that is northmost on the west edge and westmost on the

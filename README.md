@@ -19,25 +19,38 @@ figures and targets are in the README at that tag and in
 gates the clocks of both levels, and the corrections of five faults found
 after run r31. Release 1.1 is not released and not tagged.
 
-**Main is not signed off.** Its layout run is r36, `make signoff
-NUM_CORES=12 RECORD=1` on a clean clone of commit f30f40c
-(`runs/r36_make_signoff.rst`). The partition `mce_channel` is laid out and
-signed off: GDS, SIGNOFF PASS with 27 checks passed, scan flush of its four
-chains. The top `mce_top` reached detailed routing and was stopped there at
+**Main is not signed off.** Its last finished sign-off of the partition is
+run r36, `make signoff NUM_CORES=12 RECORD=1` on a clean clone of commit
+f30f40c (`runs/r36_make_signoff.rst`): the partition `mce_channel` is laid
+out and signed off (GDS, SIGNOFF PASS with 27 checks passed, scan flush of
+its four chains). The top `mce_top` of r36 stopped in detailed routing at
 24 violations, 16 of them command-port pins at the die's edges placed 12 nm
-beside or under VDD shapes on M5, which no routing pass can clear. So the
-top has no GDS, views or sign-off of the corrected RTL, and the block-level
-checks (flat timing with its `scan_enable` check, clock report, the top's
-utilization and channels, scan flush, four-state check of the layout,
-divider phase on the final netlists) have not run on it. The last finished
-top layout is r31 of commit ca46d6b (`runs/r31_make_signoff.rst`), which
-has none of the corrections below.
+beside or under VDD straps on M5. The command ports are now placed after
+the power grid, each clear of the M5 straps by the technology's spacing
+(`flow/top/pin_place.tcl`, checked by `scripts/check_port_tracks.py` in the
+floorplan stage and in CI). The layout run of that placement, r37 (`make
+signoff NUM_CORES=12 RECORD=1`, started on a clean clone of commit
+ebd7970 and moved to 146654e, which changes no input of the partition's
+stages, before the top's; `runs/r37_make_signoff.rst`), has routed the partition in detail and was
+stopped before the partition's hold round; it resumes from that stage with
+the same command in the same build folder. A trial of the top with the
+new placement, on views of r37's partition written from its tree stage
+(run r38, `runs/r38_top_trial.rst`, estimates), moved 36 of the 416
+command ports, reached global route with no overflow, setup +177.8 ps at
+SS and hold +14.6 ps at FF, and was stopped in its second pass of detailed
+routing (11,765 violations after the first; r36: 11,886). So the top has no GDS, views or
+sign-off of the corrected RTL, and the block-level checks (flat timing with
+its `scan_enable` check, clock report, the top's utilization and channels,
+scan flush, four-state check of the layout, divider phase on the final
+netlists) have not run on it. The last finished top layout is r31 of
+commit ca46d6b (`runs/r31_make_signoff.rst`), which has none of the
+corrections below.
 
 Release 1.1 gates every register group that loads under a shared enable
 through `ICGx1` gates (specification, "Clock gating"): in the partition of
 r36, 3,810 of 4,163 flops (91.5%) sit behind 229 gates, 132 and 97 copies
-of 51 gates whose registers spread over more than 60 um. CI passed all 13
-steps on a clean clone of commit 8030fcb with an empty home.
+of 51 gates whose registers spread over more than 60 um. CI passed all 14
+steps on a clean clone of commit 146654e with an empty home.
 
 ## Corrections since run r31
 
@@ -112,9 +125,11 @@ estimates): no overflow, setup +177.7 ps at SS, hold +15.0 ps at FF, die
 200.124 x 329.94 um (66,029.0 um2, at most 68,000), 27,728 cells without
 taps and fill.
 
-Misses: the partition's utilization (64.3%, window 62 +/- 2) and its
-synthesized cell count (26,938 against 25,000 planned). Release 1.1's
-block skew miss of r31 (110.5 ps at SS against 100) has no newer figure.
+Misses, each a row of `signoff/pending` with its figure: the partition's
+utilization (64.3%, window 62 +/- 2) and its synthesized cell count (26,938
+against 25,000 planned); release 1.1's block skew miss of r31 (110.5 ps at
+SS against 100), which has no newer figure; and the `scan_enable` bound,
+which has no figure on a routed layout.
 
 ## What is closed and what is open
 
@@ -129,19 +144,20 @@ check (CI); the divider-phase check on RTL (CI); constraints for the
 functional and scan-shift modes, with the flat shift-mode constraints
 leaving every SE pin free for `make flat-timing`; the partition from RTL
 to GDS in a clean run (r36), its sign-off (SIGNOFF PASS, 27 passed), its
-scan flush (four chains) and its SLVT share. The divider-phase,
-four-state, top-endpoint and floorplan checks each have a run on a bad
-input that must fail.
+scan flush (four chains) and its SLVT share; the placement of the top's
+command ports clear of the power straps, with its check in CI. The
+divider-phase, four-state, top-endpoint, floorplan and port-track checks
+each have a run on a bad input that must fail.
 
 Open:
 
 - The top of the corrected RTL: r36 stopped in detailed routing at 24
-  violations, 16 of them command-port pins of `flow/top/pin_place.tcl` at
-  x positions where VDD shapes on M5 reach to 0.336 um from the die's
-  edges (the partitions grew to 47.088 um with the epochs). The top's GDS,
-  views and sign-off, `make flat-timing` (with the `scan_enable` bound to
-  every SE pin, so far only an estimate on placement-stage netlists: setup
-  +1,501.6 ps at SS, hold +24.0 ps at FF), `make clock-report`, the
+  violations, 16 of them command-port pins beside VDD straps on M5; the
+  ports are now placed clear of the straps, and the layout run r37 with
+  that placement stands after the partition's detailed routing. The top's
+  GDS, views and sign-off, `make flat-timing` (with the `scan_enable` bound
+  to every SE pin, so far only an estimate on placement-stage netlists:
+  setup +1,501.6 ps at SS, hold +24.0 ps at FF), `make clock-report`, the
   block's `make measure` figures, the block's scan flush and `make
   divider-phase` on final netlists all wait for it.
 - Block skew: 110.5 ps at SS in r31 (at most 100); no newer figure.
@@ -193,8 +209,10 @@ must fail, the four-state reset check (`make xcheck`, which first runs it
 with the dividers left unaligned and requires that run to fail), `signoff run --only lock,design,bench,mutants,coverage` on the top
 and `--only lock,design,bench,coverage` on the partition (both in the
 background), the partition flow through placement with its floorplan check,
-the partition's views from placement, the top's synthesis, `signoff run
---early` at both levels, and `make top-endpoints-cases top-endpoints`, which
+the partition's views from placement, the top's synthesis, the top's
+floorplan with `make check-port-tracks-cases` (the command ports' M5 tracks
+clear of the power straps, and a copy with one port moved beside a strap,
+which must fail), `signoff run --early` at both levels, and `make top-endpoints-cases top-endpoints`, which
 fails unless the top's unconstrained endpoints in the early report are
 exactly the command ports (and forwarded clocks in shift mode) of the RTL.
 It prints `CI: N passed, N failed` and fails on any failure.
