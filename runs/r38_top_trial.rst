@@ -60,15 +60,16 @@ this trial's hold-buffer count says nothing about the record run's.
 Detailed routing
 ----------------
 
-Started at 14 threads; stopped in its second pass, at 40% of it with 9,382
-violations, at the end of the working period. The first pass ended at
-11,765 violations (r36: 11,886)::
+Started at 14 threads; stopped at the start of its third pass, at the end
+of the working period. The first two passes ended at 11,765 and 2,849
+violations (r36: 11,886 and 3,004)::
 
    [INFO DRT-0199]   Number of violations = 11765.
+   [INFO DRT-0199]   Number of violations = 2849.
 
 The router writes its first violation report only after the fifth pass, so
 this trial does not show whether any violation still lies at a command
-port's pin; it shows no more than that the first pass starts from a count
+port's pin; it shows no more than that the first two passes end at counts
 like r36's.
 
 What follows

@@ -79,7 +79,7 @@ r35   channel     gate copies at 60 um        hold round, cut      > 0        0 
 r36   channel     clean checkout of f30f40c   GDS, signoff PASS    +80.4      0      +5.6       0         0      6,649 die     r36
 r36   top         clean checkout of f30f40c   detailed route, cut  +177.7     0      +15.0      0         24+    66,029 die    r36
 r37   channel     ports clear of M5 straps    detailed route, cut  > 0        0      +8.0       0         0      6,649 die     r37
-r38   top         trial, tree-stage views     detailed route, cut  +177.8     0      +14.6      0         9382+  66,029 die    r38
+r38   top         trial, tree-stage views     detailed route, cut  +177.8     0      +14.6      0         2849+  66,029 die    r38
 ====  ==========  ==========================  ===================  =========  =====  =========  ========  =====  ============  ========
 
 RTL freeze

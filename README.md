@@ -37,8 +37,8 @@ the same command in the same build folder. A trial of the top with the
 new placement, on views of r37's partition written from its tree stage
 (run r38, `runs/r38_top_trial.rst`, estimates), moved 36 of the 416
 command ports, reached global route with no overflow, setup +177.8 ps at
-SS and hold +14.6 ps at FF, and was stopped in its second pass of detailed
-routing (11,765 violations after the first; r36: 11,886). So the top has no GDS, views or
+SS and hold +14.6 ps at FF, and was stopped after two passes of detailed
+routing (11,765 and 2,849 violations; r36: 11,886 and 3,004). So the top has no GDS, views or
 sign-off of the corrected RTL, and the block-level checks (flat timing with
 its `scan_enable` check, clock report, the top's utilization and channels,
 scan flush, four-state check of the layout, divider phase on the final
